@@ -1,0 +1,489 @@
+==========================================
+Balclutha-TDOA block specification
+==========================================
+
+Balclutha-TDOA estimates, for each SRS occasion, the arrival time of up to
+eight phase-synchronized TRPs relative to a reference TRP. Each TRP delivers
+512 channel-estimate bins. The block whitens every bin to a phase and a
+weight, stores the occasion in on-chip banks, correlates the 28 TRP pairs by
+an inverse FFT of their cross-power spectrum, finds the first-path peak of
+each pair, and fits the 28 pair delays to seven TRP delays by weighted least
+squares. The SoC carries four copies, one per 100 MHz carrier.
+
+The block is one flat ASAP7 level called ``tdoa``. It runs at 1,105.92 MHz
+(``core_clk``, nine times the 122.88 MHz sample rate) and returns results on
+a 600 MHz ``l2_clk`` through an asynchronous FIFO. What is seen at the ports
+and registers is specified in :doc:`interface`. The reference model
+(``model/tdoa_model.py``) implements every formula in this document bit for
+bit and is the source of the testbench's expected results.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Module
+     - Function
+   * - ingress
+     - ``tdoa_ingress``
+     - Input skid buffer, stream parser, configuration registers, two
+       whitening pipelines, word packer, bank write bus, occasion
+       bookkeeping for the two bank buffers
+   * - banks
+     - ``tdoa_bank``
+     - One per TRP, holding its two occasion buffers
+       (2 x ``fakeram7_128x64``) and the local address and data registers
+   * - scheduler
+     - ``tdoa_sched``
+     - Occasion start, descriptor store, pair schedule, bank read
+       addresses, crossbar selects, lane control and drain
+   * - crossbar
+     - ``tdoa_xbar``
+     - Occasion select, eight-way TRP select, operand registers and bin
+       select at each lane
+   * - lane (x ``LANES``)
+     - ``tdoa_lane``
+     - Cross-power, 512-point radix-2^3 SDF inverse FFT with two 1R1W
+       delay-line macros, first-path window store (double-buffered), peak
+       decision and interpolation
+   * - solver
+     - ``tdoa_solver``
+     - Pair store (2 x ``fakeram7_64x28``, one per slot), connectivity,
+       weighted least-squares solve, closure residuals, outlier drop,
+       re-solve, result packet
+   * - result FIFO
+     - ``tdoa_result_fifo``
+     - Two packet slots, Gray pointers, reset handshakes, result port
+   * - wrappers
+     - ``tdoa_sync``, ``tdoa_reset_sync``, ``tdoa_reset_dist``,
+       ``tdoa_clock_gate``, ``tdoa_sram_*``, ``tdoa_regfile_*``
+     - Synchronizers, reset release and distribution, clock gates
+       (``ICGx1_ASAP7_75t_R``), macro wrappers
+
+``LANES`` is the sizing parameter (1 or 2). Two lanes are built. With two
+lanes the block has 22 macros: 16 banks, two delay-line macros per lane and
+two solver stores.
+
+Number formats
+==============
+
+All values are two's complement unless called unsigned. ``>>`` is an
+arithmetic shift right (floor division by a power of two). ``bitlen(m)`` is
+the number of bits needed for the unsigned value ``m`` (0 for 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Format
+   * - input bin
+     - 16-bit I and 16-bit Q
+   * - stored bin
+     - bits 15:12 weight (unsigned, 0 marks an empty bin), bits 11:0 phase
+       (unsigned, 4096 is a full circle)
+   * - bank word
+     - four stored bins, bin ``4w+j`` in bits ``16j+15:16j``
+   * - cross-power and IFFT sample
+     - 12-bit real and imaginary parts
+   * - magnitude
+     - 13 bits unsigned
+   * - pair delay and TRP delay
+     - 16 bits, in 1/64 of an IFFT sample
+   * - pair and TRP quality
+     - 8 bits unsigned
+
+CORDIC angle table
+------------------
+
+Both CORDICs use the angle table ``A[i] = round(atan(2^-i) / 2pi * 65536)``
+for ``i`` = 0 to 11, in units of 1/16 of a phase step:
+
+``8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5``
+
+Whitening
+=========
+
+Each bin ``(I, Q)`` gives a weight and a phase.
+
+* ``m = max(|I|, |Q|)`` (17 bits unsigned), ``weight = min(15, bitlen(m))``.
+* If ``weight`` is 0 the stored bin is 0.
+* Otherwise the phase comes from a 12-iteration vectoring CORDIC on 20-bit
+  values ``x = I``, ``y = Q`` and a 16-bit accumulator ``z = 0``:
+
+  - if ``x < 0``: ``x = -x``, ``y = -y``, ``z = 32768``;
+  - for ``i`` = 0 to 11, using the values from before the step: if
+    ``y >= 0`` then ``x += y >> i``, ``y -= x >> i``, ``z += A[i]``,
+    else ``x -= y >> i``, ``y += x >> i``, ``z -= A[i]``;
+  - ``phase = ((z + 8) >> 4) mod 4096``, with ``z`` taken modulo 65536.
+
+Two whitening pipelines take the two bins of a beat in the same cycle. The
+pipeline is one CORDIC iteration per stage.
+
+Occasions and bank buffers
+==========================
+
+Every TRP has two bank buffers, one per occasion buffer (0 and 1). A buffer
+is free, filling, full or processing. Beat ``k`` of TRP ``t`` in an
+occasion (counted per TRP, in arrival order) carries bins ``2k`` and
+``2k+1``. The word packer holds the first half of each word for every TRP
+and writes word ``k/2`` when the second beat arrives, so a TRP's 256 beats
+fill words 0 to 127 of its bank in the filling buffer.
+
+* The first data beat while no buffer is filling opens the next free buffer
+  (buffers are used alternately) and takes the configuration snapshot and
+  the tag ``in_occ``.
+* ``in_last`` on a data beat closes the occasion after that beat. A data
+  beat whose tag differs from the filling occasion's tag closes it before
+  the beat (status ``TAG_CLOSE``), and the beat opens the next occasion.
+* A TRP is present when it is enabled and sent at least 256 beats. Fewer
+  beats set ``SHORT`` (for an enabled TRP), beats past 256 are dropped and
+  set ``OVERFLOW``, and beats of a disabled TRP are dropped and set
+  ``DISABLED``. ``REF_ABSENT`` is set when the reference TRP is not present.
+* A closed buffer is full. The scheduler takes full buffers in the order
+  they closed.
+
+Ingress admission
+-----------------
+
+Beats pass a two-entry skid buffer behind the pins, so ``in_ready`` is a
+register except for two terms. A closing beat (``in_last``) is taken only
+when ``close_allowed`` is set: no occasion is full and waiting, and the
+lanes will finish the occasion they are working on within 40 cycles. So
+``in_ready`` is ``space & (!in_last | close_allowed) & reset released``,
+and the latency of every accepted occasion starts with idle lanes. The same
+rule holds a beat with a new tag at the head of the skid buffer (it closes
+an occasion) until a buffer is free and ``close_allowed`` is set. The
+asynchronously asserted core reset forces ``in_ready`` low in the cycle the
+pin asserts.
+
+Scheduling and crossbar
+=======================
+
+The scheduler starts the oldest full buffer when the lanes are idle and the
+next solver slot (slots are used alternately) holds no descriptor. It
+copies the descriptor (tag, configuration snapshot, present mask, status,
+runnable pair count) into that slot, then walks the 28 pairs in schedule
+order. Schedule position ``r*4+m`` (round ``r`` = 0 to 6, member ``m`` = 0
+to 3) is the pair ``{r, 7}`` for ``m`` = 0 and
+``{(r+m) mod 7, (r+7-m) mod 7}`` otherwise. A pair is runnable when both
+its TRPs are present. The lowest TRP of a pair is operand A, the other
+operand B. Pairs are numbered ``0`` for (0,1) to ``27`` for (6,7) in
+lexicographic order; this number addresses the solver's pair store.
+
+Runnable pairs go to lanes 0 and 1 in schedule order, two per pair slot of
+512 cycles; a lane without a pair in a slot gets a non-live frame of zeros.
+The lanes run in lockstep on one bank word address, so a bank is never
+asked for two addresses in one cycle. Every fourth cycle all operand banks
+read word ``c/4`` of the processing buffer. The read is one cycle from the
+bank's clock edge to the operand register at the lane (macro access,
+occasion select, TRP select and wire). The bin select then feeds bin
+``4w+j`` to the lane in cycle ``j`` after the load.
+
+The buffer is freed after the last word of its last runnable pair is read,
+or, for an occasion with no runnable pair, as soon as its descriptor is in
+the slot. After the last pair the scheduler keeps every busy lane running
+on non-live zero frames until the lane drops ``busy``, so the last frame
+leaves the IFFT and the peak search even when no occasion follows.
+
+Lane
+====
+
+Cross-power
+-----------
+
+For the stored bins ``a`` (operand A) and ``b`` (operand B) of bin ``k``:
+
+* ``c = min(weight_a, weight_b)``; a non-live frame has ``c = 0``;
+* ``d = (phase_a - phase_b) mod 4096``;
+* the quadrant ``q = d >> 10`` and residual ``r = d mod 1024`` feed a
+  12-iteration rotation CORDIC with ``x = 77*c``, ``y = 0``, ``z = r << 4``:
+  if ``z >= 0`` then ``x -= y >> i``, ``y += x >> i``, ``z -= A[i]``, else
+  ``x += y >> i``, ``y -= x >> i``, ``z += A[i]`` (values from before the
+  step);
+* the quadrant rotates the result exactly: ``q = 0`` gives ``(x, y)``,
+  1 gives ``(-y, x)``, 2 gives ``(-x, -y)``, 3 gives ``(y, -x)``.
+
+The sample is 12 bits per part (at most 1,902 in magnitude, from the CORDIC
+gain of 1.6468).
+
+Inverse FFT
+-----------
+
+The 512-point inverse transform ``X[n] = 1/512 * sum_k S[k] exp(+j 2pi nk/512)``
+is a radix-2^3 single-path delay-feedback pipeline of nine radix-2 stages
+with delays 256, 128, 64, 32, 16, 8, 4, 2 and 1. Input is in natural order
+``k``, output in bit-reversed order of ``n``. The delays 256 and 128 sit in
+the 1R1W macros (two samples to a word, 128x64 and 64x64); the rest are
+flops. Each sample keeps 12 bits per part between stages.
+
+The arithmetic is defined on the in-place decimation-in-frequency form of
+the pipeline, which the SDF stream follows exactly: a stage's output stream
+is the in-place array in address order, delayed. A frame is an array
+``x[0..511]`` of complex samples, ``x[t]`` being stream position ``t``. The
+transform runs three groups of three radix-2 stages, on blocks of
+``L`` = 512, 64 and 8 samples. In a block, address ``t`` is split as
+``t = b1 (L/2) + b2 (L/4) + b3 (L/8) + n`` with ``n`` from 0 to ``L/8 - 1``.
+``bf(u, v)`` returns ``((u + v) >> 1, (u - v) >> 1)`` part by part.
+
+For every block of every group:
+
+1. Stage 1: for each ``(b2, b3, n)``, ``x[0,b2,b3,n], x[1,b2,b3,n] =
+   bf(x[0,b2,b3,n], x[1,b2,b3,n])``. Bit ``b1`` now holds ``k1``.
+2. Stage 2: each sample with ``k1 = 1`` and ``b2 = 1`` is multiplied by
+   ``+j``, that is ``(re, im)`` becomes ``(-im, re)``. Then for each
+   ``(k1, b3, n)``, ``x[k1,0,b3,n], x[k1,1,b3,n] = bf(...)``. Bit ``b2``
+   now holds ``k2``.
+3. Stage 3: each sample with ``b3 = 1`` is multiplied by ``W8^e`` with
+   ``e = k1 + 2 k2``: ``e = 0`` leaves it, ``e = 1`` applies ``W8``,
+   ``e = 2`` applies ``+j``, ``e = 3`` applies ``W8`` and then ``+j``.
+   ``W8(re, im) = (((re - im) * 1448 + 1024) >> 11,
+   ((re + im) * 1448 + 1024) >> 11)``. Then for each ``(k1, k2, n)``,
+   ``x[k1,k2,0,n], x[k1,k2,1,n] = bf(...)``. Bit ``b3`` now holds ``k3``.
+4. Group twiddle, for ``L`` = 512 and 64 only: every sample is multiplied
+   by ``W_L^m`` with ``m = n (k1 + 2 k2 + 4 k3) mod L``. ``m = 0`` leaves
+   the sample unchanged. Otherwise, with ``c = round(2047 cos(2 pi m / L))``
+   and ``s = round(2047 sin(2 pi m / L))``, the product is
+   ``((re c - im s + 1024) >> 11, (re s + im c + 1024) >> 11)``.
+
+The groups run in order 512, 64, 8, each on all its blocks. The output
+stream position ``p`` then holds time sample ``bitrev9(p)``. Every part
+stays within 12 bits, because the butterflies and twiddles do not increase
+the magnitude (at most 1,902 at the input) beyond a few units of rounding.
+
+Magnitude
+---------
+
+``mag = max(|re|, |im|) + (min(|re|, |im|) >> 1)``, 13 bits unsigned.
+
+First-path window and peak
+--------------------------
+
+Output position ``p`` of a frame carries time sample ``n = bitrev9(p)``,
+which is the lag ``n`` (``n`` >= 256 stands for ``n - 512``). The window
+covers lags ``(start + j) mod 512`` for ``j`` = 0 to ``length - 1``. The
+store keeps ``length + 2`` magnitudes, ``j`` = -1 to ``length``, so every
+window sample has both neighbours. Two stores alternate frame by frame, and
+each keeps its frame's slot (and so its descriptor) until interpolation
+ends, because the next frame starts writing before the post-pass is done.
+
+After the frame's last sample the post-pass finds:
+
+* ``j*`` = the ``j`` in 0 to ``length - 1`` with the largest magnitude;
+  ties go to the lowest ``j``;
+* ``m0 = mag[j*]``, ``ml = mag[j* - 1]``, ``mr = mag[j* + 1]``;
+* ``detected = m0 >= detect_threshold`` and ``m0 > 0``;
+* ``D = 2 m0 - ml - mr``, ``N = mr - ml``; ``frac = 0`` if ``D = 0``, else
+  ``frac = sign(N) * floor((64 |N| + D) / (2 D))`` (from -32 to 32);
+* ``lag = (start + j*) mod 512``, minus 512 when at least 256;
+* ``delay = 64 * lag + frac`` (16 bits) and
+  ``quality = min(255, m0 >> 4)``.
+
+The largest magnitude in the window is taken, not the earliest peak over a
+threshold, because the correlation of a multipath pair has a spurious early
+peak when the second TRP's echo is conjugated. The threshold decides only
+whether a peak was detected.
+
+Solver
+======
+
+Pair store
+----------
+
+Each slot has its own ``fakeram7_64x28``. The lanes write pair ``p`` of the
+slot's occasion at address ``p``: bit 24 detected, bits 23:16 quality, bits
+15:0 delay. Two results in one cycle are written one after the other. A
+pair is valid when both TRPs are present and it was detected; stale words
+of skipped pairs are never read as valid.
+
+Solve
+-----
+
+When all runnable pairs of the slot have arrived (at once for an occasion
+with none), the solver runs, for the pair ``p = (a, b)`` with delay
+``d_p ~ t_a - t_b``, weight ``w_p = max(1, quality_p >> 4)``:
+
+1. Reach: ``R = {ref}`` if the reference is present, else empty. Seven
+   times: every valid pair with a TRP in ``R`` adds both its TRPs to ``R``.
+2. Normal equations over the seven non-reference TRPs (index ``i'`` is
+   ``i`` below the reference and ``i - 1`` above it), for every valid pair
+   with both TRPs in ``R``: ``A[a][a] += 256 w``, ``B[a] += w d`` when
+   ``a`` is not the reference, ``A[b][b] += 256 w``, ``B[b] -= w d`` when
+   ``b`` is not, and ``A[a][b] -= 256 w``, ``A[b][a] -= 256 w`` when
+   neither is. A TRP outside ``R`` gets ``A[i][i] = 256`` and ``B[i] = 0``.
+3. Elimination, ``k`` = 0 to 6: ``P = A[k][k]``. If ``P < 128`` the pivot
+   fails, the TRP is invalid and ``r_k = 0``, ``l = 0`` for this column.
+   Otherwise ``r_k = floor(2^24 / P)`` and for every ``i > k``:
+   ``l = (A[i][k] * r_k) >> 12``, ``A[i][j] -= (l * A[k][j]) >> 12`` for
+   ``j > k``, ``B[i] -= (l * B[k]) >> 12``.
+4. Back substitution, ``k`` = 6 down to 0:
+   ``acc = 256 B[k] - sum over j > k of A[k][j] t_j``,
+   ``t_k = (acc * r_k) >> 24``, saturated to 16 bits.
+5. A TRP is valid when it is in ``R``, present, not the reference, and its
+   pivot did not fail; an invalid TRP reports delay 0 and quality 0.
+
+Closure residuals and re-solve
+------------------------------
+
+After the first solve, every valid pair with both TRPs valid gets
+``res = d_p - (t_a - t_b)``. Pairs with ``|res| > outlier_threshold`` are
+dropped (no longer valid) and counted. If any pair was dropped the solve
+runs once more from step 1, and its result is final. The TRP quality is
+``min(255, sum of quality_p over its final valid pairs)``.
+
+The solver's run, from the last pair result of a slot to the packet's
+eighth beat in the FIFO, takes at most 800 cycles.
+
+Result packet
+=============
+
+Eight beats on ``res_data``, ``res_last`` on the eighth. Field positions are
+in :doc:`interface`. The header carries the occasion tag, reference TRP,
+present mask, pairs dropped, status, packets dropped by resets and the
+valid mask; beats 1 to 7 carry the non-reference TRPs in ascending order.
+
+Pipeline, throughput and latency
+================================
+
+A lane takes one cross-power sample per cycle, so a pair costs 512 lane
+cycles. Two lanes take 14 pair slots for 28 pairs, 7,168 cycles, which
+leaves 332 cycles of the 7,500-cycle occasion target for overhead. At the
+nominal rate of 70 occasions in a 0.5 ms slot an occasion arrives every
+7,899 cycles.
+
+.. list-table:: Latency from an occasion's last input beat to its last result beat
+   :header-rows: 1
+
+   * - Step
+     - core_clk cycles
+   * - skid buffer, whitening, last bank write, occasion closed
+     - 40
+   * - 14 pair slots
+     - 7,168
+   * - IFFT drain, window post-pass and interpolation of the last pair
+     - 700
+   * - solver: connectivity, both solves, residuals and packet
+     - 800
+   * - FIFO crossing and eight result beats on l2_clk
+     - 60
+   * - total (target 9,000)
+     - 8,768
+
+The bound holds for a source that sends occasions back to back, because a
+closing beat is taken only when the lanes are about to go idle.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Drives
+   * - ``core_clk``
+     - 1,105.92 MHz
+     - 0.9042 ns
+     - everything but the FIFO read side
+   * - ``l2_clk``
+     - 600 MHz
+     - 1.6667 ns
+     - FIFO read side, ``res_*`` registers
+
+The clocks are asynchronous. The only crossings are the result FIFO's Gray
+pointers and handshake levels (two-flop synchronizers, bounded by one
+``core_clk`` period) and the resets. Scan shift (mode ``shift``) runs both
+clocks at 100 MHz with ``scan_en`` high.
+
+Each reset pin asserts asynchronously and is released through a
+two-flop reset synchronizer on its own clock. Every other flop has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+core reset reaches the units through a two-stage distribution pipeline
+(``tdoa_reset_dist``), so every core unit leaves reset in the same cycle.
+Every clock gate's enable is forced on while its unit is in reset.
+
+* ``in_ready`` is low from the cycle ``core_rst_n`` falls until every core
+  unit has left reset. ``res_valid`` is low from the cycle ``l2_rst_n``
+  falls.
+* Minimum reset length: 32 ``core_clk`` cycles for ``core_rst_n`` and
+  16 ``l2_clk`` cycles for ``l2_rst_n``. The core figure covers the
+  synchronizer (2), the distribution pipeline (2), the clock-gate latch (1),
+  and the clearing of the lane and solver pipelines by synchronous reset
+  with room to spare; the l2 figure covers its synchronizer and the read
+  side's pointer clear. The FIFO's flush handshake runs after release and
+  needs no longer reset.
+
+Reset of one domain alone is specified at the result port in
+:doc:`interface`.
+
+Floorplan
+=========
+
+The outline is 5:1 between the channel-estimation cluster (south) and the L2
+cluster (north), at 50% utilization. The 16 banks lie in the south band in
+eight pairs by TRP, the two buffers of a TRP mirrored about a shared pin
+channel that holds the occasion select and the first repeaters; TRPs 0 to 3
+lie west of the centre and 4 to 7 east. The ingress sits in the south
+centre under the ``in_*`` pins, with one register stage on the write bus
+for each half. The lanes lie side by side in the centre of the north band,
+each with its two FFT macros at its first SDF stages, with the solver, its
+two macros and the result FIFO under the ``res_*`` pins. Clock, reset and
+scan pins are on the west edge (M6), the others on M5 and M7. Signals route
+on M1 to M7.
+
+Timing budget of the operand read
+---------------------------------
+
+.. list-table:: Slow corner
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 904
+   * - setup uncertainty
+     - 25
+   * - macro access, with 10% derate on a typical-only view (estimate)
+     - 240
+   * - capture flop setup (SDFH)
+     - 45
+   * - clock derate on the uncommon insertion
+     - 35
+   * - data derate on select and wire
+     - 20
+   * - left for occasion select, TRP select, repeaters and wire
+     - 539
+
+The farthest bank is about 255 um from lane 1, so the operand wire is the
+critical path of the block.
+
+Clock tree
+==========
+
+``core_clk`` enters at the west edge and runs along a spine at mid-height
+with branches north and south. The bank and FFT macros' clock pins hang on
+the register tree, so that the operand path is not charged with macro
+skew. Clock transition is at most 60 ps. ``l2_clk`` runs from the west edge
+to the FIFO read side. There is one clock gate per lane, one for the solver
+and one for the ingress whitening datapath, each with its test enable on
+``scan_en``.
+
+Power
+=====
+
+M1 and M2 rails, M5 and M6 straps over the core (M5 crosses the macros and
+meets their M4 supply pins) and a coarse M7/M8 mesh whose M8 straps are the
+block's supply pins. The static drop limit is 2% per rail. Macros count
+1.2 mW per bank, 1.6 mW per FFT macro and 0.3 mW per solver store, 26.2 mW
+in all.
+
+Scan
+====
+
+Flops are swapped to ``SDFH`` cells after the floorplan and stitched by
+location after global placement into 16 chains: 0 to 14 on ``core_clk``,
+15 on ``l2_clk``. ``SDFH`` has only QN, so chains invert. Synchronizer and
+reset-synchronizer flops are not scanned.
