@@ -275,8 +275,10 @@ After the frame's last sample the post-pass finds:
   ties go to the lowest ``j``;
 * ``m0 = mag[j*]``, ``ml = mag[j* - 1]``, ``mr = mag[j* + 1]``;
 * ``detected = m0 >= detect_threshold`` and ``m0 > 0``;
-* ``D = 2 m0 - ml - mr``, ``N = mr - ml``; ``frac = 0`` if ``D = 0``, else
-  ``frac = sign(N) * floor((64 |N| + D) / (2 D))`` (from -32 to 32);
+* ``D = 2 m0 - ml - mr``, ``N = mr - ml``; ``frac = 0`` if ``D <= 0``, else
+  ``frac = sign(N) * min(32, floor((64 |N| + D) / (2 D)))``. ``D`` can be
+  negative only at the window's first sample, where the neighbour outside
+  the window may be larger than the peak;
 * ``lag = (start + j*) mod 512``, minus 512 when at least 256;
 * ``delay = 64 * lag + frac`` (16 bits) and
   ``quality = min(255, m0 >> 4)``.
@@ -309,26 +311,34 @@ with none), the solver runs, for the pair ``p = (a, b)`` with delay
    times: every valid pair with a TRP in ``R`` adds both its TRPs to ``R``.
 2. Normal equations over the seven non-reference TRPs (index ``i'`` is
    ``i`` below the reference and ``i - 1`` above it), for every valid pair
-   with both TRPs in ``R``: ``A[a][a] += 256 w``, ``B[a] += w d`` when
-   ``a`` is not the reference, ``A[b][b] += 256 w``, ``B[b] -= w d`` when
-   ``b`` is not, and ``A[a][b] -= 256 w``, ``A[b][a] -= 256 w`` when
-   neither is. A TRP outside ``R`` gets ``A[i][i] = 256`` and ``B[i] = 0``.
-3. Elimination, ``k`` = 0 to 6: ``P = A[k][k]``. If ``P < 128`` the pivot
-   fails, the TRP is invalid and ``r_k = 0``, ``l = 0`` for this column.
-   Otherwise ``r_k = floor(2^24 / P)`` and for every ``i > k``:
-   ``l = (A[i][k] * r_k) >> 12``, ``A[i][j] -= (l * A[k][j]) >> 12`` for
-   ``j > k``, ``B[i] -= (l * B[k]) >> 12``.
+   with both TRPs in ``R``: ``A[a][a] += 4096 w``, ``B[a] += w d`` when
+   ``a`` is not the reference, ``A[b][b] += 4096 w``, ``B[b] -= w d`` when
+   ``b`` is not, and ``A[a][b] -= 4096 w``, ``A[b][a] -= 4096 w`` when
+   neither is. A TRP outside ``R`` gets ``A[i][i] = 4096`` and ``B[i] = 0``.
+3. Elimination, ``k`` = 0 to 6: ``P = A[k][k]``. If ``P < 2048`` the
+   pivot fails, the TRP is invalid and ``r_k = 0``, ``l = 0`` for this
+   column. Otherwise ``r_k = floor(2^36 / P)`` and for every ``i > k``:
+   ``l = (A[i][k] * r_k) >> 20``, ``A[i][j] -= (l * A[k][j]) >> 16`` for
+   ``j > k``, ``B[i] -= (l * B[k]) >> 16``.
 4. Back substitution, ``k`` = 6 down to 0:
-   ``acc = 256 B[k] - sum over j > k of A[k][j] t_j``,
-   ``t_k = (acc * r_k) >> 24``, saturated to 16 bits.
+   ``acc = 4096 B[k] - sum over j > k of A[k][j] t_j``,
+   ``t_k = (acc * r_k) >> 36``, saturated to 16 bits.
+
+The matrix scale of 4096 per unit weight, the 16 fractional bits of
+``l`` and the 36-bit reciprocal keep the solution within about 4/64 of a
+sample of a floating-point weighted least-squares fit, also at the lowest
+weight. With a scale of 256 and 12-bit factors the error reached 80/64 at
+weight 1. The widths that follow: ``A`` within 20 bits, ``r_k`` within 26
+bits unsigned, ``l`` within 18 bits, ``B`` within 26 bits and ``acc``
+within 40 bits.
 5. A TRP is valid when it is in ``R``, present, not the reference, and its
    pivot did not fail; an invalid TRP reports delay 0 and quality 0.
 
 Closure residuals and re-solve
 ------------------------------
 
-After the first solve, every valid pair with both TRPs valid gets
-``res = d_p - (t_a - t_b)``. Pairs with ``|res| > outlier_threshold`` are
+After the first solve, every valid pair whose TRPs are each valid or the
+reference (at ``t = 0``) gets ``res = d_p - (t_a - t_b)``. Pairs with ``|res| > outlier_threshold`` are
 dropped (no longer valid) and counted. If any pair was dropped the solve
 runs once more from step 1, and its result is final. The TRP quality is
 ``min(255, sum of quality_p over its final valid pairs)``.
