@@ -47,8 +47,8 @@ Units
    * - lane (x ``LANES``)
      - ``tdoa_lane``
      - Cross-power, 512-point radix-2^3 SDF inverse FFT with two 1R1W
-       delay-line macros, first-path window store (double-buffered), peak
-       decision and interpolation
+       delay-line macros, first-path window store, peak decision and
+       interpolation
    * - solver
      - ``tdoa_solver``
      - Pair store (2 x ``fakeram7_64x28``, one per slot), connectivity,
@@ -263,13 +263,18 @@ First-path window and peak
 
 Output position ``p`` of a frame carries time sample ``n = bitrev9(p)``,
 which is the lag ``n`` (``n`` >= 256 stands for ``n - 512``). The window
-covers lags ``(start + j) mod 512`` for ``j`` = 0 to ``length - 1``. The
-store keeps ``length + 2`` magnitudes, ``j`` = -1 to ``length``, so every
-window sample has both neighbours. Two stores alternate frame by frame, and
-each keeps its frame's slot (and so its descriptor) until interpolation
-ends, because the next frame starts writing before the post-pass is done.
+covers lags ``(start + j) mod 512`` for ``j`` = 0 to ``length - 1``, and
+every window sample is judged with both its neighbours (``j`` = -1 and
+``j = length`` included). Even lags leave the IFFT in the first half of a
+frame and odd lags in the second, so the lane stores only the even lags of
+the window and its neighbours (33 magnitudes). The odd lags are compared as
+they pass in the second half: the odd neighbours of the best even lag are
+caught on the way, and the even neighbours of a better odd lag are read
+from the store at once. The window settings are kept in two alternating
+sets, one per frame, each with its frame's slot until interpolation ends,
+because the next frame's first samples arrive before the division is done.
 
-After the frame's last sample the post-pass finds:
+The search gives the same result as a post-pass over the whole window:
 
 * ``j*`` = the ``j`` in 0 to ``length - 1`` with the largest magnitude;
   ties go to the lowest ``j``;
