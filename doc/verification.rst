@@ -1,0 +1,278 @@
+============
+Verification
+============
+
+The top-level testbench (``tb/tdoa_tb.sv``, module ``tdoa_tb``) drives one
+``tdoa`` instance through its ports only and checks every result packet bit
+for bit against the reference model. It was written from
+:doc:`specification` and :doc:`interface`, not from the RTL. Its input beats
+and expected packets are case files in ``tests/cases``, written by
+``tests/gen_cases.py``, which synthesizes the channel estimates and runs the
+model on them. The testbench runs from the repository root, reads the case
+files with ``$readmemh`` and writes no files.
+
+Testbench
+=========
+
+The testbench has a source on the ingress port, a sink on the result port,
+a checker behind the sink and a sequence for each run (``+test=NAME``).
+
+* ``core_clk`` runs at ``+period_ns`` (default 0.9042 ns), ``l2_clk`` at
+  1.6667 ns with a start offset of 0.3173 ns, so the clocks drift against
+  each other. Both switch to 10 ns while ``scan_en`` is high.
+* Outputs are sampled 20 ps before each rising edge and inputs change 100 ps
+  after it, so no input moves in the time step of a clock edge.
+* The source offers the beats of the loaded case file in order. Bits 95:88
+  of a beat line give idle cycles before the beat is offered. A run can
+  limit the source to a number of ``in_last`` beats, to pace occasions or to
+  stop between resets.
+* The sink takes beats while a budget allows it, so a run can stop the port
+  at a given beat, or take beats at random (three cycles in four).
+* When the source sees an occasion close (``in_last``, or a data beat with a
+  new tag, as the interface defines it), the next packet of the case file is
+  queued as expected. Packets must arrive in that order.
+
+Each case file is one segment of input that the model runs from reset. A run
+that resets the core loads the next segment while the reset is asserted, so
+the segment's first beat is offered in the first cycle that ``in_ready`` can
+rise. Empty occasions under the reset configuration give the same packet
+whatever came before, so a run of resets may take them from one file.
+
+Checks
+------
+
+Every run checks the following all the time. Any failure prints
+``BENCH FAIL`` with the reason, the time and the core cycle, and ends the run
+with ``$error``. A passing run ends with ``BENCH PASS``.
+
+* ``in_ready`` is low at every edge while ``core_rst_n`` is low, and 10 ps
+  after the pin falls. No beat is taken from that cycle on.
+* ``in_ready`` stays low in the first cycle after ``core_rst_n`` is released
+  and rises within 16 cycles.
+* ``res_valid`` is low at every edge while ``l2_rst_n`` is low, and 10 ps
+  after the pin falls.
+* Once ``res_valid`` is high, it stays high with ``res_data`` and
+  ``res_last`` unchanged until the beat is taken, unless ``l2_rst_n`` falls.
+* ``in_ready``, ``res_valid``, and ``res_data`` with ``res_last`` while
+  ``res_valid`` is high, are never unknown after the first reset.
+* ``res_last`` is set on the eighth beat only, spare bits are 0, TRP beats
+  name the non-reference TRPs in ascending order, and an invalid TRP carries
+  no result.
+* Every beat equals the model's, except header bits 39:32 (packets lost to
+  resets), which are checked against the losses that the run caused.
+* At the end no expected packet is missing and ``res_valid`` is low.
+* A watchdog ends every run at a fixed number of core cycles.
+
+Packets across resets
+---------------------
+
+The testbench cannot see which packets are committed in the FIFO, so before
+each reset a run waits long enough for the FIFO and solver to settle, and
+marks the queued packets as follows. Packets whose fate depends on the
+cycle of the reset are resolved by their tag, which is why neighbouring
+occasions of a reset run never share one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Packet at the reset
+     - Core reset alone
+     - l2 reset alone
+   * - on the port (header shown)
+     - completed from the FIFO, beat by beat
+     - abandoned, counted as lost
+   * - committed, not started
+     - dropped and counted, or delivered if started before the l2 side saw
+       the reset
+     - discarded and counted
+   * - being written by the solver
+     - lost or counted, either is accepted
+     - rewritten after the release, or counted if it was committed
+   * - still in the core
+     - lost, not counted
+     - delivered after the release
+
+The count in the next delivered header must equal the packets counted since
+the last delivered header. After both resets the count is 0.
+
+The interface does not say whether a header that showed a count and was then
+abandoned by an l2 reset passes that count on. The checker accepts either.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 14 16
+
+   * - Run
+     - What it does and checks
+     - Covers
+     - Prints
+   * - ``workload``
+     - Six full occasions back to back, TRPs interleaved, source always
+       ready, ``res_ready`` high. Every packet matches the model. The
+       largest interval between packet completions after the first is at
+       most 7,500 cycles, and every latency at most 9,000. It is also the
+       power workload.
+     - DR-4, DR-12
+     - ``occasion_cycles``, ``latency_cycles``
+   * - ``nominal_rate``
+     - An isolated occasion, then two with their ``in_last`` beats 7,899
+       cycles apart, the last followed by 3,000 idle cycles. Each packet
+       arrives within 9,000 cycles of its ``in_last``.
+     - DR-3
+     - ``latency_cycles``
+   * - ``config_changes``
+     - Three occasions back to back and a fourth at the slot rate, each with
+       its own reference TRP, window and thresholds. Writes inside an
+       occasion apply to the next one, a window length of 100 reads as 64
+       and an unknown index is ignored. The second occasion has window -8
+       to 15 with pairs at both edges and a TRP whose first path is weaker
+       than a later one. The third has a direct path plus a 0.8 echo 10
+       samples later on TRP 1 against a single-path TRP 0, and is also
+       checked against the true delay (-896 in 1/64 sample, within 8), as
+       is the window-edge TRP 7 (-960). ``res_ready`` is random.
+     - DR-1, DR-2, R2-1, R2-3
+     -
+   * - ``sparse_occasions``
+     - Occasions with ``in_last`` on the first beat (no TRP present), one
+       present TRP, two present TRPs with the reference, two without it
+       and a beat of a disabled TRP, then a full occasion.
+     - DR-6
+     -
+   * - ``solver_cases``
+     - The reference's pairs below the detection threshold, an island
+       {5, 6} that only detects its own pair, and TRP 7 with a stronger echo
+       that puts its four pairs out of closure, so that all four are dropped
+       and TRP 7 is cut off.
+     - DR-8
+     -
+   * - ``framing``
+     - A full occasion, one without ``in_last`` and with two beats past 256
+       for TRP 4, and one with TRP 4 disabled. The third occasion's first
+       beat closes the second while one buffer is processing and the other
+       full.
+     - DR-14, R2-6
+     -
+   * - ``stall_empty``
+     - Thirteen empty occasions (the first closed by a tag change, the
+       second with ``in_last`` on its only beat) against a stopped result
+       port, until ``in_valid`` has waited 300 cycles. Then the port opens
+       and every packet must arrive.
+     - R2-5
+     -
+   * - ``reset_core``
+     - A core reset with the first of two committed packets in each beat
+       position 0 to 7, ``res_ready`` high and then low. A sweep of 14 core
+       resets in steps of two cycles across the solver's write of an empty
+       occasion's packet. A core reset with ``in_valid`` high in mid-occasion
+       while the lanes are busy, then a full occasion.
+     - DR-5, DR-7, DR-13
+     -
+   * - ``reset_l2``
+     - An l2 reset with the first of two committed packets in each beat
+       position, ``res_ready`` high and low, and a third packet waiting in
+       the solver. A sweep of 26 l2 resets one cycle apart across the
+       solver's write. An l2 reset in mid-packet while the next occasion is
+       in the lanes.
+     - DR-5, DR-13, R2-4
+     -
+   * - ``reset_staggered``
+     - Both resets asserted together with two packets in the FIFO and an
+       occasion half sent: released together, then core first with l2 100
+       cycles later, then l2 first with core 100 cycles later. The packets
+       sent during each reset must arrive with a count of 0.
+     - DR-5, R2-2
+     -
+   * - ``reset_start``
+     - Started from a random state, a full occasion after the power-on
+       reset. Then 1,000 cycles of scan shift with random ``scan_in``, both
+       resets, and another full occasion.
+     - DR-7
+     -
+
+Every reset in these runs has its minimum length (32 ``core_clk`` or 16
+``l2_clk`` cycles) unless it is held on purpose. The power-on reset of every
+run asserts both pins at time 0 and releases each at its minimum length.
+
+The ``workload`` figures are taken as follows. ``occasion_cycles`` is the
+largest number of core cycles between the ``res_last`` handshakes of
+consecutive packets, leaving out the first interval. ``latency_cycles`` is
+the largest number of core cycles from an accepted ``in_last`` to the
+accepted ``res_last`` of its packet.
+
+The random start of ``reset_start`` comes from the simulator's own option
+for random initial values, given in the run's arguments. The gate-level
+runs of sign-off start every run from random values as well.
+
+Case files
+==========
+
+``python3 tests/gen_cases.py`` writes every case file and checks that each
+one does what it is for: the expected present masks, the valid masks of the
+solver cases, the status bits of the framing cases, and the multipath and
+window-edge results within a quarter sample of the true delays. The
+generator is seeded and gives the same files on every run. It must be
+rerun when the model changes.
+
+A channel estimate is the sum of its paths, ``A exp(-j 2 pi k tau / 512)``
+with a random phase per path, plus complex noise, on bins 0 to 407. Bins 408
+to 511 are zero. The peak of each TRP is scaled to a chosen amplitude and
+rounded to 16 bits. Delays are in samples and may be fractional.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File bits
+     - Beat file (24 hex digits a line)
+   * - 95:88
+     - idle cycles before the beat is offered
+   * - 84
+     - ``in_cfg``
+   * - 80
+     - ``in_last``
+   * - 78:76
+     - ``in_trp``
+   * - 75:72
+     - ``in_occ``
+   * - 63:0
+     - ``in_data``
+
+A packet file holds the expected packets, eight 16-digit lines each. Both
+files end with a line of ``F`` digits.
+
+Results
+=======
+
+Run in Verilator (``--binary --timing``, as sign-off builds it) and in the
+team's four-state simulator, with the RTL, the macro models in
+``sim/models`` and the kit's clock-gate cell model. All eleven runs take
+about 3 s together in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Figures
+   * - ``workload``
+     - fails
+     - ``occasion_cycles`` 7,681, ``latency_cycles`` 8,163
+   * - ``nominal_rate``
+     - passes
+     - ``latency_cycles`` 8,145
+   * - other nine runs
+     - pass
+     -
+
+Every packet of ``workload`` matches the model. The run fails only because
+packets complete every 7,681 cycles, 181 more than the specification's
+7,500. ``reset_start`` fails from most random start states, because unit
+assertions in ``tdoa_bank`` and ``tdoa_solver`` fire at the first clock
+edge, before the reset has acted. With assertions off it passes from every
+start state tried.
+
+Not run here: the gate-level runs, coverage and mutants, which sign-off
+runs on these benches.
