@@ -147,6 +147,26 @@ module tdoa
     );
   end
 
+  // The ingress writes only a filling buffer and the scheduler reads only a processing one. State is
+  // random until the reset has acted, so the check starts after seven cycles of it.
+  logic [2:0] reset_cycles = '0;
+  logic       checks_on;
+
+  always_ff @(posedge core_clk) begin
+    if (sched_rst && reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  assign checks_on = (reset_cycles == 3'd7);
+
+  for (genvar trp = 0; trp < NUM_TRP; trp++) begin : g_bank_check
+    for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+      assert property (@(posedge core_clk) disable iff (sched_rst || !checks_on)
+                       bank_write[trp][buffer] |-> !(bank_read && bank_read_trp[trp] && bank_read_buffer == 1'(buffer)));
+    end
+  end
+
   // SCHEDULER
   descriptor_t             descriptor [SLOTS];
   logic [SLOTS-1:0]        descriptor_valid;

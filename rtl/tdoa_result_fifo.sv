@@ -202,8 +202,21 @@ module tdoa_result_fifo (
     end
   end
 
+  // The solver marks the eighth beat. State is random until the reset has acted, so the check
+  // starts after seven cycles of it.
+  logic [2:0] reset_cycles = '0;
+  logic       checks_on;
+
   always_ff @(posedge core_clk) begin
-    if (accept) begin
+    if (write_reset && reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  assign checks_on = (reset_cycles == 3'd7);
+
+  always_ff @(posedge core_clk) begin
+    if (accept && checks_on) begin
       assert (write_last == (write_beat == 3'(BEATS - 1)));
     end
   end

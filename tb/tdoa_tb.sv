@@ -1142,8 +1142,8 @@ module tdoa_tb;
     // all state set here, because a gate-level run may start the bench from random values
     checks_on = 1'b0;
     cycle_limit = 100000;
-    core_rst_n = 1'b0;
-    l2_rst_n = 1'b0;
+    core_rst_n = 1'b1;
+    l2_rst_n = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
     segment = "";
@@ -1183,7 +1183,11 @@ module tdoa_tb;
     note($sformatf("core_clk %0.4f ns, l2_clk %0.4f ns", core_period_ns, L2_PERIOD_NS));
 
     // power-on reset, both at minimum length
-    #0.05;
+    // The pins fall just after time 0, so that the reset synchronizers see an edge as at power-up.
+    #0.02;
+    core_rst_n = 1'b0;
+    l2_rst_n = 1'b0;
+    #0.03;
     checks_on = 1'b1;
     fork
       begin

@@ -1,0 +1,165 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported only faults they could show. A
+second round of cases came later from reading the plan and the
+requirements. Every finding is listed here with the fix now in the
+specification and the test or run that covers it. Test names are runs of
+the top-level testbench (``+test=NAME``, see :doc:`verification`) unless
+they name a unit bench or a layout run.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A freed buffer is refilled by occasion N+2 while N is still in the
+       peak search and solver, so N's header and thresholds come from N+2.
+     - serious
+     - A descriptor is copied into a solver slot at start and travels with
+       each frame; it is released when the packet enters the FIFO.
+     - ``config_changes``
+   * - DR-2
+     - The SDF output is bit-reversed, so a streaming search cannot find
+       or interpolate the first path.
+     - serious
+     - The window's magnitudes are stored by time index and searched after
+       the frame.
+     - ``config_changes``; lane unit bench
+   * - DR-3
+     - The last frame of an occasion never leaves the IFFT when no
+       occasion follows.
+     - serious
+     - The lanes are fed zero frames while busy, with their clock gates
+       open.
+     - ``nominal_rate``
+   * - DR-4
+     - Back-to-back occasions wait behind busy lanes and exceed 9,000
+       cycles of latency.
+     - serious
+     - A closing beat is taken only when the lanes finish within 40 cycles.
+     - ``workload`` (``latency_cycles``); placed timing of ``in_last`` to
+       ``in_ready``
+   * - DR-5
+     - Reset rules for the result port contradicted each other; a packet
+       could be cut on the port.
+     - serious
+     - The FIFO holds whole packets, its storage has no reset, and each
+       reset alone has a defined handshake.
+     - ``reset_core``, ``reset_l2``; FIFO unit bench
+   * - DR-6
+     - An occasion with no runnable pair never frees its buffer and stops
+       the input.
+     - serious
+     - The pass over the pair list ends processing; an empty occasion gives
+       a header and seven invalid beats.
+     - ``sparse_occasions``
+   * - DR-7
+     - A synchronous reset behind a closed clock gate never acts, and beats
+       were taken after the reset pin fell.
+     - serious
+     - Clock-gate enables are forced on in reset; ``in_ready`` is gated by
+       the asynchronously asserted reset.
+     - ``reset_core``, ``reset_start``
+   * - DR-8
+     - A zero-pivot rule misses TRPs cut off from the reference.
+     - serious
+     - Validity comes from reachability over valid pairs, with a pivot
+       threshold.
+     - ``solver_cases``; solver unit bench
+   * - DR-9
+     - Hold into macro inputs fails at FF with 10 ps of uncertainty.
+     - serious
+     - Low-density strips along every macro pin edge; hold repaired at
+       5 ps in the base with margin.
+     - hold at FF on every macro input pin, first full pass
+   * - DR-10
+     - The operand-read budget left out derates, setup and distance.
+     - minor
+     - The budget now has these lines and leaves 539 ps.
+     - placed timing of the operand path per lane
+   * - DR-11
+     - The core was sized before the scan swap.
+     - minor
+     - The outline is fixed from the area after the scan swap, with taps.
+     - area report after the scan swap
+   * - DR-12
+     - The platform's register-file models have single-port pins and OR
+       writes.
+     - minor
+     - Own behavioural models of all four macros.
+     - lane unit bench (delay lines over two frames)
+   * - DR-13
+     - The dropped-packet count did not survive the reset that dropped the
+       packets.
+     - minor
+     - The dropping side counts; the count goes into the next header.
+     - ``reset_core``, ``reset_l2``
+   * - DR-14
+     - A lost ``in_last`` dropped the whole next occasion.
+     - minor
+     - A tag change also closes the occasion, with a status bit.
+     - ``framing``
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The earliest peak over a threshold measures the second TRP's
+       conjugated echo in a multipath pair.
+     - serious
+     - The largest magnitude in the window is taken (lowest lag on ties);
+       the threshold only decides detection.
+     - ``config_changes``; model test
+   * - R2-2
+     - After a staggered release the write side waits forever for a flush
+       answer that the l2 side never owes.
+     - serious
+     - The flush request is a level that only the l2 answer clears; the l2
+       side answers a pending request after its own reset.
+     - ``reset_staggered``; FIFO unit bench
+   * - R2-3
+     - The next frame overwrites the window store and settings during the
+       post-pass.
+     - serious
+     - Two window stores alternate, each keeping its frame's slot until
+       interpolation ends.
+     - ``config_changes``; lane unit bench
+   * - R2-4
+     - An l2 reset during a packet write mixes two occasions in one packet.
+     - serious
+     - The FIFO clears its slot and beat counters and the solver rewrites
+       the packet from its header.
+     - ``reset_l2``; FIFO and solver unit benches
+   * - R2-5
+     - Empty occasions are lost while the result port stalls.
+     - serious
+     - An empty occasion's buffer is freed only after its descriptor is in
+       a solver slot.
+     - ``stall_empty``
+   * - R2-6
+     - A new tag without ``in_last`` is taken while no buffer is free.
+     - serious
+     - A two-beat skid buffer holds a new-tag beat at its head until a
+       buffer is free.
+     - ``framing``

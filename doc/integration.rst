@@ -1,0 +1,76 @@
+=================
+Integration notes
+=================
+
+``tdoa`` is a flat hard block for the DU baseband. The SoC places four
+copies, one per 100 MHz carrier, each between the channel-estimation
+cluster (south) and the L2 cluster (north). These notes give what chip
+integration needs beyond :doc:`interface`.
+
+Views
+=====
+
+``make handoff`` builds every view from the repository into
+``build/handoff/``. The base and the ECO revision are built side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``tdoa.gds``
+   * - abstract
+     - ``tdoa.lef``
+   * - timing models
+     - ``tdoa_ss.lib``, ``tdoa_tt.lib``, ``tdoa_ff.lib``
+   * - netlist
+     - ``tdoa.v`` (with scan chains)
+   * - parasitics
+     - ``tdoa.spef``
+   * - constraints
+     - ``tdoa_func.sdc``, ``tdoa_shift.sdc``
+
+The timing views are written one corner per session, from an SDC without
+the outside driving cell, because a view written with several corners
+loaded carries the slow clock-to-output into the fast view.
+
+Clocks and resets
+=================
+
+* ``core_clk`` (1,105.92 MHz) and ``l2_clk`` (600 MHz) are asynchronous.
+  Both enter on the west edge on M6.
+* Both reset pins are asynchronous, active low, and are released inside
+  the block through synchronizers. Hold each low for at least 32
+  ``core_clk`` and 16 ``l2_clk`` cycles with both clocks running.
+* The reset pins are bounded at one period of their own clock from the pin
+  to the synchronizer and the port gates.
+
+Port timing
+===========
+
+``in_*`` ports have 360 ps of input and output delay on ``core_clk`` and
+``res_*`` ports 830 ps on ``l2_clk``, counted from the mean clock arrival
+at the block's registers. The ``in_last`` to ``in_ready`` path is
+combinational inside the block and uses the rest of the ``core_clk``
+period, about 150 ps, so the driving register and the receiving register
+must meet those budgets exactly. Every port expects a ``BUFx4_ASAP7_75t_R``
+driver and a 4 fF load.
+
+Scan
+====
+
+Sixteen chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are
+clocked by ``core_clk`` and chain 15 by ``l2_clk``. The chains invert,
+because the scan flop has only an inverted output. Shift at 100 MHz with
+``scan_en`` high, which also opens every clock gate. Synchronizer and
+reset-synchronizer flops are not on a chain.
+
+Power
+=====
+
+One supply pair, VDD and VSS, on M8 straps over the core. Static IR drop
+inside the block is held to 2% per rail, with the macros counted at
+1.2 mW per bank, 1.6 mW per FFT delay-line macro and 0.3 mW per solver
+store. The SoC grid adds its own drop on top, so its budget must leave
+room for the block's.

@@ -1,0 +1,195 @@
+// Input port of the TDOA estimator: admission, whitening and bank writes of each occasion.
+module tdoa_ingress
+  import tdoa_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    datapath_clk,
+  input  logic                    rst,
+  input  logic                    rst_n_async,
+  input  logic                    released,
+  output logic                    datapath_enable,
+
+  // INPUT STREAM
+  input  logic                    in_valid,
+  output logic                    in_ready,
+  input  logic [63:0]             in_data,
+  input  logic [2:0]              in_trp,
+  input  logic [3:0]              in_occ,
+  input  logic                    in_cfg,
+  input  logic                    in_last,
+
+  // BANK WRITE BUS
+  output logic [NUM_TRP-1:0][1:0] bank_write,
+  output logic [6:0]              bank_write_addr,
+  output logic [63:0]             bank_write_data,
+
+  // BUFFERS
+  output logic [1:0]              buffer_full,
+  output descriptor_t             buffer_descriptor [2],
+  input  logic [1:0]              buffer_release,
+  input  logic                    close_allowed
+);
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [2:0]  trp;
+    logic [3:0]  occ;
+    logic        cfg;
+    logic        last;
+    logic        new_tag;
+  } beat_t;
+
+  // ADMISSION
+  // in_ready has about 150 ps from the pins, so only in_last and in_cfg reach it through gates.
+  // close_token allows exactly one closing beat and is cleared in the cycle one is taken, so that
+  // a second closing beat cannot pass on the same close_allowed.
+  logic  space;
+  logic  close_token;
+  logic  push;
+  logic  closing_push;
+  logic  pins_open;                      // the last data beat taken left its occasion open
+  logic  [3:0] pins_tag;
+  beat_t push_beat;
+
+  assign in_ready = rst_n_async & released & space & (close_token | !in_last | in_cfg);
+  assign push = in_valid & in_ready;
+  assign closing_push = push & in_last & !in_cfg;
+
+  assign push_beat.data = in_data;
+  assign push_beat.trp = in_trp;
+  assign push_beat.occ = in_occ;
+  assign push_beat.cfg = in_cfg;
+  assign push_beat.last = in_last & !in_cfg;
+  assign push_beat.new_tag = !in_cfg & pins_open & (in_occ != pins_tag);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pins_open <= 1'b0;
+      pins_tag <= '0;
+    end else if (push & !in_cfg) begin
+      pins_open <= !in_last;
+      pins_tag <= in_occ;
+    end
+  end
+
+  // SKID BUFFER
+  logic             head_valid;
+  beat_t            head;
+  logic             pop;
+  logic [1:0]       entry_valid;
+  beat_t [1:0]      entry;
+
+  tdoa_skid_buffer #(
+    .WIDTH ($bits(beat_t))
+  ) u_skid_buffer (
+    .clk         (clk),
+    .rst         (rst),
+    .push        (push),
+    .push_data   (push_beat),
+    .space       (space),
+    .pop         (pop),
+    .head_valid  (head_valid),
+    .head_data   (head),
+    .entry_valid (entry_valid),
+    .entry_data  (entry)
+  );
+
+  // CLOSE TOKEN
+  // No token while a closing beat is inside (in_last or new tag) or a buffer other than the
+  // filling one is in use, because close_allowed does not yet know of that close.
+  logic close_room;
+  logic closing_inside;
+
+  assign closing_inside = (entry_valid[0] & (entry[0].last | entry[0].new_tag))
+                        | (entry_valid[1] & (entry[1].last | entry[1].new_tag));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_token <= 1'b0;
+    end else begin
+      close_token <= close_allowed & close_room & !closing_inside & !closing_push & !(push & push_beat.new_tag);
+    end
+  end
+
+  // OCCASION TRACKER
+  logic       beat_valid;
+  logic       beat_write;
+  logic [2:0] beat_trp;
+  logic [7:0] beat_index;
+  logic       beat_buffer;
+  logic       beat_close_after;
+  logic       beat_close_before;
+  logic [1:0] close_done;
+
+  tdoa_occasion_tracker u_tracker (
+    .clk               (clk),
+    .rst               (rst),
+    .head_valid        (head_valid),
+    .head_cfg          (head.cfg),
+    .head_last         (head.last),
+    .head_new_tag      (head.new_tag),
+    .head_trp          (head.trp),
+    .head_occ          (head.occ),
+    .head_index        (head.data[63:56]),
+    .head_value        (head.data[15:0]),
+    .pop               (pop),
+    .beat_valid        (beat_valid),
+    .beat_write        (beat_write),
+    .beat_trp          (beat_trp),
+    .beat_index        (beat_index),
+    .beat_buffer       (beat_buffer),
+    .beat_close_after  (beat_close_after),
+    .beat_close_before (beat_close_before),
+    .close_allowed     (close_allowed),
+    .close_done        (close_done),
+    .buffer_release    (buffer_release),
+    .buffer_full       (buffer_full),
+    .buffer_descriptor (buffer_descriptor),
+    .close_room        (close_room)
+  );
+
+  // WHITENING
+  logic [15:0] even_bin;
+  logic [15:0] odd_bin;
+
+  tdoa_whiten u_whiten_even (
+    .clk        (datapath_clk),
+    .i_in       (head.data[15:0]),
+    .q_in       (head.data[31:16]),
+    .stored_bin (even_bin)
+  );
+
+  tdoa_whiten u_whiten_odd (
+    .clk        (datapath_clk),
+    .i_in       (head.data[47:32]),
+    .q_in       (head.data[63:48]),
+    .stored_bin (odd_bin)
+  );
+
+  // WORD PACKER AND BANK WRITES
+  logic packer_active;
+
+  tdoa_word_packer #(
+    .LATENCY (12)
+  ) u_packer (
+    .clk               (datapath_clk),
+    .rst               (rst),
+    .beat_valid        (beat_valid),
+    .beat_write        (beat_write),
+    .beat_trp          (beat_trp),
+    .beat_index        (beat_index),
+    .beat_buffer       (beat_buffer),
+    .beat_close_after  (beat_close_after),
+    .beat_close_before (beat_close_before),
+    .even_bin          (even_bin),
+    .odd_bin           (odd_bin),
+    .bank_write        (bank_write),
+    .bank_write_addr   (bank_write_addr),
+    .bank_write_data   (bank_write_data),
+    .close_done        (close_done),
+    .active            (packer_active)
+  );
+
+  assign datapath_enable = beat_valid | packer_active;
+
+endmodule
