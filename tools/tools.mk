@@ -1,0 +1,12 @@
+# SYNTHESIS
+SYNTH_TOOL := gatesyn
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR_TOOL := laypnr
+PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
+PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# PICTURES
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_CORES) -exit
