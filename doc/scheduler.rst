@@ -196,7 +196,7 @@ it also checks that no control output is unknown after reset.
      - random present masks (none, one, two, seven or eight TRPs), gaps,
        close delays and close latencies
 
-Every test passes in Verilator and in Poppy, with ``LANES`` at 2 and 1, and
+Every test passes in Verilator and in the four-state simulator, with ``LANES`` at 2 and 1, and
 ``random`` passes for seeds 1 to 7.
 
 Synthesis

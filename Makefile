@@ -1,0 +1,83 @@
+FLOW_HOME ?= /opt/orfs/flow
+include flow/config.mk
+include tools/tools.mk
+
+BUILD = build/flow
+SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
+LOGS = $(BUILD)/logs
+REPORTS = $(BUILD)/reports
+RTL_FILES = rtl/tdoa_pkg.sv $(filter-out rtl/tdoa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_COMMON = flow/config.mk flow/load.tcl $(SDC_FUNC) $(SDC_COMMON)
+TIMED = /usr/bin/time -f "%e s, %M KB" -o
+
+export PLATFORM_DIR MACROS NUM_CORES DESIGN_NAME SDC_FUNC SDC_COMMON
+export CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+export TAP_CELL_NAME TAPCELL_DISTANCE IO_PLACER_H IO_PLACER_V ECO_STRIP_WIDTH ECO_STRIP_DENSITY
+export SCAN_CHAINS_CORE SCAN_CHAINS_L2 PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN OR_SEED
+export RTL_FILES BUILD REPORTS SYNTH_NETLIST
+
+.PHONY: all synth floorplan scan place picture check_floorplan check_floorplan_case clean_layout
+all: picture
+
+# CONTENT SUMS
+# A stage runs again only when the content of its own inputs, settings or tool version changes,
+# so a fresh checkout reuses what build/ already holds.
+define content_sum
+$(shell mkdir -p $(BUILD)/sums && { cat $(2) | sha256sum; echo '$(3)'; } > $(BUILD)/sums/$(1).new && \
+    if cmp -s $(BUILD)/sums/$(1).new $(BUILD)/sums/$(1); then rm $(BUILD)/sums/$(1).new; \
+    else mv $(BUILD)/sums/$(1).new $(BUILD)/sums/$(1); fi)
+endef
+$(call content_sum,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SDC_COMMON),$(SYNTH_VERSION) $(MACROS) $(NUM_CORES))
+$(call content_sum,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl,$(PNR_VERSION) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) $(TAP_CELL_NAME) $(TAPCELL_DISTANCE) $(IO_PLACER_H) $(IO_PLACER_V) $(ECO_STRIP_WIDTH) $(ECO_STRIP_DENSITY) $(NUM_CORES))
+$(call content_sum,scan,$(FLOW_COMMON) flow/scan_swap.tcl,$(PNR_VERSION) $(NUM_CORES))
+$(call content_sum,place,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl,$(PNR_VERSION) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_L2) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(OR_SEED) $(NUM_CORES))
+$(call content_sum,picture,flow/picture.tcl,$(NUM_CORES))
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(BUILD)/sums/synth
+	@mkdir -p $(LOGS) $(REPORTS)/synth $(dir $@)
+	$(TIMED) $(LOGS)/1_synth.time $(SYNTH_RUN) $(REPORTS)/synth > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	mv $(REPORTS)/synth/tdoa.v $@
+	grep -E "FLOW-040|^cells|^registers|^area" $(LOGS)/1_synth.log
+
+# FLOORPLAN AND SCAN SWAP
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) $(BUILD)/sums/floorplan
+	$(TIMED) $(LOGS)/2_floorplan.time $(PNR_RUN) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+
+scan: $(BUILD)/3_scan.odb
+$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb $(BUILD)/sums/scan
+	$(TIMED) $(LOGS)/3_scan.time $(PNR_RUN) -log $(LOGS)/3_scan.log flow/scan_swap.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/3_scan.log; exit 1; }
+
+# PLACEMENT
+# The placement step ends with the flow checks: an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply stops it.
+place: $(BUILD)/4_place.odb
+$(BUILD)/4_place.odb: $(BUILD)/3_scan.odb $(BUILD)/sums/place
+	STAGE_LOG=$(LOGS)/4_place.log $(TIMED) $(LOGS)/4_place.time $(PNR_RUN) -log $(LOGS)/4_place.log flow/place.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/4_place.log; exit 1; }
+
+picture: $(BUILD)/place.png
+$(BUILD)/place.png: $(BUILD)/4_place.odb $(BUILD)/sums/picture
+	rm -f $@ $(BUILD)/place_full.png
+	$(IMAGE_RUN) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	convert $(BUILD)/place_full.png -colors 8 $@
+
+check_floorplan: $(BUILD)/4_place.odb
+	CHECK_DB=$< $(PNR_RUN) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1 || \
+	    { grep -E "FAILED|chains:|utilization" $(LOGS)/check_floorplan.log; exit 1; }
+	grep -E "chains:|utilization|passed" $(LOGS)/check_floorplan.log
+
+# The check must reject a bank turned away from its channel and a cut scan chain.
+check_floorplan_case: $(BUILD)/4_place.odb
+	! CHECK_DB=$< CHECK_CASE=tests/cases/floorplan/bank_turned_chain_cut.tcl $(PNR_RUN) -log $(LOGS)/check_floorplan_case.log \
+	    scripts/check_floorplan.tcl > /dev/null 2>&1
+	grep -q "FAILED: bank g_trp.2..u_bank.g_buffer.0..u_sram.u_macro does not face" $(LOGS)/check_floorplan_case.log
+	grep -q "FAILED: scan chain [0-9]* does not reach" $(LOGS)/check_floorplan_case.log
+
+# SIMULATION
+# Simulation targets go here.
+
+clean_layout:
+	rm -f $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/place.png

@@ -1,0 +1,54 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD)
+set reports $::env(REPORTS)
+set_thread_count $::env(NUM_CORES)
+
+# LIBRARIES
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+foreach vt {R L SL} {
+    foreach group {INVBUF_%sVT_SS_nldm_220122.lib.gz SIMPLE_%sVT_SS_nldm_211120.lib.gz AO_%sVT_SS_nldm_211120.lib.gz
+                   OA_%sVT_SS_nldm_211120.lib.gz SEQ_%sVT_SS_nldm_220123.lib} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+foreach macro $::env(MACROS) {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+proc read_constraints {} {
+    set ::scan_enable_free 1
+    read_sdc $::env(SDC_FUNC)
+    read_sdc $::env(SDC_COMMON)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Flops of two-flop and reset synchronizers, by the instance names of tdoa_sync and tdoa_reset_sync in the RTL.
+proc synchronizer_flops {} {
+    set names {}
+    foreach file $::env(RTL_FILES) {
+        set handle [open $file]
+        set text [read $handle]
+        close $handle
+        foreach {match instance} [regexp -all -inline {\m(?:tdoa_sync|tdoa_reset_sync)\s*(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(} $text] {
+            lappend names $instance
+        }
+    }
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set path [split [$inst getName] .]
+        foreach name $names {
+            if {[lsearch -glob $path "$name*"] >= 0 && [lsearch -glob $path "$name*"] < [llength $path] - 1} {
+                lappend flops $inst
+                break
+            }
+        }
+    }
+    return $flops
+}

@@ -1,0 +1,58 @@
+source flow/load.tcl
+read_db $build/3_scan.odb
+read_constraints
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# GLOBAL PLACEMENT
+set options [list -density $::env(PLACE_DENSITY) -random_seed $::env(OR_SEED)]
+if {$::env(GPL_TIMING_DRIVEN)} { lappend options -timing_driven }
+if {$::env(GPL_ROUTABILITY_DRIVEN)} { lappend options -routability_driven }
+global_placement {*}$options
+
+source flow/scan_stitch.tcl
+write_db $build/4_1_global.odb
+
+# REPAIR AND LEGALIZATION
+# Ports get buffers, and repair builds the trees of high-fanout nets such as scan_en.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+check_placement -verbose
+
+source flow/flow_checks.tcl
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/place_setup.rpt
+report_worst_slack -max > $reports/place_slack.rpt
+report_tns >> $reports/place_slack.rpt
+report_design_area >> $reports/place_slack.rpt
+
+# The operand read from the outermost bank pairs, TRP 0 in the west and TRP 7 in the east, to the
+# operand registers of each lane, which hold 64 bits a lane.
+set operand_report [open $reports/place_operand.rpt w]
+close $operand_report
+foreach trp {0 7} {
+    set banks [lmap cell [get_cells g_trp*] {
+        if {[get_property $cell ref_name] ne "fakeram7_128x64" || ![string match "g_trp?$trp?.*" [get_full_name $cell]]} continue
+        set cell
+    }]
+    foreach lane {0 1} {
+        set operands [lmap cell [all_registers -cells] {
+            if {![regexp {^u_xbar\.operand_[ab]\[(\d+)\]} [get_full_name $cell] -> bit] || $bit / 64 != $lane} continue
+            set cell
+        }]
+        if {![llength $banks] || ![llength $operands]} { error "no operand path from TRP $trp to lane $lane" }
+        report_checks -path_delay max -from $banks -to $operands -format full_clock_expanded >> $reports/place_operand.rpt
+    }
+}
+
+write_db $build/4_place.odb
+
+# DEF has no soft partial blockage, so the density strips stay in the database only.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+}
+write_def $build/4_place.def
