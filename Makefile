@@ -76,8 +76,10 @@ check_floorplan_case: $(BUILD)/4_place.odb
 	grep -q "FAILED: bank g_trp.2..u_bank.g_buffer.0..u_sram.u_macro does not face" $(LOGS)/check_floorplan_case.log
 	grep -q "FAILED: scan chain [0-9]* does not reach" $(LOGS)/check_floorplan_case.log
 
-# SIMULATION
-# Simulation targets go here.
+# SIMULATION, CHECKS AND CI
+include tests/tests.mk
+-include tools/equivalence.mk
+-include scripts/checks.mk
 
 clean_layout:
 	rm -f $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/place.png

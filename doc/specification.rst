@@ -329,15 +329,16 @@ with none), the solver runs, for the pair ``p = (a, b)`` with delay
    ``acc = 4096 B[k] - sum over j > k of A[k][j] t_j``,
    ``t_k = (acc * r_k) >> 36``, saturated to 16 bits.
 
+5. A TRP is valid when it is in ``R``, present, not the reference, and its
+   pivot did not fail; an invalid TRP reports delay 0 and quality 0.
+
 The matrix scale of 4096 per unit weight, the 16 fractional bits of
 ``l`` and the 36-bit reciprocal keep the solution within about 4/64 of a
 sample of a floating-point weighted least-squares fit, also at the lowest
 weight. With a scale of 256 and 12-bit factors the error reached 80/64 at
-weight 1. The widths that follow: ``A`` within 20 bits, ``r_k`` within 26
+weight 1. The widths follow from these bounds: ``A`` within 20 bits, ``r_k`` within 26
 bits unsigned, ``l`` within 18 bits, ``B`` within 26 bits and ``acc``
 within 40 bits.
-5. A TRP is valid when it is in ``R``, present, not the reference, and its
-   pivot did not fail; an invalid TRP reports delay 0 and quality 0.
 
 Closure residuals and re-solve
 ------------------------------

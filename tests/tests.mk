@@ -1,0 +1,14 @@
+# MODEL AND BENCH
+.PHONY: model_tests function ci
+
+model_tests:
+	python3 -m pytest -q tests/test_model.py
+
+# The sign-off command's function checks on the RTL: the bench runs, coverage and mutants.
+function:
+	signoff run signoff/tdoa.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# CONTINUOUS INTEGRATION
+CI_STEPS = model_tests function place check_floorplan check_floorplan_case equivalence early
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
