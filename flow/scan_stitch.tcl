@@ -36,6 +36,27 @@ proc output_net {flop} {
     return $net
 }
 
+# Removes a net that only ties a port low, with the tie cells and the buffers that fed it.
+proc remove_tie_tree {net} {
+    if {[llength [$net getBTerms]]} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers $iterm } else return
+    }
+    foreach iterm $drivers {
+        set cell [$iterm getInst]
+        set master [[$cell getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} return
+        set inputs {}
+        foreach pin [$cell getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+        }
+        odb::dbInst_destroy $cell
+        foreach input $inputs { remove_tie_tree $input }
+    }
+    odb::dbNet_destroy $net
+}
+
 proc stitch {flops first_chain chains} {
     set sorted [lsort -real -index 1 [lmap flop $flops { list $flop [lindex [$flop getLocation] 1] [lindex [$flop getLocation] 0] }]]
     set count [llength $sorted]
@@ -52,15 +73,12 @@ proc stitch {flops first_chain chains} {
             set previous [output_net $flop]
         }
 
-        # The RTL ties the scan output low; the chain's last flop drives it instead.
+        # The RTL ties the scan output low, and synthesis may have put a port buffer in front of
+        # the tie. The chain's last flop drives the port instead, and the tie and buffer go.
         set scan_out [$::block findBTerm scan_out\[$port\]]
         set tied [$scan_out getNet]
         $scan_out disconnect
-        foreach iterm [$tied getITerms] {
-            set tie [$iterm getInst]
-            if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
-        }
-        if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} { odb::dbNet_destroy $tied }
+        remove_tie_tree $tied
         $scan_out connect $previous
         puts "scan chain $port: [llength $order] flops"
     }

@@ -2,10 +2,13 @@ include = "signoff/tdoa.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/8_final.def"
+
 [files]
 synth = "build/flow/synth/tdoa.v"
-def = "build/flow/final/tdoa.def"
-gds = "build/flow/final/tdoa.gds"
+def = "$layout"
+gds = "build/flow/tdoa.gds"
 
 [[mode]]
 name = "func"
@@ -44,3 +47,19 @@ reason = "flops are swapped to scan cells after the floorplan and stitched after
 scheme = "reset"
 from = ["core_rst_n", "l2_rst_n"]
 reason = "asynchronous reset pins, released through reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_result_fifo.write_pointer", "u_result_fifo.flush_request", "u_result_fifo.read_pointer", "u_result_fifo.flush_answer", "u_result_fifo.read_active"]
+reason = "Gray packet pointers and flush handshake levels of the result FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_result_fifo.header_store*", "u_result_fifo.beat_store*"]
+reason = "packet storage, read on l2_clk only after the write pointer of a committed packet has passed its synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["res_data[48]", "res_data[49]", "res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]", "res_data[55]", "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
+reason = "reserved bits of the result packet, 0 in every beat by the interface"
