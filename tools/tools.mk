@@ -10,3 +10,8 @@ PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # PICTURES
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# SIMULATION
+SIM_TOOL := poppy
+SIM_VERSION := $(shell poppy --version 2>/dev/null | head -1)
+SIM_RUN = SIM_THREADS=$(NUM_CORES) tools/simulate.sh
