@@ -9,6 +9,6 @@ function:
 	signoff run signoff/tdoa.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model_tests function place check_floorplan check_floorplan_case equivalence early
+CI_STEPS = model_tests function place check_floorplan check_floorplan_case check_targets check_targets_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
