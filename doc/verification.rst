@@ -49,6 +49,11 @@ with ``$error``. A passing run ends with ``BENCH PASS``.
   after the pin falls. No beat is taken from that cycle on.
 * ``in_ready`` stays low in the first cycle after ``core_rst_n`` is released
   and rises within 16 cycles.
+* A beat marked in its case file is taken in the first cycle it is offered.
+  The generator marks only beats that the interface lets pass at once: a
+  configuration beat, whatever its ``in_last``, while the skid buffer has
+  room, and a closing beat while no closed occasion waits and the lanes are
+  idle.
 * ``res_valid`` is low at every edge while ``l2_rst_n`` is low, and 10 ps
   after the pin falls.
 * Once ``res_valid`` is high, it stays high with ``res_data`` and
@@ -133,7 +138,18 @@ Runs
        than a later one. The third has a direct path plus a 0.8 echo 10
        samples later on TRP 1 against a single-path TRP 0, and is also
        checked against the true delay (-896 in 1/64 sample, within 8), as
-       is the window-edge TRP 7 (-960). ``res_ready`` is random.
+       is the window-edge TRP 7 (-960). The first two occasions each have
+       a configuration beat with ``in_last`` set and a foreign tag just
+       before their closing beat. Both are marked, the first while a close
+       is allowed and the second while the lanes still hold the first
+       occasion, and so is the first occasion's closing beat. Two more
+       occasions follow. In the fifth, four flat channels peak at lag 0 and
+       the window starts at lag 1, so every pair peaks at its first window
+       sample with a larger neighbour outside and ``D`` < 0. In the sixth,
+       two flat channels at a low level (weight 6) are searched on lags 248
+       to 263 with a threshold of 8. Only rounding residue lies there, and a
+       mismatch between the two whitening pipelines would show as an image
+       of the lag-0 peak at lag 256. ``res_ready`` is random.
      - DR-1, DR-2, R2-1, R2-3
      -
    * - ``sparse_occasions``
@@ -146,7 +162,8 @@ Runs
      - The reference's pairs below the detection threshold, an island
        {5, 6} that only detects its own pair, and TRP 7 with a stronger echo
        that puts its four pairs out of closure, so that all four are dropped
-       and TRP 7 is cut off.
+       and TRP 7 is cut off. Then an island {0, 4} against reference 3, so
+       that TRP 0 too is cut off while its own pair is detected.
      - DR-8
      -
    * - ``framing``
@@ -212,10 +229,11 @@ Case files
 
 ``python3 tests/gen_cases.py`` writes every case file and checks that each
 one does what it is for: the expected present masks, the valid masks of the
-solver cases, the status bits of the framing cases, and the multipath and
-window-edge results within a quarter sample of the true delays. The
-generator is seeded and gives the same files on every run. It must be
-rerun when the model changes.
+solver cases, the status bits of the framing cases, the multipath and
+window-edge results within a quarter sample of the true delays, the first
+window sample as the peak of every pair of the late window, and no detection
+in the image window. The generator is seeded and gives the same files on
+every run. It must be rerun when the model changes.
 
 A channel estimate is the sum of its paths, ``A exp(-j 2 pi k tau / 512)``
 with a random phase per path, plus complex noise, on bins 0 to 407. Bins 408
@@ -229,6 +247,8 @@ rounded to 16 bits. Delays are in samples and may be fractional.
      - Beat file (24 hex digits a line)
    * - 95:88
      - idle cycles before the beat is offered
+   * - 86
+     - the beat must be taken in the first cycle it is offered
    * - 84
      - ``in_cfg``
    * - 80
@@ -246,10 +266,11 @@ files end with a line of ``F`` digits.
 Results
 =======
 
-Run in Verilator (``--binary --timing``, as sign-off builds it) and in the
-team's four-state simulator, with the RTL, the macro models in
-``sim/models`` and the kit's clock-gate cell model. All eleven runs take
-about 3 s together in Verilator.
+We run the benches in Verilator (``--binary --timing``, as sign-off builds
+them) and in the team's four-state simulator, with the RTL, the macro models
+in ``sim/models`` and the kit's clock-gate cell model. All eleven runs pass
+in both, and take 2.9 s together in Verilator as sign-off runs them. In
+Verilator ``reset_start`` also passes from random start seeds 1 to 6.
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +279,8 @@ about 3 s together in Verilator.
      - Result
      - Figures
    * - ``workload``
-     - fails
-     - ``occasion_cycles`` 7,681, ``latency_cycles`` 8,163
+     - passes
+     - ``occasion_cycles`` 7,169, ``latency_cycles`` 8,163
    * - ``nominal_rate``
      - passes
      - ``latency_cycles`` 8,145
@@ -267,12 +288,69 @@ about 3 s together in Verilator.
      - pass
      -
 
-Every packet of ``workload`` matches the model. The run fails only because
-packets complete every 7,681 cycles, 181 more than the specification's
-7,500. ``reset_start`` fails from most random start states, because unit
-assertions in ``tdoa_bank`` and ``tdoa_solver`` fire at the first clock
-edge, before the reset has acted. With assertions off it passes from every
-start state tried.
+Sign-off's bench and coverage checks pass on the RTL. Not run here: the
+gate-level runs, which sign-off runs on these benches.
 
-Not run here: the gate-level runs, coverage and mutants, which sign-off
-runs on these benches.
+Mutants
+=======
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic and
+needs 26 and 14 of them caught. The first draw on these benches caught 24
+and 19. We reproduced each survivor in a copy of the model or of the RTL
+outside the repository, looked for stimulus that changes a packet, and
+checked the new cases against the mutated RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 0
+     - Solver reach: bit 0 of the set inverted after pair (0, 1) in the
+       second step of each cycle
+     - Caught by ``solver_cases`` (island {0, 4} against reference 3, where
+       TRP 0 turns valid). The change puts TRP 0 into the set while it is
+       outside, and takes it out when pair (0, 1) is its only valid pair.
+       Every earlier case had TRP 0 as the reference with several valid
+       pairs, where neither happens.
+   * - 4
+     - Peak search of lane 1: ``curvature > 0`` stuck at 1
+     - Caught by the late window of ``config_changes``. The division then
+       runs on a negative ``D`` and gives a small fraction instead of 0,
+       which moves the TRP delays by one or two units.
+   * - 8
+     - Odd-bin whitening: bit 1 of the x addend of iteration 5 inverted
+       when y >= 0
+     - Caught by the image window of ``config_changes`` (magnitude 19 at
+       lag 256 against at most 2). On ordinary channels it moves about 1%
+       of the low-level bins, and fewer at high levels, by at most 20/4096
+       of a turn, which no packet of the earlier cases showed.
+   * - 18
+     - W8 multiplier: bit 3 of the partial sum 128d + 32d + 16d stuck at 0
+     - Equivalent. The partial sum is 176d, a multiple of 16, so bit 3 is
+       always 0.
+   * - 21
+     - Ingress: a configuration beat marked as a new tag
+     - Caught by the marked closing beat of the first ``config_changes``
+       occasion. The mark clears the close token, so the closing beat
+       behind the configuration beat is held.
+   * - 25
+     - Crossbar: bit 22 of lane operand B inverted
+     - Not observable at the ports. The inverted output also feeds the
+       register's hold path, so the stored bit toggles in every cycle
+       without a load. Bit 22 belongs to bin ``4w+1``, which the lane reads
+       exactly one cycle after each load, when the two inversions cancel.
+       The sample counter advances in every cycle of a live frame, so no
+       input changes that spacing.
+   * - 101
+     - Solver engine: the row and slot counters of the normal equations
+       advance while ``normal_count`` is low
+     - Not observable at the ports. Both counters are cleared in every
+       reach phase, so each pass sees the same sequence, and outside the
+       pass they feed only pipeline stages whose valid bits follow
+       ``normal_count`` and stay low.
+
+With the new cases the same draw gives 28 of 30 (93%) and 19 of 20 caught.
+The three survivors are the three above that no input can reach.

@@ -20,6 +20,7 @@ module tdoa_tb;
   localparam int BEAT_DEPTH = 16384;
   localparam int PACKET_LINES = 1024;
   localparam int ALL = 1 << 30;
+  localparam int PROMPT_BIT = 86;             // beat file: the interface lets this beat pass at once
   localparam longint OPEN = 64'd1 << 40;
 
   // EXPECTED PACKET FATES
@@ -349,6 +350,9 @@ module tdoa_tb;
 
       // handshake of this edge; the pins change only after it, to avoid a race with the DUT's flops
       taken = in_valid && core_seen_ready && core_rst_n;
+      if (checks_on && in_valid && !taken && core_rst_n && !source_hold && beat_memory[beat_next][PROMPT_BIT]) begin
+        fail($sformatf("beat %0d of %s was not taken in the first cycle it was offered", beat_next, segment));
+      end
       if (taken) begin
         accept_beat();
         stall_cycles = 0;
@@ -859,6 +863,10 @@ module tdoa_tb;
     wait_cycle(start + NOMINAL_CYCLES - 2048);
     play(1);
     wait_delivered(4, 30000);
+
+    // late window and image window
+    play(ALL);
+    wait_delivered(6, 30000);
   endtask
 
   task automatic test_sparse_occasions();
@@ -876,7 +884,7 @@ module tdoa_tb;
     sink_open();
     sink_random = 1'b1;
     play(ALL);
-    wait_delivered(3, 25000);
+    wait_delivered(4, 25000);
   endtask
 
   task automatic test_framing();

@@ -60,6 +60,11 @@ def noise_channel(rng, amplitude):
     return channel(rng, [], amplitude, snr_db=0.0)
 
 
+def flat_channel(i, q):
+    """Every used bin at one value: a noiseless path at delay 0."""
+    return [(i, q) if k < USED_BINS else (0, 0) for k in range(model.FRAME)]
+
+
 def random_phases(rng):
     return [cmath.exp(1j * rng.uniform(0, 2 * math.pi)) for _ in range(model.FRAME)]
 
@@ -128,8 +133,14 @@ def empty_occasion(tag, trp=0):
     return [model.Beat(data=0x0123_4567_89AB_CDEF, trp=trp, occ=tag, last=1)]
 
 
-def config(index, value):
-    return model.Beat(data=index << 56 | value, cfg=1)
+def config(index, value, last=0, tag=0):
+    return model.Beat(data=index << 56 | value, cfg=1, last=last, occ=tag)
+
+
+def prompt(beat):
+    """Mark a beat that the interface lets the source hand over in the first cycle it is offered."""
+    beat.prompt = 1
+    return beat
 
 
 # CHECKS OF A CASE'S PURPOSE
@@ -169,7 +180,7 @@ def case_workload(rng):
     return beats
 
 
-def check_workload(packets):
+def check_workload(packets, beats):
     expect_count('workload', packets, 6)
 
 
@@ -181,7 +192,7 @@ def case_nominal_rate(rng):
     return beats
 
 
-def check_nominal_rate(packets):
+def check_nominal_rate(packets, beats):
     expect_count('nominal_rate', packets, 3)
 
 
@@ -189,21 +200,38 @@ EDGE_DELAYS = {0: 20, 1: 12, 2: 14.4, 3: 20, 5: 13, 6: 18, 7: 5}
 MULTIPATH_DELAYS = {0: 30, 2: 14, 3: 12, 4: 10.5, 5: 8, 6: 6, 7: 4}
 MULTIPATH_DIRECT = 16
 MULTIPATH_ECHO = 26
+LATE_TRPS = 0x2D
+LATE_VALUES = {0: (20000, 5000), 2: (-3000, 18000), 3: (12000, -9000), 5: (-15000, -15000)}
+
+# Both values have weight 6 and leave the whitening CORDIC with y >= 0 at iteration 5, where a
+# fault in one of the two pipelines shows as an image of the lag-0 peak at lag 256.
+IMAGE_VALUES = {2: (37, 9), 6: (-36, 9)}
+IMAGE_THRESHOLD = 8
 
 
 def case_config_changes(rng):
-    """New reference, window and thresholds for each occasion, window edges, multipath."""
+    """New reference, window and thresholds for each occasion, window edges, multipath.
+
+    Configuration beats with in_last set sit just before the closing beats of the first two
+    occasions. They close nothing and are taken at once, the first while a close is allowed
+    and the second while the lanes still hold the first occasion. The first occasion's closing
+    beat follows at once and must not wait either.
+    """
     beats = occasion(rng, 4, random_channels(rng), order='sequential')
+    beats[-1:-1] = [prompt(config(REF_TRP, 3, last=1, tag=9))]
+    prompt(beats[-1])
 
     # window -8 to 15, its edges hit by pairs (1,3) and (0,7), TRP 4 with a weaker first path
-    beats += [config(REF_TRP, 3), config(WINDOW_START, 504), config(WINDOW_LENGTH, 24),
+    beats += [config(WINDOW_START, 504), config(WINDOW_LENGTH, 24),
               config(DETECT_THRESHOLD, 96), config(OUTLIER_THRESHOLD, 80)]
     channels = single_path_channels(rng, EDGE_DELAYS)
     channels[4] = channel(rng, [(0.5, 16), (1.0, 19)], 24000)
-    beats += occasion(rng, 5, channels, gaps=3)
+    edge = occasion(rng, 5, channels, gaps=3)
+    edge[-1:-1] = [prompt(config(REF_TRP, 0, last=1, tag=2))]
+    beats += edge
 
     # multipath TRP 1 against a single-path reference
-    beats += [config(REF_TRP, 0), config(WINDOW_START, 0), config(WINDOW_LENGTH, 40),
+    beats += [config(WINDOW_START, 0), config(WINDOW_LENGTH, 40),
               config(DETECT_THRESHOLD, 64), config(OUTLIER_THRESHOLD, 128)]
     channels = single_path_channels(rng, MULTIPATH_DELAYS)
     channels[1] = channel(rng, [(1.0, MULTIPATH_DIRECT), (0.8, MULTIPATH_ECHO)], 20000)
@@ -218,11 +246,35 @@ def case_config_changes(rng):
 
     # the testbench sends this one at the slot rate
     beats += occasion(rng, 7, random_channels(rng), order='interleave')
+
+    # the window starts one lag after the common peak of four flat channels, so D < 0 for every pair
+    beats += [config(REF_TRP, 0), config(TRP_ENABLE, LATE_TRPS), config(WINDOW_START, 1),
+              config(WINDOW_LENGTH, 64), config(DETECT_THRESHOLD, 64), config(OUTLIER_THRESHOLD, 128)]
+    beats += occasion(rng, 8, {trp: flat_channel(*value) for trp, value in LATE_VALUES.items()})
+
+    # two flat channels at a low level, window on lags 248 to 263 where only rounding residue lies
+    beats += [config(REF_TRP, 2), config(TRP_ENABLE, 0x44), config(WINDOW_START, 248),
+              config(WINDOW_LENGTH, 16), config(DETECT_THRESHOLD, IMAGE_THRESHOLD)]
+    beats += occasion(rng, 9, {trp: flat_channel(*value) for trp, value in IMAGE_VALUES.items()})
     return beats
 
 
-def check_config_changes(packets):
-    expect_count('config_changes', packets, 4)
+def late_window_stores(beats):
+    """Window stores of the late-window occasion's pairs."""
+    descriptor, banks = model.split_occasions(beats)[4]
+    stores = {}
+    for a, b in model.PAIRS:
+        if descriptor['present'] >> a & 1 and descriptor['present'] >> b & 1:
+            frame = [model.cross_power(x, y) for x, y in zip(banks[a], banks[b])]
+            stores[(a, b)] = model.window_store(model.ifft_sdf(frame), descriptor['window_start'],
+                                                descriptor['window_length'])
+    return stores
+
+
+def check_config_changes(packets, beats):
+    expect_count('config_changes', packets, 6)
+    expect(sum(1 for beat in beats if beat.cfg and beat.last) == 2,
+           'config_changes: two configuration beats carry in_last')
     expect(fields(packets[1])['ref_trp'] == 3, 'config_changes: second occasion has reference 3')
     expect(fields(packets[3])['ref_trp'] == 5, 'config_changes: a write inside an occasion applies to the next')
 
@@ -238,6 +290,20 @@ def check_config_changes(packets):
         result = trp_result(packets[2], trp)
         expect(result['valid'] and abs(result['delay'] - truth) <= 16,
                f'config_changes: multipath occasion TRP {trp} gives {result}, true {truth}')
+
+    # every pair of the late window peaks at its first sample with a larger neighbour outside
+    for pair, store in late_window_stores(beats).items():
+        best = max(range(1, len(store) - 1), key=lambda index: (store[index], -index))
+        expect(best == 1 and 2 * store[1] - store[0] - store[2] < 0,
+               f'config_changes: late window pair {pair} does not peak at its first sample')
+    late = fields(packets[4])
+    expect(late['present'] == LATE_TRPS and late['valid'] == LATE_TRPS & ~1,
+           f'config_changes: late window valid {late["valid"]:#x}')
+
+    # nothing in the image window reaches the threshold
+    image = fields(packets[5])
+    expect(image['present'] == 0x44 and image['valid'] == 0,
+           f'config_changes: image window valid {image["valid"]:#x}')
 
 
 def case_sparse_occasions(rng):
@@ -259,7 +325,7 @@ def case_sparse_occasions(rng):
     return beats
 
 
-def check_sparse_occasions(packets):
+def check_sparse_occasions(packets, beats):
     expect_count('sparse_occasions', packets, 5)
     present = [fields(packet)['present'] for packet in packets]
     expect(present == [0x00, 0x04, 0x22, 0x60, 0xFF], f'sparse_occasions: present masks {present}')
@@ -292,16 +358,27 @@ def case_solver_cases(rng):
     channels = single_path_channels(rng, OUTLIER_DELAYS)
     channels[7] = channel(rng, OUTLIER_TRP7, 20000)
     beats += occasion(rng, 15, channels)
+
+    # island {0, 4} against reference 3, so that TRP 0 is cut off while its own pair is detected
+    beats += [config(TRP_ENABLE, 0x1F), config(REF_TRP, 3), config(DETECT_THRESHOLD, 300)]
+    channels = single_path_channels(rng, {1: 5, 2: 9, 3: 3})
+    common = random_phases(rng)
+    channels[0] = channel(rng, [(1.0, 7)], 20000, common=common)
+    channels[4] = channel(rng, [(1.0, 4)], 20000, common=common)
+    beats += occasion(rng, 3, channels)
     return beats
 
 
-def check_solver_cases(packets):
-    expect_count('solver_cases', packets, 3)
+def check_solver_cases(packets, beats):
+    expect_count('solver_cases', packets, 4)
     expect(fields(packets[0])['valid'] == 0, 'solver_cases: reference cut off gives no valid TRP')
     expect(fields(packets[1])['valid'] == 0x06, 'solver_cases: island {5, 6} is invalid')
     outlier = fields(packets[2])
     expect(outlier['dropped'] >= 4 and outlier['valid'] == 0x0E,
            f'solver_cases: outlier drop cuts TRP 7 off, dropped {outlier["dropped"]} valid {outlier["valid"]:#x}')
+    island = fields(packets[3])
+    expect(island['present'] == 0x1F and island['valid'] == 0x06,
+           f'solver_cases: island {{0, 4}} against reference 3 gives valid {island["valid"]:#x}')
 
 
 def case_framing(rng):
@@ -313,7 +390,7 @@ def case_framing(rng):
     return beats
 
 
-def check_framing(packets):
+def check_framing(packets, beats):
     expect_count('framing', packets, 3)
     status = [fields(packet)['status'] for packet in packets]
     expect(status[1] & model.STATUS_TAG_CLOSE and status[1] & model.STATUS_OVERFLOW,
@@ -330,7 +407,7 @@ def case_stall_empty(rng):
     return beats
 
 
-def check_stall_empty(packets):
+def check_stall_empty(packets, beats):
     expect_count('stall_empty', packets, 13)
     expect(fields(packets[0])['status'] & model.STATUS_TAG_CLOSE, 'stall_empty: first occasion closed by a tag')
 
@@ -403,8 +480,14 @@ COUNTS = {'reset_core_positions': 32, 'reset_l2_positions': 48, 'reset_sweep': 3
 
 
 # OUTPUT
+PROMPT_BIT = 86
+
+
 def write_case(name, beats, packets):
-    model.write_beats(CASES / f'{name}.beats', beats)
+    with open(CASES / f'{name}.beats', 'w') as handle:
+        for beat in beats:
+            handle.write(f'{model.encode_beat(beat) | getattr(beat, "prompt", 0) << PROMPT_BIT:024X}\n')
+        handle.write(model.BEAT_SENTINEL + '\n')
     model.write_packets(CASES / f'{name}.packets', packets)
 
 
@@ -424,7 +507,7 @@ def main(arguments=None):
         packets = model.run(beats)
         check = getattr(module, f'check_{name}', None)
         if check is not None:
-            check(packets)
+            check(packets, beats)
         else:
             expect_count(name, packets, COUNTS[name])
         write_case(name, beats, packets)

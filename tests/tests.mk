@@ -12,3 +12,13 @@ function:
 CI_STEPS = model_tests function place check_floorplan check_floorplan_case check_targets check_targets_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
+
+# SIGN-OFF
+# The whole rebuild to GDS, the sign-off command and the project's own checks on the final database.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/tdoa.toml $(SIGNOFF_FLAGS); status=$$?; \
+	scripts/run_steps.sh check_targets scan_sim xprop_sim xprop_sim_netlist || status=1; \
+	exit $$status
