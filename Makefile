@@ -9,16 +9,18 @@ REPORTS = $(BUILD)/reports
 RTL_FILES = rtl/tdoa_pkg.sv $(filter-out rtl/tdoa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_COMMON = flow/config.mk flow/load.tcl $(SDC_FUNC) $(SDC_COMMON)
 TIMED = /usr/bin/time -f "%e s, %M KB" -o
+STREAM_VERSION := $(shell klayout -v 2>/dev/null)
 
 export PLATFORM_DIR MACROS NUM_CORES DESIGN_NAME SDC_FUNC SDC_COMMON
 export CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 export TAP_CELL_NAME TAPCELL_DISTANCE IO_PLACER_H IO_PLACER_V ECO_STRIP_WIDTH ECO_STRIP_DENSITY
 export SCAN_CHAINS_CORE SCAN_CHAINS_L2 PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN OR_SEED
+export GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN OR_SEED ROUTE_CORES
 export RTL_FILES BUILD REPORTS SYNTH_NETLIST
 
-.PHONY: all synth floorplan scan place picture check_floorplan check_floorplan_case clean_layout
-all: picture
+.PHONY: all synth floorplan scan place picture cts groute route final gds final_picture check_floorplan \
+    check_floorplan_case clean_layout
+all: picture gds final_picture
 
 # CONTENT SUMS
 # A stage runs again only when the content of its own inputs, settings or tool version changes,
@@ -33,6 +35,12 @@ $(call content_sum,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl,$(PN
 $(call content_sum,scan,$(FLOW_COMMON) flow/scan_swap.tcl,$(PNR_VERSION) $(NUM_CORES))
 $(call content_sum,place,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl,$(PNR_VERSION) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_L2) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(OR_SEED) $(NUM_CORES))
 $(call content_sum,picture,flow/picture.tcl,$(NUM_CORES))
+$(call content_sum,cts,$(FLOW_COMMON) flow/cts.tcl flow/repair_reports.tcl,$(PNR_VERSION) $(ROUTE_CORES))
+$(call content_sum,groute,$(FLOW_COMMON) flow/global_route.tcl flow/repair_reports.tcl,$(PNR_VERSION) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_CORES))
+$(call content_sum,route,$(FLOW_COMMON) flow/route.tcl,$(PNR_VERSION) $(ROUTE_CORES))
+$(call content_sum,final,$(FLOW_COMMON) flow/final.tcl flow/repair_reports.tcl,$(PNR_VERSION) $(ROUTE_CORES))
+$(call content_sum,gds,flow/stream.py,$(STREAM_VERSION))
+$(call content_sum,final_picture,flow/picture.tcl,$(NUM_CORES))
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -61,8 +69,49 @@ $(BUILD)/4_place.odb: $(BUILD)/3_scan.odb $(BUILD)/sums/place
 picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(BUILD)/4_place.odb $(BUILD)/sums/picture
 	rm -f $@ $(BUILD)/place_full.png
-	$(IMAGE_RUN) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	PICTURE_DEF=$(BUILD)/4_place.def PICTURE_FILE=$(BUILD)/place_full.png \
+	    $(IMAGE_RUN) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 	convert $(BUILD)/place_full.png -colors 8 $@
+
+# CLOCK TREE, ROUTING AND FILL
+# These stages run on ROUTE_CORES threads, pinned like the others so that a rebuild repeats. Each
+# starts from the database of the stage before, because the density strips live only there.
+cts: $(BUILD)/5_cts.odb
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(BUILD)/sums/cts
+	NUM_CORES=$(ROUTE_CORES) $(TIMED) $(LOGS)/5_cts.time $(PNR_RUN_ROUTE) -log $(LOGS)/5_cts.log flow/cts.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/5_cts.log; exit 1; }
+	cat $(REPORTS)/cts_slack.rpt $(REPORTS)/cts_cells.rpt
+
+# Global routing stops with an error on any overflow.
+groute: $(BUILD)/6_groute.odb
+$(BUILD)/6_groute.odb: $(BUILD)/5_cts.odb $(BUILD)/sums/groute
+	NUM_CORES=$(ROUTE_CORES) $(TIMED) $(LOGS)/6_groute.time $(PNR_RUN_ROUTE) -log $(LOGS)/6_groute.log flow/global_route.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/6_groute.log; exit 1; }
+	cat $(REPORTS)/groute_slack.rpt $(REPORTS)/groute_cells.rpt
+
+route: $(BUILD)/7_route.odb
+$(BUILD)/7_route.odb: $(BUILD)/6_groute.odb $(BUILD)/sums/route
+	NUM_CORES=$(ROUTE_CORES) $(TIMED) $(LOGS)/7_route.time $(PNR_RUN_ROUTE) -log $(LOGS)/7_route.log flow/route.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/7_route.log; exit 1; }
+	cat $(REPORTS)/route_summary.rpt
+
+final: $(BUILD)/8_final.odb
+$(BUILD)/8_final.odb: $(BUILD)/7_route.odb $(BUILD)/sums/final
+	NUM_CORES=$(ROUTE_CORES) $(TIMED) $(LOGS)/8_final.time $(PNR_RUN_ROUTE) -log $(LOGS)/8_final.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/8_final.log; exit 1; }
+	cat $(REPORTS)/final_slack.rpt $(REPORTS)/final_cells.rpt
+
+# The GDS is merged from the final DEF and the cell libraries' layouts. The macros have none and stay
+# empty cells.
+gds: $(BUILD)/$(DESIGN_NAME).gds
+$(BUILD)/$(DESIGN_NAME).gds: $(BUILD)/8_final.odb $(BUILD)/sums/gds
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream.py -rd def_file=$(BUILD)/8_final.def -rd gds_file=$@ \
+	    > $(LOGS)/9_gds.log 2>&1 || { tail -20 $(LOGS)/9_gds.log; exit 1; }
+	tail -1 $(LOGS)/9_gds.log
+
+final_picture: $(BUILD)/final.png
+$(BUILD)/final.png: $(BUILD)/8_final.odb $(BUILD)/sums/final_picture
+	rm -f $@ $(BUILD)/final_full.png
+	PICTURE_DEF=$(BUILD)/8_final.def PICTURE_FILE=$(BUILD)/final_full.png \
+	    $(IMAGE_RUN) -log $(LOGS)/final_picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/final_picture.log; exit 1; }
+	convert $(BUILD)/final_full.png -colors 8 $@
 
 check_floorplan: $(BUILD)/4_place.odb
 	CHECK_DB=$< $(PNR_RUN) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null 2>&1 || \
@@ -79,7 +128,8 @@ check_floorplan_case: $(BUILD)/4_place.odb
 # SIMULATION, CHECKS AND CI
 include tests/tests.mk
 -include tools/equivalence.mk
+include flow/handoff.mk
 -include scripts/checks.mk
 
 clean_layout:
-	rm -f $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/place.png
+	rm -f $(BUILD)/[2-8]_* $(BUILD)/place.png $(BUILD)/final.png $(BUILD)/$(DESIGN_NAME).gds

@@ -10,30 +10,50 @@ integration needs beyond :doc:`interface`.
 Views
 =====
 
-``make handoff`` builds every view from the repository into
-``build/handoff/``. The base and the ECO revision are built side by side.
+``make handoff`` writes every view into ``build/handoff/`` from the final
+database and the flow's GDS. Every view is taken from the same run.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Notes
    * - layout
      - ``tdoa.gds``
+     - the SRAM macros are empty cells, merged at the SoC
    * - abstract
      - ``tdoa.lef``
+     - pins on the edges (M5, M6, M7), supply pins on M8, M1 to M8 obstructed
    * - timing models
      - ``tdoa_ss.lib``, ``tdoa_tt.lib``, ``tdoa_ff.lib``
+     - functional mode
    * - netlist
-     - ``tdoa.v`` (with scan chains)
+     - ``tdoa.v``, ``tdoa_pg.v`` (with supply pins)
+     - with scan chains, fillers left out
    * - parasitics
      - ``tdoa.spef``
+     - one RC model serves every corner
    * - constraints
      - ``tdoa_func.sdc``, ``tdoa_shift.sdc``
+     - port reference pins resolved
 
-The timing views are written one corner per session, from an SDC without
-the outside driving cell, because a view written with several corners
-loaded carries the slow clock-to-output into the fast view.
+We write each timing model in a session with one corner loaded, from
+``tdoa_model.sdc``, which is the functional SDC without ``set_driving_cell``.
+With several corners loaded the fast model takes the slow clock-to-output,
+and a driving cell on the clock port is counted into every arc. The macros
+have a typical view only, derated by 10%, so the slow and fast models are
+estimates where a path ends at a macro.
+
+The port budgets count from the clock's mean arrival at the block's
+registers. In the SDCs of ``build/handoff/`` that arrival is given as the
+register nearest to it on this layout (``-reference_pin``), with propagated
+clocks, so they read without the sign-off helper. That register changes
+with every layout.
+
+The netlist and the SPEF use the same net names. Extraction stops on any
+short or open, and ``make handoff`` then fails before the SPEF, SDCs and
+timing models are written.
 
 Clocks and resets
 =================

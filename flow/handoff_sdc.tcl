@@ -1,0 +1,59 @@
+set handoff $::env(HANDOFF)
+set design $::env(DESIGN_NAME)
+set mode $::env(HANDOFF_MODE)
+set mode_files [list $::env(HANDOFF_MODE_SDC) $::env(SDC_COMMON)]
+
+# Both sign-off corners are loaded, so that each reference register is the one nearest the mean
+# arrival at either corner.
+set timing_corners {slow fast}
+source flow/load.tcl
+read_db $handoff/$design.odb
+foreach corner $timing_corners {
+    read_spef -corner $corner $handoff/$design.spef
+}
+set ::clock_tree_built 1
+foreach file $mode_files {
+    read_sdc $file
+}
+
+# MODE FILE AND COMMON FILE
+set text ""
+foreach file $mode_files {
+    set handle [open $file]
+    append text [read $handle] "\n"
+    close $handle
+}
+
+# PORT REFERENCE PINS
+# Each port budget counts from the clock's mean arrival at the registers, which only the sign-off
+# helper measures. The helper is replaced by the register that it picks on this layout, and the
+# clocks are propagated as they are behind a built tree.
+if {[regsub -line {^source \S*/sdc\.tcl$} $text {set_propagated_clock [all_clocks]} text] != 1} {
+    error "$mode: no single line sources the sign-off helper"
+}
+set clocks [lsort -unique [lmap {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] { set clock }]]
+if {![llength $clocks]} {
+    error "$mode: no port budget counts from a mean clock arrival"
+}
+set replacements {}
+foreach clock $clocks {
+    set words [at_mean_arrival $clock]
+    if {[llength $words] != 4} {
+        error "$mode: $clock has no reference register, so its tree is not propagated"
+    }
+    set pin [get_full_name [lindex $words 3]]
+    if {[llength [get_pins $pin]] != 1} {
+        error "$mode: the reference pin $pin of $clock does not read back as one pin"
+    }
+    puts "$mode: $clock ports count from $pin"
+    lappend replacements "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
+}
+set text [string map $replacements $text]
+if {[regexp {at_mean_arrival|mean_clock_arrival} $text]} {
+    error "$mode: a call of the sign-off helper is left"
+}
+
+set handle [open $handoff/${design}_$mode.sdc w]
+puts $handle "# $mode mode: [join $mode_files { and }], port reference pins taken from this layout\n"
+puts -nonewline $handle $text
+close $handle
