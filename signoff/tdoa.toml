@@ -18,6 +18,20 @@ sdc = ["constraints/func.sdc", "constraints/tdoa.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/tdoa.sdc"]
 
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# The specification budgets in_* and res_* in functional mode only. The scan ports get a fifth of their
+# chain clock's period on each side, and the functional ports keep their budgets in shift mode.
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 0.18]
+output_ns = [0.0, 0.18]
+
+[[timing.port]]
+name = ["in_*", "res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
 # MACROS
 [[macro]]
 name = "fakeram7_128x64"
