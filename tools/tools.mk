@@ -7,6 +7,7 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 PNR_TOOL := laypnr
 PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit
+PNR_RUN_ROUTE = $(PNR_TOOL) -no_init -no_splash -threads $(ROUTE_CORES) -exit
 
 # PICTURES
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_CORES) -exit
