@@ -92,9 +92,12 @@ $(BUILD)/7_route.odb: $(BUILD)/6_groute.odb $(BUILD)/sums/route
 	NUM_CORES=$(ROUTE_CORES) $(TIMED) $(LOGS)/7_route.time $(PNR_RUN_ROUTE) -log $(LOGS)/7_route.log flow/route.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/7_route.log; exit 1; }
 	cat $(REPORTS)/route_summary.rpt
 
+# The database is written before extraction, which drops the router's patches, so a failure later in
+# the step removes it again.
 final: $(BUILD)/8_final.odb
 $(BUILD)/8_final.odb: $(BUILD)/7_route.odb $(BUILD)/sums/final
-	NUM_CORES=$(ROUTE_CORES) $(TIMED) $(LOGS)/8_final.time $(PNR_RUN_ROUTE) -log $(LOGS)/8_final.log flow/final.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/8_final.log; exit 1; }
+	NUM_CORES=$(ROUTE_CORES) $(TIMED) $(LOGS)/8_final.time $(PNR_RUN_ROUTE) -log $(LOGS)/8_final.log flow/final.tcl > /dev/null 2>&1 || \
+	    { rm -f $@; tail -30 $(LOGS)/8_final.log; exit 1; }
 	cat $(REPORTS)/final_slack.rpt $(REPORTS)/final_cells.rpt
 
 # The GDS is merged from the final DEF and the cell libraries' layouts. The macros have none and stay
@@ -109,7 +112,7 @@ $(BUILD)/$(DESIGN_NAME).gds: $(BUILD)/8_final.odb $(BUILD)/sums/gds
 final_picture: $(BUILD)/final.png
 $(BUILD)/final.png: $(BUILD)/8_final.odb $(BUILD)/sums/final_picture
 	rm -f $@ $(BUILD)/final_full.png
-	PICTURE_DEF=$(BUILD)/8_final.def PICTURE_FILE=$(BUILD)/final_full.png \
+	PICTURE_DEF=$(BUILD)/8_final.def PICTURE_FILE=$(BUILD)/final_full.png PICTURE_CLOCKS=1 \
 	    $(IMAGE_RUN) -log $(LOGS)/final_picture.log flow/picture.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/final_picture.log; exit 1; }
 	convert $(BUILD)/final_full.png -colors 8 $@
 

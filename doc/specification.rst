@@ -17,6 +17,13 @@ and registers is specified in :doc:`interface`. The reference model
 (``model/tdoa_model.py``) implements every formula in this document bit for
 bit and is the source of the testbench's expected results.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``f480913``. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+outline above is fixed from the area of this RTL after the scan swap.
+
 Units
 =====
 
@@ -439,7 +446,27 @@ Floorplan
 =========
 
 The outline is 5:1 between the channel-estimation cluster (south) and the L2
-cluster (north), at 50% utilization. The 16 banks lie in the south band in
+cluster (north), at 50% utilization. It is sized from the measured area after
+the scan swap, with taps, at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells after the scan swap
+     - 11,171 um2
+   * - taps
+     - 154 um2
+   * - macros (16 banks, 4 delay-line macros, 2 solver stores)
+     - 6,984 um2
+   * - core at 50%
+     - 428.544 x 85.590 um, 36,679 um2
+   * - die, with a 2 um margin
+     - 432.648 x 89.910 um, 38,899 um2
+
+The clock tree, hold buffers and timing repair add about 3 points of
+utilization (52.8% in the final layout). The 16 banks lie in the south band in
 eight pairs by TRP, the two buffers of a TRP mirrored about a shared pin
 channel that holds the occasion select and the first repeaters; TRPs 0 to 3
 lie west of the centre and 4 to 7 east. The ingress sits in the south
@@ -474,7 +501,8 @@ Timing budget of the operand read
      - 539
 
 The farthest bank is about 255 um from lane 1, so the operand wire is the
-critical path of the block.
+critical path of the block. In the first placement the operand reads from
+the banks of TRP 0 and TRP 7 had +161 to +223 ps of slack at SS.
 
 Clock tree
 ==========

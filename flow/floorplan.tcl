@@ -77,8 +77,28 @@ proc macros_of {master_name pattern} {
     return $found
 }
 proc on_sites {width} { expr {$::site_width * ceil($width / $::site_width - 1e-6)} }
+
+# A mirrored macro's pins face east, and the inner edge of its pin column goes on an M5 track. At
+# some other offsets the router reached a fakeregfile's pins with vias that came within spacing of
+# the macro's own M4 obstruction, and left over 200 markers.
+set m5_tracks [[$block findTrackGrid [[$db getTech] findLayer M5]] getGridX]
+set m5_offset [microns [lindex $m5_tracks 0]]
+set m5_pitch [microns [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]]
+proc pin_depth {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} { return [microns [[$mterm getBBox] xMax]] }
+    }
+}
 proc place {inst x y orientation} {
-    set x [expr {$::site_width * round($x / $::site_width)}]
+    set master [$inst getMaster]
+    set width [microns [$master getWidth]]
+    if {$orientation eq "MY"} {
+        set inner [expr {$x + $width - [pin_depth $master]}]
+        set track [expr {$::m5_offset + $::m5_pitch * ceil(($inner - $::m5_offset) / $::m5_pitch - 1e-6)}]
+        set x [expr {$track - $width + [pin_depth $master]}]
+    } else {
+        set x [expr {$::site_width * round($x / $::site_width)}]
+    }
     set y [expr {$::row_height * floor($y / $::row_height + 1e-6)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
@@ -91,13 +111,15 @@ set bank_width [on_sites [microns [[$db findMaster fakeram7_128x64] getWidth]]]
 set bank_height [microns [[$db findMaster fakeram7_128x64] getHeight]]
 set pin_channel 8.0
 set pair_width [expr {2 * $bank_width + $pin_channel}]
+set pair_spacing 0.54                                   ;# backs of neighbouring pairs, clear of M4 spacing
+set pair_pitch [expr {$pair_width + $pair_spacing}]
 set ingress_gap 40.0
-set half_gap [on_sites [expr {($core_right - $core_left - $ingress_gap - 8 * $pair_width) / 2 - $site_width}]]
+set half_gap [on_sites [expr {($core_right - $core_left - $ingress_gap - 8 * $pair_width - 6 * $pair_spacing) / 2 - $site_width}]]
 if {$half_gap < 14} { error "the core is too narrow for the bank pairs: a gap of $half_gap um is left in each half" }
 foreach entry $banks {
     lassign $entry trp buffer inst
     set side [expr {$trp < 4 ? $trp : 7 - $trp}]
-    set offset [expr {$side * $pair_width + ($side >= 2 ? $half_gap : 0)}]
+    set offset [expr {$side * $pair_pitch + ($side >= 2 ? $half_gap : 0)}]
     if {$trp < 4} {
         set pair_left [expr {$core_left + $offset}]
     } else {
@@ -174,6 +196,12 @@ set_io_pin_constraint -pin_names $ingress_pins \
 set_io_pin_constraint -pin_names $result_pins \
     -region top:[expr {$centre - $solver_gap / 2 + 1}]-[expr {$centre + $solver_gap / 2 - 1}]
 set_io_pin_constraint -pin_names $west_pins -region left:*
+
+# core_clk enters at mid-height, where its spine runs east. l2_clk enters near the north end of the
+# west edge, the shortest way to the read side of the result FIFO under the result pins.
+set die_top [microns [[$block getDieArea] yMax]]
+place_pin -pin_name core_clk -layer $::env(IO_PLACER_H) -location [list 0 [expr {$die_top / 2}]] -force_to_die_boundary
+place_pin -pin_name l2_clk -layer $::env(IO_PLACER_H) -location [list 0 [expr {$core_top - 6}]] -force_to_die_boundary
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 
 # TAPS

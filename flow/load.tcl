@@ -11,14 +11,23 @@ foreach vt {R L SL} {
 foreach macro $::env(MACROS) {
     read_lef $platform/lef/$macro.lef
 }
-foreach vt {R L SL} {
-    foreach group {INVBUF_%sVT_SS_nldm_220122.lib.gz SIMPLE_%sVT_SS_nldm_211120.lib.gz AO_%sVT_SS_nldm_211120.lib.gz
-                   OA_%sVT_SS_nldm_211120.lib.gz SEQ_%sVT_SS_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+
+# Placement times the slow corner alone. The stages from the clock tree on set timing_corners to
+# {slow fast} before they source this file. The macros have one typical view, read at both corners.
+if {![info exists timing_corners]} { set timing_corners slow }
+if {[llength $timing_corners] > 1} { define_corners {*}$timing_corners }
+foreach corner $timing_corners {
+    set process [dict get {slow SS fast FF} $corner]
+    set scene [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {R L SL} {
+        foreach group {INVBUF_%sVT_%s_nldm_220122.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz AO_%sVT_%s_nldm_211120.lib.gz
+                       OA_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib} {
+            read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $process]
+        }
     }
-}
-foreach macro $::env(MACROS) {
-    read_liberty $platform/lib/NLDM/$macro.lib
+    foreach macro $::env(MACROS) {
+        read_liberty {*}$scene $platform/lib/NLDM/$macro.lib
+    }
 }
 
 proc read_constraints {} {

@@ -6,11 +6,14 @@ foreach vt {R L SL} {
 foreach macro $::env(MACROS) {
     read_lef $platform/lef/$macro.lef
 }
-read_def $::env(BUILD)/4_place.def
+read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins only: the grid and the nets would hide the placement.
-save_image -resolution 0.15 \
-    -display_option {Nets/* false} \
+# Cells, macros and pins, and the clock nets once they are routed. The grid and the signal nets
+# would hide the placement.
+set options [list -display_option {Nets/* false} \
     -display_option {Instances/Physical/* false} \
-    -display_option {Misc/Instances/* false} \
-    $::env(BUILD)/place_full.png
+    -display_option {Misc/Instances/* false}]
+if {[info exists ::env(PICTURE_CLOCKS)]} {
+    lappend options -display_option {Nets/Clock true}
+}
+save_image -resolution 0.15 {*}$options $::env(PICTURE_FILE)

@@ -3,7 +3,10 @@ Runs
 ====
 
 One row per layout run that decided something. Slack is at SS with 5% OCV and
-25 ps setup uncertainty; hold at FF with 5 ps. Records of single runs sit
+25 ps setup uncertainty; hold at FF with 5 ps. From the routed runs on, slack
+is the sign-off figure of the slack, electrical and clocks checks, with the
+flow's own figure at final in brackets. DRC counts the router's markers, and
+cell area counts cells and taps without fill. Records of single runs sit
 beside this file.
 
 .. list-table::
@@ -27,3 +30,48 @@ beside this file.
      - not routed
      - not routed
      - 11,325
+   * - ``route-1`` first pass to GDS
+     - uncommitted
+     - GDS, partial sign-off
+     - +20.7 (global route -6)
+     - 0
+     - +8.3 (global route +12)
+     - 0
+     - 409
+     - 12,609
+   * - ``route-2`` macro clock buffers, pin edges on tracks
+     - uncommitted
+     - GDS, partial sign-off
+     - +32.5 (flow +26.1)
+     - 0
+     - +10.4 (flow +3.9)
+     - 0
+     - 0
+     - 12,506
+   * - ``route-3`` clock pins placed by script
+     - uncommitted
+     - GDS, partial sign-off
+     - +40.7 (flow +29.7)
+     - 0
+     - +2.4 (flow -4.9)
+     - 0
+     - 0
+     - 12,509
+   * - ``route-4`` SLVT clock tree
+     - uncommitted
+     - GDS, partial sign-off
+     - +37.6 (flow +3.5)
+     - 0
+     - +11.9 (flow +11.5)
+     - 0
+     - 0
+     - 12,497
+   * - ``route-5`` denser M7 and M8 grid
+     - uncommitted
+     - GDS, partial sign-off
+     - +40.6 (flow +32.3)
+     - 0
+     - +9.9 (flow +0.7)
+     - 0
+     - 0
+     - 12,400

@@ -66,9 +66,20 @@ foreach inst [$block getInsts] {
 if {$core_area <= 0 || $cell_count == 0} { error "cannot read the core area or the cells of $::env(CHECK_DB)" }
 
 # UTILIZATION
+# The outline is sized from the area after the scan swap, taps included, so the 50% target is judged
+# before the clock tree. Tree and repair buffers add to the figure later, which is then only printed.
+set tree_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} { incr tree_buffers }
+}
 set utilization [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-result utilization [format "%.1f %%" $utilization] "50 +- 2 %" [expr {abs($utilization - 50) <= 2 ? "PASS" : "FAIL"}] \
-    [format "(cells %.0f, taps %.0f, macros %.0f of %.0f um2)" $cell_area $tap_area $macro_area $core_area]
+set utilization_note [format "(cells %.0f, taps %.0f, macros %.0f of %.0f um2)" $cell_area $tap_area $macro_area $core_area]
+if {$tree_buffers} {
+    result utilization [format "%.1f %%" $utilization] "figure" FIGURE "$utilization_note, after the clock tree and repair"
+} else {
+    result utilization [format "%.1f %%" $utilization] "50 +- 2 %" [expr {abs($utilization - 50) <= 2 ? "PASS" : "FAIL"}] \
+        $utilization_note
+}
 
 # THRESHOLD VOLTAGE
 set slvt_share [expr {100.0 * $slvt_count / $cell_count}]

@@ -4,11 +4,12 @@ patience = 3
 
 [vars]
 layout = "build/flow/8_final.def"
+gds_file = "build/flow/tdoa.gds"
 
 [files]
 synth = "build/flow/synth/tdoa.v"
 def = "$layout"
-gds = "build/flow/tdoa.gds"
+gds = "$gds_file"
 
 [[mode]]
 name = "func"

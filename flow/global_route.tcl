@@ -1,0 +1,40 @@
+set timing_corners {slow fast}
+source flow/load.tcl
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# GLOBAL ROUTE
+# Congestion is judged here, before detailed routing. The route must end without overflow, or the
+# step stops with an error.
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/groute_before_repair.rpt
+report_tns >> $reports/groute_before_repair.rpt
+report_worst_slack -min >> $reports/groute_before_repair.rpt
+
+# REPAIR ON ROUTED ESTIMATES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 12
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/groute_slack.rpt
+report_tns >> $reports/groute_slack.rpt
+report_worst_slack -min >> $reports/groute_slack.rpt
+report_tns -min >> $reports/groute_slack.rpt
+report_design_area >> $reports/groute_slack.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/groute_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/groute_hold.rpt
+
+source flow/repair_reports.tcl
+report_repairs groute
+
+write_db $build/6_groute.odb
