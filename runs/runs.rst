@@ -31,7 +31,7 @@ beside this file.
      - not routed
      - 11,325
    * - ``route-1`` first pass to GDS
-     - uncommitted
+     - before ``ef9b363``
      - GDS, partial sign-off
      - +20.7 (global route -6)
      - 0
@@ -40,7 +40,7 @@ beside this file.
      - 409
      - 12,609
    * - ``route-2`` macro clock buffers, pin edges on tracks
-     - uncommitted
+     - before ``ef9b363``
      - GDS, partial sign-off
      - +32.5 (flow +26.1)
      - 0
@@ -49,7 +49,7 @@ beside this file.
      - 0
      - 12,506
    * - ``route-3`` clock pins placed by script
-     - uncommitted
+     - before ``ef9b363``
      - GDS, partial sign-off
      - +40.7 (flow +29.7)
      - 0
@@ -58,7 +58,7 @@ beside this file.
      - 0
      - 12,509
    * - ``route-4`` SLVT clock tree
-     - uncommitted
+     - before ``ef9b363``
      - GDS, partial sign-off
      - +37.6 (flow +3.5)
      - 0
@@ -67,7 +67,7 @@ beside this file.
      - 0
      - 12,497
    * - ``route-5`` denser M7 and M8 grid
-     - uncommitted
+     - ``ef9b363``
      - GDS, partial sign-off
      - +40.6 (flow +32.3)
      - 0
@@ -75,3 +75,21 @@ beside this file.
      - 0
      - 0
      - 12,400
+   * - ``signoff-1`` whole sign-off of route-4
+     - ``adbe7e1``
+     - sign-off: FAIL (ir 3.68%)
+     - +37.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 12,330
+   * - ``signoff-2`` whole sign-off of route-5
+     - ``ef9b363``
+     - sign-off: PASS
+     - +40.6
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 12,234
