@@ -48,3 +48,24 @@ placement, grid, macros, routing, DRC and LVS checks pass as well. The DRC
 deck ran on 80 of 396 windows, and its markers in rules that stock blocks
 also break rose from 40,297 in 13 rules to 83,218 in 14, which it does not
 judge. The drop of the new grid was not measured in this run.
+
+Hold at the macro inputs
+------------------------
+
+The review's finding on hold at the macro inputs (DR-9) asked for hold at FF
+on every macro input pin, listed by slack. The flow writes that list after
+repair (``build/flow/reports/macro_pin_hold.rpt``, 1,484 pins, with the hold
+uncertainty of 5 ps). Every pin meets; the closest are the write-data pins
+of the banks, whose data flops sit next to them:
+
+.. code-block:: text
+
+   Endpoint                                                                 Required  Actual   Slack
+   g_trp[1].u_bank.g_buffer[1].u_sram.u_macro/wd_in[38] (fakeram7_128x64)  230.94  241.82   10.88 (MET)
+   g_trp[1].u_bank.g_buffer[1].u_sram.u_macro/wd_in[4] (fakeram7_128x64)   230.94  242.11   11.18 (MET)
+   g_trp[1].u_bank.g_buffer[1].u_sram.u_macro/wd_in[1] (fakeram7_128x64)   230.94  242.27   11.33 (MET)
+   g_trp[6].u_bank.g_buffer[1].u_sram.u_macro/wd_in[56] (fakeram7_128x64)  231.05  242.51   11.47 (MET)
+   g_trp[6].u_bank.g_buffer[1].u_sram.u_macro/wd_in[59] (fakeram7_128x64)  231.05  242.70   11.65 (MET)
+
+Sign-off read the same worst pin at +9.87 ps (``wd_in[4]``). With the ECO's
+10 ps of hold uncertainty these pins keep about +5 ps.
