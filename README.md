@@ -17,8 +17,9 @@ The base revision is **signed off**: the sign-off command gave SIGNOFF PASS
 (28 checks passed, none open) on the layout run `route-5`, with the flow of
 commit `ef9b363` and the RTL frozen at `f480913`. The run is recorded in
 [runs/signoff-2.rst](runs/signoff-2.rst) and `runs/signoff.csv`. The project's
-own checks pass on the same database. The hold and transition ECO revision
-has not been started.
+own checks pass on the same database. The block is flat, so flat timing
+across a hierarchy does not apply. The hold and transition ECO revision has
+not been started.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
