@@ -507,22 +507,28 @@ the banks of TRP 0 and TRP 7 had +161 to +223 ps of slack at SS.
 Clock tree
 ==========
 
-``core_clk`` enters at the west edge and runs along a spine at mid-height
-with branches north and south. The bank and FFT macros' clock pins hang on
-the register tree, so that the operand path is not charged with macro
-skew. Clock transition is at most 60 ps. ``l2_clk`` runs from the west edge
-to the FIFO read side. There is one clock gate per lane, one for the solver
-and one for the ingress whitening datapath, each with its test enable on
-``scan_en``.
+``core_clk`` enters at mid-height on the west edge, and its trunk runs east
+along the middle of the core with branches north and south. The bank and
+FFT macros' clock pins hang on the register tree, not on a separate macro
+tree, so that the operand path is not charged with macro skew. Each macro
+clock pin (25 fF) gets its own leaf buffer, fed from the parent of the
+nearest register leaf, because four of them on one leaf gave 166 ps of
+slew. The tree uses SLVT buffers, which shortened the insertion delay to
+about 280 ps at SS. Clock transition is at most 60 ps. ``l2_clk`` enters near
+the north end of the west edge, the shortest way to the FIFO read side.
+There is one clock gate per lane, one for the solver and one for the ingress
+whitening datapath, each with its test enable on ``scan_en``.
 
 Power
 =====
 
-M1 and M2 rails, M5 and M6 straps over the core (M5 crosses the macros and
-meets their M4 supply pins) and a coarse M7/M8 mesh whose M8 straps are the
-block's supply pins. The static drop limit is 2% per rail. Macros count
-1.2 mW per bank, 1.6 mW per FFT macro and 0.3 mW per solver store, 26.2 mW
-in all.
+M1 and M2 rails, M5 and M6 straps every 5.4 um over the core (M5 crosses the
+macros and meets their M4 supply pins), M7 straps every 5.4 um and M8 straps
+every 10.8 um; the M8 straps are the block's supply pins. The static drop
+limit is 2% per rail. Macros count 1.2 mW per bank, 1.6 mW per FFT macro and
+0.3 mW per solver store, 26.2 mW in all. With M7 and M8 straps every 21.6 um
+the drop reached 3.7% at the FFT macros, whose current crossed up to 20 um of
+M6 to the nearest M7 strap.
 
 Scan
 ====
