@@ -8,7 +8,7 @@ concrete cases through it and reported only faults they could show. A
 second round of cases came later from reading the plan and the
 requirements. Every finding is listed here with the fix now in the
 specification and the test or run that covers it. Test names are runs of
-the top-level testbench (``+test=NAME``, see :doc:`verification`) unless
+the top-level testbench (``+test=NAME``, see *Verification*) unless
 they name a unit bench or a layout run.
 
 First review

@@ -7,8 +7,8 @@ keeps the configuration registers, whitens both bins of every data beat and
 writes them into the bank buffer that is filling. It also keeps the
 bookkeeping of the two occasion buffers and hands each closed occasion to the
 scheduler with its descriptor. The rules it implements are in
-:doc:`specification` (Whitening, Occasions and bank buffers, Ingress
-admission) and :doc:`interface` (Input stream, Occasions, Resets).
+*Balclutha-TDOA block specification* (Whitening, Occasions and bank buffers, Ingress
+admission) and *Balclutha-TDOA interface* (Input stream, Occasions, Resets).
 
 .. list-table::
    :header-rows: 1

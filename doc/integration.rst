@@ -5,7 +5,7 @@ Integration notes
 ``tdoa`` is a flat hard block for the DU baseband. The SoC places four
 copies, one per 100 MHz carrier, each between the channel-estimation
 cluster (south) and the L2 cluster (north). These notes give what chip
-integration needs beyond :doc:`interface`.
+integration needs beyond *Balclutha-TDOA interface*.
 
 Views
 =====

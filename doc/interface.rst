@@ -4,7 +4,7 @@ Balclutha-TDOA interface
 
 This note gives everything that is seen at the ports and the configuration
 registers of ``tdoa``, with the outcome wherever two requests meet on one
-resource. The formulas behind the results are in :doc:`specification`.
+resource. The formulas behind the results are in *Balclutha-TDOA block specification*.
 
 Ports
 =====

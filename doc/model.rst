@@ -4,8 +4,8 @@ Reference model
 
 The reference model (``model/tdoa_model.py``) computes, for a stream of input
 beats, the result packets that ``tdoa`` delivers. It follows every formula of
-:doc:`specification` bit for bit, from the whitening CORDIC to the packet
-fields, and it applies the occasion rules of :doc:`interface`. The testbench
+*Balclutha-TDOA block specification* bit for bit, from the whitening CORDIC to the packet
+fields, and it applies the occasion rules of *Balclutha-TDOA interface*. The testbench
 takes its expected packets from the model, and the unit tests of the RTL
 compare against its functions for one step at a time.
 

@@ -6,7 +6,7 @@ The result FIFO (``tdoa_result_fifo``) carries finished result packets from
 the solver on ``core_clk`` to the result port on ``l2_clk``. It holds two
 whole packets of eight beats. The solver writes a packet beat by beat, the
 eighth beat commits it, and the read side only ever sees committed packets.
-The port behaviour, including both resets, is specified in :doc:`interface`
+The port behaviour, including both resets, is specified in *Balclutha-TDOA interface*
 (Result packet, Resets). This note covers how the FIFO meets it.
 
 Storage and pointers

@@ -8,8 +8,8 @@ closed, copies each occasion's descriptor into a solver slot, and walks the
 crossbar selects and the lane controls. The crossbar (``tdoa_xbar``) holds
 the two 64-bit operand registers of each lane. Each of the eight banks
 (``tdoa_bank``) holds the two occasion buffers of one TRP with their local
-input registers. The behaviour at the block's ports is in :doc:`interface`
-and the schedule itself in :doc:`specification` (Scheduling and crossbar).
+input registers. The behaviour at the block's ports is in *Balclutha-TDOA interface*
+and the schedule itself in *Balclutha-TDOA block specification* (Scheduling and crossbar).
 This note covers how the three modules do it.
 
 Pair walk

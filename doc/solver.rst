@@ -5,7 +5,7 @@ Solver
 The solver (``tdoa_solver``) stores the pair results of two occasions, one
 per descriptor slot, solves each occasion once it is complete and writes its
 eight-beat packet into the result FIFO. The formulas are in
-:doc:`specification` (Solver) and the packet fields in :doc:`interface`
+*Balclutha-TDOA block specification* (Solver) and the packet fields in *Balclutha-TDOA interface*
 (Result packet).
 
 Structure

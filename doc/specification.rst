@@ -13,7 +13,7 @@ squares. The SoC carries four copies, one per 100 MHz carrier.
 The block is one flat ASAP7 level called ``tdoa``. It runs at 1,105.92 MHz
 (``core_clk``, nine times the 122.88 MHz sample rate) and returns results on
 a 600 MHz ``l2_clk`` through an asynchronous FIFO. What is seen at the ports
-and registers is specified in :doc:`interface`. The reference model
+and registers is specified in *Balclutha-TDOA interface*. The reference model
 (``model/tdoa_model.py``) implements every formula in this document bit for
 bit and is the source of the testbench's expected results.
 
@@ -363,7 +363,7 @@ Result packet
 =============
 
 Eight beats on ``res_data``, ``res_last`` on the eighth. Field positions are
-in :doc:`interface`. The header carries the occasion tag, reference TRP,
+in *Balclutha-TDOA interface*. The header carries the occasion tag, reference TRP,
 present mask, pairs dropped, status, packets dropped by resets and the
 valid mask; beats 1 to 7 carry the non-reference TRPs in ascending order.
 
@@ -440,7 +440,7 @@ Every clock gate's enable is forced on while its unit is in reset.
   needs no longer reset.
 
 Reset of one domain alone is specified at the result port in
-:doc:`interface`.
+*Balclutha-TDOA interface*.
 
 Floorplan
 =========

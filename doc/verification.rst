@@ -5,7 +5,7 @@ Verification
 The top-level testbench (``tb/tdoa_tb.sv``, module ``tdoa_tb``) drives one
 ``tdoa`` instance through its ports only and checks every result packet bit
 for bit against the reference model. It was written from
-:doc:`specification` and :doc:`interface`, not from the RTL. Its input beats
+*Balclutha-TDOA block specification* and *Balclutha-TDOA interface*, not from the RTL. Its input beats
 and expected packets are case files in ``tests/cases``, written by
 ``tests/gen_cases.py``, which synthesizes the channel estimates and runs the
 model on them. The testbench runs from the repository root, reads the case
