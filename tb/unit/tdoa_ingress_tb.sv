@@ -332,8 +332,10 @@ module tdoa_ingress_tb;
         if (!close_allowed_before) begin
           fail("closing beat taken without close_allowed");
         end
-        if (buffer_full != '0) begin
-          fail("closing beat taken while a buffer is full");
+        // A close may overlap the end of the occasion under processing, whose buffer is still full;
+        // it must never pass while a closed occasion waits for the lanes, unless the stand-in forced it.
+        if (waiting.size() != 0 && close_mode != 2) begin
+          fail("closing beat taken while a closed occasion waits to start");
         end
         if (closing_beats_open != 0) begin
           fail("second closing beat taken before the first closed");
