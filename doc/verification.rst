@@ -288,8 +288,47 @@ Verilator ``reset_start`` also passes from random start seeds 1 to 6.
      - pass
      -
 
-Sign-off's bench and coverage checks pass on the RTL. Not run here: the
-gate-level runs, which sign-off runs on these benches.
+Sign-off's bench and coverage checks pass on the RTL, and its gate-level
+check passes every run on the synthesized and the final netlist from three
+random starts and from all ones (signoff-2 in the run records).
+
+Unit benches
+============
+
+Each unit also has a bench of its own in ``tb/unit``, written with the unit
+and compared with the reference model where the unit computes a result.
+``make unit_tests`` (``tests/unit_benches.sh``) builds each in Verilator and
+runs it; CI runs them on every landing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Runs
+     - What it checks
+   * - ``tdoa_ingress_tb``
+     - 1
+     - bank words and descriptors of 34 occasions against the model's
+       whitening, the closing-beat and new-tag holds, reset behaviour
+   * - ``tdoa_sched_tb``
+     - 7
+     - the schedule and operand bins at each lane, buffer release, drain
+       frames, slot alternation, stalls and reset
+   * - ``tdoa_lane_tb``
+     - 1
+     - the IFFT output stream and results of 47 frames bit for bit, with
+       window edges, ties, non-live and back-to-back frames
+   * - ``tdoa_solver_tb``
+     - 1
+     - 212 solver cases bit for bit, with both lanes in one cycle, FIFO
+       stalls and restarts
+   * - ``tdoa_result_fifo_tb``
+     - 2
+     - packet order, loss counts and each reset alone in every beat position
+
+These benches reach inside their units where that helps, so they do not
+count towards sign-off's coverage and mutants, which use the top-level bench
+alone.
 
 Mutants
 =======
