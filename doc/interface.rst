@@ -225,11 +225,15 @@ Flow control
 ------------
 
 ``in_ready`` is low while both occasion buffers are in use and the skid
-buffer is full. A beat with ``in_last`` is held off (``in_ready`` low in
-that cycle) unless no closed occasion is waiting for the lanes and the lanes
-will finish their current occasion within 40 cycles. A beat with a new tag
-is taken into the skid buffer and held there until a buffer is free and the
-same condition holds. Back-pressure runs from the result port: a full FIFO
+buffer is full. A data beat with ``in_last`` is taken only while no closed
+occasion is waiting for the lanes and the lanes are idle or will have taken
+the last sample of their current occasion within 40 cycles. While the lanes
+run, that holds in a window of about ten cycles, 27 to 40 cycles before the
+end of the frame after which the next occasion can start; outside it the
+beat waits with ``in_ready`` low. ``in_last`` on a configuration beat is
+ignored and never holds the beat. A beat with a new tag is taken into the
+skid buffer and held there until a buffer is free and the same condition
+holds. Back-pressure runs from the result port: a full FIFO
 holds the solver, two occupied solver slots hold the scheduler, and two
 closed or filling buffers hold the input. Nothing is dropped except under
 reset.

@@ -157,10 +157,16 @@ Ingress admission
 
 Beats pass a two-entry skid buffer behind the pins, so ``in_ready`` is a
 register except for two terms. A closing beat (``in_last``) is taken only
-when ``close_allowed`` is set: no occasion is full and waiting, and the
-lanes will finish the occasion they are working on within 40 cycles. So
-``in_ready`` is ``space & (!in_last | close_allowed) & reset released``,
-and the latency of every accepted occasion starts with idle lanes. The same
+when the scheduler's ``close_allowed`` is set: no occasion is full and
+waiting, the next solver slot is free, and the lanes are idle or in the
+window of counter values 475 to 484 of the last frame of their occasion, so
+that the closed buffer is full before that frame ends and the next occasion
+starts without a gap. The ingress turns ``close_allowed`` into a close
+token, a register near the pins that is cleared in the cycle a closing beat
+is taken and stays clear while a close is inside the ingress or not yet
+seen by the scheduler. So ``in_ready`` is
+``space & (!in_last | in_cfg | close token) & reset released``, and the
+latency of every accepted occasion starts with idle lanes. The same
 rule holds a beat with a new tag at the head of the skid buffer (it closes
 an occasion) until a buffer is free and ``close_allowed`` is set. The
 asynchronously asserted core reset forces ``in_ready`` low in the cycle the
