@@ -228,7 +228,7 @@ Flow control
 buffer is full. A data beat with ``in_last`` is taken only while no closed
 occasion is waiting for the lanes and the lanes are idle or will have taken
 the last sample of their current occasion within 40 cycles. While the lanes
-run, that holds in a window of about ten cycles, 27 to 40 cycles before the
+run, that holds in a window of ten cycles, 31 to 40 cycles before the
 end of the frame after which the next occasion can start; outside it the
 beat waits with ``in_ready`` low. ``in_last`` on a configuration beat is
 ignored and never holds the beat. A beat with a new tag is taken into the
