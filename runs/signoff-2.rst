@@ -67,3 +67,13 @@ What was not checked, or only estimated:
   project's own scan shift simulation, which passed on all 16 chains of
   the final netlist (17,954 flops).
 * The block is flat, so flat timing across a hierarchy does not apply.
+
+Reproduction from a clean checkout
+----------------------------------
+
+``make signoff`` on a fresh clone of commit ``2277f78``, with an empty build
+folder, rebuilt synthesis to GDS and ran the whole sign-off and the own
+checks in 16 min 43 s at the pinned thread counts. It gave SIGNOFF PASS with
+29 checks passed, the record check included (every recorded figure equal to
+``runs/signoff.csv``), and ``check_targets``, ``scan_sim``, ``xprop_sim`` and
+``xprop_sim_netlist`` passed.
