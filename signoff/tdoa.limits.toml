@@ -58,5 +58,9 @@ figure = "bench_occasion_cycles"    # FIGURE occasion_cycles, sustained workload
 max = 7500
 
 [[goal]]
-figure = "bench_latency_cycles"     # FIGURE latency_cycles, occasions at the slot rate
+figure = "bench_latency_cycles"     # FIGURE latency_cycles, the largest in any run
 max = 9000
+
+[[goal]]
+figure = "die_area_um2"             # outline at 50% utilization, 5:1, frozen with the RTL
+max = 38900
