@@ -78,6 +78,7 @@
       "+test=sparse_occasions",
       "+test=solver_cases",
       "+test=framing",
+      "+test=double_close",
       "+test=stall_empty",
       "+test=reset_core",
       "+test=reset_l2",

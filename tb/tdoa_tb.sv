@@ -105,13 +105,15 @@ module tdoa_tb;
   int     beats_taken;        // beats of the segment taken by the DUT
   int     lasts_allowed;      // in_last beats the source may send in this segment
   int     lasts_taken;
+  int     offer_limit;        // the source offers no beat from this one on
   int     closed;             // occasions of the segment closed so far
   bit     filling;
   logic [3:0] filling_tag;
   bit     source_hold;
   bit     gap_loaded;
   int     gap_left;
-  longint last_cycles [$];    // accepted in_last beats, for latency
+  longint close_cycles [$];   // one per closed occasion, the cycle its closing beat was taken
+  longint closing_cycle;      // the latest of them
   longint core_release_cycle;
   bit     ready_pending;      // in_ready has not risen since the last core release
   longint ready_rise_worst;
@@ -131,7 +133,10 @@ module tdoa_tb;
   bit     sink_random;
   bit     measure;            // latency and throughput of every packet
   longint finish_cycles [$];
+  longint latencies [$];      // of every packet, -1 where res_ready was low after its close
   longint latency_worst;
+  int     latency_misses;     // packets over LATENCY_LIMIT, failed at the end of the run
+  longint ready_low_cycle;    // the last core cycle in which res_ready was set low
   longint header_shown_cycle;   // a new header first offered
   longint packet_shown_cycle;   // that of the packet being delivered
   bit     previous_valid;
@@ -238,6 +243,7 @@ module tdoa_tb;
     beats_taken = 0;
     lasts_allowed = 0;
     lasts_taken = 0;
+    offer_limit = ALL;
     closed = 0;
     filling = 1'b0;
     gap_loaded = 1'b0;
@@ -256,6 +262,8 @@ module tdoa_tb;
     entry.fate = MUST;
     expected.push_back(entry);
     closed++;
+    closing_cycle = core_cycle;
+    close_cycles.push_back(core_cycle);
   endfunction
 
   function automatic void accept_beat();
@@ -277,7 +285,6 @@ module tdoa_tb;
         close_occasion();
         filling = 1'b0;
         lasts_taken++;
-        last_cycles.push_back(core_cycle);
       end
     end
   endfunction
@@ -291,7 +298,7 @@ module tdoa_tb;
     if (in_valid) begin
       return;
     end
-    if (beat_next >= segment_beats || lasts_taken >= lasts_allowed) begin
+    if (beat_next >= segment_beats || beat_next >= offer_limit || lasts_taken >= lasts_allowed) begin
       return;
     end
     beat = beat_memory[beat_next];
@@ -481,16 +488,26 @@ module tdoa_tb;
     delivered++;
     check_truth();
     if (measure) begin
+      longint close;
       longint latency;
-      if (last_cycles.size() == 0) begin
-        fail("bench: a packet completed before its in_last was taken");
+      if (close_cycles.size() == 0) begin
+        fail("bench: a packet completed before its closing beat was taken");
       end
-      latency = core_cycle - last_cycles.pop_front();
-      if (latency > latency_worst) begin
-        latency_worst = latency;
-      end
-      if (latency > LATENCY_LIMIT) begin
-        fail($sformatf("tag %0d took %0d cycles from in_last to res_last", data[3:0], latency));
+      close = close_cycles.pop_front();
+      latency = core_cycle - close;
+
+      // The bound holds only with res_ready high from the closing beat on.
+      if (ready_low_cycle > close) begin
+        latencies.push_back(-1);
+      end else begin
+        latencies.push_back(latency);
+        if (latency > latency_worst) begin
+          latency_worst = latency;
+        end
+        if (latency > LATENCY_LIMIT) begin
+          latency_misses++;
+          note($sformatf("tag %0d took %0d cycles from its closing beat to res_last", received[0][3:0], latency));
+        end
       end
       finish_cycles.push_back(core_cycle);
     end
@@ -537,6 +554,9 @@ module tdoa_tb;
 
       #(DRIVE_DELAY_NS);
       res_ready = taken_beats < sink_budget && (!sink_random || $urandom_range(3) != 0) && !scan_en;
+      if (!res_ready) begin
+        ready_low_cycle = core_cycle;
+      end
     end
   end
 
@@ -615,6 +635,18 @@ module tdoa_tb;
       #(SETTLE_NS);
       if (core_cycle - start > limit) begin
         fail($sformatf("no result beat offered within %0d cycles", limit));
+      end
+    end
+  endtask
+
+  task automatic wait_offered(int index, longint limit);
+    longint start;
+    start = core_cycle;
+    while (!(in_valid && beat_next == index)) begin
+      @(posedge core_clk);
+      #(SETTLE_NS);
+      if (core_cycle - start > limit) begin
+        fail($sformatf("beat %0d of %s not offered within %0d cycles", index, segment, limit));
       end
     end
   endtask
@@ -834,7 +866,7 @@ module tdoa_tb;
     // isolated occasion, nothing follows until its packet is out
     play(1);
     wait_lasts(1, 4000);
-    start = last_cycles[0];
+    start = close_cycles[0];
     wait_delivered(1, LATENCY_LIMIT);
 
     // two occasions at the slot rate, the second followed by a long pause
@@ -967,7 +999,7 @@ module tdoa_tb;
     wait_core(200);
     play(1);
     wait_lasts(1, 2000);
-    start = last_cycles[$];
+    start = close_cycles[$];
     wait_delivered(delivered + 1, 5000);
     offset = packet_shown_cycle - start;
     note($sformatf("empty occasion: in_last to res_valid %0d cycles", offset));
@@ -976,7 +1008,7 @@ module tdoa_tb;
       wait_core(200);
       play(1);
       wait_lasts(lasts_taken + 1, 2000);
-      deadline = last_cycles[$] + offset - 24 + 2 * attempt;
+      deadline = close_cycles[$] + offset - 24 + 2 * attempt;
       wait_cycle(deadline);
       #(0.37 * core_period_ns);
       if (res_valid === 1'b1 || beat_index > 0) begin
@@ -1046,7 +1078,7 @@ module tdoa_tb;
     wait_core(200);
     play(1);
     wait_lasts(1, 2000);
-    start = last_cycles[$];
+    start = close_cycles[$];
     wait_delivered(delivered + 1, 5000);
     offset = packet_shown_cycle - start;
     note($sformatf("empty occasion: in_last to res_valid %0d cycles", offset));
@@ -1055,7 +1087,7 @@ module tdoa_tb;
       wait_core(200);
       play(1);
       wait_lasts(lasts_taken + 1, 2000);
-      wait_cycle(last_cycles[$] + offset - 24 + attempt);
+      wait_cycle(close_cycles[$] + offset - 24 + attempt);
       #(0.37 * core_period_ns);
       if (res_valid === 1'b1 || beat_index > 0) begin
         mark_l2_reset(1, 0);
@@ -1113,6 +1145,127 @@ module tdoa_tb;
     wait_delivered(delivered + 2, 3000);
   endtask
 
+  // The segment's last beat has a new tag and in_last. The occasion before it is open and the
+  // one before that is full, so the beat closes two occasions while the lanes may still be busy.
+  function automatic int double_close_beat();
+    return segment_beats - 1;
+  endfunction
+
+  function automatic int double_close_open();
+    int first;
+    first = segment_beats - 2;
+    while (first > 0 && beat_memory[first - 1][75:72] == beat_memory[segment_beats - 2][75:72]) begin
+      first--;
+    end
+    return first;
+  endfunction
+
+  task automatic report_double_close(string scenario);
+    longint closed;
+    longint single;
+    closed = latencies[latencies.size() - 2];
+    single = latencies[latencies.size() - 1];
+    if (closed < 0 || single < 0) begin
+      fail($sformatf("bench: res_ready fell after the double close of %s", scenario));
+    end
+    note($sformatf("%s: tag %0d, closed by the new tag, latency %0d cycles", scenario,
+                   packet_memory[8 * (segment_packets - 2)][3:0], closed));
+    note($sformatf("%s: tag %0d, the one-beat occasion, latency %0d cycles", scenario,
+                   packet_memory[8 * (segment_packets - 1)][3:0], single));
+  endtask
+
+  task automatic test_double_close();
+    localparam int LEADS = 3;
+    localparam longint READY_LEAD [LEADS] = '{0, 24, 1000};
+    int     base;
+    longint previous;
+    longint offered;
+    longint accept_offset;
+    longint opened;
+    cycle_limit = 250000;
+    measure = 1'b1;
+
+    // lanes on the previous occasion, one buffer processing and one filling, port open
+    base = delivered;
+    load("double_close");
+    sink_open();
+    play(ALL);
+    wait_lasts(4, 20000);
+    previous = closing_cycle;
+    wait_offered(double_close_beat(), 20000);
+    offered = core_cycle;
+    wait_lasts(5, 20000);
+    accept_offset = closing_cycle - previous;
+    note($sformatf("busy lanes: closing beat offered %0d and taken %0d cycles after the previous close",
+                   offered - previous, accept_offset));
+    wait_delivered(base + 6, 30000);
+    report_double_close("busy lanes");
+
+    // FIFO and both solver slots full, res_ready raised ahead of the cycle the beat was taken above
+    for (int lead = 0; lead < LEADS; lead++) begin
+      string scenario;
+      scenario = $sformatf("stalled port, lead %0d", READY_LEAD[lead]);
+      base = delivered;
+      load("double_close");
+      sink_hold();
+      play(ALL);
+      wait_lasts(4, 20000);
+      previous = closing_cycle;
+      wait_cycle(previous + accept_offset - READY_LEAD[lead]);
+      if (lasts_taken > 4) begin
+        fail($sformatf("bench: %s took the closing beat while the port was stalled", scenario));
+      end
+      sink_open();
+      opened = core_cycle;
+      wait_lasts(5, 20000);
+      note($sformatf("%s: res_ready raised %0d cycles before the closing beat was taken, %0d after the previous close",
+                     scenario, closing_cycle - opened, closing_cycle - previous));
+      wait_delivered(base + 6, 30000);
+      report_double_close(scenario);
+    end
+
+    // FIFO full and the previous occasion's slot held, res_ready raised as the beat is taken
+    base = delivered;
+    load("double_close");
+    sink_hold();
+    sink_budget = taken_beats + 8;
+    play(ALL);
+    wait_lasts(5, 30000);
+    if (taken_beats != sink_budget) begin
+      fail("bench: the result port was not stalled when the closing beat was taken");
+    end
+    sink_open();
+    wait_delivered(base + 6, 30000);
+    report_double_close("port opened at the close");
+
+    // idle lanes, the beat right behind the full occasion
+    base = delivered;
+    load("double_close");
+    sink_open();
+    offer_limit = double_close_open();
+    play(ALL);
+    wait_delivered(base + 4, 30000);
+    offer_limit = ALL;
+    wait_delivered(base + 6, 30000);
+    report_double_close("idle lanes");
+
+    // busy lanes, the beat offered after a gap, just after the close permission that it waited for above
+    base = delivered;
+    load("double_close");
+    sink_open();
+    offer_limit = double_close_beat();
+    play(ALL);
+    wait_lasts(4, 20000);
+    previous = closing_cycle;
+    wait_cycle(previous + accept_offset + 16);
+    offer_limit = ALL;
+    wait_lasts(5, 20000);
+    note($sformatf("busy lanes, late beat: closing beat taken %0d cycles after the previous close",
+                   closing_cycle - previous));
+    wait_delivered(base + 6, 30000);
+    report_double_close("busy lanes, late beat");
+  endtask
+
   task automatic test_reset_start();
     cycle_limit = 40000;
     load("start_first");
@@ -1161,6 +1314,7 @@ module tdoa_tb;
     beats_taken = 0;
     lasts_allowed = 0;
     lasts_taken = 0;
+    offer_limit = ALL;
     closed = 0;
     filling = 1'b0;
     filling_tag = '0;
@@ -1181,6 +1335,9 @@ module tdoa_tb;
     sink_random = 1'b0;
     measure = 1'b0;
     latency_worst = 0;
+    latency_misses = 0;
+    ready_low_cycle = 0;
+    closing_cycle = 0;
     header_shown_cycle = 0;
     packet_shown_cycle = 0;
     previous_valid = 1'b0;
@@ -1215,6 +1372,7 @@ module tdoa_tb;
       "sparse_occasions": test_sparse_occasions();
       "solver_cases": test_solver_cases();
       "framing": test_framing();
+      "double_close": test_double_close();
       "stall_empty": test_stall_empty();
       "reset_core": test_reset_core();
       "reset_l2": test_reset_l2();
@@ -1243,6 +1401,10 @@ module tdoa_tb;
     end
     if (measure) begin
       $display("FIGURE latency_cycles %0d", latency_worst);
+      if (latency_misses > 0) begin
+        fail($sformatf("%0d packets took more than %0d cycles from their closing beat to res_last, the worst %0d",
+                       latency_misses, LATENCY_LIMIT, latency_worst));
+      end
     end
     if (test == "workload") begin
       interval_worst = 0;

@@ -399,6 +399,27 @@ def check_framing(packets, beats):
            'framing: third occasion has TRP 4 disabled')
 
 
+def case_double_close(rng):
+    """Three empty occasions, a full one for the lanes, a full one left open and a beat with a new tag
+    and in_last, which closes the open occasion and forms a one-beat occasion of its own."""
+    beats = empty_run(3, first_tag=1)
+    beats += occasion(rng, 4, random_channels(rng))
+    beats += occasion(rng, 5, random_channels(rng), order='random', last=False)
+    beats += [model.Beat(data=rng.getrandbits(64), trp=6, occ=6, last=1)]
+    return beats
+
+
+def check_double_close(packets, beats):
+    expect_count('double_close', packets, 6)
+    closed, single = fields(packets[4]), fields(packets[5])
+    expect(closed['tag'] == 5 and closed['status'] == model.STATUS_TAG_CLOSE and closed['present'] == 0xFF,
+           f'double_close: the open occasion closes by its tag with eight TRPs, status {closed["status"]:#x}')
+    expect(single['tag'] == 6 and single['present'] == 0 and single['valid'] == 0
+           and single['status'] == model.STATUS_SHORT | model.STATUS_REF_ABSENT,
+           f'double_close: the closing beat forms an empty occasion, status {single["status"]:#x}')
+    expect(packets[5][1:] == list(range(1, model.TRPS)), 'double_close: the one-beat occasion has seven invalid beats')
+
+
 def case_stall_empty(rng):
     """Empty occasions sent against a stopped result port until the input stalls."""
     beats = [model.Beat(data=rng.getrandbits(64), trp=0, occ=4) for _ in range(3)]

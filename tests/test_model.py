@@ -456,6 +456,29 @@ def test_tag_change_on_last_beat_gives_single_beat_occasion():
     assert occasions[1]['present'] == 0
 
 
+def test_new_tag_with_last_closes_two_occasions():
+    truth = [0, 1.5, -2.0, 3.0, 0.5, -1.0, 2.5, 4.0]
+    first = occasion_beats({trp: channel(truth[trp]) for trp in range(8)}, tag=4, last=False)
+    lone = tm.Beat(data=data_word((300, -200), (-50, 75)), trp=5, occ=11, last=1)
+    after = occasion_beats({trp: channel(truth[trp]) for trp in range(8)}, tag=12)
+    packets = [tm.decode_packet(packet) for packet in tm.run(first + [lone] + after)]
+    assert [packet['tag'] for packet in packets] == [4, 11, 12]
+
+    # the filling occasion closes before the beat and keeps all eight TRPs
+    assert packets[0]['status'] == tm.STATUS_TAG_CLOSE
+    assert packets[0]['present'] == 0xFF and packets[0]['valid'] == 0xFE
+
+    # the beat alone forms the second occasion, which closes on its in_last
+    single = tm.run([lone])[0]
+    assert tm.run(first + [lone])[1] == single
+    assert packets[1]['status'] == tm.STATUS_SHORT | tm.STATUS_REF_ABSENT
+    assert (packets[1]['present'], packets[1]['valid'], packets[1]['dropped']) == (0, 0, 0)
+    assert single[1:] == [trp for trp in range(1, 8)]
+
+    # the next tag opens a fresh occasion, not closed by a tag
+    assert packets[2]['status'] == 0 and packets[2]['present'] == 0xFF
+
+
 def test_last_on_first_beat():
     beats = [tm.Beat(data=data_word((100, 0), (0, 100)), trp=3, occ=7, last=1)]
     packets = tm.run(beats)
