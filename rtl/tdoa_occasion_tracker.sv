@@ -91,14 +91,21 @@ module tdoa_occasion_tracker
   // ADMISSION OF THE HEAD BEAT
   // A data beat that opens an occasion needs the next buffer free. When it also closes the
   // filling occasion (a new tag) it waits for close_allowed as an in_last beat does at the pins.
+  // If the next buffer is still busy then, the tag close goes ahead alone and the beat stays at the
+  // head as a plain opening beat. Waiting for both at once missed the close window at the end of
+  // the lanes' last frame and delayed the closed occasion by a frame.
   logic data_pop;
+  logic tag_close;
+  logic close_only;
   logic opening;
   logic open_ok;
 
-  assign opening = !filling | head_new_tag;
-  assign open_ok = !busy[next_buffer] & (!head_new_tag | close_allowed);
+  assign tag_close = head_new_tag & filling;
+  assign opening = !filling | tag_close;
+  assign open_ok = !busy[next_buffer] & (!tag_close | close_allowed);
   assign pop = head_valid & (head_cfg | !opening | open_ok);
   assign data_pop = pop & !head_cfg;
+  assign close_only = head_valid & !head_cfg & tag_close & close_allowed & busy[next_buffer];
 
   // BEAT COUNTING
   logic [7:0]              occasion_enable;
@@ -173,18 +180,21 @@ module tdoa_occasion_tracker
         next_buffer <= !next_buffer;
         fill_enable <= trp_enable;
       end
+    end else if (close_only) begin
+      filling <= 1'b0;
     end
   end
 
   // BEAT INTO THE PIPELINE
   // Dropped beats still travel when they carry a close, so that buffer_full rises behind the last write.
-  assign beat_write = write;
+  // A tag close on its own travels as a dropped beat.
+  assign beat_write = write & data_pop;
   assign beat_trp = head_trp;
   assign beat_index = current_count[7:0];
   assign beat_buffer = opening ? next_buffer : fill_buffer;
-  assign beat_close_after = head_last;
-  assign beat_close_before = head_new_tag;
-  assign beat_valid = data_pop & (write | head_last | head_new_tag);
+  assign beat_close_after = head_last & data_pop;
+  assign beat_close_before = tag_close;
+  assign beat_valid = (data_pop & (write | head_last | tag_close)) | close_only;
 
   // BUFFER STATE
   logic [1:0] full;
@@ -261,7 +271,7 @@ module tdoa_occasion_tracker
 
     assign open_here = data_pop & opening & (next_buffer == 1'(buffer));
     assign close_after_here = data_pop & head_last & (beat_buffer == 1'(buffer));
-    assign close_before_here = data_pop & head_new_tag & (fill_buffer == 1'(buffer));
+    assign close_before_here = (data_pop | close_only) & tag_close & (fill_buffer == 1'(buffer));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -315,7 +325,9 @@ module tdoa_occasion_tracker
     assert property (@(posedge clk) disable iff (rst || !checks_on) open_here |-> !busy[buffer]);
   end
 
-  // A tag close always closes the buffer that the beat does not open.
-  assert property (@(posedge clk) disable iff (rst || !checks_on) (data_pop & head_new_tag) |-> (filling & (fill_buffer != next_buffer)));
+  // A tag close always closes the buffer that the beat does not open, and a close on its own never
+  // comes with a pop.
+  assert property (@(posedge clk) disable iff (rst || !checks_on) ((data_pop | close_only) & tag_close) |-> (fill_buffer != next_buffer));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) close_only |-> !pop);
 
 endmodule
