@@ -49,6 +49,14 @@ for {set pass 0} {$pass < 2} {incr pass} {
 puts [format "core %.3f x %.3f um: macros %.0f um2, cells %.0f um2, scan swap %.0f um2, taps %.0f um2" \
     $core_width $core_height $macro_area $cell_area $swap_area $tap_area]
 
+# The outline was fixed at RTL freeze. An RTL change after it keeps that outline, and the size
+# computed above is only reported, with the utilization that the fixed core gives.
+if {$::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) core_width core_height
+    puts [format "core fixed at %.3f x %.3f um, %.2f%% utilization" $core_width $core_height \
+        [expr {100 * ($macro_area + $cell_area + $swap_area + $tap_area) / ($core_width * $core_height)}]]
+}
+
 set margin_x [expr {$site_width * ceil($::env(CORE_MARGIN) / $site_width)}]
 set margin_y [expr {$row_height * ceil($::env(CORE_MARGIN) / $row_height)}]
 initialize_floorplan -site [$site getName] \
