@@ -89,10 +89,15 @@ rises at most 15 edges later, 17 in all (the scheduler allows 24).
 
 The tag of every data beat is compared at the pins with the tag of the last
 data beat taken, and the result is stored with the beat, so ``in_occ`` does
-not reach ``in_ready``. A beat with a new tag is taken, held at the head of
-the skid buffer until ``close_allowed`` is set and the next buffer is free,
-and then closes the filling occasion and opens the next one. While it waits
-the skid buffer fills and ``in_ready`` falls.
+not reach ``in_ready``. A beat with a new tag is taken and held at the head
+of the skid buffer until ``close_allowed`` is set. It then closes the
+filling occasion. If the next buffer is free in that cycle, the beat opens
+the next occasion at once. Otherwise the close travels down the pipeline
+alone, as a dropped beat, and the beat stays at the head as a plain opening
+beat. Waiting for both at once let the close miss the window at the end of
+the lanes' last frame, so the closed occasion started a drain frame late
+(closure review R3-1). While the beat waits the skid buffer fills and
+``in_ready`` falls.
 
 A data beat that opens an occasion waits at the head until the next buffer
 (buffers are used alternately from buffer 0 after reset) has been released.

@@ -214,7 +214,8 @@ Occasions
 * A data beat whose ``in_occ`` differs from the filling occasion's tag
   closes that occasion first (status ``TAG_CLOSE``) and opens a new one.
   When such a beat also has ``in_last``, the new occasion holds just that
-  beat and closes at once.
+  beat and closes at once, so one beat closes two occasions. The one-beat
+  occasion has no present TRP, and its packet follows the other's.
 * A TRP is present when it is enabled and sent at least 256 beats. An
   enabled TRP with fewer is absent (``SHORT``); beats past 256 are dropped
   (``OVERFLOW``); beats of a disabled TRP are dropped (``DISABLED``).
@@ -232,8 +233,9 @@ run, that holds in a window of ten cycles, 31 to 40 cycles before the
 end of the frame after which the next occasion can start; outside it the
 beat waits with ``in_ready`` low. ``in_last`` on a configuration beat is
 ignored and never holds the beat. A beat with a new tag is taken into the
-skid buffer and held there until a buffer is free and the same condition
-holds. Back-pressure runs from the result port: a full FIFO
+skid buffer. The occasion that it closes is closed as soon as the same
+condition holds, and the beat stays in the skid buffer until a buffer is
+free. Back-pressure runs from the result port: a full FIFO
 holds the solver, two occupied solver slots hold the scheduler, and two
 closed or filling buffers hold the input. Nothing is dropped except under
 reset.
@@ -243,9 +245,11 @@ Performance
 
 With two lanes and a source that always has data, one occasion of eight
 present TRPs completes every 7,500 cycles or less in steady state. The
-latency from an occasion's accepted ``in_last`` beat to its accepted
-``res_last`` beat is at most 9,000 ``core_clk`` cycles, for any source
-timing, with ``res_ready`` held high.
+latency from the accepted beat that closes an occasion (its ``in_last``
+beat, or the first beat with a new tag) to its accepted ``res_last`` beat
+is at most 9,000 ``core_clk`` cycles, for any source timing, with
+``res_ready`` held high from that beat on. Both occasions that one beat
+closes count from that beat.
 
 Result packet
 =============

@@ -22,7 +22,18 @@ RTL freeze
 
 The RTL is frozen at commit ``f480913``. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
-outline above is fixed from the area of this RTL after the scan swap.
+outline is fixed from the area of this RTL after the scan swap.
+
+.. list-table:: Changes after freeze
+   :header-rows: 1
+
+   * - Commit
+     - Reason
+     - Change
+   * - ``08dbe48``
+     - Closure review R3-1, failing run ``double_close`` (9,048 cycles)
+     - A new-tag beat closes the filling occasion on ``close_allowed``
+       without waiting for a free buffer (``tdoa_occasion_tracker``)
 
 Units
 =====
@@ -145,6 +156,12 @@ fill words 0 to 127 of its bank in the filling buffer.
 * ``in_last`` on a data beat closes the occasion after that beat. A data
   beat whose tag differs from the filling occasion's tag closes it before
   the beat (status ``TAG_CLOSE``), and the beat opens the next occasion.
+* A beat with a new tag and ``in_last`` closes two occasions on one close
+  permission: the filling one (``TAG_CLOSE``) and a one-beat occasion of
+  its own, which has no present TRP and gives a header and seven invalid
+  beats after the first occasion's packet. The latency of each runs from
+  the accepted beat that closed it, so both count from this beat, and both
+  must meet the 9,000-cycle bound.
 * A TRP is present when it is enabled and sent at least 256 beats. Fewer
   beats set ``SHORT`` (for an enabled TRP), beats past 256 are dropped and
   set ``OVERFLOW``, and beats of a disabled TRP are dropped and set
@@ -166,9 +183,11 @@ token, a register near the pins that is cleared in the cycle a closing beat
 is taken and stays clear while a close is inside the ingress or not yet
 seen by the scheduler. So ``in_ready`` is
 ``space & (!in_last | in_cfg | close token) & reset released``, and the
-latency of every accepted occasion starts with idle lanes. The same
-rule holds a beat with a new tag at the head of the skid buffer (it closes
-an occasion) until a buffer is free and ``close_allowed`` is set. The
+latency of every accepted occasion starts with idle lanes. A beat with a
+new tag closes the filling occasion from the head of the skid buffer under
+the same rule. The close is made as soon as ``close_allowed`` is set, and
+the beat then waits at the head as a plain opening beat until a buffer is
+free. The
 asynchronously asserted core reset forces ``in_ready`` low in the cycle the
 pin asserts.
 
@@ -382,7 +401,7 @@ leaves 332 cycles of the 7,500-cycle occasion target for overhead. At the
 nominal rate of 70 occasions in a 0.5 ms slot an occasion arrives every
 7,899 cycles.
 
-.. list-table:: Latency from an occasion's last input beat to its last result beat
+.. list-table:: Latency from the beat that closes an occasion to its last result beat
    :header-rows: 1
 
    * - Step
@@ -447,6 +466,39 @@ Every clock gate's enable is forced on while its unit is in reset.
 
 Reset of one domain alone is specified at the result port in
 *Balclutha-TDOA interface*.
+
+Planned size
+============
+
+The plan put the block at about 54,000 instances, from an estimate of
+53,500 cells before placement for two lanes. Synthesis of the frozen RTL
+with ``LANES`` = 2 gives 61,901 cells, which is the corrected planned size
+that the floorplan, the clock tree and the power grid below are derived
+from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Planned cells
+     - Measured cells
+   * - solver
+     - 5,000
+     - about 11,500 (synthesized alone)
+   * - ingress, banks, scheduler, crossbar, two lanes, FIFO and the rest
+     - 48,500
+     - about 50,400 (the difference)
+   * - block
+     - 53,500
+     - 61,901
+
+The solver's 7x7 matrix, vector and reciprocals sit in flops, and with
+their write selects and read multiplexers they make up most of its 11,500
+cells, so the solver alone accounts for 6,500 of the 8,400 cells over the
+estimate. Synthesis is flat, so the other units are not counted one by one.
+Neither padding nor a cut was made to meet the estimate. The routed block
+of signoff-2 has 75,594 cells with the clock tree, repair buffers and taps,
+inside the sign-off limit of 108,000 instances.
 
 Floorplan
 =========

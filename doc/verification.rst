@@ -173,6 +173,15 @@ Runs
        full.
      - DR-14, R2-6
      -
+   * - ``double_close``
+     - A beat with a new tag and ``in_last`` sent at the worst moments:
+       lanes busy with both buffers in use, after a stalled result port
+       with ``res_ready`` raised at several offsets before the beat, and
+       right behind a full occasion with idle lanes. Every packet matches
+       the model, and both occasions of each such beat must arrive within
+       9,000 cycles of it.
+     - R3-1
+     - ``latency_cycles``
    * - ``stall_empty``
      - Thirteen empty occasions (the first closed by a tag change, the
        second with ``in_last`` on its only beat) against a stopped result
@@ -217,8 +226,11 @@ run asserts both pins at time 0 and releases each at its minimum length.
 The ``workload`` figures are taken as follows. ``occasion_cycles`` is the
 largest number of core cycles between the ``res_last`` handshakes of
 consecutive packets, leaving out the first interval. ``latency_cycles`` is
-the largest number of core cycles from an accepted ``in_last`` to the
-accepted ``res_last`` of its packet.
+the largest number of core cycles from the accepted beat that closed an
+occasion (its ``in_last`` beat, or the beat with a new tag) to the accepted
+``res_last`` of its packet, over the packets with ``res_ready`` high from
+that beat on. A latency over 9,000 fails the run after the figure is
+printed.
 
 The random start of ``reset_start`` comes from the simulator's own option
 for random initial values, given in the run's arguments. The gate-level
@@ -268,8 +280,8 @@ Results
 
 We run the benches in Verilator (``--binary --timing``, as sign-off builds
 them) and in the team's four-state simulator, with the RTL, the macro models
-in ``sim/models`` and the kit's clock-gate cell model. All eleven runs pass
-in both, and take 2.9 s together in Verilator as sign-off runs them. In
+in ``sim/models`` and the kit's clock-gate cell model. All twelve runs pass
+in both on the RTL of ``08dbe48``, with the same figures. In
 Verilator ``reset_start`` also passes from random start seeds 1 to 6.
 
 .. list-table::
@@ -284,6 +296,9 @@ Verilator ``reset_start`` also passes from random start seeds 1 to 6.
    * - ``nominal_rate``
      - passes
      - ``latency_cycles`` 8,145
+   * - ``double_close``
+     - passes (failed at 9,048 on the RTL before R3-1)
+     - ``latency_cycles`` 8,537
    * - other nine runs
      - pass
      -
@@ -329,6 +344,46 @@ runs it; CI runs them on every landing.
 These benches reach inside their units where that helps, so they do not
 count towards sign-off's coverage and mutants, which use the top-level bench
 alone.
+
+Equivalence
+===========
+
+Our own proofs (``make equivalence``, run in CI) compare the synthesized
+netlist with the RTL, and the placed netlist, with its scan cells and
+chains, with the RTL without ``scan_out``. Both hold ``scan_en`` at 0, start
+from reset, leave the registers free rather than pairing them, and compare
+at the outputs, the macro input pins and the inputs of sequential cells.
+The table gives the counts from the proofs' own reports of the base build
+at flow commit ``ef9b363``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Compare points
+     - Decided
+     - Undecided
+     - Result
+   * - synthesized netlist against the RTL
+     - 1,933 (83 outputs, 1,838 macro pins, 12 sequential inputs)
+     - 1,933
+     - 0
+     - equivalent, certificate accepted, 18 s
+   * - placed netlist against the RTL
+     - 1,917 (67 outputs, 1,838 macro pins, 12 sequential inputs)
+     - 1,917
+     - 0
+     - equivalent, certificate accepted, 19 s
+
+So every compare point of our proofs is decided. They do not count the same
+points as sign-off's rtl check, which pairs registers and proves 55,600 of
+its 55,824 points. The 224 that it leaves to 64 random runs of 20,000 cycles
+are the next states of 14 bits in each of the ``high_re``, ``high_im``,
+``low_re`` and ``low_im`` registers of both twiddle units
+(``u_twiddle_512``, ``u_twiddle_64``) in both lanes, the products of the
+twiddle multiplication. Our
+proofs say nothing of those registers one by one. A difference in them
+would have to reach an output or a macro pin to be found, and none did.
 
 Mutants
 =======
