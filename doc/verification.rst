@@ -354,7 +354,7 @@ chains, with the RTL without ``scan_out``. Both hold ``scan_en`` at 0, start
 from reset, leave the registers free rather than pairing them, and compare
 at the outputs, the macro input pins and the inputs of sequential cells.
 The table gives the counts from the proofs' own reports of the base build
-at flow commit ``ef9b363``.
+of route-6 (RTL ``08dbe48``, flow ``70bf706``).
 
 .. list-table::
    :header-rows: 1
@@ -368,12 +368,12 @@ at flow commit ``ef9b363``.
      - 1,933 (83 outputs, 1,838 macro pins, 12 sequential inputs)
      - 1,933
      - 0
-     - equivalent, certificate accepted, 18 s
+     - equivalent, certificate accepted, 22 s
    * - placed netlist against the RTL
      - 1,917 (67 outputs, 1,838 macro pins, 12 sequential inputs)
      - 1,917
      - 0
-     - equivalent, certificate accepted, 19 s
+     - equivalent, certificate accepted, 24 s
 
 So every compare point of our proofs is decided. They do not count the same
 points as sign-off's rtl check, which pairs registers and proves 55,600 of
