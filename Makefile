@@ -133,6 +133,7 @@ include tests/tests.mk
 -include tools/equivalence.mk
 include flow/handoff.mk
 -include scripts/checks.mk
+-include flow/eco.mk
 
 clean_layout:
 	rm -f $(BUILD)/[2-8]_* $(BUILD)/place.png $(BUILD)/final.png $(BUILD)/$(DESIGN_NAME).gds
