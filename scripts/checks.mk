@@ -1,19 +1,33 @@
 # PROJECT CHECKS
 # Each check reads the newest layout database of the flow, or CHECK_DB when it is given, so the same
-# targets serve placement, clock tree, routing and the final database.
+# targets serve placement, clock tree, routing and the final database. The ECO revision's targets run
+# the same recipes on the ECO's database, in a folder of their own.
 CHECKS = build/checks
 NEWEST_DB = $${CHECK_DB:-$$(ls -1t $(BUILD)/[0-9]_*.odb 2>/dev/null | head -1)}
 
+ECO_DB ?= build/eco/$(DESIGN_NAME)_eco.odb
+ECO_BASE_DB ?= $(BUILD)/8_final.odb
+ECO_CHECKS = build/checks_eco
+
 .PHONY: check_targets check_targets_case scan_sim scan_sim_case xprop_sim xprop_sim_case xprop_sim_netlist checks_cases
+.PHONY: eco_touched eco_touched_case eco_targets eco_scan_sim eco_xprop_sim eco_checks
 
 # TARGETS
+# $(1) database, $(2) folder
+define targets_check
+@mkdir -p $(2)
+@rm -f $(2)/targets.rpt
+@db=$(1); echo "database $$db"; \
+CHECK_DB=$$db CHECK_REPORT=$(2)/targets.rpt $(PNR_RUN) -log $(2)/check_targets.log \
+    scripts/check_targets.tcl > /dev/null 2>&1; status=$$?; \
+cat $(2)/targets.rpt 2>/dev/null || tail -5 $(2)/check_targets.log; exit $$status
+endef
+
 check_targets: $(BUILD)/4_place.odb
-	@mkdir -p $(CHECKS)
-	@rm -f $(CHECKS)/targets.rpt
-	@db=$(NEWEST_DB); echo "database $$db"; \
-	CHECK_DB=$$db CHECK_REPORT=$(CHECKS)/targets.rpt $(PNR_RUN) -log $(CHECKS)/check_targets.log \
-	    scripts/check_targets.tcl > /dev/null 2>&1; status=$$?; \
-	cat $(CHECKS)/targets.rpt 2>/dev/null || tail -5 $(CHECKS)/check_targets.log; exit $$status
+	$(call targets_check,$(NEWEST_DB),$(CHECKS))
+
+eco_targets: $(ECO_DB)
+	$(call targets_check,$(ECO_DB),$(ECO_CHECKS))
 
 # An SLVT share near 50% must fail.
 check_targets_case: $(BUILD)/4_place.odb
@@ -24,12 +38,20 @@ check_targets_case: $(BUILD)/4_place.odb
 
 # SCAN SHIFT
 # The netlist is written afresh from the database, and each chain shifts a pattern of its own.
+# $(1) database, $(2) folder
+define scan_check
+@mkdir -p $(2)/scan
+@db=$(1); echo "database $$db"; \
+CHECK_DB=$$db SCAN_NETLIST=$(2)/scan/tdoa.v $(PNR_RUN) -log $(2)/scan/netlist.log \
+    scripts/scan_shift_sim.tcl > /dev/null 2>&1 || { tail -5 $(2)/scan/netlist.log; exit 1; }
+SIM_RUN='$(SIM_RUN)' python3 scripts/scan_shift_sim.py --netlist $(2)/scan/tdoa.v --work $(2)/scan
+endef
+
 scan_sim: $(BUILD)/4_place.odb
-	@mkdir -p $(CHECKS)/scan
-	@db=$(NEWEST_DB); echo "database $$db"; \
-	CHECK_DB=$$db SCAN_NETLIST=$(CHECKS)/scan/tdoa.v $(PNR_RUN) -log $(CHECKS)/scan/netlist.log \
-	    scripts/scan_shift_sim.tcl > /dev/null 2>&1 || { tail -5 $(CHECKS)/scan/netlist.log; exit 1; }
-	SIM_RUN='$(SIM_RUN)' python3 scripts/scan_shift_sim.py --netlist $(CHECKS)/scan/tdoa.v --work $(CHECKS)/scan
+	$(call scan_check,$(NEWEST_DB),$(CHECKS))
+
+eco_scan_sim: $(ECO_DB)
+	$(call scan_check,$(ECO_DB),$(ECO_CHECKS))
 
 # A chain cut at one flop must fail.
 scan_sim_case: $(BUILD)/4_place.odb
@@ -51,11 +73,48 @@ xprop_sim_case:
 	    --case tests/cases/checks/bad_reset_removed.sed > $(CHECKS)/xprop_case.txt
 	grep -m 1 -E "XPROP FAIL: res_valid is 0 and res_last x" $(CHECKS)/xprop_case.txt
 
+# $(1) database, $(2) folder
+define xprop_netlist_check
+@mkdir -p $(2)/xprop_netlist
+@db=$(1); echo "database $$db"; \
+CHECK_DB=$$db SCAN_NETLIST=$(2)/xprop_netlist/tdoa.v $(PNR_RUN) -log $(2)/xprop_netlist/netlist.log \
+    scripts/scan_shift_sim.tcl > /dev/null 2>&1 || { tail -5 $(2)/xprop_netlist/netlist.log; exit 1; }
+SIM_RUN='$(SIM_RUN)' python3 scripts/xprop_sim.py --netlist $(2)/xprop_netlist/tdoa.v --work $(2)/xprop_netlist
+endef
+
 xprop_sim_netlist: $(BUILD)/4_place.odb
-	@mkdir -p $(CHECKS)/xprop_netlist
-	@db=$(NEWEST_DB); echo "database $$db"; \
-	CHECK_DB=$$db SCAN_NETLIST=$(CHECKS)/xprop_netlist/tdoa.v $(PNR_RUN) -log $(CHECKS)/xprop_netlist/netlist.log \
-	    scripts/scan_shift_sim.tcl > /dev/null 2>&1 || { tail -5 $(CHECKS)/xprop_netlist/netlist.log; exit 1; }
-	SIM_RUN='$(SIM_RUN)' python3 scripts/xprop_sim.py --netlist $(CHECKS)/xprop_netlist/tdoa.v --work $(CHECKS)/xprop_netlist
+	$(call xprop_netlist_check,$(NEWEST_DB),$(CHECKS))
+
+eco_xprop_sim: $(ECO_DB)
+	$(call xprop_netlist_check,$(ECO_DB),$(ECO_CHECKS))
 
 checks_cases: check_targets_case scan_sim_case xprop_sim_case
+
+# ECO INSTANCES
+# The ECO database is compared with the frozen base layout instance by instance. The base's cell list
+# is kept, so that it is read once.
+$(ECO_CHECKS)/base_cells.tsv: $(ECO_BASE_DB) scripts/eco_cells.tcl
+	@mkdir -p $(ECO_CHECKS)
+	rm -f $@
+	CHECK_DB=$< CELL_LIST=$@ $(PNR_RUN) -log $(ECO_CHECKS)/base_cells.log scripts/eco_cells.tcl > /dev/null 2>&1 || \
+	    { rm -f $@; tail -5 $(ECO_CHECKS)/base_cells.log; exit 1; }
+
+eco_touched: $(ECO_DB) $(ECO_CHECKS)/base_cells.tsv scripts/eco_touched.tcl
+	@rm -f $(ECO_CHECKS)/touched.rpt $(ECO_CHECKS)/touched.tsv
+	@echo "database $(ECO_DB), base $(ECO_BASE_DB)"; \
+	CHECK_DB=$(ECO_DB) BASE_CELLS=$(ECO_CHECKS)/base_cells.tsv CHECK_REPORT=$(ECO_CHECKS)/touched.rpt \
+	    TOUCHED_LIST=$(ECO_CHECKS)/touched.tsv $(PNR_RUN) -log $(ECO_CHECKS)/eco_touched.log scripts/eco_touched.tcl \
+	    > /dev/null 2>&1; status=$$?; \
+	cat $(ECO_CHECKS)/touched.rpt 2>/dev/null || tail -5 $(ECO_CHECKS)/eco_touched.log; exit $$status
+
+# Resizing 5% of the cells must fail.
+eco_touched_case: $(ECO_DB) $(ECO_CHECKS)/base_cells.tsv scripts/eco_touched.tcl
+	@mkdir -p $(ECO_CHECKS)/case
+	@rm -f $(ECO_CHECKS)/case/touched.rpt
+	! CHECK_DB=$(ECO_DB) CHECK_CASE=tests/cases/checks/eco_resize_five_percent.tcl BASE_CELLS=$(ECO_CHECKS)/base_cells.tsv \
+	    CHECK_REPORT=$(ECO_CHECKS)/case/touched.rpt $(PNR_RUN) -log $(ECO_CHECKS)/case/eco_touched.log \
+	    scripts/eco_touched.tcl > /dev/null 2>&1
+	grep -h "^resized" $(ECO_CHECKS)/case/eco_touched.log
+	grep -E "^eco_touched .* FAIL " $(ECO_CHECKS)/case/touched.rpt
+
+eco_checks: eco_touched eco_touched_case eco_targets eco_scan_sim eco_xprop_sim
