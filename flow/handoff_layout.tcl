@@ -1,5 +1,5 @@
 set handoff $::env(HANDOFF)
-set design $::env(DESIGN_NAME)
+set revision $::env(HANDOFF_NAME)
 set_thread_count $::env(NUM_CORES)
 
 read_db $::env(HANDOFF_SOURCE)
@@ -20,13 +20,13 @@ foreach bterm [$block getBTerms] {
     puts "renamed net [$net getName] to $name"
     $net rename $name
 }
-write_db $handoff/$design.odb
+write_db $handoff/$revision.odb
 
 # NETLISTS
-write_verilog -remove_cells {FILLER*} $handoff/$design.v
-write_verilog -include_pwr_gnd -remove_cells {FILLER*} $handoff/${design}_pg.v
+write_verilog -remove_cells {FILLER*} $handoff/$revision.v
+write_verilog -include_pwr_gnd -remove_cells {FILLER*} $handoff/${revision}_pg.v
 
 # ABSTRACT
 # Every layer that the block uses is closed over the whole outline. The pins lie on the edge and are
 # reached from outside it.
-write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+write_abstract_lef -bloat_occupied_layers $handoff/$revision.lef

@@ -1,5 +1,6 @@
 set platform $::env(PLATFORM_DIR)
 set handoff $::env(HANDOFF)
+set revision $::env(HANDOFF_NAME)
 set design $::env(DESIGN_NAME)
 set corner $::env(HANDOFF_CORNER)
 set_thread_count $::env(NUM_CORES)
@@ -19,10 +20,10 @@ foreach macro $::env(MACROS) {
 }
 
 # DESIGN
-read_db $handoff/$design.odb
-read_sdc $handoff/${design}_model.sdc
-read_spef $handoff/$design.spef
+read_db $handoff/$revision.odb
+read_sdc $handoff/${revision}_model.sdc
+read_spef $handoff/${revision}_$corner.spef
 report_parasitic_annotation
 
 # MODEL
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+write_timing_model -library_name ${revision}_$corner -cell_name $design $handoff/${revision}_$corner.lib

@@ -1,22 +1,22 @@
 set handoff $::env(HANDOFF)
-set design $::env(DESIGN_NAME)
+set revision $::env(HANDOFF_NAME)
 set mode $::env(HANDOFF_MODE)
-set mode_files [list $::env(HANDOFF_MODE_SDC) $::env(SDC_COMMON)]
+set mode_files $::env(HANDOFF_MODE_SDC)
 
 # Both sign-off corners are loaded, so that each reference register is the one nearest the mean
 # arrival at either corner.
 set timing_corners {slow fast}
 source flow/load.tcl
-read_db $handoff/$design.odb
+read_db $handoff/$revision.odb
 foreach corner $timing_corners {
-    read_spef -corner $corner $handoff/$design.spef
+    read_spef -corner $corner $handoff/${revision}_[dict get {slow ss fast ff} $corner].spef
 }
 set ::clock_tree_built 1
 foreach file $mode_files {
     read_sdc $file
 }
 
-# MODE FILE AND COMMON FILE
+# MODE FILES
 set text ""
 foreach file $mode_files {
     set handle [open $file]
@@ -53,7 +53,7 @@ if {[regexp {at_mean_arrival|mean_clock_arrival} $text]} {
     error "$mode: a call of the sign-off helper is left"
 }
 
-set handle [open $handoff/${design}_$mode.sdc w]
-puts $handle "# $mode mode: [join $mode_files { and }], port reference pins taken from this layout\n"
+set handle [open $handoff/${revision}_$mode.sdc w]
+puts $handle "# $mode mode from [join $mode_files {, }], with port reference pins taken from this layout\n"
 puts -nonewline $handle $text
 close $handle
