@@ -423,28 +423,143 @@ checked the new cases against the mutated RTL.
        of a turn, which no packet of the earlier cases showed.
    * - 18
      - W8 multiplier: bit 3 of the partial sum 128d + 32d + 16d stuck at 0
-     - Equivalent. The partial sum is 176d, a multiple of 16, so bit 3 is
-       always 0.
+     - Proved equivalent (``mutant_proof_18``). The partial sum is 176d, a
+       multiple of 16, so bit 3 is always 0.
    * - 21
      - Ingress: a configuration beat marked as a new tag
      - Caught by the marked closing beat of the first ``config_changes``
        occasion. The mark clears the close token, so the closing beat
        behind the configuration beat is held.
    * - 25
-     - Crossbar: bit 22 of lane operand B inverted
-     - Not observable at the ports. The inverted output also feeds the
-       register's hold path, so the stored bit toggles in every cycle
-       without a load. Bit 22 belongs to bin ``4w+1``, which the lane reads
-       exactly one cycle after each load, when the two inversions cancel.
-       The sample counter advances in every cycle of a live frame, so no
-       input changes that spacing.
+     - Crossbar: bit 22 of lane 0's operand B inverted
+     - Listed miss. Not equivalent at the crossbar's ports
+       (``mutant_proof_25``), and no input sequence at the block's ports
+       was found that shows it.
    * - 101
-     - Solver engine: the row and slot counters of the normal equations
-       advance while ``normal_count`` is low
-     - Not observable at the ports. Both counters are cleared in every
-       reach phase, so each pass sees the same sequence, and outside the
-       pass they feed only pipeline stages whose valid bits follow
-       ``normal_count`` and stay low.
+     - Solver engine: the row counter of the normal equations advances
+       while ``normal_count`` is low and ``normal_slot`` is 6
+     - Proved equivalent by induction (``mutant_induction``). The
+       equivalence tool's own proof of the engine ends undecided.
 
 With the new cases the same draw gives 28 of 30 (93%) and 19 of 20 caught.
-The three survivors are the three above that no input can reach.
+Of the three survivors, 18 and 101 are proved equivalent to the original
+module and 25 stays a listed miss. The sign-off run of the rebuilt base
+(signoff-3) draws the same three.
+
+Survivors
+---------
+
+The survivors are settled in their own modules, on copies that a script
+makes in the build folder from the patches in ``tests/mutants``, never in
+``rtl/``. ``make mutant_proofs`` reruns every proof below but the undecided
+one. Each mutated module is synthesized alone with the flow's register and
+polarity rules, and its netlist is proved against the reference of the
+original module and against that of the mutated text, so the netlist is
+known to carry the change. The W8 and crossbar modules have no reset, so
+their proofs compare the two designs from any power-up with no cycles left
+unseen. Two cases must fail: bit 4 of the partial sum stuck at 0, which
+changes the product of odd differences, and, for the engine, a slot counter
+that wraps at 5.
+
+Mutant 25 is not equivalent at the crossbar's ports. The inverted output
+also feeds the register's hold path, so the stored bit toggles in every
+cycle without a load, and lane 0 sees it right only an even number of
+cycles after the load. The counterexample raises ``operand_load`` in one
+cycle and selects bin 1 in the next, and lane 0 then reads bit 22
+(``lane_bin_b[6]``) inverted. In the block the scheduler never gives that
+spacing:
+
+* ``operand_load`` and ``operand_bin`` come from the frame's sample counter
+  three and four stages on, so the lane reads bin ``4w+1`` two cycles after
+  each load, when the two inversions cancel.
+* The counter advances in every cycle of a frame and restarts only at a
+  frame end or from idle. A core reset clears the read pipeline and the
+  lanes in the same cycle.
+* Lane 0 has a pair in every live frame. A frame without one is not live,
+  loads nothing and gives the cross-power a weight of 0.
+* ``scan_en`` only forces the clock gates on, and a lane already reads its
+  operands in every cycle of a frame.
+
+We found no sequence at the ports, with resets at any point of a frame,
+configuration changes, back-to-back, empty and non-live occasions, that
+reads the bin at another spacing, so no test can kill this mutant and none
+is added.
+
+Mutant 101 moves the row counter only while ``normal_count`` is low and
+``normal_slot`` is 6. Because ``normal_slot`` has no reset, that happens
+after a core reset lands on the last slot of a row. The row is cleared in
+the next reach phase before ``normal_count`` rises, and until then it feeds
+only pipeline stages whose valid bits are low. The equivalence tool's
+sequential proof (mode reset, one reset cycle, the reads past the end of
+the seven-entry arrays taken as don't-care) ended undecided after 481 s, when
+the search had used up its share of the 600 s budget without finding a
+relation between the registers. The two rows are equal only while their
+stage is valid, and no relation of registers alone says that. The open
+tools stand in for this step (``tests/mutants/101_engine_induction.ys``,
+run by Yosys's ``sat``):
+
+* Both copies get the same unread proof terms
+  (``tests/mutants/101_engine_proof_terms.patch``): each stage's row, TRP,
+  pair and word fields masked by the stage's valid bit.
+* Every signal of one name in the two copies is asserted equal, outputs
+  included, except the row counter and the fields that carry it
+  (``tests/mutants/101_engine_blacklist.txt``).
+* The base case starts from all registers at zero with every input free,
+  the reset included. The step starts from any state in which the 198
+  assertions hold.
+
+The copies differ only in the row counter's next state, so any start state
+that they share meets the assertions in the first cycle, and the step
+covers those starts too. Reads past the end of the arrays are taken alike in
+both copies.
+
+A trial run in the simulator, outside the benches, reached the difference.
+It used a copy of the testbench with seven core resets stepped across the
+normal-equations pass of an empty occasion, and then a full occasion. The
+mutant's row left the original's on 29 engine cycles, never while a stage
+was valid, and every packet matched the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Proof
+     - Result
+     - Time
+   * - ``mutant_proof_18``
+     - mutated ``tdoa_w8`` netlist against the original, and against the
+       mutated text
+     - equivalent, exit 0, certificate accepted (both)
+     - 3.3 s, 3.1 s
+   * - ``mutant_proof_case``
+     - bit 4 stuck instead, against the original
+     - not equivalent, exit 1, first at ``out_re[0]``
+     - 5.0 s
+   * - ``mutant_proof_25``
+     - mutated ``tdoa_xbar`` netlist against the original
+     - not equivalent, exit 1, at ``lane_bin_b[6]``
+     - 2.2 s
+   * - ``mutant_proof_101``
+     - mutated engine netlist against the original
+     - undecided, exit 2, no relation between the registers found
+     - 481 s
+   * - ``mutant_induction``
+     - engine copies by induction, 198 assertions
+     - base case and step proven at length 1
+     - 217 s
+   * - ``mutant_induction``
+     - the same with the slot wrapping at 5
+     - step fails, exit 1
+     - 95 s
+
+The figures come from one run of ``make mutant_proofs`` and one of
+``make mutant_proof_101`` on the RTL of commit ``ba4c420``, with two threads
+for the equivalence tool and one for the induction. The tool's verdict lines
+are kept in *Tools*, section Notes. Yosys printed::
+
+    101_engine_normal_row: 198   $assert
+    101_engine_normal_row: Base case for induction length 1 proven.
+    101_engine_normal_row: Induction step proven: SUCCESS!
+    case_engine_slot5: Base case for induction length 1 proven.
+    case_engine_slot5: Induction step failed. Incrementing induction length.
+    case_engine_slot5: Reached maximum number of time steps -> proof failed.

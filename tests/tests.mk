@@ -12,17 +12,31 @@ unit_tests:
 function:
 	signoff run signoff/tdoa.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# SEQUENTIAL PROOF OF MUTANT 101
+# The equivalence checker ended undecided on the solver engine's mutant, so both copies are proved
+# equal by induction in the open tools. The same proof must fail on a case that changes the pass.
+MUTANT_INDUCTION_DIR = build/mutant_proofs/induction
+.PHONY: mutant_induction
+mutant_induction:
+	tests/mutants/prove_engine.sh 101_engine_normal_row tests/mutants/101_engine_normal_row.patch pass $(MUTANT_INDUCTION_DIR)
+	tests/mutants/prove_engine.sh case_engine_slot5 tests/mutants/case_engine_slot5.patch fail $(MUTANT_INDUCTION_DIR)
+
 # CONTINUOUS INTEGRATION
-CI_STEPS = model_tests unit_tests function place check_floorplan check_floorplan_case check_targets check_targets_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early
+CI_STEPS = model_tests unit_tests function place check_floorplan check_floorplan_case check_targets check_targets_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early early_eco
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
 # SIGN-OFF
-# The whole rebuild to GDS, the sign-off command and the project's own checks on the final database.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The whole rebuild to GDS of the base and then of the ECO revision, each followed by the sign-off
+# command and the project's own checks. The ECO is built only after the base's sign-off, because it
+# starts from that run's parasitics. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+ECO_STEPS = eco_touched eco_touched_case eco_targets eco_scan_sim eco_xprop_sim eco_equivalence
 .PHONY: signoff
 signoff: gds
 	signoff run signoff/tdoa.toml $(SIGNOFF_FLAGS); status=$$?; \
 	scripts/run_steps.sh check_targets scan_sim xprop_sim xprop_sim_netlist || status=1; \
+	scripts/run_steps.sh eco || status=1; \
+	signoff run signoff/tdoa_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	scripts/run_steps.sh $(ECO_STEPS) || status=1; \
 	exit $$status
