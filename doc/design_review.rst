@@ -163,3 +163,76 @@ Second review
      - A two-beat skid buffer holds a new-tag beat at its head until a
        buffer is free.
      - ``framing``
+
+Closure review
+==============
+
+A reading of the signed-off base revision, before the ECO, gave the
+findings below. R3-7 came up while R3-1 was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - A beat with a new tag and ``in_last``, offered while the lanes run
+       and both buffers are in use, waits at the skid buffer's head for
+       ``close_allowed`` and a free buffer together. It misses the close
+       window, the closed occasion starts a drain frame late, and the
+       one-beat occasion takes 9,048 cycles.
+     - serious
+     - The tag close is made on ``close_allowed`` alone and the beat then
+       waits as a plain opening beat. Both occasions count their latency
+       from that beat (8,537 cycles at most).
+     - ``double_close``; model test
+   * - R3-2
+     - Three surviving mutants were called unobservable from reasoning
+       alone.
+     - minor
+     - Mutant 18 is proved equivalent in its module by the equivalence
+       tool and mutant 101 by induction in the open tools, where the
+       equivalence tool ended undecided. Mutant 25 differs at the
+       crossbar's ports and no sequence at the block's ports was found
+       that shows it, so it stays a listed miss.
+     - ``make mutant_proofs``; *Verification*, Mutants
+   * - R3-3
+     - The status table said "met" for several targets instead of the
+       worst figure.
+     - minor
+     - The README and the run records give the worst figure with its mode
+       and corner for every target, from the sign-off reports.
+     - ``scripts/signoff_figures.py``; signoff-3
+   * - R3-4
+     - The specification derived its sizes from the planned 54,000 cells,
+       while synthesis gives 61,901.
+     - minor
+     - The specification states the measured size and the solver's share
+       as the corrected planned size. The design was neither padded nor
+       cut.
+     - synthesis report
+   * - R3-5
+     - Sign-off's rtl check leaves 224 compare points to random runs, and
+       the coverage of our own proofs was not stated.
+     - minor
+     - The verification notes give the compare points of our proofs, all
+       decided, and name the 224 points.
+     - ``make equivalence``
+   * - R3-6
+     - The size of the hold and transition ECO was not known before it
+       started.
+     - minor
+     - The data nets and hold endpoints that the ECO limits would fail
+       are counted by class from the base's sign-off reports.
+     - ``make eco_sizing``; eco-sizing run record
+   * - R3-7
+     - The floorplan recomputed the outline from the current area, so the
+       R3-1 change grew the die to 38,953 um2, past the outline goal.
+     - minor
+     - The core is fixed at the size it had at RTL freeze
+       (``CORE_SIZE``), and the size the area would give is only reported.
+     - sign-off goal ``die_area_um2``

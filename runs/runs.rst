@@ -93,3 +93,48 @@ beside this file.
      - 0
      - 0
      - 12,234
+   * - ``route-6`` base rebuilt after R3-1, outline fixed
+     - ``70bf706``
+     - GDS
+     - +32.4 (flow +25.6)
+     - 0
+     - +2.5 (flow +1.6)
+     - 0
+     - 0
+     - 12,325
+   * - ``signoff-3`` whole sign-off of route-6
+     - ``ba4c420``
+     - sign-off: PASS
+     - +32.4
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 12,325
+   * - ``eco-0`` ECO stage on route-5 with tighter targets, a test of the edit path
+     - before ``ef390f2``
+     - GDS, partial sign-off
+     - +40.6
+     - 0
+     - +6.6 (10 ps uncertainty)
+     - 0
+     - 0
+     - 12,400
+   * - ``eco-1`` hold and transition ECO of route-6, the ECO revision
+     - ``ef390f2``
+     - GDS
+     - +32.4
+     - 0
+     - +4.9 (10 ps uncertainty)
+     - 0
+     - 0
+     - 12,325
+   * - ``signoff-eco-1`` whole sign-off of eco-1
+     - ``ef390f2``
+     - sign-off: PASS
+     - +32.4
+     - 0
+     - +4.9 (10 ps uncertainty)
+     - 0
+     - 0
+     - 12,325

@@ -14,3 +14,18 @@ tdoa,setup_slack_ns,0.032431
 tdoa,synth_cells,61895
 tdoa,timed_endpoints,74776
 tdoa,wire_length_um,423068
+tdoa_eco,bench_latency_cycles,8163
+tdoa_eco,bench_occasion_cycles,7169
+tdoa_eco,cell_area_um2,12325.3
+tdoa_eco,core_area_um2,36679.1
+tdoa_eco,die_area_um2,38899.4
+tdoa_eco,excepted_endpoints,236
+tdoa_eco,exceptions,12
+tdoa_eco,hold_slack_ns,0.004925
+tdoa_eco,max_delays_ns,12.5709
+tdoa_eco,period_ns,0.9042
+tdoa_eco,power_mw,139.031
+tdoa_eco,setup_slack_ns,0.032431
+tdoa_eco,synth_cells,61895
+tdoa_eco,timed_endpoints,74776
+tdoa_eco,wire_length_um,423070
