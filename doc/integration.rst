@@ -7,11 +7,64 @@ copies, one per 100 MHz carrier, each between the channel-estimation
 cluster (south) and the L2 cluster (north). These notes give what chip
 integration needs beyond *Balclutha-TDOA interface*.
 
+Revisions
+=========
+
+The block comes in two revisions of one design, with the same RTL, ports,
+outline, pins, macros, clock tree and scan chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Layout
+     - Limits
+   * - ``tdoa`` (base)
+     - route-6, signed off in signoff-3
+     - hold uncertainty 5 ps, data transition 150 ps
+   * - ``tdoa_eco`` (ECO)
+     - route-6 after the hold and transition ECO, signed off in signoff-eco-1
+     - hold uncertainty 10 ps, data transition 110 ps
+
+Take ``tdoa_eco``. It is the default revision, because it meets the
+tighter hold and transition limits with every other figure unchanged. The
+base stays as the frozen start of the ECO and as a fallback with the same
+footprint.
+
+.. list-table:: What the ECO changes
+   :header-rows: 1
+
+   * - Item
+     - ``tdoa``
+     - ``tdoa_eco``
+   * - cells touched
+     - none, the frozen start
+     - 3 of 76,095 (one hold buffer on the ``scan_in[4]`` path, one
+       crossbar driver upsized, one bank repeater swapped to SLVT)
+   * - hold at FF, worst
+     - +2.5 ps with 5 ps uncertainty
+     - +4.9 ps with 10 ps uncertainty
+   * - data transition at SS, worst
+     - 110.5 ps
+     - 106.5 ps
+   * - setup at SS, worst
+     - +32.4 ps
+     - +32.4 ps
+   * - ports, pins, outline, clock tree, scan chains, power grid
+     - as built
+     - unchanged
+
+The hold and transition figures of the two revisions are judged against
+their own limits, so an SoC that times the base with 10 ps of hold
+uncertainty must take the ECO revision.
+
 Views
 =====
 
-``make handoff`` writes every view into ``build/handoff/`` from the final
-database and the flow's GDS. Every view is taken from the same run.
+``make handoff`` writes each revision's views into its own folder,
+``build/handoff/tdoa`` and ``build/handoff/tdoa_eco``, from that
+revision's final database and GDS. A README in each folder, written by the
+same rule, names the database, the commit and the constraint files.
 
 .. list-table::
    :header-rows: 1
@@ -20,40 +73,57 @@ database and the flow's GDS. Every view is taken from the same run.
      - File
      - Notes
    * - layout
-     - ``tdoa.gds``
+     - ``REV.gds``
      - the SRAM macros are empty cells, merged at the SoC
    * - abstract
-     - ``tdoa.lef``
+     - ``REV.lef``
      - pins on the edges (M5, M6, M7), supply pins on M8, M1 to M8 obstructed
    * - timing models
-     - ``tdoa_ss.lib``, ``tdoa_tt.lib``, ``tdoa_ff.lib``
+     - ``REV_ss.lib``, ``REV_tt.lib``, ``REV_ff.lib``
      - functional mode
    * - netlist
-     - ``tdoa.v``, ``tdoa_pg.v`` (with supply pins)
+     - ``REV.v``, ``REV_pg.v`` (with supply pins)
      - with scan chains, fillers left out
    * - parasitics
-     - ``tdoa.spef``
-     - one RC model serves every corner
+     - ``REV_ss.spef``, ``REV_tt.spef``, ``REV_ff.spef``
+     - equal, because the platform has one set of extraction rules
    * - constraints
-     - ``tdoa_func.sdc``, ``tdoa_shift.sdc``
-     - port reference pins resolved
+     - ``REV_func.sdc``, ``REV_shift.sdc``
+     - port reference pins resolved; the ECO's end with its own hold
+       uncertainty and transition limit
 
-We write each timing model in a session with one corner loaded, from
-``tdoa_model.sdc``, which is the functional SDC without ``set_driving_cell``.
-With several corners loaded the fast model takes the slow clock-to-output,
-and a driving cell on the clock port is counted into every arc. The macros
-have a typical view only, derated by 10%, so the slow and fast models are
-estimates where a path ends at a macro.
+``REV`` is the revision's name. We write each timing model in a session
+with one corner loaded, from the functional SDC without
+``set_driving_cell``. With several corners loaded the fast model takes the
+slow clock-to-output, and a driving cell on the clock port is counted into
+every arc. The macros have a typical view only, derated by 10%, so macro
+timing in the slow and fast models, power and drop are estimates.
 
 The port budgets count from the clock's mean arrival at the block's
-registers. In the SDCs of ``build/handoff/`` that arrival is given as the
-register nearest to it on this layout (``-reference_pin``), with propagated
-clocks, so they read without the sign-off helper. That register changes
-with every layout.
+registers. In the SDCs of the hand-off folders that arrival is given as
+the register nearest to it on the layout (``-reference_pin``), with
+propagated clocks, so they read without the sign-off helper.
 
-The netlist and the SPEF use the same net names. Extraction stops on any
-short or open, and ``make handoff`` then fails before the SPEF, SDCs and
-timing models are written.
+.. list-table:: Clock arrival that the views assume (mean at the registers)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 275.2 ps
+     - 212.9 ps
+     - 180.2 ps
+   * - ``l2_clk``
+     - 159.2 ps
+     - 125.3 ps
+     - 107.8 ps
+
+The ECO adds no clock cells, so both revisions have these arrivals
+(signoff-3 and signoff-eco-1). The netlist and the SPEF use the same net names.
+Extraction stops on any short or open, and ``make handoff`` then fails
+before the SPEF, SDCs and timing models are written.
 
 Clocks and resets
 =================
@@ -75,7 +145,24 @@ at the block's registers. The ``in_last`` to ``in_ready`` path is
 combinational inside the block and uses the rest of the ``core_clk``
 period, about 150 ps, so the driving register and the receiving register
 must meet those budgets exactly. Every port expects a ``BUFx4_ASAP7_75t_R``
-driver and a 4 fF load.
+driver and a 4 fF load. The scan ports have a fifth of the 10 ns shift
+period on each side.
+
+.. list-table:: Worst port-budget slack (setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - Ports
+     - ``tdoa``
+     - ``tdoa_eco``
+   * - ``in_*``
+     - +76.2 ps / +29.0 ps
+     - +76.2 ps / +24.0 ps
+   * - ``res_*``
+     - +415.0 ps / +32.5 ps
+     - +415.0 ps / +27.5 ps
+
+The tightest ``in_*`` setup is ``in_cfg`` to ``in_ready``, through the
+block. Hold of the ECO revision is with its 10 ps of uncertainty.
 
 Scan
 ====
@@ -89,8 +176,12 @@ reset-synchronizer flops are not on a chain.
 Power
 =====
 
-One supply pair, VDD and VSS, on M8 straps over the core. Static IR drop
-inside the block is held to 2% per rail, with the macros counted at
-1.2 mW per bank, 1.6 mW per FFT delay-line macro and 0.3 mW per solver
-store. The SoC grid adds its own drop on top, so its budget must leave
-room for the block's.
+One supply pair, VDD and VSS, on M8 straps over the core, eight pin shapes
+each. Static IR drop inside the block is held to 2% per rail, with the
+macros counted at 1.2 mW per bank, 1.6 mW per FFT delay-line macro and
+0.3 mW per solver store on top of their Liberty power. With the supplies
+taken as ideal at the M8 pins, the drop on the workload (139.0 mW at TT)
+is 1.58% on VDD and 1.63% on VSS for the base (signoff-3), and the same
+for the ECO revision (signoff-eco-1). Both are estimates, because the macros' power
+comes from their typical view. The SoC grid adds its own drop on top, so
+its budget must leave room for the block's.
