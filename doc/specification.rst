@@ -523,8 +523,10 @@ the scan swap, with taps, at RTL freeze:
    * - die, with a 2 um margin
      - 432.648 x 89.910 um, 38,899 um2
 
-The clock tree, hold buffers and timing repair add about 3 points of
-utilization (52.8% in the final layout). The 16 banks lie in the south band in
+The core keeps this size after the change of R3-1, which adds a little
+area, so the scan netlist of route-6 fills 50.07% of it. The clock tree,
+hold buffers and timing repair add about 3 points of utilization (53.1% in
+the final layout). The 16 banks lie in the south band in
 eight pairs by TRP, the two buffers of a TRP mirrored about a shared pin
 channel that holds the occasion select and the first repeaters; TRPs 0 to 3
 lie west of the centre and 4 to 7 east. The ingress sits in the south
