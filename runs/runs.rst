@@ -138,3 +138,12 @@ beside this file.
      - 0
      - 0
      - 12,325
+   * - ``release-1.0`` make signoff and make handoff from a fresh clone
+     - ``8fbd4f3``
+     - both revisions, sign-off --release: PASS
+     - +32.4
+     - 0
+     - +2.5 (base), +4.9 (ECO, 10 ps)
+     - 0
+     - 0
+     - 12,325

@@ -24,7 +24,13 @@ sign-off command with SIGNOFF PASS and nothing open:
   Its frozen start is `route-6`. The ECO changes no RTL and no test, so there
   is no patch under `eco/`.
 
-RELEASE_RUN
+The figures below come from the release run (run record
+[release-1.0](runs/release-1.0.rst)): `make signoff SIGNOFF_FLAGS=--release`
+and `make handoff` from a fresh clone of commit `8fbd4f3` with an empty build
+folder, 37 minutes in all. Both levels gave SIGNOFF PASS under the release
+bars with nothing open (29 and 30 checks, the record check included), and
+every own check passed. The commits after `8fbd4f3` change documents only.
+The release is tagged `1.0`.
 
 | Target (specification) | Limit | `tdoa` | `tdoa_eco` | Mode, corner |
 |---|---|---|---|---|
@@ -74,7 +80,9 @@ give the worst paths behind each figure.
 - The rtl check of the sign-off leaves 224 of 55,824 compare points (the
   twiddle products) to random runs; our own proofs decide all of theirs.
 - The DRC deck samples 80 of 396 windows a run, and markers in 14 rules that
-  stock blocks also break are not judged. DRC_SEEDS
+  stock blocks also break are not judged. Two more seeds on
+  each revision drew 160 more windows (about 180 distinct of 396 with the
+  sign-off's own draw) and found no violation.
 - The locked latency goal names `bench_latency_cycles`, which the sign-off
   takes from the `workload` run, while its comment says "the largest in any
   run". The largest is 8,537 cycles (`bench_max_latency_cycles`), within the
