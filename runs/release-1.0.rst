@@ -91,9 +91,8 @@ cells drawn in each, in um, rounded.
      - 82,717 in 15 rules
 
 A seed draws the same windows on both revisions, since they share the die.
-The three draws together covered about 180 of the 396 windows, by the
-corners below (the windows of the sign-off's own draw are listed in the
-same way in its folder). The markers that are not judged are mostly via
+The three draws together covered about 180 of the 396 windows. The
+windows of seeds 2 and 3 are listed below by their corners. The markers that are not judged are mostly via
 enclosure rules on M3 to M8 (``V2.M3.AUX.2`` to ``V7.M8.AUX.2``), with
 ``M1.S.2``, ``LIG.S.4-5``, ``M4.S.3`` to ``M4.S.5``, ``M5.S.5``,
 ``LIG.LISD.S.7``, ``GATE.S.1``, ``V0.S.1`` and, in the seed 3 draw, two
