@@ -9,7 +9,7 @@ reference TRP by weighted least squares. It is one flat ASAP7 block at
 1,105.92 MHz with a 600 MHz result port, 22 SRAM macros and 61,895 cells after
 synthesis (76,523 placed, with the clock tree, repair buffers and taps).
 
-![Routed base layout route-6: 432.6 x 89.9 um, banks along the south edge, lanes and solver in the north band, clock nets drawn (make final_picture)](doc/images/tdoa_layout.png)
+![Routed base layout route-6: 432.6 x 89.9 um, banks along the south edge, lanes and solver in the north band, clock nets drawn (make final_picture, reduced to 1,400 pixels)](doc/images/tdoa_layout.png)
 
 ## Release 1.0
 
