@@ -58,7 +58,7 @@ figure = "bench_occasion_cycles"    # FIGURE occasion_cycles, sustained workload
 max = 7500
 
 [[goal]]
-figure = "bench_latency_cycles"     # FIGURE latency_cycles, the largest in any run
+figure = "bench_max_latency_cycles" # FIGURE latency_cycles, the largest over all runs
 max = 9000
 
 [[goal]]
