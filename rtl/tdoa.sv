@@ -137,6 +137,7 @@ module tdoa
   for (genvar trp = 0; trp < NUM_TRP; trp++) begin : g_trp
     tdoa_bank u_bank (
       .clk          (core_clk),
+      .test_enable  (scan_en),
       .write        (bank_write[trp]),
       .write_addr   (bank_write_addr),
       .write_data   (bank_write_data),
@@ -249,6 +250,7 @@ module tdoa
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     tdoa_lane u_lane (
       .clk              (lane_gclk[lane]),
+      .test_enable      (scan_en),
       .rst              (lane_rst[lane]),
       .in_first         (lane_first[lane]),
       .in_live          (lane_live[lane]),

@@ -1,6 +1,7 @@
 // Bank of one TRP: its two occasion buffers and their local input registers.
 module tdoa_bank (
   input  logic             clk,
+  input  logic             test_enable,
 
   // WRITE BUS
   input  logic [1:0]       write,
@@ -32,12 +33,13 @@ module tdoa_bank (
   // BUFFERS
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
     tdoa_sram_128x64 u_sram (
-      .clk   (clk),
-      .ce    (enable_q[buffer]),
-      .we    (write_q[buffer]),
-      .addr  (addr_q[buffer]),
-      .wdata (data_q),
-      .rdata (read_data[buffer])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .ce          (enable_q[buffer]),
+      .we          (write_q[buffer]),
+      .addr        (addr_q[buffer]),
+      .wdata       (data_q),
+      .rdata       (read_data[buffer])
     );
   end
 

@@ -3,6 +3,7 @@ module tdoa_lane
   import tdoa_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          test_enable,
   input  logic                          rst,
 
   // FRAME INPUT
@@ -137,6 +138,7 @@ module tdoa_lane
 
   tdoa_regfile_128x64 u_delay256 (
     .clk          (clk),
+    .test_enable  (test_enable),
     .read_enable  (long_read_enable),
     .read_addr    (long_read_addr),
     .read_data    (long_read_data),
@@ -148,6 +150,7 @@ module tdoa_lane
 
   tdoa_regfile_64x64 u_delay128 (
     .clk          (clk),
+    .test_enable  (test_enable),
     .read_enable  (short_read_enable),
     .read_addr    (short_read_addr),
     .read_data    (short_read_data),

@@ -46,6 +46,7 @@ module tdoa_lane_tb;
 
   tdoa_lane dut (
     .clk              (clk),
+    .test_enable      (1'b0),
     .rst              (rst),
     .in_first         (in_first),
     .in_live          (in_live),

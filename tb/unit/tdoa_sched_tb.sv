@@ -51,6 +51,7 @@ module tdoa_sched_tb;
   for (genvar trp = 0; trp < NUM_TRP; trp++) begin : g_trp
     tdoa_bank u_bank (
       .clk          (clk),
+      .test_enable  (1'b0),
       .write        (bank_write[trp]),
       .write_addr   (bank_write_addr),
       .write_data   (bank_write_data),
