@@ -14,22 +14,45 @@ clock_wires
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# MACRO CLOCK GATES
+# Each bank macro and each FFT delay-line port has its own clock gate in the RTL, whose output net
+# holds only the macro clock pin. The gates leave the tree while it is built and take the place of
+# a leaf buffer afterwards.
+proc drives_macro_only {net} {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![[[$iterm getInst] getMaster] isBlock]} { return 0 }
+        incr sinks
+    }
+    return [expr {$sinks > 0}]
+}
+
+set macro_gates {}
+set unit_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[drives_macro_only [[$inst findITerm GCLK] getNet]]} {
+        lappend macro_gates $inst
+    } else {
+        lappend unit_gates $inst
+    }
+}
+
 # CLOCK SOURCES
-# The ports and the outputs of the clock gates (one per lane, the solver and the ingress datapath).
+# The ports and the outputs of the unit clock gates (one per lane, the solver and the ingress datapath).
 set source_nets {}
 foreach port {core_clk l2_clk} {
     lappend source_nets [[$block findBTerm $port] getNet]
 }
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend source_nets [[$inst findITerm GCLK] getNet]
-    }
+foreach inst $unit_gates {
+    lappend source_nets [[$inst findITerm GCLK] getNet]
 }
 
 # MACRO CLOCK PINS
-# The banks, FFT delay lines and solver stores leave the tree while it is built and join it at the
-# nearest leaf of their own clock afterwards. Left on, they get a macro tree of their own, clocked
-# far from the registers that drive and take their data.
+# The solver stores hang directly on the solver's gate. Like the macro gates, they leave the tree
+# while it is built and join it at the nearest leaf of their own clock afterwards. Left on, they
+# get a macro tree of their own, clocked far from the registers that drive and take their data.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -40,7 +63,14 @@ foreach inst [$block getInsts] {
         $iterm disconnect
     }
 }
-puts "macro clock pins taken off the tree: [llength $macro_pins]"
+foreach inst $macro_gates {
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net ni $source_nets} { error "[$inst getName] is not clocked from a clock source" }
+    lappend macro_pins [list $iterm [$net getName]]
+    $iterm disconnect
+}
+puts "macro clock pins taken off the tree: [llength $macro_pins], [llength $macro_gates] of them through gates"
 
 # CLOCK TREE
 # SLVT buffers take about 50 ps off the insertion delay at SS, and the 5% derates on the clock paths
@@ -78,16 +108,29 @@ proc leaf_driver {net} {
 }
 
 # A macro clock pin loads its net with 25 fF, as much as half a leaf of registers. Each pin therefore
-# gets a leaf buffer of its own, fed from the same net as the nearest leaf buffer of its clock and
-# placed in front of the pin, so that the macro is clocked with the registers around it. A copy of
-# that leaf buffer gave a 90 ps edge at the macro, so the buffer is a large one.
+# gets a driver of its own, fed from the same net as the nearest leaf buffer of its clock and placed
+# in front of the pin, so that the macro is clocked with the registers around it. A copy of that leaf
+# buffer gave a 90 ps edge at the macro, so the driver is a large one: BUFx12 for an ungated pin, and
+# for a gated one its clock gate at x8, whose edge and delay at SS match BUFx12's.
 set macro_buffer [$db findMaster BUFx12_ASAP7_75t_SL]
+set macro_gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
 set step [expr {2 * [$block getDbUnitsPerMicron]}]
 foreach entry $macro_pins {
     lassign $entry iterm net_name
-    set macro [$iterm getInst]
-    set pin_x [[$iterm getBBox] xMin]
-    set pin_y [[$iterm getBBox] yMin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set macro $inst
+        set pin $iterm
+    } else {
+        set gated_net [[$inst findITerm GCLK] getNet]
+        $gated_net setSigType CLOCK
+        foreach sink [$gated_net getITerms] {
+            if {[$sink isInputSignal]} { set pin $sink }
+        }
+        set macro [$pin getInst]
+    }
+    set pin_x [[$pin getBBox] xMin]
+    set pin_y [[$pin getBBox] yMin]
     set best ""
     foreach leaf [tree_leaves $net_name] {
         lassign [[leaf_driver $leaf] getLocation] x y
@@ -100,17 +143,24 @@ foreach entry $macro_pins {
     if {$best eq ""} { error "no leaf of $net_name for [$macro getName]" }
 
     set sibling [leaf_driver $best]
-    set name [$macro getId]_[[$iterm getMTerm] getName]
-    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
-    set net [odb::dbNet_create $block clknet_macro_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
+    set parent [[$sibling findITerm A] getNet]
+    if {$inst eq $macro} {
+        set name [$macro getId]_[[$iterm getMTerm] getName]
+        set driver [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
+        set net [odb::dbNet_create $block clknet_macro_$name]
+        $net setSigType CLOCK
+        [$driver findITerm A] connect $parent
+        [$driver findITerm Y] connect $net
+        $iterm connect $net
+    } else {
+        set driver $inst
+        $driver swapMaster $macro_gate_master
+        $iterm connect $parent
+    }
     set x [expr {[$macro getOrient] eq "R0" ? $pin_x - $step : $pin_x + $step}]
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts "[$macro getName]/[[$iterm getMTerm] getName] on [$buffer getName], beside [$sibling getName]"
+    $driver setLocation $x $pin_y
+    $driver setPlacementStatus PLACED
+    puts "[$macro getName]/[[$pin getMTerm] getName] on [$driver getName], beside [$sibling getName]"
 }
 detailed_placement
 
