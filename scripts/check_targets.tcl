@@ -236,6 +236,45 @@ foreach port $clock_ports {
         "(largest distance from the mean of $counted port registers)"
 }
 
+# MACRO CLOCK GATES
+# Every bank and FFT macro clock pin must be driven by a clock gate of its own. Once the tree is built,
+# the gate must be the ICGx8DC that the clock tree step puts in front of the pin.
+set gated_pins 0
+set gate_faults {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![regexp {^(fakeram7_128x64|fakeregfile_)} [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isClocked]} continue
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            lappend gate_faults "$name unconnected"
+            continue
+        }
+        set drivers {}
+        set sinks 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { lappend drivers [$other getInst] }
+            if {[$other isInputSignal]} { incr sinks }
+        }
+        set driver_master [expr {[llength $drivers] == 1 ? [[[lindex $drivers 0] getMaster] getName] : ""}]
+        if {![string match ICG* $driver_master]} {
+            lappend gate_faults "$name not driven by a clock gate"
+        } elseif {$sinks != 1} {
+            lappend gate_faults "$name shares its gate with [expr {$sinks - 1}] more pins"
+        } elseif {$tree_built && $driver_master ne "ICGx8DC_ASAP7_75t_SL"} {
+            lappend gate_faults "$name on $driver_master"
+        } else {
+            incr gated_pins
+        }
+    }
+}
+set gate_target "24 pins, [expr {$tree_built ? "ICGx8DC" : "one gate each"}]"
+set gate_status [expr {$gated_pins == 24 && [llength $gate_faults] == 0 ? "PASS" : "FAIL"}]
+result macro_clock_gates "$gated_pins pins" $gate_target $gate_status \
+    [expr {[llength $gate_faults] ? "([join [lrange $gate_faults 0 3] {, }])" : ""}]
+
 # SUMMARY
 set report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : ""}]
 set lines [concat [list [format "%-28s %-16s %-18s %-13s %s" target figure limit result note]] $results]

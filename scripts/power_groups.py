@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import json
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+# GROUPS
+# Each instance falls in the first group that matches its master, then its name.
+MACRO_GROUPS = [
+    ("bank macros", re.compile(r"fakeram7_128x64$")),
+    ("FFT delay-line macros", re.compile(r"fakeregfile_")),
+    ("solver stores", re.compile(r"fakeram7_64x28$")),
+]
+FLOP = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
+FLOP_GROUPS = [
+    ("flops, FFT stages 3 to 5", re.compile(r"^g_lane\[\d\]\.u_lane\.u_ifft\.u_stage[345]\.")),
+    ("flops, solver", re.compile(r"^u_solver\.")),
+    ("flops, other", re.compile(r"")),
+]
+
+
+def group_of(name, master):
+    for label, pattern in MACRO_GROUPS:
+        if pattern.search(master):
+            return label, True
+    if master.startswith("ICG"):
+        return "clock gates", False
+    if FLOP.match(master):
+        for label, pattern in FLOP_GROUPS:
+            if pattern.search(name):
+                return label, False
+    if name.startswith("clkbuf_"):
+        return "clock tree buffers", False
+    return "combinational and repair cells", False
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Power of a sign-off run by group of instances.")
+    parser.add_argument("run", type=Path, help="sign-off output folder (holds power/instances.tsv and report.json)")
+    parser.add_argument("--config", type=Path, default=Path("signoff/tdoa.toml"))
+    args = parser.parse_args()
+
+    table = args.run / "power" / "instances.tsv"
+    report = json.loads((args.run / "report.json").read_text())
+    config = tomllib.loads(args.config.read_text())
+    macro_mw = config.get("power", {}).get("macro_mw")
+    if macro_mw is None and "include" in config:
+        macro_mw = tomllib.loads(Path(config["include"]).read_text()).get("power", {}).get("macro_mw")
+    if macro_mw is None:
+        sys.exit(f"{args.config} and its include give no [power.macro_mw]")
+
+    groups = {}
+    leakage = 0.0
+    macro_counts = {}
+    with table.open() as handle:
+        rows = csv.DictReader(handle, delimiter="\t")
+        if rows.fieldnames is None or not {"instance", "cell", "total_w", "leakage_w"} <= set(rows.fieldnames):
+            sys.exit(f"{table}: columns instance, cell, total_w and leakage_w are missing")
+        for row in rows:
+            label, is_macro = group_of(row["instance"], row["cell"])
+            groups[label] = groups.get(label, 0.0) + float(row["total_w"]) * 1e3
+            if is_macro:
+                macro_counts[row["cell"]] = macro_counts.get(row["cell"], 0) + 1
+            else:
+                leakage += float(row["leakage_w"]) * 1e3
+
+    missing = set(macro_counts) - set(macro_mw)
+    if missing:
+        sys.exit(f"no figure of the specification for {sorted(missing)}")
+    fixed = sum(macro_mw[cell] * count for cell, count in macro_counts.items())
+    groups["per-macro figures of the specification"] = fixed
+    total = sum(groups.values())
+
+    stated = report["figures"].get("power_mw")
+    if stated is None:
+        sys.exit(f"{args.run}/report.json has no power_mw figure")
+    if abs(stated - total) > 0.01 * stated:
+        sys.exit(f"groups add up to {total:.2f} mW, the run states {stated:.2f} mW")
+
+    order = [label for label, _ in MACRO_GROUPS] + ["per-macro figures of the specification"]
+    order += [label for label, _ in FLOP_GROUPS] + ["clock gates", "clock tree buffers", "combinational and repair cells"]
+    print(f"{'group':<42} {'mW':>8}")
+    for label in order:
+        print(f"{label:<42} {groups.get(label, 0.0):8.2f}")
+    print(f"{'total':<42} {total:8.2f}")
+    print(f"{'of which standard-cell leakage':<42} {leakage:8.2f}")
+
+
+if __name__ == "__main__":
+    main()
