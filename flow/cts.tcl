@@ -108,10 +108,12 @@ proc leaf_driver {net} {
 }
 
 # A macro clock pin loads its net with 25 fF, as much as half a leaf of registers. Each pin therefore
-# gets a driver of its own, fed from the same net as the nearest leaf buffer of its clock and placed
-# in front of the pin, so that the macro is clocked with the registers around it. A copy of that leaf
-# buffer gave a 90 ps edge at the macro, so the driver is a large one: BUFx12 for an ungated pin, and
-# for a gated one its clock gate at x8, whose edge and delay at SS match BUFx12's.
+# gets a leaf buffer of its own, fed from the same net as the nearest leaf buffer of its clock and
+# placed in front of the pin, so that the macro is clocked with the registers around it. A copy of
+# that leaf buffer gave a 90 ps edge at the macro, so the buffer is a large one. A gated pin has its
+# clock gate between that buffer and the pin, at x8 for a 35 ps edge into the pin. The x8 gate's
+# clock input (5.9 fF) hung directly on the parent net gave up to 80 ps there at SS, four times the
+# load of a BUFx12, so the buffer stays.
 set macro_buffer [$db findMaster BUFx12_ASAP7_75t_SL]
 set macro_gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
 set step [expr {2 * [$block getDbUnitsPerMicron]}]
@@ -143,24 +145,23 @@ foreach entry $macro_pins {
     if {$best eq ""} { error "no leaf of $net_name for [$macro getName]" }
 
     set sibling [leaf_driver $best]
-    set parent [[$sibling findITerm A] getNet]
-    if {$inst eq $macro} {
-        set name [$macro getId]_[[$iterm getMTerm] getName]
-        set driver [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
-        set net [odb::dbNet_create $block clknet_macro_$name]
-        $net setSigType CLOCK
-        [$driver findITerm A] connect $parent
-        [$driver findITerm Y] connect $net
-        $iterm connect $net
-    } else {
-        set driver $inst
-        $driver swapMaster $macro_gate_master
-        $iterm connect $parent
+    set name [$macro getId]_[[$pin getMTerm] getName]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
+    set net [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set side [expr {[$macro getOrient] eq "R0" ? -1 : 1}]
+    $buffer setLocation [expr {$pin_x + $side * $step}] $pin_y
+    $buffer setPlacementStatus PLACED
+    if {$inst ne $macro} {
+        $inst swapMaster $macro_gate_master
+        $inst setLocation [expr {$pin_x + $side * $step}] $pin_y
+        $inst setPlacementStatus PLACED
+        $buffer setLocation [expr {$pin_x + $side * 3 * $step}] $pin_y
     }
-    set x [expr {[$macro getOrient] eq "R0" ? $pin_x - $step : $pin_x + $step}]
-    $driver setLocation $x $pin_y
-    $driver setPlacementStatus PLACED
-    puts "[$macro getName]/[[$pin getMTerm] getName] on [$driver getName], beside [$sibling getName]"
+    puts "[$macro getName]/[[$pin getMTerm] getName] on [$buffer getName], beside [$sibling getName]"
 }
 detailed_placement
 
