@@ -236,3 +236,64 @@ findings below. R3-7 came up while R3-1 was fixed.
      - The core is fixed at the size it had at RTL freeze
        (``CORE_SIZE``), and the size the area would give is only reported.
      - sign-off goal ``die_area_um2``
+
+Clock gating review
+===================
+
+The power plan of release 1.1 (*Balclutha-TDOA block specification*, Clock
+gating of the macros) changes the clock architecture, so it was reviewed
+before the RTL by a reviewer who had no part in it and was given only the
+requirements and the plan. The reviewer recomputed the power estimate
+(about 83 mW), the enable timing at SS and FF, the read-data hold of the
+FFT macros, scan shift, reset in mid-traffic and the operand-path skew,
+and found them to hold. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG-1
+     - The wrappers name ``ICGx1``, and no step was said to size the gate.
+       An ``ICGx1`` into a 25 fF macro pin gives an edge of over 100 ps,
+       past the 60 ps clock limit, and the ECO cannot change the tree.
+     - moderate
+     - The clock tree step swaps each macro gate to ``ICGx8DC`` SLVT when
+       it places it in front of the pin, behind the macro's own
+       ``BUFx12`` leaf buffer. The check of the targets requires 24 macro
+       gates, one per pin, of that cell once the tree is built.
+     - ``make check_targets`` (``macro_clock_gates``),
+       ``check_targets_gate_case``; sign-off ``clocks``
+   * - CG-2
+     - A gate enable stuck at 1 changes no output, so no test of the
+       bench fails on it and the saving has no pass or fail test.
+     - moderate
+     - The saving is judged by the power goal of 90 mW on the workload
+       in both sign-off configurations. Mutants of a power-saving enable
+       are replaced by the sign-off's own proof that they change no
+       output. The locked testbench is not changed.
+     - sign-off goal ``power_mw``; sign-off ``mutants``
+   * - CG-3
+     - The specification still named the 1.0 RTL freeze and listed no
+       change for the gates, while the ECO must be proved equal to the
+       frozen RTL.
+     - moderate
+     - The change is listed under changes after freeze with its reason,
+       the README names the commit at which the 1.1 RTL is frozen, and
+       the ECO netlist is proved equal to that RTL.
+     - ``make eco_equivalence``; sign-off ``equiv`` of ``tdoa_eco``
+   * - CG-4
+     - Older sections contradicted the new one: every clock gate forced
+       on in reset, every flop with a reset, three gates in the clock
+       tree, 1.0 macro clocks said to run in every cycle, and power
+       figures from a typical-only macro view not marked as estimates.
+     - minor
+     - The reset rules name the unit gates and control flops only, the
+       clock tree lists the 24 macro gates, the FFT macros' 1.0 clock is
+       stated as the lane's gated clock, and the macro power is marked as
+       an estimate.
+     - *Balclutha-TDOA block specification*

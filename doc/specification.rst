@@ -34,6 +34,10 @@ outline is fixed from the area of this RTL after the scan swap.
      - Closure review R3-1, failing run ``double_close`` (9,048 cycles)
      - A new-tag beat closes the filling occasion on ``close_allowed``
        without waiting for a free buffer (``tdoa_occasion_tracker``)
+   * - ``4498717``
+     - Power goal of release 1.1 (90 mW on the workload at TT)
+     - Each bank and FFT macro clock pin gets a clock gate on its own
+       enable register (``tdoa_sram_128x64``, ``tdoa_regfile_*``)
 
 Units
 =====
@@ -447,11 +451,14 @@ pointers and handshake levels (two-flop synchronizers, bounded by one
 clocks at 100 MHz with ``scan_en`` high.
 
 Each reset pin asserts asynchronously and is released through a
-two-flop reset synchronizer on its own clock. Every other flop has a
-synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
-core reset reaches the units through a two-stage distribution pipeline
-(``tdoa_reset_dist``), so every core unit leaves reset in the same cycle.
-Every clock gate's enable is forced on while its unit is in reset.
+two-flop reset synchronizer on its own clock. Every other flop that holds
+control state has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Datapath registers and the macros' input registers have
+none. The core reset reaches the units through a two-stage distribution
+pipeline (``tdoa_reset_dist``), so every core unit leaves reset in the same
+cycle. The enable of each unit clock gate (lane, solver, ingress datapath)
+is forced on while its unit is in reset. The macro clock gates are not (see
+*Clock gating of the macros*).
 
 * ``in_ready`` is low from the cycle ``core_rst_n`` falls until every core
   unit has left reset. ``res_valid`` is low from the cycle ``l2_rst_n``
@@ -571,13 +578,92 @@ Clock tree
 along the middle of the core with branches north and south. The bank and
 FFT macros' clock pins hang on the register tree, not on a separate macro
 tree, so that the operand path is not charged with macro skew. Each macro
-clock pin (25 fF) gets its own leaf buffer, fed from the parent of the
-nearest register leaf, because four of them on one leaf gave 166 ps of
-slew. The tree uses SLVT buffers, which shortened the insertion delay to
-about 280 ps at SS. Clock transition is at most 60 ps. ``l2_clk`` enters near
-the north end of the west edge, the shortest way to the FIFO read side.
-There is one clock gate per lane, one for the solver and one for the ingress
-whitening datapath, each with its test enable on ``scan_en``.
+clock pin (25 fF) gets its own leaf buffer, fed from the parent of the nearest
+register leaf, because four pins on one leaf gave 166 ps of slew. For a bank
+or FFT macro the pin's clock gate (below) sits between that buffer and the
+pin. The tree uses SLVT buffers, which shortened the insertion delay
+to about 280 ps at SS. Clock transition is at most 60 ps. ``l2_clk`` enters
+near the north end of the west edge, the shortest way to the FIFO read side.
+There is one unit clock gate per lane, one for the solver and one for the
+ingress whitening datapath, and 24 macro clock gates below them, each with
+its test enable on ``scan_en``.
+
+Clock gating of the macros
+==========================
+
+The macros' Liberty charges the energy of a clock pin on every edge,
+whether the macro is enabled or not. In release 1.0 the banks were clocked
+in every cycle and the FFT macros in every cycle of their lane's gated
+clock (94% of cycles on the workload). The workload run at TT gave
+139.0 mW, of which 49.7 mW were the 16 banks and 23.1 mW the four FFT
+delay-line macros, against a bank enable that is high in 6.6% of cycles and
+FFT read and write enables that are each high in about every second cycle
+of a busy lane. The macros' power is an estimate, because their Liberty
+views are typical only. Release 1.1
+therefore clocks each bank macro and each FFT macro port only in the cycles
+that access it. The gates are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 34 34
+
+   * - Macro pin
+     - Gates
+     - Enable
+     - Upstream clock
+   * - bank buffer ``clk``
+     - 16
+     - the buffer's ``ce`` register (``enable_q``), a write or a read of
+       that buffer
+     - ``core_clk``
+   * - FFT macro ``rclk``
+     - 4
+     - the stage's ``read_enable`` register
+     - the lane's gated clock
+   * - FFT macro ``wclk``
+     - 4
+     - the stage's ``write_enable`` register
+     - the lane's gated clock
+
+Every gate sits in the macro's wrapper (``tdoa_sram_128x64``,
+``tdoa_regfile_128x64``, ``tdoa_regfile_64x64``) and takes as enable the
+register that drives the macro's own enable pin. The macro therefore sees
+a clock edge in exactly the cycles in which that pin is high. The macro
+does nothing on an edge with its enable low (its memory and read data
+hold), so the gated macro behaves as the ungated one at every output, and
+no timing exception is needed. The two solver stores stay on the solver's
+gate, because their clock costs 0.6 mW in all.
+
+The enable register is launched one cycle ahead of the access, so the
+gate's latch has a full cycle less the gate's setup, timed at SS like any
+other path. In the layout each macro keeps the leaf buffer of release 1.0
+(``BUFx12``, fed from the parent of the nearest register leaf), and the
+gate sits between that buffer and the macro's clock pin. The RTL wrapper
+instantiates the kit's smallest gate (``ICGx1``, RVT), and the clock tree
+step swaps each macro gate to ``ICGx8DC`` SLVT when it places it, since an
+``ICGx1`` into a 25 fF pin would break the clock transition limit. The
+``ICGx8DC`` gives a 35 ps edge into the pin at SS. Its clock input (5.9 fF,
+five times a ``BUFx12``'s) could not hang on the parent net directly: in
+the first build four of them on one parent net gave 80 ps there at SS.
+
+The gate delays the macro clock by about 30 ps at SS against release 1.0.
+The read paths from the macros afford it (their least setup slack at SS
+was +60 ps in that first build), and the macro inputs gain the same
+amount of setup and lose it in hold, which the hold repair restores. The
+layout check of the targets requires every macro gate to be an
+``ICGx8DC`` whose output drives only its macro pin.
+
+Every gate's test enable is ``scan_en``, so scan shift clocks every macro
+in every cycle, as in release 1.0. The macro gates are not forced on during
+reset, since the macros hold no state that a reset clears. The enable
+registers have no reset, as in release 1.0, and follow their unit's
+requests in every cycle.
+
+From the per-instance power of the 1.0 workload run, the gates should take
+the banks to about 5 mW and the FFT macros to about 12 mW, which puts the
+block near 83 mW against the goal of 90 mW at TT. The flip-flop delay lines
+of FFT stages 3 to 5 (10.1 mW in both lanes) are the next lever, to be
+taken only if the goal is missed.
 
 Power
 =====

@@ -89,3 +89,10 @@ reason = "packet storage, read on l2_clk only after the write pointer of a commi
 what = "constant_output"
 names = ["res_data[48]", "res_data[49]", "res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]", "res_data[55]", "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
 reason = "reserved bits of the result packet, 0 in every beat by the interface"
+
+# GOALS BEYOND THE SPECIFICATION'S
+# Release 1.1 clocks the bank and FFT macros only in their access cycles, which the plan puts near
+# 83 mW on the workload at TT.
+[[goal]]
+figure = "power_mw"
+max = 90
