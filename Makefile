@@ -133,6 +133,7 @@ include tests/tests.mk
 -include tools/equivalence.mk
 include flow/handoff.mk
 -include scripts/checks.mk
+include scripts/power.mk
 -include flow/eco.mk
 
 clean_layout:
