@@ -150,7 +150,10 @@ foreach net [$block getNets] {
 if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
-if {$routed && !([info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) eq "estimate")} {
+if {$routed && [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+    set parasitics "sign-off extraction at SS"
+} elseif {$routed && !([info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) eq "estimate")} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     set parasitics "extracted"

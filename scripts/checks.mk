@@ -13,21 +13,27 @@ ECO_CHECKS = build/checks_eco
 .PHONY: eco_touched eco_touched_case eco_targets eco_scan_sim eco_xprop_sim eco_checks
 
 # TARGETS
-# $(1) database, $(2) folder
+# A sign-off extraction at SS newer than the database is read in place of the check's own, which
+# read clock transitions at the macro gates up to a third lower.
+# $(1) database, $(2) folder, $(3) sign-off run
 define targets_check
 @mkdir -p $(2)
 @rm -f $(2)/targets.rpt
-@db=$(1); echo "database $$db"; \
-CHECK_DB=$$db CHECK_REPORT=$(2)/targets.rpt $(PNR_RUN) -log $(2)/check_targets.log \
+@db=$(1); spef=$(3)/parasitics/SS.spef; echo "database $$db"; \
+if [ -f $$spef ] && [ $$spef -nt $$db ]; then echo "parasitics $$spef"; else spef=""; fi; \
+CHECK_DB=$$db CHECK_SPEF=$$spef CHECK_REPORT=$(2)/targets.rpt $(PNR_RUN) -log $(2)/check_targets.log \
     scripts/check_targets.tcl > /dev/null 2>&1; status=$$?; \
 cat $(2)/targets.rpt 2>/dev/null || tail -5 $(2)/check_targets.log; exit $$status
 endef
 
+SIGNOFF_BASE ?= build/signoff/tdoa
+SIGNOFF_ECO ?= build/signoff/tdoa_eco
+
 check_targets: $(BUILD)/4_place.odb
-	$(call targets_check,$(NEWEST_DB),$(CHECKS))
+	$(call targets_check,$(NEWEST_DB),$(CHECKS),$(SIGNOFF_BASE))
 
 eco_targets: $(ECO_DB)
-	$(call targets_check,$(ECO_DB),$(ECO_CHECKS))
+	$(call targets_check,$(ECO_DB),$(ECO_CHECKS),$(SIGNOFF_ECO))
 
 # An SLVT share near 50% must fail.
 check_targets_case: $(BUILD)/4_place.odb
