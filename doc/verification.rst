@@ -353,8 +353,9 @@ netlist with the RTL, and the placed netlist, with its scan cells and
 chains, with the RTL without ``scan_out``. Both hold ``scan_en`` at 0, start
 from reset, leave the registers free rather than pairing them, and compare
 at the outputs, the macro input pins and the inputs of sequential cells.
-The table gives the counts from the proofs' own reports of the base build
-of route-6 (RTL ``08dbe48``, flow ``70bf706``).
+The table gives the counts from the proofs' own reports of the release 1.1
+base (RTL ``4498717``, layout route-8). The 24 macro clock gates of release
+1.1 add 72 sequential inputs to the counts of release 1.0 (1,933 and 1,917).
 
 .. list-table::
    :header-rows: 1
@@ -365,15 +366,15 @@ of route-6 (RTL ``08dbe48``, flow ``70bf706``).
      - Undecided
      - Result
    * - synthesized netlist against the RTL
-     - 1,933 (83 outputs, 1,838 macro pins, 12 sequential inputs)
-     - 1,933
+     - 2,005 (83 outputs, 1,838 macro pins, 84 sequential inputs)
+     - 2,005
      - 0
-     - equivalent, certificate accepted, 22 s
+     - equivalent, certificate accepted, 21 s
    * - placed netlist against the RTL
-     - 1,917 (67 outputs, 1,838 macro pins, 12 sequential inputs)
-     - 1,917
+     - 1,989 (67 outputs, 1,838 macro pins, 84 sequential inputs)
+     - 1,989
      - 0
-     - equivalent, certificate accepted, 24 s
+     - equivalent, certificate accepted, 25 s
 
 So every compare point of our proofs is decided. They do not count the same
 points as sign-off's rtl check, which pairs registers and proves 55,600 of
@@ -445,6 +446,15 @@ With the new cases the same draw gives 28 of 30 (93%) and 19 of 20 caught.
 Of the three survivors, 18 and 101 are proved equivalent to the original
 module and 25 stays a listed miss. The sign-off run of the rebuilt base
 (signoff-3) draws the same three.
+
+The macro clock gates of release 1.1 moved lines in the wrapper, bank and
+lane files, so the sign-off of the 1.1 base (signoff-4) numbers the same
+mutants one or two higher. Its draw holds the same three survivors as
+numbers 19, 26 and 101, and the same 28 of 30 and 19 of 20 caught. Of the
+mutants on the new gates, the clock of a bank macro and of an FFT write
+port stuck at 0 are caught, and an inverted test enable of a bank gate is
+set aside by the sign-off, since it shows only while ``scan_en`` is high.
+The proofs below were run again on the 1.1 RTL and gave the same verdicts.
 
 Survivors
 ---------
