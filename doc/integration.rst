@@ -11,7 +11,8 @@ Revisions
 =========
 
 The block comes in two revisions of one design, with the same RTL, ports,
-outline, pins, macros, clock tree and scan chains.
+outline, pins, macros, clock tree and scan chains. These notes describe
+release 1.1. What changed from release 1.0 is listed at the end.
 
 .. list-table::
    :header-rows: 1
@@ -20,10 +21,11 @@ outline, pins, macros, clock tree and scan chains.
      - Layout
      - Limits
    * - ``tdoa`` (base)
-     - route-6, signed off in signoff-3
+     - route-8, signed off in signoff-4
      - hold uncertainty 5 ps, data transition 150 ps
    * - ``tdoa_eco`` (ECO)
-     - route-6 after the hold and transition ECO, signed off in signoff-eco-1
+     - route-8 after the hold and transition ECO (eco-2), signed off in
+       signoff-eco-2
      - hold uncertainty 10 ps, data transition 110 ps
 
 Take ``tdoa_eco``. It is the default revision, because it meets the
@@ -39,17 +41,17 @@ footprint.
      - ``tdoa_eco``
    * - cells touched
      - none, the frozen start
-     - 3 of 76,095 (one hold buffer on the ``scan_in[4]`` path, one
-       crossbar driver upsized, one bank repeater swapped to SLVT)
+     - 2 of 77,041 (two repair buffers swapped in threshold voltage for
+       data transition)
    * - hold at FF, worst
-     - +2.5 ps with 5 ps uncertainty
-     - +4.9 ps with 10 ps uncertainty
+     - +11.5 ps with 5 ps uncertainty
+     - +6.5 ps with 10 ps uncertainty
    * - data transition at SS, worst
-     - 110.5 ps
-     - 106.5 ps
+     - 108.4 ps
+     - 108.5 ps
    * - setup at SS, worst
-     - +32.4 ps
-     - +32.4 ps
+     - +25.0 ps
+     - +25.0 ps
    * - ports, pins, outline, clock tree, scan chains, power grid
      - as built
      - unchanged
@@ -112,16 +114,16 @@ propagated clocks, so they read without the sign-off helper.
      - TT
      - FF
    * - ``core_clk``
-     - 275.2 ps
-     - 212.9 ps
-     - 180.2 ps
+     - 293.4 ps
+     - 225.5 ps
+     - 189.3 ps
    * - ``l2_clk``
-     - 159.2 ps
-     - 125.3 ps
-     - 107.8 ps
+     - 165.4 ps
+     - 130.4 ps
+     - 112.4 ps
 
 The ECO adds no clock cells, so both revisions have these arrivals
-(signoff-3 and signoff-eco-1). The netlist and the SPEF use the same net names.
+(signoff-4 and signoff-eco-2). The netlist and the SPEF use the same net names.
 Extraction stops on any short or open, and ``make handoff`` then fails
 before the SPEF, SDCs and timing models are written.
 
@@ -155,13 +157,13 @@ period on each side.
      - ``tdoa``
      - ``tdoa_eco``
    * - ``in_*``
-     - +76.2 ps / +29.0 ps
-     - +76.2 ps / +24.0 ps
+     - +68.8 ps / +28.9 ps
+     - +68.8 ps / +23.9 ps
    * - ``res_*``
-     - +415.0 ps / +32.5 ps
-     - +415.0 ps / +27.5 ps
+     - +372.0 ps / +28.7 ps
+     - +372.0 ps / +23.7 ps
 
-The tightest ``in_*`` setup is ``in_cfg`` to ``in_ready``, through the
+The tightest ``in_*`` setup is ``in_last`` to ``in_ready``, through the
 block. Hold of the ECO revision is with its 10 ps of uncertainty.
 
 Scan
@@ -170,7 +172,8 @@ Scan
 Sixteen chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are
 clocked by ``core_clk`` and chain 15 by ``l2_clk``. The chains invert,
 because the scan flop has only an inverted output. Shift at 100 MHz with
-``scan_en`` high, which also opens every clock gate. Synchronizer and
+``scan_en`` high, which also opens every clock gate, the 24 macro gates
+included, so every macro is clocked in every shift cycle. Synchronizer and
 reset-synchronizer flops are not on a chain.
 
 Power
@@ -180,8 +183,48 @@ One supply pair, VDD and VSS, on M8 straps over the core, eight pin shapes
 each. Static IR drop inside the block is held to 2% per rail, with the
 macros counted at 1.2 mW per bank, 1.6 mW per FFT delay-line macro and
 0.3 mW per solver store on top of their Liberty power. With the supplies
-taken as ideal at the M8 pins, the drop on the workload (139.0 mW at TT)
-is 1.58% on VDD and 1.63% on VSS for the base (signoff-3), and the same
-for the ECO revision (signoff-eco-1). Both are estimates, because the macros' power
-comes from their typical view. The SoC grid adds its own drop on top, so
-its budget must leave room for the block's.
+taken as ideal at the M8 pins, both revisions give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (TT)
+     - Release 1.1
+     - Release 1.0
+   * - power, ``workload`` run
+     - 83.4 mW
+     - 139.0 mW
+   * - power, idle after reset
+     - 34.0 mW
+     - 81.6 mW
+   * - static drop VDD / VSS, workload
+     - 0.98% / 1.01%
+     - 1.58% / 1.63%
+
+The workload figures are the sign-off's (signoff-4, signoff-eco-2 and
+signoff-3). The idle figure comes from ``make idle_power``: the final
+netlist runs 2,000 ``core_clk`` cycles after a 32-cycle reset with both
+clocks at their functional frequencies, no traffic, ``res_ready`` high and
+``scan_en`` low, and the activity is priced with the same Liberty views,
+macro figures and TT parasitics as the sign-off's power check (sign-off run
+``base11b`` for 1.1, ``base3`` for 1.0). 26.2 mW of each figure are the
+specification's fixed per-macro figures, which the macros' views do not
+scale with activity. All are estimates, because the macros' power comes
+from their typical views. The SoC grid adds its own drop on top, so its
+budget must leave room for the block's.
+
+Changes from release 1.0
+========================
+
+* Each bank macro clock and each FFT macro read and write clock has its own
+  clock gate, enabled by the register that drives the macro's enable pin.
+  The function at the ports is unchanged, and the locked testbench passes
+  unchanged.
+* Ports, pins, outline, macro places, scan chains and the power grid are as
+  in 1.0. The clock tree is rebuilt, and the clock arrivals above are about
+  6% later than in 1.0 (275.2 ps at SS for ``core_clk``).
+* Setup at SS is +25.0 ps (1.0: +32.4 ps). Hold at FF is +11.5 ps on the
+  base and +6.5 ps with 10 ps on the ECO revision (1.0: +2.5 and +4.9 ps).
+* Workload power falls from 139.0 to 83.4 mW and idle power from 81.6 to
+  34.0 mW, and the static drop from 1.63% to 1.01%.
+* The ECO revision touches two cells (1.0: three).

@@ -22,7 +22,8 @@ RTL freeze
 
 The RTL is frozen at commit ``f480913``. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
-outline is fixed from the area of this RTL after the scan swap.
+outline is fixed from the area of this RTL after the scan swap. The RTL of
+release 1.1 is frozen at ``4498717``, the last change below.
 
 .. list-table:: Changes after freeze
    :header-rows: 1

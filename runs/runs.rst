@@ -147,3 +147,57 @@ beside this file.
      - 0
      - 0
      - 12,325
+   * - ``route-7`` macro clock gates on the parent of the leaf (base11a)
+     - ``70a49bb``
+     - GDS, whole sign-off: PASS
+     - +32.1 (flow +16.0)
+     - 0
+     - +11.7 (flow +10.8)
+     - 0
+     - 0
+     - 12,317
+   * - ``route-8`` macro clock gates behind the leaf buffer, release 1.1 base
+     - ``13050f6``
+     - GDS
+     - +25.0 (flow +21.6)
+     - 0
+     - +11.5 (flow +9.6)
+     - 0
+     - 0
+     - 12,469
+   * - ``signoff-4`` whole sign-off of route-8 (base11b)
+     - ``bdb11b1``
+     - sign-off: PASS
+     - +25.0
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 12,469
+   * - ``eco-2`` hold and transition ECO of route-8, two Vt swaps
+     - ``bdb11b1``
+     - GDS
+     - +25.0
+     - 0
+     - +6.5 (10 ps uncertainty)
+     - 0
+     - 0
+     - 12,469
+   * - ``signoff-eco-2`` whole sign-off of eco-2 (eco11b)
+     - ``bdb11b1``
+     - sign-off: PASS
+     - +25.0
+     - 0
+     - +6.5 (10 ps uncertainty)
+     - 0
+     - 0
+     - 12,469
+   * - ``release-1.1`` make signoff and make handoff from a fresh clone
+     - ``9ff5ab6``
+     - both revisions, sign-off --release: PASS
+     - +25.0
+     - 0
+     - +11.5 (base), +6.5 (ECO, 10 ps)
+     - 0
+     - 0
+     - 12,469

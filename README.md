@@ -6,90 +6,109 @@ phase-synchronized TRPs (512 bins each), correlates the 28 TRP pairs through a
 512-point inverse FFT of their whitened cross-power spectrum, finds each pair's
 first-path peak and fits the pair delays to seven arrival differences against a
 reference TRP by weighted least squares. It is one flat ASAP7 block at
-1,105.92 MHz with a 600 MHz result port, 22 SRAM macros and 61,895 cells after
-synthesis (76,523 placed, with the clock tree, repair buffers and taps).
+1,105.92 MHz with a 600 MHz result port, 22 SRAM macros and 61,532 cells after
+synthesis (77,470 placed, with the clock tree, repair buffers and taps).
 
-![Routed base layout route-6: 432.6 x 89.9 um, banks along the south edge, lanes and solver in the north band, clock nets drawn (make final_picture, reduced to 1,400 pixels)](doc/images/tdoa_layout.png)
+![Routed base layout route-8 of release 1.1: 432.6 x 89.9 um, banks along the south edge, lanes and solver in the north band, clock nets drawn (make final_picture, reduced to 1,400 pixels)](doc/images/tdoa_layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 hands over two revisions of the block, both signed off by the
-sign-off command with SIGNOFF PASS and nothing open:
+Release 1.1 clocks each bank macro and each FFT delay-line macro port only
+in the cycles that access it, which takes the workload power at TT from
+139.0 mW to 83.4 mW against a goal of 90 mW (run record
+[power-1](runs/power-1.rst), plan in the
+[specification](doc/specification.rst), *Clock gating of the macros*). The
+RTL of 1.1 is frozen at `4498717`, the commit that adds the gates. It hands
+over two revisions, both signed off by the sign-off command with SIGNOFF
+PASS and nothing open:
 
-- `tdoa`, the base: layout run `route-6`, RTL of `08dbe48` (frozen at
-  `f480913`, one change after freeze for review finding R3-1), flow of `70bf706`.
-- `tdoa_eco`, the hold and transition ECO of `route-6`, and the default for
-  integration: layout run `eco-1`, three cells touched, with the ECO
-  revision's tighter limits (hold uncertainty 10 ps, data transition 110 ps).
-  Its frozen start is `route-6`. The ECO changes no RTL and no test, so there
-  is no patch under `eco/`.
+- `tdoa`, the base: layout run `route-8`, flow of `13050f6`.
+- `tdoa_eco`, the hold and transition ECO of `route-8`, and the default for
+  integration: layout run `eco-2`, two cells swapped in threshold voltage,
+  with the ECO revision's tighter limits (hold uncertainty 10 ps, data
+  transition 110 ps). Its frozen start is `route-8`. The ECO changes no RTL
+  and no test, so there is no patch under `eco/`.
 
 The figures below come from the release run (run record
-[release-1.0](runs/release-1.0.rst)): `make signoff SIGNOFF_FLAGS=--release`
-and `make handoff` from a fresh clone of commit `8fbd4f3` with an empty build
-folder, 37 minutes in all. Both levels gave SIGNOFF PASS under the release
-bars with nothing open (29 and 30 checks, the record check included), and
-every own check passed. The commits after `8fbd4f3` change documents only.
-The release is tagged `1.0`.
+[release-1.1](runs/release-1.1.rst)): `make signoff SIGNOFF_FLAGS=--release`
+and `make handoff` from a fresh clone of commit `9ff5ab6` with an empty build
+folder, 39 minutes in all. Both levels gave SIGNOFF PASS under the release
+bars with nothing open (29 and 30 checks, the record check and the power
+goal included), and every own check passed. The commits after `9ff5ab6`
+change documents only.
 
 | Target (specification) | Limit | `tdoa` | `tdoa_eco` | Mode, corner |
 |---|---|---|---|---|
 | occasion interval, sustained input | <= 7,500 cycles | 7,169 | 7,169 | `workload` run |
-| latency, closing beat to last result beat | <= 9,000 cycles | 8,163 workload, 8,537 worst (`double_close`) | same | bench runs |
-| `core_clk` setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +32.4 ps | +32.4 ps | func, SS |
-| hold, `core_clk` registers | slack >= 0 | +2.5 ps (5 ps uncertainty) | +4.9 ps (10 ps) | func and shift, FF |
-| `l2_clk` setup / hold | slack >= 0 | +415.0 / +21.6 ps | +415.0 / +16.5 ps | func, SS / FF |
-| scan shift at 100 MHz, setup / hold | slack >= 0 | +7,623 / +2.5 ps | +7,623 / +4.9 ps | shift, SS / FF |
-| port budgets `in_*` (360 ps), setup / hold | slack >= 0 | +76.2 / +29.0 ps | +76.2 / +24.0 ps | func, SS / FF |
-| port budgets `res_*` (830 ps), setup / hold | slack >= 0 | +415.0 / +32.5 ps | +415.0 / +27.5 ps | func, SS / FF |
-| data transition | <= 150 ps / <= 110 ps | 110.5 ps | 106.5 ps | func and shift, SS |
-| clock transition | <= 60 ps | 33.0 ps (38.0 ps at SS, own check) | same | TT |
-| clock insertion, `core_clk` / `l2_clk` | figure | 275.2 / 159.2 ps | same | SS |
-| clock skew, port-register skew | figure; 5% or 30 ps | 19.6 ps, 5.1 ps | same | worst corner |
-| static IR drop, VDD / VSS | <= 2% | 1.58% / 1.63% | 1.58% / 1.63% | workload, TT |
+| latency, closing beat to last result beat | <= 9,000 cycles | 8,537 largest (`double_close`), 8,163 workload | same | bench runs |
+| `core_clk` setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +25.0 ps | +25.0 ps | func, SS |
+| hold, `core_clk` registers | slack >= 0 | +11.5 ps (5 ps uncertainty) | +6.5 ps (10 ps) | func and shift, FF |
+| `l2_clk` setup / hold | slack >= 0 | +372.0 / +18.7 ps | +372.0 / +13.7 ps | func, SS / FF |
+| scan shift at 100 MHz, setup / hold | slack >= 0 | +7,629 / +11.5 ps | +7,629 / +6.5 ps | shift, SS / FF |
+| port budgets `in_*` (360 ps), setup / hold | slack >= 0 | +68.8 / +28.9 ps | +68.8 / +23.9 ps | func, SS / FF |
+| port budgets `res_*` (830 ps), setup / hold | slack >= 0 | +372.0 / +28.7 ps | +372.0 / +23.7 ps | func, SS / FF |
+| data transition | <= 150 ps / <= 110 ps | 108.4 ps | 108.5 ps | func and shift, SS |
+| clock transition | <= 60 ps | 34.9 ps at the registers; 46.1 ps at every clock pin at SS (own check) | same at the registers | TT; SS |
+| clock insertion, `core_clk` / `l2_clk` | figure | 293.4 / 165.4 ps | same | SS |
+| clock skew, port-register skew | figure; 5% or 30 ps | 21.2 ps, 4.2 ps | same | worst corner |
+| static IR drop, VDD / VSS | <= 2% | 0.98% / 1.01% | 0.98% / 1.01% | workload, TT |
+| power, workload | goal <= 90 mW | 83.4 mW (43.9 mW in macros) | 83.4 mW | TT |
+| power, idle after reset | figure | 34.0 mW (`make idle_power`) | | TT |
 | outline | die <= 38,900 um2, 50% at 5:1 | 38,899 um2, 432.648 x 89.910 um | same | |
-| SLVT share of cells | <= 35% | 7.1% | 7.1% | own check |
-| hold buffers, share of cell area | < 10% | 1.81% | 1.81% | own check |
-| ECO instances touched | <= 4% | | 3 of 76,095 (0.004%) | own check |
-| DRC, LVS, router markers | clean | 0, pass, 0 | 0, pass, 0 | 80 sampled windows |
+| SLVT share of cells | <= 35% | 7.4% | 7.4% | own check |
+| hold buffers, share of cell area | < 10% | 2.53% | 2.53% | own check |
+| ECO instances touched | <= 4% | | 2 of 77,041 (0.003%) | own check |
+| DRC, LVS, router markers | clean | 0, pass, 0 | 0, pass, 0 | see DRC below |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7% lines, 98.4% branches; 28 of 30, 19 of 20 | same | |
-| equivalence to the RTL | proved | 1,917 of 1,917 points (placed) | 1,917 of 1,917 (routed) | own proofs |
-| scan chains | shift through every chain | 16 chains, 17,954 flops | same | own check |
-| power, workload | figure | 139.0 mW (99.6 mW in macros) | 139.0 mW | TT |
+| equivalence to the RTL | proved | 1,989 of 1,989 points (placed) | 1,989 of 1,989 (routed) | own proofs |
+| scan chains | shift through every chain | 16 chains | same | own check |
 
 Figures that touch the SRAM macros are estimates, because the macros have
 typical timing views only and their power comes from their Liberty plus the
 specification's per-macro figure. The run records in [runs/](runs/runs.rst)
-give the worst paths behind each figure.
+give the worst paths behind each figure ([signoff-4](runs/signoff-4.rst)
+for both revisions).
 
 ### Closed
 
-- The base revision: the double close on one beat (R3-1) is fixed in the
-  RTL and covered by the `double_close` run; the outline is fixed at its RTL
-  freeze size; the base was rebuilt and signed off again (signoff-3).
-- The ECO revision: sizing by class (eco-sizing), the ECO stage (eco-1) and
-  its sign-off with the `frozen` check (signoff-eco-1), and its own checks.
-- Hand-off views of both revisions (`make handoff`), described in the
-  [integration notes](doc/integration.rst).
+- The power goal of 90 mW on the workload, in both revisions, with the
+  clock gating review (CG-1 to CG-4) in the [design review](doc/design_review.rst).
+- The locked testbench and cases pass unchanged, and the locked latency goal
+  now reads the largest latency over all runs.
+- Both revisions rebuilt and signed off again, the ECO revision on the new
+  base with its own frozen check, and the hand-off views of both.
 
 ### Open
 
-- Mutant 25 (crossbar `operand_b[22]` inverted) survives: it differs at the
-  crossbar's ports, and no sequence at the block's ports was found that
-  shows it. It is a listed miss in the [verification notes](doc/verification.rst).
-- The rtl check of the sign-off leaves 224 of 55,824 compare points (the
-  twiddle products) to random runs; our own proofs decide all of theirs.
-- The DRC deck samples 80 of 396 windows a run, and markers in 14 rules that
-  stock blocks also break are not judged. Two more seeds on
-  each revision drew 160 more windows (about 180 distinct of 396 with the
-  sign-off's own draw) and found no violation.
-- The locked latency goal names `bench_latency_cycles`, which the sign-off
-  takes from the `workload` run, while its comment says "the largest in any
-  run". The largest is 8,537 cycles (`bench_max_latency_cycles`), within the
-  9,000-cycle bound either way.
+- DRC on the whole die is not complete. Each sign-off run draws 80 of the
+  die's 396 windows, and further draws with `--seed` on both revisions are
+  recorded in [drc-coverage-1.1](runs/drc-coverage-1.1.rst), with the
+  windows drawn so far and those left. No draw has found a violation.
+  Markers in the rules that stock blocks also break are not judged.
+
+- Mutant 26 (18 and 25 in release 1.0 were renumbered; crossbar
+  `operand_b[22]` inverted) survives: it differs at the crossbar's ports, and
+  no sequence at the block's ports was found that shows it. It is a listed
+  miss in the [verification notes](doc/verification.rst).
+- The rtl check of the sign-off leaves the twiddle products (about 225
+  compare points) to random runs; our own proofs decide all of theirs.
 - The place-and-route tool reads the `in_cfg`/`in_last` to `in_ready` hold
-  about 29 ps worse at FF than the sign-off does. The ECO keeps that cone out
-  of its repairs, and the sign-off reads +24.5 ps there.
+  about 20 ps worse at FF than the sign-off does. The ECO keeps that cone
+  out of its repairs.
+- The sign-off's clock transition check reads the register clock pins
+  only. The 24 macro gates' clock inputs are held to 60 ps by our own
+  target check, which reads the sign-off's SS extraction.
+
+## Release 1.0
+
+Release 1.0 (tag `1.0`, commit `53ff9cf`) has the same ports, outline, pins
+and macro places, without the macro clock gates. Its figures are in
+[release-1.0](runs/release-1.0.rst) (139.0 mW on the workload). To rebuild
+it, check out the tag in a fresh clone and run
+`make signoff SIGNOFF_FLAGS=--release` and `make handoff` there. The
+locked limits have changed since (the latency goal now names the largest
+latency over all runs), so the lock check of such a rebuild compares the
+1.0 copies with the current lock. We have not rebuilt 1.0 in this release.
 
 ## Building and testing
 
@@ -111,6 +130,9 @@ revisions on the placed design. It ends with a pass/fail count.
   `SIGNOFF_FLAGS=--release` applies the release bars.
 - `make handoff` writes both revisions' views into `build/handoff/tdoa` and
   `build/handoff/tdoa_eco`.
+- `make idle_power IDLE_POWER_SIGNOFF=<sign-off folder>` gives the idle power
+  at TT of the final layout, and `python3 scripts/power_groups.py <sign-off
+  folder>` splits a sign-off run's workload power by group.
 - `make eco_sizing SIGNOFF_BASE=<sign-off folder>` counts what the ECO limits
   would fail on a base, by class; `make mutant_proofs` and
   `make mutant_induction` rerun the proofs of the surviving mutants.
