@@ -341,6 +341,11 @@ runs it; CI runs them on every landing.
      - 2
      - packet order, loss counts and each reset alone in every beat position
 
+The scheduler and lane benches instantiate the bank and FFT macro
+wrappers, whose clock gates use a behavioural model of the kit's
+``ICGx1_ASAP7_75t_R`` (``sim/models``), a latch open while the clock is low
+and an AND gate.
+
 These benches reach inside their units where that helps, so they do not
 count towards sign-off's coverage and mutants, which use the top-level bench
 alone.

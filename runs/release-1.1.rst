@@ -8,8 +8,10 @@ base from synthesis to GDS, ran its whole sign-off with the release bars and
 its own checks, built the ECO revision on that run's extraction, and ran
 the ECO revision's whole sign-off with the release bars and its own checks.
 It took 2,259 s (38 minutes), and ``make handoff`` took 59 s more. The
-commits after ``9ff5ab6`` change documents only, none of which the build
-reads.
+commits after ``9ff5ab6`` change documents, and the unit benches with a
+model of the kit's clock-gate cell (``sim/models/ICGx1_ASAP7_75t_R.sv``).
+``make signoff`` reads none of them: the sign-off simulates the kit cell
+with its own model.
 
 .. code-block:: text
 

@@ -35,7 +35,9 @@ and `make handoff` from a fresh clone of commit `9ff5ab6` with an empty build
 folder, 39 minutes in all. Both levels gave SIGNOFF PASS under the release
 bars with nothing open (29 and 30 checks, the record check and the power
 goal included), and every own check passed. The commits after `9ff5ab6`
-change documents only.
+change documents and the unit benches, which `make signoff` does not read.
+CI (`.ci/run`, 16 steps) passed on a fresh clone of `503840f` with an empty
+HOME in 547 s.
 
 | Target (specification) | Limit | `tdoa` | `tdoa_eco` | Mode, corner |
 |---|---|---|---|---|
