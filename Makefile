@@ -31,7 +31,7 @@ $(shell mkdir -p $(BUILD)/sums && { cat $(2) | sha256sum; echo '$(3)'; } > $(BUI
     else mv $(BUILD)/sums/$(1).new $(BUILD)/sums/$(1); fi)
 endef
 $(call content_sum,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SDC_COMMON),$(SYNTH_VERSION) $(MACROS) $(NUM_CORES))
-$(call content_sum,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl,$(PNR_VERSION) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_SIZE) $(CORE_MARGIN) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) $(TAP_CELL_NAME) $(TAPCELL_DISTANCE) $(IO_PLACER_H) $(IO_PLACER_V) $(ECO_STRIP_WIDTH) $(ECO_STRIP_DENSITY) $(NUM_CORES))
+$(call content_sum,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pin_placement.tcl,$(PNR_VERSION) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_SIZE) $(CORE_MARGIN) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) $(TAP_CELL_NAME) $(TAPCELL_DISTANCE) $(IO_PLACER_H) $(IO_PLACER_V) $(ECO_STRIP_WIDTH) $(ECO_STRIP_DENSITY) $(NUM_CORES))
 $(call content_sum,scan,$(FLOW_COMMON) flow/scan_swap.tcl,$(PNR_VERSION) $(NUM_CORES))
 $(call content_sum,place,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl,$(PNR_VERSION) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_L2) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(OR_SEED) $(NUM_CORES))
 $(call content_sum,picture,flow/picture.tcl,$(NUM_CORES))
@@ -49,6 +49,15 @@ $(SYNTH_NETLIST): $(BUILD)/sums/synth
 	$(TIMED) $(LOGS)/1_synth.time $(SYNTH_RUN) $(REPORTS)/synth > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	mv $(REPORTS)/synth/tdoa.v $@
 	grep -E "FLOW-040|^cells|^registers|^area" $(LOGS)/1_synth.log
+
+# PIN PLACES
+# The pins keep the places of release 1.0. PIN_SOURCE_DB is the floorplan database of a build of the
+# tag 1.0, so this target is run by hand and its output is committed.
+PIN_SOURCE_DB ?= build/flow_route6/2_floorplan.odb
+.PHONY: pin_placement
+pin_placement:
+	PIN_SOURCE_DB=$(PIN_SOURCE_DB) PIN_FILE=flow/pin_placement.tcl $(PNR_RUN) -log $(LOGS)/pin_placement.log \
+	    scripts/write_pin_placement.tcl > /dev/null
 
 # FLOORPLAN AND SCAN SWAP
 floorplan: $(BUILD)/2_floorplan.odb

@@ -543,7 +543,11 @@ for each half. The lanes lie side by side in the centre of the north band,
 each with its two FFT macros at its first SDF stages, with the solver, its
 two macros and the result FIFO under the ``res_*`` pins. Clock, reset and
 scan pins are on the west edge (M6), the others on M5 and M7. Signals route
-on M1 to M7.
+on M1 to M7. Release 1.0 placed the pins inside those regions by the pin
+placer. From release 1.1 on every pin keeps the place that 1.0 gave it
+(``flow/pin_placement.tcl``, written from the 1.0 floorplan), because the
+placer follows the netlist and moved 154 of 177 pins by a few um in the
+first 1.1 builds.
 
 Timing budget of the operand read
 ---------------------------------

@@ -195,22 +195,10 @@ if {![llength [$group getInsts]]} { error "no reset synchronizer flops found" }
 
 # PINS
 # Ingress pins in the centre gap of the south edge, result pins between the solver stores on the
-# north edge, clocks, resets and scan on the west edge.
-set ingress_pins [get_ports {in_*}]
-set result_pins [get_ports {res_*}]
-set west_pins [get_ports {core_clk l2_clk core_rst_n l2_rst_n scan_en scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $ingress_pins \
-    -region bottom:[expr {$centre - $ingress_gap / 2 + 2}]-[expr {$centre + $ingress_gap / 2 - 2}]
-set_io_pin_constraint -pin_names $result_pins \
-    -region top:[expr {$centre - $solver_gap / 2 + 1}]-[expr {$centre + $solver_gap / 2 - 1}]
-set_io_pin_constraint -pin_names $west_pins -region left:*
-
-# core_clk enters at mid-height, where its spine runs east. l2_clk enters near the north end of the
-# west edge, the shortest way to the read side of the result FIFO under the result pins.
-set die_top [microns [[$block getDieArea] yMax]]
-place_pin -pin_name core_clk -layer $::env(IO_PLACER_H) -location [list 0 [expr {$die_top / 2}]] -force_to_die_boundary
-place_pin -pin_name l2_clk -layer $::env(IO_PLACER_H) -location [list 0 [expr {$core_top - 6}]] -force_to_die_boundary
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+# north edge, clocks, resets and scan on the west edge. Release 1.0 placed them with place_pins inside
+# those regions, core_clk at mid-height and l2_clk near the north end of the west edge. Later
+# releases keep every pin where 1.0 put it, so that the SoC's routes to the block stay valid.
+source flow/pin_placement.tcl
 
 # TAPS
 tapcell -distance $::env(TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
