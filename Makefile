@@ -143,6 +143,7 @@ include tests/tests.mk
 include flow/handoff.mk
 -include scripts/checks.mk
 include scripts/power.mk
+-include scripts/drc.mk
 -include flow/eco.mk
 
 clean_layout:

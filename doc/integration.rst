@@ -21,10 +21,10 @@ release 1.1. What changed from release 1.0 is listed at the end.
      - Layout
      - Limits
    * - ``tdoa`` (base)
-     - route-8, signed off in signoff-4
+     - route-9, signed off in signoff-4
      - hold uncertainty 5 ps, data transition 150 ps
    * - ``tdoa_eco`` (ECO)
-     - route-8 after the hold and transition ECO (eco-2), signed off in
+     - route-9 after the hold and transition ECO (eco-2), signed off in
        signoff-eco-2
      - hold uncertainty 10 ps, data transition 110 ps
 
@@ -41,17 +41,17 @@ footprint.
      - ``tdoa_eco``
    * - cells touched
      - none, the frozen start
-     - 2 of 77,041 (two repair buffers swapped in threshold voltage for
+     - 1 of 77,173 (one repair buffer swapped in threshold voltage for
        data transition)
    * - hold at FF, worst
-     - +11.5 ps with 5 ps uncertainty
-     - +6.5 ps with 10 ps uncertainty
+     - +11.0 ps with 5 ps uncertainty
+     - +6.0 ps with 10 ps uncertainty
    * - data transition at SS, worst
-     - 108.4 ps
-     - 108.5 ps
+     - 108.9 ps
+     - 106.6 ps
    * - setup at SS, worst
-     - +25.0 ps
-     - +25.0 ps
+     - +33.4 ps
+     - +33.4 ps
    * - ports, pins, outline, clock tree, scan chains, power grid
      - as built
      - unchanged
@@ -114,13 +114,13 @@ propagated clocks, so they read without the sign-off helper.
      - TT
      - FF
    * - ``core_clk``
-     - 293.4 ps
-     - 225.5 ps
-     - 189.3 ps
+     - 278.6 ps
+     - 215.2 ps
+     - 181.8 ps
    * - ``l2_clk``
      - 165.4 ps
-     - 130.4 ps
-     - 112.4 ps
+     - 130.3 ps
+     - 112.0 ps
 
 The ECO adds no clock cells, so both revisions have these arrivals
 (signoff-4 and signoff-eco-2). The netlist and the SPEF use the same net names.
@@ -157,11 +157,11 @@ period on each side.
      - ``tdoa``
      - ``tdoa_eco``
    * - ``in_*``
-     - +68.8 ps / +28.9 ps
-     - +68.8 ps / +23.9 ps
+     - +79.3 ps / +25.5 ps
+     - +79.3 ps / +20.5 ps
    * - ``res_*``
-     - +372.0 ps / +28.7 ps
-     - +372.0 ps / +23.7 ps
+     - +375.4 ps / +26.6 ps
+     - +375.4 ps / +21.6 ps
 
 The tightest ``in_*`` setup is ``in_last`` to ``in_ready``, through the
 block. Hold of the ECO revision is with its 10 ps of uncertainty.
@@ -192,7 +192,7 @@ taken as ideal at the M8 pins, both revisions give:
      - Release 1.1
      - Release 1.0
    * - power, ``workload`` run
-     - 83.4 mW
+     - 83.5 mW
      - 139.0 mW
    * - power, idle after reset
      - 34.0 mW
@@ -207,7 +207,7 @@ netlist runs 2,000 ``core_clk`` cycles after a 32-cycle reset with both
 clocks at their functional frequencies, no traffic, ``res_ready`` high and
 ``scan_en`` low, and the activity is priced with the same Liberty views,
 macro figures and TT parasitics as the sign-off's power check (sign-off run
-``base11b`` for 1.1, ``base3`` for 1.0). 26.2 mW of each figure are the
+``base11c`` for 1.1, ``base3`` for 1.0). 26.2 mW of each figure are the
 specification's fixed per-macro figures, which the macros' views do not
 scale with activity. All are estimates, because the macros' power comes
 from their typical views. The SoC grid adds its own drop on top, so its
@@ -220,11 +220,13 @@ Changes from release 1.0
   clock gate, enabled by the register that drives the macro's enable pin.
   The function at the ports is unchanged, and the locked testbench passes
   unchanged.
-* Ports, pins, outline, macro places, scan chains and the power grid are as
-  in 1.0. The clock tree is rebuilt, and the clock arrivals above are about
-  6% later than in 1.0 (275.2 ps at SS for ``core_clk``).
-* Setup at SS is +25.0 ps (1.0: +32.4 ps). Hold at FF is +11.5 ps on the
-  base and +6.5 ps with 10 ps on the ECO revision (1.0: +2.5 and +4.9 ps).
-* Workload power falls from 139.0 to 83.4 mW and idle power from 81.6 to
+* Ports, pin places, outline, macro places, scan chains and the power grid
+  are as in 1.0. The pin shapes of 100 pins on M6 and M7 are 1 nm longer
+  (70 against 69 nm), because the pins are now placed one by one at their
+  1.0 places. The clock tree is rebuilt, and the ``core_clk`` arrival is
+  278.6 ps at SS (1.0: 275.2 ps).
+* Setup at SS is +33.4 ps (1.0: +32.4 ps). Hold at FF is +11.0 ps on the
+  base and +6.0 ps with 10 ps on the ECO revision (1.0: +2.5 and +4.9 ps).
+* Workload power falls from 139.0 to 83.5 mW and idle power from 81.6 to
   34.0 mW, and the static drop from 1.63% to 1.01%.
-* The ECO revision touches two cells (1.0: three).
+* The ECO revision touches one cell (1.0: three).

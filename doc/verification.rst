@@ -359,7 +359,7 @@ chains, with the RTL without ``scan_out``. Both hold ``scan_en`` at 0, start
 from reset, leave the registers free rather than pairing them, and compare
 at the outputs, the macro input pins and the inputs of sequential cells.
 The table gives the counts from the proofs' own reports of the release 1.1
-base (RTL ``4498717``, layout route-8). The 24 macro clock gates of release
+base (RTL ``4498717``, layout route-9). The 24 macro clock gates of release
 1.1 add 72 sequential inputs to the counts of release 1.0 (1,933 and 1,917).
 
 .. list-table::

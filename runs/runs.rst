@@ -156,48 +156,57 @@ beside this file.
      - 0
      - 0
      - 12,317
-   * - ``route-8`` macro clock gates behind the leaf buffer, release 1.1 base
+   * - ``route-8`` macro clock gates behind the leaf buffer (base11b, eco11b)
      - ``13050f6``
-     - GDS
+     - GDS, both whole sign-offs: PASS; set aside, pins moved from 1.0
      - +25.0 (flow +21.6)
      - 0
      - +11.5 (flow +9.6)
      - 0
      - 0
      - 12,469
-   * - ``signoff-4`` whole sign-off of route-8 (base11b)
-     - ``bdb11b1``
-     - sign-off: PASS
-     - +25.0
-     - 0
-     - +11.5
-     - 0
-     - 0
-     - 12,469
-   * - ``eco-2`` hold and transition ECO of route-8, two Vt swaps
-     - ``bdb11b1``
+   * - ``route-9`` route-8 with every pin at its 1.0 place, release 1.1 base
+     - ``9fcd893``
      - GDS
-     - +25.0
+     - +33.4 (flow +24.7)
      - 0
-     - +6.5 (10 ps uncertainty)
+     - +11.0 (flow +0.5)
      - 0
      - 0
-     - 12,469
-   * - ``signoff-eco-2`` whole sign-off of eco-2 (eco11b)
-     - ``bdb11b1``
+     - 12,425
+   * - ``signoff-4`` whole sign-off of route-9 (base11c)
+     - ``9fcd893``
      - sign-off: PASS
-     - +25.0
+     - +33.4
      - 0
-     - +6.5 (10 ps uncertainty)
+     - +11.0
      - 0
      - 0
-     - 12,469
+     - 12,425
+   * - ``eco-2`` hold and transition ECO of route-9, one Vt swap
+     - ``9fcd893``
+     - GDS
+     - +33.4
+     - 0
+     - +6.0 (10 ps uncertainty)
+     - 0
+     - 0
+     - 12,425
+   * - ``signoff-eco-2`` whole sign-off of eco-2 (eco11c)
+     - ``9fcd893``
+     - sign-off: PASS
+     - +33.4
+     - 0
+     - +6.0 (10 ps uncertainty)
+     - 0
+     - 0
+     - 12,425
    * - ``release-1.1`` make signoff and make handoff from a fresh clone
-     - ``9ff5ab6``
+     - ``07cad85``
      - both revisions, sign-off --release: PASS
-     - +25.0
+     - +33.4
      - 0
-     - +11.5 (base), +6.5 (ECO, 10 ps)
+     - +11.0 (base), +6.0 (ECO, 10 ps)
      - 0
      - 0
-     - 12,469
+     - 12,425

@@ -7,59 +7,59 @@ phase-synchronized TRPs (512 bins each), correlates the 28 TRP pairs through a
 first-path peak and fits the pair delays to seven arrival differences against a
 reference TRP by weighted least squares. It is one flat ASAP7 block at
 1,105.92 MHz with a 600 MHz result port, 22 SRAM macros and 61,532 cells after
-synthesis (77,470 placed, with the clock tree, repair buffers and taps).
+synthesis (77,600 placed, with the clock tree, repair buffers and taps).
 
-![Routed base layout route-8 of release 1.1: 432.6 x 89.9 um, banks along the south edge, lanes and solver in the north band, clock nets drawn (make final_picture, reduced to 1,400 pixels)](doc/images/tdoa_layout.png)
+![Routed base layout route-9 of release 1.1: 432.6 x 89.9 um, banks along the south edge, lanes and solver in the north band, clock nets drawn (make final_picture, reduced to 1,400 pixels)](doc/images/tdoa_layout.png)
 
 ## Release 1.1
 
 Release 1.1 clocks each bank macro and each FFT delay-line macro port only
 in the cycles that access it, which takes the workload power at TT from
-139.0 mW to 83.4 mW against a goal of 90 mW (run record
+139.0 mW to 83.5 mW against a goal of 90 mW (run record
 [power-1](runs/power-1.rst), plan in the
 [specification](doc/specification.rst), *Clock gating of the macros*). The
 RTL of 1.1 is frozen at `4498717`, the commit that adds the gates. It hands
 over two revisions, both signed off by the sign-off command with SIGNOFF
 PASS and nothing open:
 
-- `tdoa`, the base: layout run `route-8`, flow of `13050f6`.
-- `tdoa_eco`, the hold and transition ECO of `route-8`, and the default for
-  integration: layout run `eco-2`, two cells swapped in threshold voltage,
+- `tdoa`, the base: layout run `route-9`, flow of `9fcd893`, with every pin
+  at its release 1.0 place.
+- `tdoa_eco`, the hold and transition ECO of `route-9`, and the default for
+  integration: layout run `eco-2`, one cell swapped in threshold voltage,
   with the ECO revision's tighter limits (hold uncertainty 10 ps, data
-  transition 110 ps). Its frozen start is `route-8`. The ECO changes no RTL
+  transition 110 ps). Its frozen start is `route-9`. The ECO changes no RTL
   and no test, so there is no patch under `eco/`.
 
 The figures below come from the release run (run record
 [release-1.1](runs/release-1.1.rst)): `make signoff SIGNOFF_FLAGS=--release`
-and `make handoff` from a fresh clone of commit `9ff5ab6` with an empty build
-folder, 39 minutes in all. Both levels gave SIGNOFF PASS under the release
+and `make handoff` from a fresh clone of commit `07cad85` with an empty build
+folder, 32 minutes in all. Both levels gave SIGNOFF PASS under the release
 bars with nothing open (29 and 30 checks, the record check and the power
-goal included), and every own check passed. The commits after `9ff5ab6`
-change documents and the unit benches, which `make signoff` does not read.
-CI (`.ci/run`, 16 steps) passed on a fresh clone of `503840f` with an empty
-HOME in 547 s.
+goal included), and every own check passed. The commits after `07cad85`
+change documents and the DRC window script only, which `make signoff` does
+not read. CI (`.ci/run`) passes on the landing commit.
 
 | Target (specification) | Limit | `tdoa` | `tdoa_eco` | Mode, corner |
 |---|---|---|---|---|
 | occasion interval, sustained input | <= 7,500 cycles | 7,169 | 7,169 | `workload` run |
 | latency, closing beat to last result beat | <= 9,000 cycles | 8,537 largest (`double_close`), 8,163 workload | same | bench runs |
-| `core_clk` setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +25.0 ps | +25.0 ps | func, SS |
-| hold, `core_clk` registers | slack >= 0 | +11.5 ps (5 ps uncertainty) | +6.5 ps (10 ps) | func and shift, FF |
-| `l2_clk` setup / hold | slack >= 0 | +372.0 / +18.7 ps | +372.0 / +13.7 ps | func, SS / FF |
-| scan shift at 100 MHz, setup / hold | slack >= 0 | +7,629 / +11.5 ps | +7,629 / +6.5 ps | shift, SS / FF |
-| port budgets `in_*` (360 ps), setup / hold | slack >= 0 | +68.8 / +28.9 ps | +68.8 / +23.9 ps | func, SS / FF |
-| port budgets `res_*` (830 ps), setup / hold | slack >= 0 | +372.0 / +28.7 ps | +372.0 / +23.7 ps | func, SS / FF |
-| data transition | <= 150 ps / <= 110 ps | 108.4 ps | 108.5 ps | func and shift, SS |
-| clock transition | <= 60 ps | 34.9 ps at the registers; 46.1 ps at every clock pin at SS (own check) | same at the registers | TT; SS |
-| clock insertion, `core_clk` / `l2_clk` | figure | 293.4 / 165.4 ps | same | SS |
-| clock skew, port-register skew | figure; 5% or 30 ps | 21.2 ps, 4.2 ps | same | worst corner |
+| `core_clk` setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +33.4 ps | +33.4 ps | func, SS |
+| hold, `core_clk` registers | slack >= 0 | +11.0 ps (5 ps uncertainty) | +6.0 ps (10 ps) | func and shift, FF |
+| `l2_clk` setup / hold | slack >= 0 | +375.4 / +19.1 ps | +375.4 / +14.1 ps | func, SS / FF |
+| scan shift at 100 MHz, setup / hold | slack >= 0 | +7,728 / +11.0 ps | +7,728 / +6.0 ps | shift, SS / FF |
+| port budgets `in_*` (360 ps), setup / hold | slack >= 0 | +79.3 / +25.5 ps | +79.3 / +20.5 ps | func, SS / FF |
+| port budgets `res_*` (830 ps), setup / hold | slack >= 0 | +375.4 / +26.6 ps | +375.4 / +21.6 ps | func, SS / FF |
+| data transition | <= 150 ps / <= 110 ps | 108.9 ps | 106.6 ps | func and shift, SS |
+| clock transition | <= 60 ps | 34.0 ps at the registers; 49.4 ps at every clock pin at SS (own check) | same at the registers | TT; SS |
+| clock insertion, `core_clk` / `l2_clk` | figure | 278.6 / 165.4 ps | same | SS |
+| clock skew, port-register skew | figure; 5% or 30 ps | 25.4 ps, 13.2 ps | same | worst corner |
 | static IR drop, VDD / VSS | <= 2% | 0.98% / 1.01% | 0.98% / 1.01% | workload, TT |
-| power, workload | goal <= 90 mW | 83.4 mW (43.9 mW in macros) | 83.4 mW | TT |
+| power, workload | goal <= 90 mW | 83.5 mW (43.9 mW in macros) | 83.5 mW | TT |
 | power, idle after reset | figure | 34.0 mW (`make idle_power`) | | TT |
 | outline | die <= 38,900 um2, 50% at 5:1 | 38,899 um2, 432.648 x 89.910 um | same | |
 | SLVT share of cells | <= 35% | 7.4% | 7.4% | own check |
-| hold buffers, share of cell area | < 10% | 2.53% | 2.53% | own check |
-| ECO instances touched | <= 4% | | 2 of 77,041 (0.003%) | own check |
+| hold buffers, share of cell area | < 10% | 2.79% | 2.79% | own check |
+| ECO instances touched | <= 4% | | 1 of 77,173 (0.001%) | own check |
 | DRC, LVS, router markers | clean | 0, pass, 0 | 0, pass, 0 | see DRC below |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7% lines, 98.4% branches; 28 of 30, 19 of 20 | same | |
 | equivalence to the RTL | proved | 1,989 of 1,989 points (placed) | 1,989 of 1,989 (routed) | own proofs |
@@ -83,10 +83,11 @@ for both revisions).
 ### Open
 
 - DRC on the whole die is not complete. Each sign-off run draws 80 of the
-  die's 396 windows, and further draws with `--seed` on both revisions are
-  recorded in [drc-coverage-1.1](runs/drc-coverage-1.1.rst), with the
-  windows drawn so far and those left. No draw has found a violation.
-  Markers in the rules that stock blocks also break are not judged.
+  die's 396 windows. Seven further seeds on each revision reached 279 of
+  the 396 windows, with no violation ([drc-coverage-1.1](runs/drc-coverage-1.1.rst)
+  lists the 117 left). Over 95 probed seeds 27 windows were never drawn, so
+  seeds alone may not reach every window. Markers in the rules that stock
+  blocks also break are not judged.
 
 - Mutant 26 (18 and 25 in release 1.0 were renumbered; crossbar
   `operand_b[22]` inverted) survives: it differs at the crossbar's ports, and
@@ -132,6 +133,8 @@ revisions on the placed design. It ends with a pass/fail count.
   `SIGNOFF_FLAGS=--release` applies the release bars.
 - `make handoff` writes both revisions' views into `build/handoff/tdoa` and
   `build/handoff/tdoa_eco`.
+- `make drc_union DRC_SEEDS="..."` places the DRC windows of the extra
+  seed runs and prints the union and the windows left.
 - `make idle_power IDLE_POWER_SIGNOFF=<sign-off folder>` gives the idle power
   at TT of the final layout, and `python3 scripts/power_groups.py <sign-off
   folder>` splits a sign-off run's workload power by group.
