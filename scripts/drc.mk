@@ -45,3 +45,73 @@ drc_windows_case:
 
 	! $(DRC_PYTHON) scripts/drc_windows.py $(DRC_CASE)/no_drc_check:case > $(DRC_CASE)/no_drc_check.txt
 	grep -E "^  ERROR .*report.json has no drc check$$" $(DRC_CASE)/no_drc_check.txt
+
+# WINDOWS LEFT
+# The sign-off's draws reach some windows rarely (runs/drc-coverage-1.1.rst). drc_left runs the
+# flow's deck on each window that drc_union lists as never drawn, cut from each revision's GDS, and
+# judges the markers against the rules that the revision's passing sign-off run did not judge.
+DRC_LEFT = build/drc_left
+DRC_LEFT_CORES ?= 4
+DRC_BASE_GDS ?= build/flow/tdoa.gds
+DRC_ECO_GDS ?= build/eco/tdoa_eco.gds
+
+.PHONY: drc_left drc_left_case
+
+drc_left: drc_union
+	$(DRC_PYTHON) scripts/drc_left_windows.py $(DRC_BASE_GDS) --reference $(DRC_DEFAULT_BASE) \
+	    --windows @$(DRC_UNION)/tdoa.json --out $(DRC_LEFT)/tdoa --json $(DRC_LEFT)/tdoa.json -j $(DRC_LEFT_CORES) \
+	    | tee $(DRC_LEFT)/tdoa.txt
+	$(DRC_PYTHON) scripts/drc_left_windows.py $(DRC_ECO_GDS) --reference $(DRC_DEFAULT_ECO) \
+	    --windows @$(DRC_UNION)/tdoa_eco.json --out $(DRC_LEFT)/tdoa_eco --json $(DRC_LEFT)/tdoa_eco.json -j $(DRC_LEFT_CORES) \
+	    | tee $(DRC_LEFT)/tdoa_eco.txt
+	grep -q "^PASS$$" $(DRC_LEFT)/tdoa.txt
+	grep -q "^PASS$$" $(DRC_LEFT)/tdoa_eco.txt
+
+# Bad inputs: a 10 nm wide M2 wire drawn into window 0,0 must fail as a width violation, and a
+# reference run of another GDS must be refused.
+DRC_LEFT_CASE = $(DRC_LEFT)/case
+
+drc_left_case:
+	@rm -rf $(DRC_LEFT_CASE)
+	@mkdir -p $(DRC_LEFT_CASE)
+	$(DRC_PYTHON) -c "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    top = layout.top_cells()[0]; layer = layout.layer(20, 0); \
+	    top.shapes(layer).insert(db.DBox(5.0, 4.0, 5.01, 5.0)); layout.write(sys.argv[2])" \
+	    $(DRC_BASE_GDS) $(DRC_LEFT_CASE)/narrow_m2.gds
+	@mkdir -p $(DRC_LEFT_CASE)/reference/drc
+	cp $(DRC_DEFAULT_BASE)/drc/violations.txt $(DRC_LEFT_CASE)/reference/drc/
+	$(DRC_PYTHON) -c "import json, hashlib, sys; report = json.load(open(sys.argv[1])); \
+	    report['inputs'] = {sys.argv[3]: hashlib.sha256(open(sys.argv[3], 'rb').read()).hexdigest()}; \
+	    json.dump(report, open(sys.argv[2], 'w'))" $(DRC_DEFAULT_BASE)/report.json $(DRC_LEFT_CASE)/reference/report.json \
+	    $(DRC_LEFT_CASE)/narrow_m2.gds
+	! $(DRC_PYTHON) scripts/drc_left_windows.py $(DRC_LEFT_CASE)/narrow_m2.gds --reference $(DRC_LEFT_CASE)/reference \
+	    --windows 0,0 --out $(DRC_LEFT_CASE)/narrow > $(DRC_LEFT_CASE)/narrow.txt
+	grep -E "^window 0,0 FAIL: .* M2\.W\.[0-9]+=[0-9]+" $(DRC_LEFT_CASE)/narrow.txt
+	! $(DRC_PYTHON) scripts/drc_left_windows.py $(DRC_BASE_GDS) --reference $(DRC_LEFT_CASE)/reference \
+	    --windows 0,0 --out $(DRC_LEFT_CASE)/other > $(DRC_LEFT_CASE)/other.txt
+	grep -E "^ERROR reference report .* did not read $(DRC_BASE_GDS)" $(DRC_LEFT_CASE)/other.txt
+
+# SEED MAP
+# drc_draw_map counts the draws of the probe maps that scripts/drc_probe.sh writes. Its bad inputs: a
+# map with a window missing, and a map that reports an error; a map of 80 windows must pass.
+DRC_MAP_CASE = build/drc_map_case
+
+.PHONY: drc_draw_map_case
+drc_draw_map_case:
+	@rm -rf $(DRC_MAP_CASE)
+	@mkdir -p $(DRC_MAP_CASE)
+	python3 -c "import sys; windows = ['%d,%d' % (i % 44, i // 44) for i in range(int(sys.argv[1]))]; \
+	    print('seed 7  probe  %d windows  drc verdict and markers not read (--no-report)' % len(windows)); \
+	    [print('  ' + ' '.join(windows[i:i + 12])) for i in range(0, len(windows), 12)]; \
+	    print('union %d of 396 windows over 1 folders' % len(windows)); print(sys.argv[2])" 80 PASS > $(DRC_MAP_CASE)/good.txt
+	python3 -c "import sys; windows = ['%d,%d' % (i % 44, i // 44) for i in range(int(sys.argv[1]))]; \
+	    print('seed 8  probe  %d windows  drc verdict and markers not read (--no-report)' % len(windows)); \
+	    [print('  ' + ' '.join(windows[i:i + 12])) for i in range(0, len(windows), 12)]; \
+	    print('union %d of 396 windows over 1 folders' % len(windows)); print(sys.argv[2])" 79 PASS > $(DRC_MAP_CASE)/short.txt
+	sed 's/^PASS$$/FAIL/' $(DRC_MAP_CASE)/good.txt > $(DRC_MAP_CASE)/failed.txt
+	python3 scripts/drc_draw_map.py $(DRC_MAP_CASE)/good.txt > $(DRC_MAP_CASE)/good.out
+	grep -E "^never drawn by a probed seed: 316$$" $(DRC_MAP_CASE)/good.out
+	! python3 scripts/drc_draw_map.py $(DRC_MAP_CASE)/good.txt $(DRC_MAP_CASE)/short.txt > $(DRC_MAP_CASE)/short.out
+	grep -E "^ERROR .*short.txt holds 79 windows, not 80$$" $(DRC_MAP_CASE)/short.out
+	! python3 scripts/drc_draw_map.py $(DRC_MAP_CASE)/failed.txt > $(DRC_MAP_CASE)/failed.out
+	grep -E "^ERROR .*failed.txt reports an error or does not end in PASS$$" $(DRC_MAP_CASE)/failed.out
