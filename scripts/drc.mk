@@ -51,21 +51,25 @@ drc_windows_case:
 # flow's deck on each window that drc_union lists as never drawn, cut from each revision's GDS, and
 # judges the markers against the rules that the revision's passing sign-off run did not judge.
 DRC_LEFT = build/drc_left
-DRC_LEFT_CORES ?= 4
+DRC_LEFT_CORES ?= 7
 DRC_BASE_GDS ?= build/flow/tdoa.gds
 DRC_ECO_GDS ?= build/eco/tdoa_eco.gds
 
-.PHONY: drc_left drc_left_case
+.PHONY: drc_left drc_left_tdoa drc_left_tdoa_eco drc_left_case
 
-drc_left: drc_union
+drc_left: drc_left_tdoa drc_left_tdoa_eco
+
+drc_left_tdoa: drc_union
+	@mkdir -p $(DRC_LEFT)
 	$(DRC_PYTHON) scripts/drc_left_windows.py $(DRC_BASE_GDS) --reference $(DRC_DEFAULT_BASE) \
 	    --windows @$(DRC_UNION)/tdoa.json --out $(DRC_LEFT)/tdoa --json $(DRC_LEFT)/tdoa.json -j $(DRC_LEFT_CORES) \
-	    | tee $(DRC_LEFT)/tdoa.txt
+	    > $(DRC_LEFT)/tdoa.txt; status=$$?; cat $(DRC_LEFT)/tdoa.txt; exit $$status
+
+drc_left_tdoa_eco: drc_union
+	@mkdir -p $(DRC_LEFT)
 	$(DRC_PYTHON) scripts/drc_left_windows.py $(DRC_ECO_GDS) --reference $(DRC_DEFAULT_ECO) \
 	    --windows @$(DRC_UNION)/tdoa_eco.json --out $(DRC_LEFT)/tdoa_eco --json $(DRC_LEFT)/tdoa_eco.json -j $(DRC_LEFT_CORES) \
-	    | tee $(DRC_LEFT)/tdoa_eco.txt
-	grep -q "^PASS$$" $(DRC_LEFT)/tdoa.txt
-	grep -q "^PASS$$" $(DRC_LEFT)/tdoa_eco.txt
+	    > $(DRC_LEFT)/tdoa_eco.txt; status=$$?; cat $(DRC_LEFT)/tdoa_eco.txt; exit $$status
 
 # Bad inputs: a 10 nm wide M2 wire drawn into window 0,0 must fail as a width violation, and a
 # reference run of another GDS must be refused.

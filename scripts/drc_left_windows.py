@@ -27,7 +27,11 @@ import klayout.db as db
 DIE_LAYER = (235, 0)
 COLUMNS = 44
 ROWS = 9
-HALO_UM = 2.0
+HALO_UM = 2.0  # default; --halo sets another
+
+# Rules that look farther than the halo: a window with a marker in one of them is cut again with
+# this reach plus 2 um and judged from that run alone (ACTIVE.LUP.1 wants a tap within 30 um).
+LONG_REACH_UM = {"ACTIVE.LUP.1": 30.0}
 DECK_TIMEOUT_S = 1800
 
 
@@ -76,7 +80,7 @@ def parse_window(text):
     return column, row
 
 
-def cut_windows(gds, windows, folder):
+def cut_windows(gds, windows, folder, halo):
     layout = db.Layout()
     layout.read(str(gds))
     tops = layout.top_cells()
@@ -93,7 +97,7 @@ def cut_windows(gds, windows, folder):
     for column, row in windows:
         window = db.DBox(die.left + column * pitch_x, die.bottom + row * pitch_y,
                          die.left + (column + 1) * pitch_x, die.bottom + (row + 1) * pitch_y)
-        cut = window.enlarged(HALO_UM, HALO_UM) & die
+        cut = window.enlarged(halo, halo) & die
         clip = layout.clip(top.cell_index(), cut)
         # Flat, as the deck's via rules read it differently through the cell hierarchy.
         layout.flatten(clip, -1, False)
@@ -196,6 +200,8 @@ def main():
     parser.add_argument("--deck", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/drc/asap7.lydrc")
     parser.add_argument("-j", type=int, default=4)
+    parser.add_argument("--halo", type=float, default=HALO_UM,
+                        help="um of layout kept around each window (ACTIVE.LUP.1 looks 30 um away)")
     parser.add_argument("--json", type=Path)
     arguments = parser.parse_args()
 
@@ -223,7 +229,7 @@ def main():
         arguments.out = arguments.out.resolve()
         for old in arguments.out.glob("w*_*.*"):
             old.unlink()
-        jobs = cut_windows(arguments.gds, windows, arguments.out)
+        jobs = cut_windows(arguments.gds, windows, arguments.out, arguments.halo)
     except (CheckError, OSError, RuntimeError) as error:
         print("ERROR %s" % error)
         print("FAIL")
@@ -232,10 +238,39 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.j) as pool:
         failures = list(pool.map(lambda job: run_deck(arguments.deck, job), jobs))
 
+    # WIDER CUTS for markers in rules that reach beyond the halo
+    wide = {}
+    for job, failure in zip(jobs, failures):
+        if failure:
+            continue
+        try:
+            counts = read_report(job, stock_rules)
+        except CheckError:
+            continue
+        reach = max([LONG_REACH_UM[rule] for rule in counts["violations"] if rule in LONG_REACH_UM] or [0.0])
+        if reach + 2.0 > arguments.halo:
+            wide.setdefault(reach + 2.0, []).append(job["window"])
+    for halo, windows_wide in sorted(wide.items()):
+        folder = arguments.out / ("halo_%.0f" % halo)
+        folder.mkdir(exist_ok=True)
+        print("cut again with %.0f um: %s" % (halo, " ".join("%d,%d" % window for window in windows_wide)))
+        try:
+            wide_jobs = cut_windows(arguments.gds, windows_wide, folder, halo)
+        except (CheckError, OSError, RuntimeError) as error:
+            print("ERROR %s" % error)
+            print("FAIL")
+            return 1
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.j) as pool:
+            wide_failures = list(pool.map(lambda job: run_deck(arguments.deck, job), wide_jobs))
+        for wide_job, wide_failure in zip(wide_jobs, wide_failures):
+            index = [job["window"] for job in jobs].index(wide_job["window"])
+            jobs[index] = dict(wide_job, halo=halo)
+            failures[index] = wide_failure
+
     failed = False
     total = {"markers": 0, "halo_only": 0, "stock": 0, "violations": 0}
     results = []
-    print("GDS %s SHA-256 %s, deck %s" % (arguments.gds, digest[:12], arguments.deck))
+    print("GDS %s SHA-256 %s, deck %s, halo %.1f um" % (arguments.gds, digest[:12], arguments.deck, arguments.halo))
     print("rules not judged, as in the reference run %s: %s" % (arguments.reference, " ".join(sorted(stock_rules))))
     for job, failure in zip(jobs, failures):
         label = "%d,%d" % job["window"]
@@ -257,6 +292,8 @@ def main():
         total["stock"] += counts["stock"]
         total["violations"] += violations
         status = "pass" if not violations else "FAIL"
+        if "halo" in job:
+            label += " (cut with %.0f um)" % job["halo"]
         print("window %s %s: %d markers, %d in the halo only, %d in rules not judged, %d violations%s" % (
             label, status, counts["markers"], counts["halo_only"], counts["stock"], violations,
             "".join(" %s=%d" % item for item in sorted(counts["violations"].items()))))
