@@ -210,3 +210,13 @@ beside this file.
      - 0
      - 0
      - 12,425
+   * - ``rebuild-1.1`` make signoff on a new machine, sign-off command 1.6d
+       (`drc-coverage-1.1 <drc-coverage-1.1.rst>`_)
+     - ``2d7c160``
+     - both revisions, sign-off: PASS
+     - +33.4
+     - 0
+     - +11.0 (base), +6.0 (ECO, 10 ps)
+     - 0
+     - 0
+     - 12,425

@@ -35,9 +35,9 @@ The figures below come from the release run (run record
 and `make handoff` from a fresh clone of commit `07cad85` with an empty build
 folder, 32 minutes in all. Both levels gave SIGNOFF PASS under the release
 bars with nothing open (29 and 30 checks, the record check and the power
-goal included), and every own check passed. The commits after `07cad85`
-change documents and the DRC window script only, which `make signoff` does
-not read. CI (`.ci/run`) passes on the landing commit.
+goal included), and every own check passed. The commits after `07cad85` change documents, the DRC scripts,
+the CI step list and `signoff/pending`, which `make signoff` reads but
+whose two rows are the project's own (whole-die DRC, below). CI (`.ci/run`) passes on the landing commit.
 
 | Target (specification) | Limit | `tdoa` | `tdoa_eco` | Mode, corner |
 |---|---|---|---|---|
@@ -79,15 +79,25 @@ for both revisions).
   now reads the largest latency over all runs.
 - Both revisions rebuilt and signed off again, the ECO revision on the new
   base with its own frozen check, and the hand-off views of both.
+- On a new machine, `make signoff` from commit `2d7c160` under version 1.6d
+  of the sign-off command rebuilt both revisions: SIGNOFF PASS on both,
+  every own check passed, and the figures equal the table's
+  ([drc-coverage-1.1](runs/drc-coverage-1.1.rst), *The GDS files*).
 
 ### Open
 
-- DRC on the whole die is not complete. Each sign-off run draws 80 of the
-  die's 396 windows. Seven further seeds on each revision reached 279 of
-  the 396 windows, with no violation ([drc-coverage-1.1](runs/drc-coverage-1.1.rst)
-  lists the 117 left). Over 95 probed seeds 27 windows were never drawn, so
-  seeds alone may not reach every window. Markers in the rules that stock
-  blocks also break are not judged.
+- DRC on the whole die through the sign-off command alone. Its drc check
+  draws 80 of the die's 396 windows a run, weighted towards logic: over
+  seeds 1 to 91, 30 windows (edge filler strips and windows over the bank
+  macros) were never drawn. The sign-off's own draw and 19 further seeds
+  reached 338 windows on each revision, all passing with no violation. This
+  stays open as a `tool:` row in `signoff/pending`, and our own run of the
+  flow's KLayout deck on the 58 windows left (`make drc_left`) stands in
+  for the sign-off there: both revisions passed, with every marker in
+  a rule that the sign-off does not judge
+  ([drc-coverage-1.1](runs/drc-coverage-1.1.rst)). Markers in the rules
+  that stock blocks also break are not judged. No release run has been made
+  with that row in place.
 
 - Mutant 26 (18 and 25 in release 1.0 were renumbered; crossbar
   `operand_b[22]` inverted) survives: it differs at the crossbar's ports, and
@@ -134,7 +144,9 @@ revisions on the placed design. It ends with a pass/fail count.
 - `make handoff` writes both revisions' views into `build/handoff/tdoa` and
   `build/handoff/tdoa_eco`.
 - `make drc_union DRC_SEEDS="..."` places the DRC windows of the extra
-  seed runs and prints the union and the windows left.
+  seed runs and prints the union and the windows left; `make drc_left`
+  then runs the flow's DRC deck on those windows of each revision's GDS,
+  and `scripts/drc_probe.sh` maps which windows a seed draws.
 - `make idle_power IDLE_POWER_SIGNOFF=<sign-off folder>` gives the idle power
   at TT of the final layout, and `python3 scripts/power_groups.py <sign-off
   folder>` splits a sign-off run's workload power by group.
