@@ -11,7 +11,8 @@ each pair, and fits the 28 pair delays to seven TRP delays by weighted least
 squares. The SoC carries four copies, one per 100 MHz carrier.
 
 The block is one flat ASAP7 level called ``tdoa``. It runs at 1,105.92 MHz
-(``core_clk``, nine times the 122.88 MHz sample rate) and returns results on
+(``core_clk``, nine times the 122.88 MHz sample rate), or at 1,228.8 MHz
+(ten times) in the faster grade of *Speed grades*, and returns results on
 a 600 MHz ``l2_clk`` through an asynchronous FIFO. What is seen at the ports
 and registers is specified in *Balclutha-TDOA interface*. The reference model
 (``model/tdoa_model.py``) implements every formula in this document bit for
@@ -387,7 +388,7 @@ runs once more from step 1, and its result is final. The TRP quality is
 ``min(255, sum of quality_p over its final valid pairs)``.
 
 The solver's run, from the last pair result of a slot to the packet's
-eighth beat in the FIFO, takes at most 800 cycles.
+eighth beat in the FIFO, takes at most 900 cycles.
 
 Result packet
 =============
@@ -418,14 +419,152 @@ nominal rate of 70 occasions in a 0.5 ms slot an occasion arrives every
    * - IFFT drain, window post-pass and interpolation of the last pair
      - 700
    * - solver: connectivity, both solves, residuals and packet
-     - 800
+     - 900
    * - FIFO crossing and eight result beats on l2_clk
      - 60
    * - total (target 9,000)
-     - 8,768
+     - 8,868
 
 The bound holds for a source that sends occasions back to back, because a
 closing beat is taken only when the lanes are about to go idle.
+
+Speed grades
+============
+
+Release 1.2 adds a faster grade, ``core_clk`` at 1,228.8 MHz (0.8138 ns,
+ten times the sample rate), on the same outline, pins and macro places. One
+layout per revision serves both grades, as a binned part: the layout is
+built and repaired at 0.8138 ns, and the same GDS is signed off at both
+periods (levels ``tdoa`` and ``tdoa_fast``, and ``tdoa_eco`` and
+``tdoa_fast_eco`` for the ECO revision). Every other limit is the same at
+both grades, and every cycle count of this document holds at both. An
+occasion of 7,169 cycles then takes 5.8 us instead of 6.5 us.
+
+Paths at the faster clock
+-------------------------
+
+The routed base layout of release 1.1, timed at 0.8138 ns at SS (run
+fast-11), misses on 176 of 37,341 setup endpoints, by 57 ps at worst:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Path
+     - Endpoints
+     - Worst ps
+     - Plan
+   * - FFT group twiddles, 512 and 64, ``cosine``/``sine`` through the
+       products into ``high_*``/``low_*``
+     - 105
+     - -57.0
+     - RTL: products registered
+   * - FFT W8 units, ``sum``/``difference`` into ``out_*``
+     - 38
+     - -44.8
+     - synthesis at the new clock
+   * - whitening iterations, ``y_register`` into ``x_register`` and back
+     - 20
+     - -36.9
+     - RTL: carry-select updates
+   * - solver divider, ``divisor`` into ``remainder``
+     - 6
+     - -25.7
+     - RTL: radix 2
+   * - magnitude, ``absolute_*`` into ``magnitude``
+     - 4
+     - -24.0
+     - RTL: one more stage
+   * - solver closure check and multiplier
+     - 3
+     - -23.4
+     - synthesis at the new clock
+   * - peak search, ``curvature``
+     - 2
+     - -10.6
+     - synthesis at the new clock
+   * - ``in_last`` to ``in_ready``, port to port
+     - 1
+     - -11.1
+     - kept combinational, one gate
+   * - ``in_occ[3]`` to ``u_ingress.close_token``
+     - 1
+     - -5.0
+     - synthesis at the new clock
+   * - FFT 128x64 macro read into stage 2
+     - 1
+     - -0.0
+     - macro clock arrival
+
+The 1.1 netlist was mapped for 0.9042 ns, and its adders are ripple
+chains of ``FAx1`` cells (17 in a whitening update, about 630 ps at SS).
+Synthesis at 0.8138 ns maps the short misses (W8, closure checks, peak
+search, ``in_occ``) by itself. In a trial of the 1.1 RTL synthesized and
+placed at 0.8138 ns, global routing left only ``in_last`` to ``in_ready``
+failing, at 10.3% SLVT against 7.4%. The deep paths are cut in the RTL
+instead, so that the faster grade does not rest on Vt swaps and sizing:
+
+* Group twiddle (``tdoa_twiddle``, four instances). The multiply stage
+  registers the eight partial products (sample part times the coefficient's
+  bits 10:6 or 5:0) instead of the four sums of two products, and the
+  rounding stage adds the two products of each half with the rounding
+  constant. The depth of the multiply stage drops by the sum of two
+  products, and the rounding stage gains one carry-save level. No cycle is
+  added, so the FFT schedule is unchanged, and the unit keeps its three
+  register stages between stages 3 and 4 (512) and 6 and 7 (64) of each
+  lane. About 75 flops more per unit.
+* Whitening (``tdoa_whiten``, two instances). Each x update and each y
+  update wider than 12 bits is written as a carry-select adder, with the
+  upper half summed for both carries and chosen by the carry out of the
+  lower half. One iteration stays in one stage, so the whitening latency and
+  the ingress schedule are unchanged. No flop is added.
+* Divider (``tdoa_solver_divider``). The reciprocal ``floor(2^36 / P)`` is
+  formed one quotient bit per cycle (26 steps) instead of two (13 steps),
+  which removes the three-way compare of radix 4. Each accepted pivot takes
+  13 cycles more.
+* Magnitude (``tdoa_magnitude``). The compare of ``|re|`` and ``|im|`` and
+  both sums are registered, and a third stage selects. The lane's
+  magnitude latency grows from 2 to 3 cycles; the peak search follows the
+  stream address that the unit passes on.
+
+``in_ready`` stays combinational from ``in_last`` and ``in_cfg``. The three
+pins already lie side by side on the south edge (``in_last`` at 200.976 um,
+``in_ready`` at 201.232 um, ``in_cfg`` at 201.420 um). The budgets leave
+0.8138 - 2 x 0.360 - 0.025 = 68.8 ps for the input buffer, the logic and
+the output buffer, against 79.9 ps in release 1.1 (18.3 ps input buffer,
+a ``NAND2`` and an ``OA21`` of 38.3 ps, 19.3 ps output buffer). The
+register terms are combined ahead of the pins, so that ``in_last`` and
+``in_cfg`` pass a single gate, and that gate drives only the output buffer,
+since the beat acceptance inside the ingress is formed from its own copy.
+The flow control at the ports does not change.
+
+The bank reads into the crossbar keep about +27 ps at 0.8138 ns in the 1.1
+layout, so the one-cycle operand read stays as the architecture fixes it.
+
+Macro clock arrival
+-------------------
+
+In release 1.1 each macro clock pin is fed by a ``BUFx12`` leaf from the
+parent net of the nearest register leaf, and then by its ``ICGx8DC`` gate,
+which put the macros about 30 ps behind the registers at SS. That cost
+1,007 hold buffers on the macro inputs and takes from the macro read paths,
+which bind at the faster clock. From release 1.2 the clock tree step taps
+each macro's leaf buffer one level closer to the root than the register
+leaf it sits by, so that the macro pins and the registers around them are
+clocked at about the same time. The tree step reports the arrival at each
+macro pin against the mean register arrival, and the run record gives the
+skew and the hold buffers that it saved.
+
+Latency at the new RTL
+----------------------
+
+The divider adds 13 cycles to each elimination step that waits for it
+(steps 2 to 5 and the wait for ``r_6``, in both solves), about 130 cycles
+in the longest solver schedule, and the magnitude stage adds one cycle to
+each lane. The largest latency of release 1.1 (8,537 cycles, run
+``double_close``) then rises to about 8,670 cycles, within the 9,000-cycle
+bound. The solver's own budget in the latency table grows from 800 to
+900 cycles.
 
 Clocks and resets
 =================
@@ -438,8 +577,8 @@ Clocks and resets
      - Period
      - Drives
    * - ``core_clk``
-     - 1,105.92 MHz
-     - 0.9042 ns
+     - 1,105.92 MHz, or 1,228.8 MHz in the faster grade
+     - 0.9042 ns, 0.8138 ns
      - everything but the FIFO read side
    * - ``l2_clk``
      - 600 MHz
