@@ -1,5 +1,11 @@
 # CLOCKS
-create_clock -name core_clk -period 904.2 [get_ports core_clk]
+# The layout is built for the 1,228.8 MHz grade. The sign-off of the 1,105.92 MHz grade reads the same
+# constraints with CORE_PERIOD_PS set to 904.2.
+set core_period_ps 813.8
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period_ps $::env(CORE_PERIOD_PS)
+}
+create_clock -name core_clk -period $core_period_ps [get_ports core_clk]
 create_clock -name l2_clk -period 1666.7 [get_ports l2_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]

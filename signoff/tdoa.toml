@@ -13,6 +13,7 @@ gds = "$gds_file"
 
 [[mode]]
 name = "func"
+vars = { CORE_PERIOD_PS = "904.2" }
 sdc = ["constraints/func.sdc", "constraints/tdoa.sdc"]
 
 [[mode]]

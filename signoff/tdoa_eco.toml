@@ -17,6 +17,7 @@ gds = "$gds_file"
 
 [[mode]]
 name = "func"
+vars = { CORE_PERIOD_PS = "904.2" }
 sdc = ["constraints/func.sdc", "constraints/tdoa.sdc", "constraints/eco.sdc"]
 
 [[mode]]
