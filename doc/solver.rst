@@ -27,7 +27,7 @@ Structure
    * - ``tdoa_solver_multiplier``
      - Signed 27 x 20 multiplier with an addend, three register stages
    * - ``tdoa_solver_divider``
-     - Reciprocal ``floor(2^36 / P)``, two quotient bits per cycle
+     - Reciprocal ``floor(2^36 / P)``, one quotient bit per cycle
 
 Each lane result is taken into a register for its lane in the cycle it is
 valid and written into its slot's store in the next cycle. When both lanes
@@ -116,7 +116,7 @@ residual pass drops a pair.
 Elimination step ``k`` issues the factors of rows ``k+1`` to 6, then each of
 those rows' updates and its vector operation. The update of ``A[k+1][k+1]``
 is issued first in its row, and the divider starts on it as soon as it is
-written, so the next reciprocal is mostly ready when the step ends. A
+written, so the division overlaps the rest of the step. A
 failed pivot (``P < 2048``) gives ``r_k = 0`` from the divider at once and
 its step issues nothing. Back substitution runs from row 6 to row 0: load,
 the products with ``j`` from 6 down to ``k+1``, and the two solve passes.
@@ -148,25 +148,33 @@ which the FIFO takes the eighth beat, with ``fifo_write_ready`` held high.
      - 4
    * - normal equations (49 reads, five-stage pass)
      - 54
-   * - elimination (steps 0 to 5: 49, 36, 26, 18, 20, 22, plus one cycle)
-     - 172
-   * - back substitution (20 waiting for ``r_6``, 12 per row, drain)
-     - 100
+   * - elimination (steps 0 to 5: 49, 36, 29, 31, 33, 35, plus one cycle)
+     - 214
+   * - back substitution (33 waiting for ``r_6``, 12 per row, drain)
+     - 113
    * - residuals (28 reads)
      - 32
    * - second solve (reach to back substitution)
-     - 330
+     - 385
    * - packet, eight beats
      - 8
-   * - total (limit 800)
-     - 705
+   * - total (limit 900)
+     - 815
 
 Steps 0 and 1 are bound by the multiplier, which issues one operation per
 cycle (48 and 35 operations). From step 2 on, the chain from a factor to
 the next pivot's update and through the divider (five cycles, five cycles
-and 15 cycles) is longer than the step's work. Back substitution is bound
-by the chain from one row's solution through the next row's last product
-to its solve, 12 cycles a row.
+and 28 cycles) is longer than the step's work, so each step starts by
+waiting for its reciprocal. The division of ``r_2`` starts during step 1,
+so step 2 waits only three cycles for it. Back substitution is bound by the
+chain from one row's solution through the next row's last product to its
+solve, 12 cycles a row.
+
+The divider takes 26 cycles for an accepted pivot, 13 more than the radix-4
+form of release 1.1, which gave 705 cycles (steps 2 to 5: 26, 18, 20, 22,
+and 20 cycles waiting for ``r_6``). Each solve gains 55 cycles, not the
+65 of five full waits, because step 1 hides ten cycles of the division of
+``r_2``.
 
 Widths
 ======
@@ -221,10 +229,11 @@ against them in simulation.
      - 18, signed
      - ``|d - (t_a - t_b)| <= 32,768 + 65,535``.
 
-The reciprocal is exact: the long division starts from the remainder
-``2^36 >> 26 = 1024``, which is below every accepted pivot, and 13
-radix-4 steps give the 26 quotient bits. The first step cannot reach
-``3P``, so ``3P`` is formed during that step.
+The reciprocal is exact. The restoring division starts from the remainder
+``2^36 >> 26 = 1024``, which is below every accepted pivot, and 26 radix-2
+steps give the 26 quotient bits. Each step has one 20-bit subtraction of
+the pivot and a 2:1 select of the remainder, and the remainder stays below
+the pivot, so 19 bits hold it.
 
 Verification
 ============

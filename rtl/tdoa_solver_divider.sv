@@ -1,4 +1,4 @@
-// Pivot reciprocal floor(2^36 / P), two quotient bits per cycle.
+// Pivot reciprocal floor(2^36 / P), one quotient bit per cycle.
 module tdoa_solver_divider (
   input  logic               clk,
   input  logic               rst,
@@ -9,44 +9,24 @@ module tdoa_solver_divider (
   output logic [25:0]        reciprocal
 );
 
-  logic [20:0] divisor;
-  logic [20:0] divisor_x2;
-  logic [20:0] divisor_x3;
+  logic [18:0] divisor;
   logic [18:0] remainder;
-  logic [3:0]  count;
+  logic [4:0]  count;
 
-  // RADIX-4 STEP
-  logic [20:0] shifted;
-  logic [21:0] less_x1;
-  logic [21:0] less_x2;
-  logic [21:0] less_x3;
-  logic [1:0]  digit;
+  // RADIX-2 STEP
+  logic [19:0] shifted;
+  logic [20:0] difference;
+  logic        quotient_bit;
   logic [18:0] next_remainder;
 
-  assign shifted = {remainder, 2'b00};
-  assign less_x1 = {1'b0, shifted} - {1'b0, divisor};
-  assign less_x2 = {1'b0, shifted} - {1'b0, divisor_x2};
-  assign less_x3 = {1'b0, shifted} - {1'b0, divisor_x3};
-
-  always_comb begin
-    if (!less_x3[21]) begin
-      digit = 2'd3;
-      next_remainder = less_x3[18:0];
-    end else if (!less_x2[21]) begin
-      digit = 2'd2;
-      next_remainder = less_x2[18:0];
-    end else if (!less_x1[21]) begin
-      digit = 2'd1;
-      next_remainder = less_x1[18:0];
-    end else begin
-      digit = 2'd0;
-      next_remainder = shifted[18:0];
-    end
-  end
+  assign shifted = {remainder, 1'b0};
+  assign difference = {1'b0, shifted} - {2'b00, divisor};
+  assign quotient_bit = !difference[20];
+  assign next_remainder = quotient_bit ? difference[18:0] : shifted[18:0];
 
   // SEQUENCE
   // The remainder starts at 2^36 >> 26 = 1024, below every accepted pivot, so
-  // thirteen steps over the zero bits below give all 26 quotient bits.
+  // 26 steps over the zero bits below give all 26 quotient bits.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
@@ -59,11 +39,11 @@ module tdoa_solver_divider (
           done <= 1'b1;
         end else begin
           busy <= 1'b1;
-          count <= 4'd13;
+          count <= 5'd26;
         end
       end else if (busy) begin
-        count <= count - 4'd1;
-        if (count == 4'd1) begin
+        count <= count - 5'd1;
+        if (count == 5'd1) begin
           busy <= 1'b0;
           done <= 1'b1;
         end
@@ -71,24 +51,15 @@ module tdoa_solver_divider (
     end
   end
 
+  // An accepted pivot is below 2^19, so its low 19 bits are the divisor.
   always_ff @(posedge clk) begin
     if (start) begin
-      divisor <= 21'(pivot);
-      divisor_x2 <= {pivot, 1'b0};
+      divisor <= pivot[18:0];
       remainder <= 19'd1024;
       reciprocal <= '0;
     end else if (busy) begin
       remainder <= next_remainder;
-      reciprocal <= {reciprocal[23:0], digit};
-    end
-  end
-
-  // 3P is formed during the first step, which cannot reach it (4 * 1024 < 3 * 2048).
-  always_ff @(posedge clk) begin
-    if (start) begin
-      divisor_x3 <= '1;
-    end else if (busy && count == 4'd13) begin
-      divisor_x3 <= divisor + divisor_x2;
+      reciprocal <= {reciprocal[24:0], quotient_bit};
     end
   end
 

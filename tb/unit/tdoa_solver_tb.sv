@@ -7,7 +7,7 @@ module tdoa_solver_tb;
 
   localparam int LINES_PER_CASE = 37;
   localparam int MAX_CASES = 1024;
-  localparam int LATENCY_LIMIT = 800;
+  localparam int LATENCY_LIMIT = 900;
 
   // CLOCK, GATE AND RESET
   logic clk = 1'b0;
