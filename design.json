@@ -13,6 +13,7 @@
     "rtl/tdoa_magnitude.sv",
     "rtl/tdoa_occasion_tracker.sv",
     "rtl/tdoa_peak_search.sv",
+    "rtl/tdoa_ready_gate.sv",
     "rtl/tdoa_regfile_128x64.sv",
     "rtl/tdoa_regfile_64x64.sv",
     "rtl/tdoa_reset_dist.sv",

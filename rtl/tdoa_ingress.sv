@@ -40,7 +40,9 @@ module tdoa_ingress
   } beat_t;
 
   // ADMISSION
-  // in_ready has about 150 ps from the pins, so only in_last and in_cfg reach it through gates.
+  // in_ready has about 70 ps from the pins at 1,228.8 MHz, so in_last and in_cfg reach it through a
+  // port gate of two kit cells that drives only the pin. The beats are taken by a copy of the same
+  // function, which keeps the load of the push logic off that gate.
   // close_token allows exactly one closing beat and is cleared in the cycle one is taken, so that
   // a second closing beat cannot pass on the same close_allowed.
   logic  space;
@@ -51,8 +53,21 @@ module tdoa_ingress
   logic  [3:0] pins_tag;
   beat_t push_beat;
 
-  assign in_ready = rst_n_async & released & space & (close_token | !in_last | in_cfg);
-  assign push = in_valid & in_ready;
+  logic  blocked;
+  logic  accept;
+
+  assign blocked = !(rst_n_async & released & space);
+
+  tdoa_ready_gate u_ready_gate (
+    .last    (in_last),
+    .cfg     (in_cfg),
+    .token   (close_token),
+    .blocked (blocked),
+    .ready   (in_ready)
+  );
+
+  assign accept = !blocked & (close_token | !in_last | in_cfg);
+  assign push = in_valid & accept;
   assign closing_push = push & in_last & !in_cfg;
 
   assign push_beat.data = in_data;

@@ -31,14 +31,14 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     # DESIGN FILES
-    # The clock gate wrapper of the RTL instantiates the kit's ICG cell, whose model is among the
-    # sequential cells.
+    # The clock gate and in_ready port gate wrappers of the RTL instantiate kit cells, whose models
+    # are among the sequential, simple and AND-OR cells.
     if args.netlist:
         models = cell_models()
         sources = [os.path.join(args.work, "netlist.v")]
         inputs = [args.netlist]
     else:
-        models = [path for path in cell_models() if "_SEQ_" in path]
+        models = [path for path in cell_models() if any(group in path for group in ("_SEQ_", "_SIMPLE_", "_AO_"))]
         with open("design.json") as handle:
             sources = json.load(handle)["files"]
         inputs = sources

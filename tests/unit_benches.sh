@@ -35,7 +35,7 @@ run_bench() {
 # INGRESS
 python3 tests/ingress_vectors.py "$out/ingress_vectors" > /dev/null
 run_bench ingress tdoa_ingress_tb \
-    "rtl/tdoa_pkg.sv rtl/tdoa_skid_buffer.sv rtl/tdoa_whiten.sv rtl/tdoa_occasion_tracker.sv rtl/tdoa_word_packer.sv rtl/tdoa_ingress.sv tb/unit/tdoa_ingress_tb.sv" \
+    "rtl/tdoa_pkg.sv rtl/tdoa_skid_buffer.sv rtl/tdoa_whiten.sv rtl/tdoa_occasion_tracker.sv rtl/tdoa_word_packer.sv rtl/tdoa_ready_gate.sv sim/models/NOR2x1_ASAP7_75t_R.sv sim/models/AOI21x1_ASAP7_75t_R.sv rtl/tdoa_ingress.sv tb/unit/tdoa_ingress_tb.sv" \
     "+vectors=$out/ingress_vectors"
 
 # SCHEDULER, CROSSBAR AND BANKS

@@ -1,0 +1,11 @@
+// Behavioural model of the kit's AOI21x1_ASAP7_75t_R cell, for the unit benches.
+module AOI21x1_ASAP7_75t_R (
+  output logic Y,
+  input  logic A1,
+  input  logic A2,
+  input  logic B
+);
+
+  assign Y = !((A1 & A2) | B);
+
+endmodule
