@@ -108,15 +108,22 @@ proc leaf_driver {net} {
 }
 
 # A macro clock pin loads its net with 25 fF, as much as half a leaf of registers. Each pin therefore
-# gets a leaf buffer of its own, fed from the same net as the nearest leaf buffer of its clock and
-# placed in front of the pin, so that the macro is clocked with the registers around it. A copy of
-# that leaf buffer gave a 90 ps edge at the macro, so the buffer is a large one. A gated pin has its
-# clock gate between that buffer and the pin, at x8 for a 35 ps edge into the pin. The x8 gate's
-# clock input (5.9 fF) hung directly on the parent net gave up to 80 ps there at SS, four times the
-# load of a BUFx12, so the buffer stays.
+# gets a leaf buffer of its own, placed in front of the pin. A copy of the register leaf buffer gave a
+# 90 ps edge at the macro, so the buffer is a large one. A gated pin has its clock gate between that
+# buffer and the pin, at x8 for a 35 ps edge into the pin. The x8 gate's clock input (5.9 fF) hung
+# directly on the parent net gave up to 80 ps there at SS, four times the load of a BUFx12, so the
+# buffer stays.
+#
+# The tap sets the macro's clock arrival. An ungated pin's buffer is fed from the same net as the
+# nearest register leaf buffer, so it is one stage from that net like the registers. A gated pin has
+# two stages below its tap, buffer and gate, so its buffer is fed one level up, from the net that
+# drives the parent of that leaf buffer. Tapped beside the leaf, as in release 1.1, the gate put the
+# macro about 30 ps behind its registers at SS, which cost hold buffers on the macro inputs and setup
+# on the macro reads.
 set macro_buffer [$db findMaster BUFx12_ASAP7_75t_SL]
 set macro_gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
 set step [expr {2 * [$block getDbUnitsPerMicron]}]
+set macro_clock_pins {}
 foreach entry $macro_pins {
     lassign $entry iterm net_name
     set inst [$iterm getInst]
@@ -145,11 +152,20 @@ foreach entry $macro_pins {
     if {$best eq ""} { error "no leaf of $net_name for [$macro getName]" }
 
     set sibling [leaf_driver $best]
+    set taps [list [[$sibling findITerm A] getNet]]
+    if {$inst ne $macro} {
+        while {[llength $taps] < 3} {
+            set parent [leaf_driver [lindex $taps end]]
+            if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} break
+            lappend taps [[$parent findITerm A] getNet]
+        }
+    }
+    set tap [lindex $taps 0]
     set name [$macro getId]_[[$pin getMTerm] getName]
     set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
     set net [odb::dbNet_create $block clknet_macro_$name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
+    [$buffer findITerm A] connect $tap
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     set side [expr {[$macro getOrient] eq "R0" ? -1 : 1}]
@@ -162,6 +178,7 @@ foreach entry $macro_pins {
         $buffer setLocation [expr {$pin_x + $side * 3 * $step}] $pin_y
     }
     puts "[$macro getName]/[[$pin getMTerm] getName] on [$buffer getName], beside [$sibling getName]"
+    lappend macro_clock_pins [list "[$macro getName]/[[$pin getMTerm] getName]" $buffer $taps]
 }
 detailed_placement
 
@@ -197,6 +214,78 @@ clock_wires
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_skew -hold >> $reports/cts_skew.rpt
+
+# MACRO CLOCK ARRIVAL
+# A gated macro pin may be tapped on the net of its nearest register leaf buffer or one or two levels
+# up. The pins are taken one after the other, each tap is timed with the taps chosen so far, and each
+# pin keeps the one that clocks it nearest the mean arrival at the core_clk registers at SS. Timing
+# all pins at one level together misjudged them by up to 60 ps, because taps that share a net load it.
+proc pin_arrival {pin corner} {
+    set pattern [string map {[ \\[ ] \\]} $pin]
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pattern]]
+    set values {}
+    foreach {match early late} [regexp -all -inline {\^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+        lappend values [expr {($early + $late) / 2}]
+    }
+    if {![llength $values]} { error "no rising arrival at $pin" }
+    return [tcl::mathfunc::max {*}$values]
+}
+
+proc connect_tap {buffer tap} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $tap} {
+        $input disconnect
+        $input connect $tap
+    }
+}
+
+proc macro_offset {pin} { expr {[pin_arrival $pin slow] - $::register_mean} }
+
+set register_mean [mean_clock_arrival core_clk slow]
+set report [open $reports/cts_macro_clock.rpt w]
+puts $report [format "mean core_clk register arrival at SS %.1f ps" $register_mean]
+set pending {}
+foreach entry $macro_clock_pins {
+    if {[llength [lindex $entry 2]] > 1} { lappend pending $entry }
+}
+for {set pass 1} {$pass <= 3 && [llength $pending]} {incr pass} {
+    foreach entry $pending {
+        lassign $entry pin buffer taps
+        set tried {}
+        foreach tap $taps {
+            connect_tap $buffer $tap
+            estimate_parasitics -placement
+            lappend tried [macro_offset $pin]
+        }
+        set best 0
+        for {set level 1} {$level < [llength $taps]} {incr level} {
+            if {abs([lindex $tried $level]) < abs([lindex $tried $best])} { set best $level }
+        }
+        connect_tap $buffer [lindex $taps $best]
+        puts $report [format "pass %d %-60s level %d, tried %s ps" $pass $pin $best [join [lmap value $tried { format %+.1f $value }] " "]]
+    }
+
+    # A tap chosen later loads the nets above the earlier ones, so a pin that has moved off by more
+    # than 10 ps is taken again.
+    estimate_parasitics -placement
+    set moved {}
+    foreach entry $pending {
+        if {abs([macro_offset [lindex $entry 0]]) > 10} { lappend moved $entry }
+    }
+    set pending $moved
+}
+estimate_parasitics -placement
+set offsets {}
+foreach entry $macro_clock_pins {
+    set pin [lindex $entry 0]
+    set offset [macro_offset $pin]
+    lappend offsets $offset
+    puts $report [format "%-60s %+6.1f ps" $pin $offset]
+}
+puts $report [format "macro pins %d, offset from %+.1f to %+.1f ps, mean %+.1f ps" [llength $offsets] \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+    [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]]
+close $report
 report_worst_slack -max > $reports/cts_before_repair.rpt
 report_tns >> $reports/cts_before_repair.rpt
 report_worst_slack -min >> $reports/cts_before_repair.rpt
