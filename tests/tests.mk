@@ -22,14 +22,23 @@ mutant_induction:
 	tests/mutants/prove_engine.sh case_engine_slot5 tests/mutants/case_engine_slot5.patch fail $(MUTANT_INDUCTION_DIR)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model_tests unit_tests function place check_floorplan check_floorplan_case check_targets check_targets_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early early_eco drc_draw_map_case
+CI_STEPS = model_tests unit_tests function place check_floorplan check_floorplan_case check_targets check_targets_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early early_eco early_fast early_fast_eco drc_draw_map_case
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
+# EARLY SIGN-OFF OF THE FASTER GRADE
+# Both grades share the placed design, so CI holds it to the 1,228.8 MHz levels as well.
+.PHONY: early_fast early_fast_eco
+early_fast: $(BUILD)/4_place.odb
+	/usr/bin/time -f "early_fast: %e s, %M KB" signoff run signoff/$(DESIGN_NAME)_fast.toml --early $(BUILD)/4_place.def
+
+early_fast_eco: $(BUILD)/4_place.odb
+	/usr/bin/time -f "early_fast_eco: %e s, %M KB" signoff run signoff/$(DESIGN_NAME)_fast_eco.toml --early $(BUILD)/4_place.def
+
 # SIGN-OFF
-# The whole rebuild to GDS of the base and then of the ECO revision, each followed by the sign-off
-# command and the project's own checks. The ECO is built only after the base's sign-off, because it
-# starts from that run's parasitics. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The whole rebuild to GDS of the base and then of the ECO revision, each GDS signed off at both
+# grades and followed by the project's own checks. The ECO is built only after the base's sign-off,
+# because it starts from that run's parasitics. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 ECO_STEPS = eco_touched eco_touched_case eco_targets eco_scan_sim eco_xprop_sim eco_equivalence
 .PHONY: signoff
@@ -37,6 +46,8 @@ signoff: gds
 	signoff run signoff/tdoa.toml $(SIGNOFF_FLAGS); status=$$?; \
 	scripts/run_steps.sh check_targets scan_sim xprop_sim xprop_sim_netlist || status=1; \
 	scripts/run_steps.sh eco || status=1; \
+	signoff run signoff/tdoa_fast.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tdoa_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tdoa_fast_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	scripts/run_steps.sh $(ECO_STEPS) || status=1; \
 	exit $$status
