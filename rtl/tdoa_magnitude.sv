@@ -8,7 +8,7 @@ module tdoa_magnitude (
   output logic [8:0]         next_position      // stream address of the next magnitude
 );
 
-  localparam int LATENCY = 2;
+  localparam int LATENCY = 3;
 
   logic [11:0] absolute_re;
   logic [11:0] absolute_im;
@@ -18,16 +18,34 @@ module tdoa_magnitude (
     absolute_im <= in_im[11] ? 12'(-in_im) : 12'(in_im);
   end
 
-  // Both orders are summed beside the compare, which then only selects.
-  logic [12:0] re_larger;
-  logic [12:0] im_larger;
-
-  assign re_larger = 13'(absolute_re) + 13'(absolute_im[11:1]);
-  assign im_larger = 13'(absolute_im) + 13'(absolute_re[11:1]);
+  // COMPARE AND BOTH SUMS
+  logic        re_larger;
+  logic [12:0] re_larger_sum;
+  logic [12:0] im_larger_sum;
 
   always_ff @(posedge clk) begin
-    magnitude <= absolute_re > absolute_im ? re_larger : im_larger;
-    next_position <= in_position - 9'(LATENCY - 2);
+    re_larger <= absolute_re > absolute_im;
+    re_larger_sum <= 13'(absolute_re) + 13'(absolute_im[11:1]);
+    im_larger_sum <= 13'(absolute_im) + 13'(absolute_re[11:1]);
   end
+
+  // SELECT
+  always_ff @(posedge clk) begin
+    magnitude <= re_larger ? re_larger_sum : im_larger_sum;
+  end
+
+  // STREAM ADDRESS
+  // The address is delayed, not offset by the latency, so that it follows its sample also where the
+  // frame counter restarts before the end of a frame.
+  logic [8:0] position_delay [LATENCY - 1];
+
+  always_ff @(posedge clk) begin
+    position_delay[0] <= in_position;
+    for (int stage = 1; stage < LATENCY - 1; stage++) begin
+      position_delay[stage] <= position_delay[stage - 1];
+    end
+  end
+
+  assign next_position = position_delay[LATENCY - 2];
 
 endmodule

@@ -62,16 +62,22 @@ module tdoa_twiddle (
   end
 
   // PARTIAL PRODUCTS
-  // The coefficients split into bits 10:6 and 5:0, which keeps each sum of two products short.
-  // Only bits 22:11 of the rounded sums are kept, so the upper part is needed modulo 2^17.
+  // The coefficients split into bits 10:6 and 5:0. Each of the eight products is registered on its
+  // own and the sums of two products are left to the rounding stage, which keeps the multiply stage
+  // to one multiplier deep. A product with bits 10:6 is shifted by 6 and only bits 22:11 of the
+  // rounded sum are kept, so 17 bits of it are enough.
   logic signed [5:0]  cosine_high;
   logic signed [6:0]  cosine_low;
   logic signed [5:0]  sine_high;
   logic signed [6:0]  sine_low;
-  logic signed [16:0] high_re;
-  logic signed [19:0] low_re;
-  logic signed [16:0] high_im;
-  logic signed [19:0] low_im;
+  logic signed [16:0] re_cosine_high;
+  logic signed [16:0] im_sine_high;
+  logic signed [16:0] re_sine_high;
+  logic signed [16:0] im_cosine_high;
+  logic signed [17:0] re_cosine_low;
+  logic signed [17:0] im_sine_low;
+  logic signed [17:0] re_sine_low;
+  logic signed [17:0] im_cosine_low;
 
   assign cosine_high = {1'b0, cosine[10:6]};
   assign cosine_low = {1'b0, cosine[5:0]};
@@ -79,21 +85,29 @@ module tdoa_twiddle (
   assign sine_low = {1'b0, sine[5:0]};
 
   always_ff @(posedge clk) begin
-    high_re <= sample_re * cosine_high - sample_im * sine_high;
-    low_re <= sample_re * cosine_low - sample_im * sine_low;
-    high_im <= sample_re * sine_high + sample_im * cosine_high;
-    low_im <= sample_re * sine_low + sample_im * cosine_low;
+    re_cosine_high <= sample_re * cosine_high;
+    im_sine_high <= sample_im * sine_high;
+    re_sine_high <= sample_re * sine_high;
+    im_cosine_high <= sample_im * cosine_high;
+    re_cosine_low <= sample_re * cosine_low;
+    im_sine_low <= sample_im * sine_low;
+    re_sine_low <= sample_re * sine_low;
+    im_cosine_low <= sample_im * cosine_low;
     bypass_re[1] <= bypass_re[0];
     bypass_im[1] <= bypass_im[0];
     bypass[1] <= bypass[0];
   end
 
   // ROUNDING
+  logic [16:0] high_re;
+  logic [16:0] high_im;
   logic [22:0] rounded_re;
   logic [22:0] rounded_im;
 
-  assign rounded_re = {high_re, 6'b000000} + 23'(low_re) + 23'd1024;
-  assign rounded_im = {high_im, 6'b000000} + 23'(low_im) + 23'd1024;
+  assign high_re = 17'(re_cosine_high - im_sine_high);
+  assign high_im = 17'(re_sine_high + im_cosine_high);
+  assign rounded_re = {high_re, 6'b000000} + 23'(re_cosine_low) - 23'(im_sine_low) + 23'd1024;
+  assign rounded_im = {high_im, 6'b000000} + 23'(re_sine_low) + 23'(im_cosine_low) + 23'd1024;
 
   always_ff @(posedge clk) begin
     out_re <= bypass[1] ? bypass_re[1] : rounded_re[22:11];
