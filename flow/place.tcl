@@ -18,6 +18,14 @@ write_db $build/4_1_global.odb
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# Each data port keeps its buffer as the only cell on the port's net. Timing repair otherwise moves
+# the in_ready port gate in front of the in_last and in_cfg buffers, and the port is then left
+# without one.
+foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_name $port] in {core_clk l2_clk}} continue
+    set_dont_touch [get_nets -of_objects $port]
+}
 detailed_placement
 check_placement -verbose
 
