@@ -73,7 +73,8 @@ residual pass drops a pair.
 
 #. Reach. Two reach steps per cycle for four cycles. Eight steps cover the
    seven that a chain of eight TRPs needs, and further steps change
-   nothing.
+   nothing. When no valid pair has the reference, the solve ends after the
+   first reach cycle (short solve, below).
 #. Normal equations. For each of the seven rows the seven pairs of the
    row's TRP are read from the store in partner order (49 reads, one per
    cycle). Each read gives one off-diagonal entry, and the row's diagonal,
@@ -176,6 +177,29 @@ and 20 cycles waiting for ``r_6``). Each solve gains 55 cycles, not the
 65 of five full waits, because step 1 hides ten cycles of the division of
 ``r_2``.
 
+Short solve
+-----------
+
+When no valid pair has the reference (the reference is absent, or none of
+its pairs is valid), ``R`` holds at most the reference. Every other TRP is
+then invalid with delay 0 and quality 0, whatever the equations give, and
+no pair can be checked by the residual pass, so nothing is dropped. The
+engine therefore goes from the first reach cycle straight to the packet.
+The outputs are masked by the valid TRPs as in a full solve, so the packet
+is the same bit for bit.
+
+* The test is an OR of the reference's seven valid-pair flags, which the
+  start already clears for TRPs that are not present.
+* It applies to the second solve too, when the drops leave the reference
+  without a valid pair.
+* The unit testbench measures at most 14 cycles for it, where the full
+  solve took 427 to 430 (all seven pivots 4096 and accepted).
+
+The one-beat occasion of a double close has no present TRP. When the
+occasion closed with it re-solves, its latency in the top-level bench falls
+from 9,032 to 8,620 cycles at 0.9042 ns, and from 9,035 to 8,624 at
+0.8138 ns.
+
 Widths
 ======
 
@@ -247,7 +271,11 @@ island of two TRPs, 0, 1 and 2 present TRPs, a chain whose last pivots
 fail, extreme delays and weights, a drop that cuts a TRP off) and 200
 random ones, 100 of them with a re-solve. The bench runs them three times:
 
-* spaced, with the FIFO always ready, measuring the schedule above;
+* spaced, with the FIFO always ready, measuring the schedule above and
+  checking that every case whose reference has no valid pair finishes
+  within 24 cycles with no TRP valid, nothing dropped and zero results
+  (the vectors hold 7 such cases with the reference present and 31 with
+  it absent);
 * back to back, with results of both lanes in one cycle, random FIFO stalls
   and restarts in any beat;
 * after a reset in the middle of a solve.

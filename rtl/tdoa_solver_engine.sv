@@ -133,6 +133,22 @@ module tdoa_solver_engine
     end
   end
 
+  // SHORT SOLVE
+  // With no valid pair at the reference, R holds at most the reference, so
+  // every other TRP is invalid with delay and quality 0 whatever the
+  // equations give, and no pair can be dropped. The solve then ends after
+  // its first reach cycle. Pairs of an absent reference are never valid.
+  logic reference_linked;
+
+  always_comb begin
+    reference_linked = 1'b0;
+    for (int trp = 0; trp < 8; trp++) begin
+      if (3'(trp) != reference && pair_ok[pair_of(3'(trp), reference)]) begin
+        reference_linked = 1'b1;
+      end
+    end
+  end
+
   // NORMAL EQUATIONS PASS
   // Row i' reads its seven pairs in partner order: select (TRPs), fetch
   // (address), read (macro access), word (pair word registered), term
@@ -925,7 +941,9 @@ module tdoa_solver_engine
         end
         REACH: begin
           reach_count <= reach_count + 2'd1;
-          if (reach_count == 2'd3) begin
+          if (!reference_linked) begin
+            phase <= FINISH;
+          end else if (reach_count == 2'd3) begin
             phase <= NORMAL;
           end
         end

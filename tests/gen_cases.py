@@ -335,6 +335,7 @@ def check_sparse_occasions(packets, beats):
 
 OUTLIER_DELAYS = {0: 2, 1: 6, 2: 10, 3: 4}
 OUTLIER_TRP7 = [(0.8, 0), (1.0, 20)]
+RESOLVE_DELAYS = {0: 2, 1: 6, 2: 10, 3: 4, 4: 8, 5: 3, 6: 12}
 
 
 def case_solver_cases(rng):
@@ -418,6 +419,33 @@ def check_double_close(packets, beats):
            and single['status'] == model.STATUS_SHORT | model.STATUS_REF_ABSENT,
            f'double_close: the closing beat forms an empty occasion, status {single["status"]:#x}')
     expect(packets[5][1:] == list(range(1, model.TRPS)), 'double_close: the one-beat occasion has seven invalid beats')
+
+
+def case_double_close_resolve(rng):
+    """The double close of double_close, with TRP 7 of the open occasion given a stronger echo 20
+    samples late, so that the closed occasion drops pairs and solves twice before the one-beat
+    occasion's solve."""
+    beats = empty_run(3, first_tag=1)
+    beats += occasion(rng, 4, random_channels(rng))
+    channels = single_path_channels(rng, RESOLVE_DELAYS)
+    channels[7] = channel(rng, OUTLIER_TRP7, 20000)
+    beats += occasion(rng, 5, channels, order='random', last=False)
+    beats += [model.Beat(data=rng.getrandbits(64), trp=6, occ=6, last=1)]
+    return beats
+
+
+def check_double_close_resolve(packets, beats):
+    expect_count('double_close_resolve', packets, 6)
+    closed, single = fields(packets[4]), fields(packets[5])
+    expect(closed['tag'] == 5 and closed['status'] == model.STATUS_TAG_CLOSE and closed['present'] == 0xFF,
+           f'double_close_resolve: the open occasion closes by its tag with eight TRPs, status {closed["status"]:#x}')
+    expect(closed['dropped'] > 0,
+           'double_close_resolve: the closed occasion drops pairs and solves again')
+    expect(single['tag'] == 6 and single['present'] == 0 and single['valid'] == 0 and single['dropped'] == 0
+           and single['status'] == model.STATUS_SHORT | model.STATUS_REF_ABSENT,
+           f'double_close_resolve: the closing beat forms an empty occasion, status {single["status"]:#x}')
+    expect(packets[5][1:] == list(range(1, model.TRPS)),
+           'double_close_resolve: the one-beat occasion has seven invalid beats')
 
 
 def case_stall_empty(rng):
@@ -515,6 +543,7 @@ def write_case(name, beats, packets):
 def main(arguments=None):
     parser = argparse.ArgumentParser(description='Write the testbench case files and their expected packets.')
     parser.add_argument('--seed', type=int, default=20261)
+    parser.add_argument('names', nargs='*', help='cases to write, all of them by default')
     options = parser.parse_args(arguments)
 
     CASES.mkdir(parents=True, exist_ok=True)
@@ -523,6 +552,8 @@ def main(arguments=None):
         if not name.startswith('case_'):
             continue
         name = name[len('case_'):]
+        if options.names and name not in options.names:
+            continue
         rng = random.Random(f'{options.seed}:{name}')
         beats = builder(rng)
         packets = model.run(beats)

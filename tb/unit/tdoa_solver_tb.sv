@@ -8,6 +8,7 @@ module tdoa_solver_tb;
   localparam int LINES_PER_CASE = 37;
   localparam int MAX_CASES = 1024;
   localparam int LATENCY_LIMIT = 900;
+  localparam int SHORT_LIMIT = 24;
 
   // CLOCK, GATE AND RESET
   logic clk = 1'b0;
@@ -90,10 +91,54 @@ module tdoa_solver_tb;
   int errors = 0;
   int restarts = 0;
   int latency_max = 0;
+  int short_linked = 0;
+  int short_absent = 0;
+  int short_max = 0;
   longint last_result_cycle [MAX_CASES];
   longint progress_cycle;
   logic [63:0] packet [8];
   logic [1:0] release_expected;
+
+  // SHORT SOLVES
+  // When no valid pair has the reference, R holds at most the reference and
+  // the packet is fixed: no TRP valid, nothing dropped, delay and quality 0.
+  // The solver then skips the equations, so such a case has to finish within
+  // SHORT_LIMIT cycles of its last result, against about 430 for a full solve.
+  function automatic bit pair_has(input int pair, input logic [2:0] trp);
+    int index;
+    index = 0;
+    for (int low = 0; low < 7; low++) begin
+      for (int high = low + 1; high < 8; high++) begin
+        if (index == pair && (3'(low) == trp || 3'(high) == trp)) begin
+          return 1'b1;
+        end
+        index++;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit reference_alone(input int number);
+    logic [63:0] head;
+    logic [63:0] result;
+    head = line_of(number, 0);
+    if (!head[8 + int'(head[6:4])]) begin
+      return 1'b1;
+    end
+    for (int line = 1; line <= int'(head[44:40]); line++) begin
+      result = line_of(number, line);
+      if (result[24] && pair_has(int'(result[29:25]), head[6:4])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit reference_absent(input int number);
+    logic [63:0] head;
+    head = line_of(number, 0);
+    return !head[8 + int'(head[6:4])];
+  endfunction
 
   // SCHEDULER AND LANES
   // Descriptors go to the slots alternately. Results of a case follow its
@@ -187,6 +232,9 @@ module tdoa_solver_tb;
           if (!stalls && cycle - last_result_cycle[checked] > longint'(latency_max)) begin
             latency_max = int'(cycle - last_result_cycle[checked]);
           end
+          if (spaced && reference_alone(checked)) begin
+            check_short(checked, int'(cycle - last_result_cycle[checked]));
+          end
           checked++;
           beats = 0;
           progress_cycle = cycle;
@@ -201,6 +249,32 @@ module tdoa_solver_tb;
         $error("case %0d beat %0d: %016h, expected %016h", number, beat, packet[beat], line_of(number, 29 + beat));
         errors++;
       end
+    end
+  endtask
+
+  // Fields checked by the rule as well as against the model
+  task automatic check_short(input int number, input int latency);
+    if (packet[0][20:16] !== 5'd0 || packet[0][47:40] !== 8'd0) begin
+      $error("case %0d: short solve header %016h", number, packet[0]);
+      errors++;
+    end
+    for (int beat = 1; beat < 8; beat++) begin
+      if (packet[beat][3] !== 1'b0 || packet[beat][31:8] !== 24'd0) begin
+        $error("case %0d beat %0d: short solve result %016h", number, beat, packet[beat]);
+        errors++;
+      end
+    end
+    if (latency > SHORT_LIMIT) begin
+      $error("case %0d: short solve took %0d cycles", number, latency);
+      errors++;
+    end
+    if (latency > short_max) begin
+      short_max = latency;
+    end
+    if (reference_absent(number)) begin
+      short_absent++;
+    end else begin
+      short_linked++;
     end
   endtask
 
@@ -277,6 +351,12 @@ module tdoa_solver_tb;
     $display("latency_cycles %0d (limit %0d)", latency_max, LATENCY_LIMIT);
     if (latency_max > LATENCY_LIMIT) begin
       $error("solve latency %0d cycles", latency_max);
+      errors++;
+    end
+    $display("short solves: %0d with R = {ref}, %0d with the reference absent, at most %0d cycles (limit %0d)",
+             short_linked, short_absent, short_max, SHORT_LIMIT);
+    if (short_linked == 0 || short_absent == 0) begin
+      $error("the vectors need a case with R = {ref} and one with the reference absent");
       errors++;
     end
 
