@@ -12,6 +12,18 @@ unit_tests:
 function:
 	signoff run signoff/tdoa.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# LATENCY AT BOTH GRADES
+# The sign-off runs the bench at 0.9042 ns only. These runs repeat it at 0.8138 ns and add the double
+# close whose first occasion re-solves, which the locked bench can only read under the name of its
+# own double close case. Without the short solve, that case must miss the 9,000-cycle bound.
+.PHONY: latency_runs latency_runs_case
+latency_runs:
+	scripts/latency_runs.sh build/latency
+
+latency_runs_case:
+	! scripts/latency_runs.sh build/latency_case tests/cases/checks/no_short_solve.sed > build/latency_case.txt
+	grep -E "^double_close_resolve +0.9042 ns  FAIL  latency 90[0-9][0-9]" build/latency_case.txt
+
 # SEQUENTIAL PROOF OF MUTANT 101
 # The equivalence checker ended undecided on the solver engine's mutant, so both copies are proved
 # equal by induction in the open tools. The same proof must fail on a case that changes the pass.
@@ -22,7 +34,7 @@ mutant_induction:
 	tests/mutants/prove_engine.sh case_engine_slot5 tests/mutants/case_engine_slot5.patch fail $(MUTANT_INDUCTION_DIR)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model_tests unit_tests function place check_floorplan check_floorplan_case check_targets check_targets_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early early_eco early_fast early_fast_eco drc_draw_map_case
+CI_STEPS = model_tests unit_tests function latency_runs latency_runs_case place check_floorplan check_floorplan_case check_targets check_targets_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early early_eco early_fast early_fast_eco drc_draw_map_case
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
