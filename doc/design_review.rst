@@ -297,3 +297,79 @@ and found them to hold. The findings are below.
        stated as the lane's gated clock, and the macro power is marked as
        an estimate.
      - *Balclutha-TDOA block specification*
+
+Speed-grade review
+==================
+
+The plan for the 1,228.8 MHz grade (*Balclutha-TDOA block specification*,
+*Speed grades*, as first written) was reviewed by a reviewer who had no
+part in it and was given the requirements and the plan. The review ran
+while the first RTL changes of the plan were being written, so its cases
+were worked on the plan and on that RTL. It found the whitening and divider
+changes exact and the macro gate enables at +460 ps or more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - A double close whose first occasion re-solves: the one-beat
+       occasion's packet waits for that re-solve and then runs a full
+       solve of its own (all seven pivots 4096). With the radix-2 divider
+       it closed in 9,032 cycles at 0.9042 ns and 9,035 at 0.8138 ns.
+     - high
+     - The solver ends a solve after its first reach cycle when no valid
+       pair has the reference, with the packet the specification fixes
+       for that case: 8,620 and 8,624 cycles. The case is written by
+       ``tests/gen_cases.py``.
+     - ``make latency_runs`` (``double_close_resolve`` at both grades),
+       ``latency_runs_case``; solver unit bench (short solves within 24
+       cycles)
+   * - SG-2
+     - The plan said ``in_last`` and ``in_cfg`` pass a single gate, which no
+       cell can do, because ``in_ready`` falls with one and rises with the
+       other. ``in_cfg`` already took 70.4 ps of the 68.8 ps in the 1.1
+       layout at 0.8138 ns.
+     - high
+     - The plan names the port gate as built: ``in_last`` through one
+       ``AOI21``, ``in_cfg`` through ``NOR2`` and ``AOI21``, both between
+       buffers that the flow keeps as the ports' only loads, with the
+       figures at SS.
+     - sign-off ``slack`` (``output_setup``) and ``electrical``
+       (``port_buffers``) of ``tdoa_fast`` and ``tdoa_fast_eco``
+   * - SG-3
+     - The twiddle change adds a carry-save level to the rounding stage,
+       which had only +13 to +21 ps at 0.8138 ns in the 1.1 layout, so the
+       miss could move there.
+     - medium
+     - The plan gives the rounding stage's slack after synthesis at
+       0.8138 ns (-30.0 ps before repair), and the layout's worst paths
+       are read at global routing and at sign-off.
+     - run record speed-1; sign-off ``slack`` of ``tdoa_fast``
+   * - SG-4
+     - The faster grade's workload power scales to about 89.8 mW before the
+       new flops and sizing, and the plan gave no figure.
+     - medium
+     - The plan gives the estimate and the lever. The sign-off's power
+       figure of each grade is recorded and split by group.
+     - sign-off ``power`` of ``tdoa_fast``; run record speed-1
+   * - SG-5
+     - "Every cycle count holds at both grades" is not exact: the FIFO's
+       part runs on the fixed ``l2_clk``, so the same case took 9,032 and
+       9,035 cycles.
+     - low
+     - The plan says so, and the latency figures are given for each grade.
+     - ``make latency_runs``
+   * - SG-6
+     - Figures of the plan did not match the run (37,460 endpoints, 100
+       twiddle endpoints, the macro on the stage-2 path is the 64x64), and
+       the tap rule was described as one level up with no check.
+     - low
+     - The figures and the macro name are corrected, and the tap rule and
+       its report are described as built.
+     - ``cts_macro_clock.rpt``; *Speed grades*

@@ -24,7 +24,9 @@ RTL freeze
 The RTL is frozen at commit ``f480913``. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 outline is fixed from the area of this RTL after the scan swap. The RTL of
-release 1.1 is frozen at ``4498717``, the last change below.
+release 1.1 is frozen at ``4498717``, and that of release 1.2 at
+``b6dd1f2``, the last change below. Every change of 1.2 serves the faster
+grade of *Speed grades*.
 
 .. list-table:: Changes after freeze
    :header-rows: 1
@@ -40,6 +42,25 @@ release 1.1 is frozen at ``4498717``, the last change below.
      - Power goal of release 1.1 (90 mW on the workload at TT)
      - Each bank and FFT macro clock pin gets a clock gate on its own
        enable register (``tdoa_sram_128x64``, ``tdoa_regfile_*``)
+   * - ``3f892ed``
+     - 1,228.8 MHz grade, divider 26 ps short in the 1.1 layout (run
+       fast-11)
+     - Reciprocal one quotient bit per cycle (``tdoa_solver_divider``)
+   * - ``5ffa898``
+     - 1,228.8 MHz grade, ``in_last`` to ``in_ready`` 11 ps short (run
+       fast-11)
+     - Port gate of two kit cells for ``in_ready`` (``tdoa_ready_gate``,
+       ``tdoa_ingress``)
+   * - ``6204024``
+     - 1,228.8 MHz grade, twiddle products 57 ps and magnitude 24 ps short
+       (run fast-11)
+     - Twiddle products registered one by one (``tdoa_twiddle``), a third
+       magnitude stage (``tdoa_magnitude``)
+   * - ``b6dd1f2``
+     - Speed-grade review SG-1, double close with a re-solve at 9,032
+       cycles
+     - Short solve when no valid pair has the reference
+       (``tdoa_solver_engine``)
 
 Units
 =====
@@ -370,6 +391,11 @@ with none), the solver runs, for the pair ``p = (a, b)`` with delay
 5. A TRP is valid when it is in ``R``, present, not the reference, and its
    pivot did not fail; an invalid TRP reports delay 0 and quality 0.
 
+When no valid pair has the reference, ``R`` holds at most the reference,
+and step 5 makes every TRP invalid whatever steps 2 to 4 give. The solver
+then skips steps 2 to 4 and the closure residuals, which can drop no pair,
+and writes the packet at once. This holds for the re-solve as well.
+
 The matrix scale of 4096 per unit weight, the 16 fractional bits of
 ``l`` and the 36-bit reciprocal keep the solution within about 4/64 of a
 sample of a floating-point weighted least-squares fit, also at the lowest
@@ -388,7 +414,8 @@ runs once more from step 1, and its result is final. The TRP quality is
 ``min(255, sum of quality_p over its final valid pairs)``.
 
 The solver's run, from the last pair result of a slot to the packet's
-eighth beat in the FIFO, takes at most 900 cycles.
+eighth beat in the FIFO, takes at most 900 cycles, and at most 24 cycles
+when no valid pair has the reference.
 
 Result packet
 =============
@@ -420,10 +447,15 @@ nominal rate of 70 occasions in a 0.5 ms slot an occasion arrives every
      - 700
    * - solver: connectivity, both solves, residuals and packet
      - 900
-   * - FIFO crossing and eight result beats on l2_clk
+   * - FIFO crossing and eight result beats on l2_clk (about 64 at the
+       faster grade)
      - 60
    * - total (target 9,000)
      - 8,868
+
+In a double close the one-beat occasion has no present TRP. Its packet
+follows the packet of the occasion closed with it, and its short solve
+and eight beats add about 20 cycles to that occasion's latency.
 
 The bound holds for a source that sends occasions back to back, because a
 closing beat is taken only when the lanes are about to go idle.
@@ -437,14 +469,17 @@ layout per revision serves both grades, as a binned part: the layout is
 built and repaired at 0.8138 ns, and the same GDS is signed off at both
 periods (levels ``tdoa`` and ``tdoa_fast``, and ``tdoa_eco`` and
 ``tdoa_fast_eco`` for the ECO revision). Every other limit is the same at
-both grades, and every cycle count of this document holds at both. An
-occasion of 7,169 cycles then takes 5.8 us instead of 6.5 us.
+both grades. The cycle counts of the core are the same at both grades. The
+result FIFO's crossing and the eight result beats run on the 600 MHz
+``l2_clk`` and take a fixed time, so they count three or four core cycles
+more at the faster grade. An occasion of 7,169 cycles takes 5.8 us
+instead of 6.5 us.
 
 Paths at the faster clock
 -------------------------
 
 The routed base layout of release 1.1, timed at 0.8138 ns at SS (run
-fast-11), misses on 176 of 37,341 setup endpoints, by 57 ps at worst:
+fast-11), misses on 176 of 37,460 setup endpoints, by 57 ps at worst:
 
 .. list-table::
    :header-rows: 1
@@ -453,12 +488,12 @@ fast-11), misses on 176 of 37,341 setup endpoints, by 57 ps at worst:
    * - Path
      - Endpoints
      - Worst ps
-     - Plan
+     - Change
    * - FFT group twiddles, 512 and 64, ``cosine``/``sine`` through the
        products into ``high_*``/``low_*``
-     - 105
+     - 100
      - -57.0
-     - RTL: products registered
+     - products registered
    * - FFT W8 units, ``sum``/``difference`` into ``out_*``
      - 38
      - -44.8
@@ -466,15 +501,15 @@ fast-11), misses on 176 of 37,341 setup endpoints, by 57 ps at worst:
    * - whitening iterations, ``y_register`` into ``x_register`` and back
      - 20
      - -36.9
-     - RTL: carry-select updates
+     - synthesis at the new clock
    * - solver divider, ``divisor`` into ``remainder``
      - 6
      - -25.7
-     - RTL: radix 2
+     - radix 2
    * - magnitude, ``absolute_*`` into ``magnitude``
      - 4
      - -24.0
-     - RTL: one more stage
+     - one more stage
    * - solver closure check and multiplier
      - 3
      - -23.4
@@ -486,57 +521,77 @@ fast-11), misses on 176 of 37,341 setup endpoints, by 57 ps at worst:
    * - ``in_last`` to ``in_ready``, port to port
      - 1
      - -11.1
-     - kept combinational, one gate
+     - port gate
    * - ``in_occ[3]`` to ``u_ingress.close_token``
      - 1
      - -5.0
      - synthesis at the new clock
-   * - FFT 128x64 macro read into stage 2
+   * - FFT 64x64 macro (``u_delay128``) read into stage 2
      - 1
      - -0.0
-     - macro clock arrival
+     - macro clock taps
 
 The 1.1 netlist was mapped for 0.9042 ns, and its adders are ripple
 chains of ``FAx1`` cells (17 in a whitening update, about 630 ps at SS).
-Synthesis at 0.8138 ns maps the short misses (W8, closure checks, peak
-search, ``in_occ``) by itself. In a trial of the 1.1 RTL synthesized and
-placed at 0.8138 ns, global routing left only ``in_last`` to ``in_ready``
-failing, at 10.3% SLVT against 7.4%. The deep paths are cut in the RTL
-instead, so that the faster grade does not rest on Vt swaps and sizing:
+The synthesizer sizes each adder to just meet its own estimate of the
+layout, so a path that is short in logic but long in one carry chain is
+mended by mapping at the faster clock. In a trial of the 1.1 RTL
+synthesized and placed at 0.8138 ns, global routing left only ``in_last``
+to ``in_ready`` failing. The paths with depth to spare in the logic are cut
+in the RTL:
 
 * Group twiddle (``tdoa_twiddle``, four instances). The multiply stage
-  registers the eight partial products (sample part times the coefficient's
-  bits 10:6 or 5:0) instead of the four sums of two products, and the
-  rounding stage adds the two products of each half with the rounding
-  constant. The depth of the multiply stage drops by the sum of two
-  products, and the rounding stage gains one carry-save level. No cycle is
-  added, so the FFT schedule is unchanged, and the unit keeps its three
-  register stages between stages 3 and 4 (512) and 6 and 7 (64) of each
-  lane. About 75 flops more per unit.
-* Whitening (``tdoa_whiten``, two instances). Each x update and each y
-  update wider than 12 bits is written as a carry-select adder, with the
-  upper half summed for both carries and chosen by the carry out of the
-  lower half. One iteration stays in one stage, so the whitening latency and
-  the ingress schedule are unchanged. No flop is added.
+  registers the eight partial products (a sample part times the
+  coefficient's bits 10:6 or 5:0, 17 or 18 bits each) instead of the four
+  sums of two products, and the rounding stage adds the two products of
+  each half with the rounding constant. No cycle is added, so the FFT
+  schedule is unchanged, and the unit keeps its three register stages
+  between stages 3 and 4 (512) and 6 and 7 (64) of each lane. Each unit
+  gains 78 flops. Synthesized alone at 0.8138 ns, the lane's worst twiddle
+  path moved from -59.8 to -51.4 ps before repair, because the single
+  product still ends in a ripple adder, and the rounding stage came to
+  -30.0 ps.
+* Magnitude (``tdoa_magnitude``). The compare of ``|re|`` and ``|im|`` and
+  both sums are registered, and a third stage selects. The stream address
+  is delayed with the sample. Synthesized alone, the path went from -17.0
+  to +42.8 ps. The lane's results come one cycle later.
 * Divider (``tdoa_solver_divider``). The reciprocal ``floor(2^36 / P)`` is
   formed one quotient bit per cycle (26 steps) instead of two (13 steps),
-  which removes the three-way compare of radix 4. Each accepted pivot takes
-  13 cycles more.
-* Magnitude (``tdoa_magnitude``). The compare of ``|re|`` and ``|im|`` and
-  both sums are registered, and a third stage selects. The lane's
-  magnitude latency grows from 2 to 3 cycles; the peak search follows the
-  stream address that the unit passes on.
+  which removes the three-way compare of radix 4. A solve takes 55 cycles
+  more, and the longest solver schedule goes from 705 to 815 cycles.
+* Short solve (``tdoa_solver_engine``). When no valid pair has the
+  reference, R holds at most the reference, and step 5 of *Solve* makes
+  every other TRP invalid with delay 0 and quality 0 whatever the equations
+  give. The solver then skips the equations, the elimination, the back
+  substitution and the closure residuals, which can drop no pair, and
+  writes the packet after 14 cycles. This keeps the one-beat occasion of a
+  double close within the latency bound (below).
 
-``in_ready`` stays combinational from ``in_last`` and ``in_cfg``. The three
-pins already lie side by side on the south edge (``in_last`` at 200.976 um,
-``in_ready`` at 201.232 um, ``in_cfg`` at 201.420 um). The budgets leave
-0.8138 - 2 x 0.360 - 0.025 = 68.8 ps for the input buffer, the logic and
-the output buffer, against 79.9 ps in release 1.1 (18.3 ps input buffer,
-a ``NAND2`` and an ``OA21`` of 38.3 ps, 19.3 ps output buffer). The
-register terms are combined ahead of the pins, so that ``in_last`` and
-``in_cfg`` pass a single gate, and that gate drives only the output buffer,
-since the beat acceptance inside the ingress is formed from its own copy.
-The flow control at the ports does not change.
+The whitening updates were also written as carry-select adders, with the
+upper half summed for both carries. That form is exact, but the
+synthesizer merged the select back into the carry logic, so the module
+gained 219 cells and no slack at 0.8138 ns, and the change was dropped.
+
+The port gate
+-------------
+
+``in_ready`` stays combinational from ``in_last`` and ``in_cfg``, so the flow
+control at the ports is that of release 1.1. The three pins lie side by
+side on the south edge (``in_last`` at 200.976 um, ``in_ready`` at
+201.232 um, ``in_cfg`` at 201.420 um). The budgets leave
+0.8138 - 2 x 0.360 - 0.025 = 68.8 ps from pin to pin for the input buffer,
+the logic and the output buffer, against 79.9 ps in release 1.1 (a
+``NAND2`` and an ``OA21`` between the buffers).
+
+``in_ready`` now comes from a port gate of two kit cells
+(``tdoa_ready_gate``): ``AOI21(in_last, NOR2(in_cfg, close_token),
+blocked)``, with ``blocked`` formed from registers and the reset pin ahead
+of it. ``in_last`` passes one gate and ``in_cfg`` two, since no single cell
+takes a falling and a rising input. The gate drives only the output buffer,
+and the beats are taken by a copy of the same function. The flow keeps
+every data port's net to its buffer alone. In the trial layout of the 1.2
+RTL (trial-6), ``in_cfg`` to ``in_ready`` took 62.7 ps at SS, +6 ps in
+hand, and was the block's worst setup path at 0.8138 ns.
 
 The bank reads into the crossbar keep about +27 ps at 0.8138 ns in the 1.1
 layout, so the one-cycle operand read stays as the architecture fixes it.
@@ -546,25 +601,40 @@ Macro clock arrival
 
 In release 1.1 each macro clock pin is fed by a ``BUFx12`` leaf from the
 parent net of the nearest register leaf, and then by its ``ICGx8DC`` gate,
-which put the macros about 30 ps behind the registers at SS. That cost
-1,007 hold buffers on the macro inputs and takes from the macro read paths,
-which bind at the faster clock. From release 1.2 the clock tree step taps
-each macro's leaf buffer one level closer to the root than the register
-leaf it sits by, so that the macro pins and the registers around them are
-clocked at about the same time. The tree step reports the arrival at each
-macro pin against the mean register arrival, and the run record gives the
-skew and the hold buffers that it saved.
+which put the gated macros about 30 ps behind the registers at SS. That
+cost hold buffers on the macro inputs and took setup from the macro
+reads. From release 1.2 the clock tree step taps each gated macro's
+``BUFx12`` on the net of the nearest register leaf buffer, or one or two
+levels above it, whichever clocks the pin nearest the mean register
+arrival at SS. The taps are timed one pin at a time with the taps chosen
+so far, in up to three passes, because a tap high in the tree loads the
+nets above the others. The solver stores have no gate and keep the tap
+beside their register leaf. The step writes the offset of every macro pin
+from the register mean (``cts_macro_clock.rpt``). On the 1.1 RTL at
+0.8138 ns the offsets fell from about +30 ps to between -17 and +22 ps,
+and the hold buffers at global routing from 3,955 to 2,277.
 
-Latency at the new RTL
+Latency at both grades
 ----------------------
 
-The divider adds 13 cycles to each elimination step that waits for it
-(steps 2 to 5 and the wait for ``r_6``, in both solves), about 130 cycles
-in the longest solver schedule, and the magnitude stage adds one cycle to
-each lane. The largest latency of release 1.1 (8,537 cycles, run
-``double_close``) then rises to about 8,670 cycles, within the 9,000-cycle
-bound. The solver's own budget in the latency table grows from 800 to
-900 cycles.
+The magnitude stage adds one cycle to each lane, and the divider 55 cycles
+to each full solve. With the short solve, the largest latency over the
+bench runs is 8,235 cycles at 0.9042 ns and 8,239 at 0.8138 ns (run
+``double_close``). A double close whose first occasion re-solves
+(``double_close_resolve``) gives 8,620 and 8,624 cycles. Without the short
+solve it gave 9,032 and 9,035, because the one-beat occasion's packet then
+waits for a full solve of its own behind the re-solve of the first.
+
+Power at the faster grade
+-------------------------
+
+The workload power of release 1.1 is 83.5 mW at TT, of which 26.2 mW are
+the specification's fixed macro figures. The rest scales with the clock,
+about 89.8 mW at 1,228.8 MHz, and the added flops and the faster layout's
+sizing come on top, so the faster grade is expected near 90 mW. The goal
+of 90 mW applies to the 1,105.92 MHz grade. The faster grade's figure is
+recorded, and the flip-flop delay lines of FFT stages 3 to 5 (10.1 mW in
+both lanes in release 1.0) are the lever if it must come down.
 
 Clocks and resets
 =================
@@ -725,7 +795,9 @@ tree, so that the operand path is not charged with macro skew. Each macro
 clock pin (25 fF) gets its own leaf buffer, fed from the parent of the nearest
 register leaf, because four pins on one leaf gave 166 ps of slew. For a bank
 or FFT macro the pin's clock gate (below) sits between that buffer and the
-pin. The tree uses SLVT buffers, which shortened the insertion delay
+pin, and from release 1.2 the buffer of a gated pin is tapped on that
+parent net or one or two levels above it, whichever clocks the pin nearest
+the mean register arrival (*Speed grades*, *Macro clock arrival*). The tree uses SLVT buffers, which shortened the insertion delay
 to about 280 ps at SS. Clock transition is at most 60 ps. ``l2_clk`` enters
 near the north end of the west edge, the shortest way to the FIFO read side.
 There is one unit clock gate per lane, one for the solver and one for the
@@ -796,6 +868,8 @@ was +60 ps in that first build), and the macro inputs gain the same
 amount of setup and lose it in hold, which the hold repair restores. The
 layout check of the targets requires every macro gate to be an
 ``ICGx8DC`` whose output drives only its macro pin.
+In release 1.2 the taps of the gated pins take that delay back (*Speed
+grades*, *Macro clock arrival*).
 
 Every gate's test enable is ``scan_en``, so scan shift clocks every macro
 in every cycle, as in release 1.0. The macro gates are not forced on during
