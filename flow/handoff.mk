@@ -2,7 +2,9 @@
 # Each revision's views are written from its own final database into a folder of its own and carry the
 # revision's name. The cell is $(DESIGN_NAME) in every view, so either revision drops into the same place.
 HANDOFF = build/handoff
-HANDOFF_MODES = func shift
+HANDOFF_MODES = func func_fast shift
+HANDOFF_PERIOD_func = 904.2
+HANDOFF_PERIOD_func_fast = 813.8
 HANDOFF_CORNERS = ss tt ff
 export HANDOFF_CORNERS
 
@@ -21,6 +23,7 @@ endef
 # $(1) revision, $(2) final database, $(3) GDS, $(4) functional SDC files, $(5) shift SDC files
 define handoff_revision
 HANDOFF_SDC_$(1)_func = $(4)
+HANDOFF_SDC_$(1)_func_fast = $(4)
 HANDOFF_SDC_$(1)_shift = $(5)
 HANDOFF_DATABASE_$(1) = $(HANDOFF)/$(1)/$(1).odb $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v $(HANDOFF)/$(1)/$(1).lef
 HANDOFF_SPEF_$(1) = $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(1)_%.spef)
@@ -60,7 +63,7 @@ $$(HANDOFF_SPEF_$(1)) &: $(HANDOFF)/$(1)/$(1).odb flow/handoff_spef.tcl
 
 $$(HANDOFF_SDC_$(1)): $(HANDOFF)/$(1)/$(1)_%.sdc: $$(HANDOFF_SPEF_$(1)) flow/handoff_sdc.tcl flow/load.tcl $(sort $(4) $(5))
 	rm -f $$@
-	$$(HANDOFF_RUN_$(1)) HANDOFF_MODE=$$* HANDOFF_MODE_SDC="$$(HANDOFF_SDC_$(1)_$$*)" $$(TIMED) $(HANDOFF)/$(1)/logs/sdc_$$*.time \
+	$$(HANDOFF_RUN_$(1)) HANDOFF_MODE=$$* HANDOFF_MODE_SDC="$$(HANDOFF_SDC_$(1)_$$*)" HANDOFF_CORE_PERIOD_PS=$$(HANDOFF_PERIOD_$$*) $$(TIMED) $(HANDOFF)/$(1)/logs/sdc_$$*.time \
 	    $$(PNR_RUN) -log $(HANDOFF)/$(1)/logs/sdc_$$*.log flow/handoff_sdc.tcl > /dev/null 2>&1 || \
 	    { tail -20 $(HANDOFF)/$(1)/logs/sdc_$$*.log; exit 1; }
 	$$(call handoff_check,$$@)

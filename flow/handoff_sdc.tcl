@@ -12,6 +12,10 @@ foreach corner $timing_corners {
     read_spef -corner $corner $handoff/${revision}_[dict get {slow ss fast ff} $corner].spef
 }
 set ::clock_tree_built 1
+set grade_period $::env(HANDOFF_CORE_PERIOD_PS)
+if {$grade_period ne ""} {
+    set ::env(CORE_PERIOD_PS) $grade_period
+}
 foreach file $mode_files {
     read_sdc $file
 }
@@ -49,6 +53,16 @@ foreach clock $clocks {
     lappend replacements "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
 }
 set text [string map $replacements $text]
+
+# SPEED GRADE
+# The functional constraints take the core_clk period of a grade from the environment. Each grade's
+# file states its period instead.
+if {$grade_period ne ""} {
+    set grade_block {set core_period_ps 813.8\nif {\[info exists ::env\(CORE_PERIOD_PS\)\]} {\n    set core_period_ps \$::env\(CORE_PERIOD_PS\)\n}}
+    if {[regsub $grade_block $text "set core_period_ps $grade_period" text] != 1} {
+        error "$mode: the core_clk period of the grade is not set in one place"
+    }
+}
 if {[regexp {at_mean_arrival|mean_clock_arrival} $text]} {
     error "$mode: a call of the sign-off helper is left"
 }
