@@ -13,7 +13,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from power_groups import FLOP_GROUPS, MACRO_GROUPS, group_of
 from scan_shift_sim import MACRO_MODELS, cell_models, rvt_copy
 
-CORE_PERIOD_NS = 0.9042
 REQUIRED_CYCLES = 2000
 REQUIRED_PIN_SHARE = 0.95
 PERIOD_TOLERANCE = 0.001
@@ -129,6 +128,7 @@ def main():
     parser.add_argument("--signoff-run", required=True, help="sign-off output folder with parasitics/ and power/")
     parser.add_argument("--work", required=True, help="build folder of the run")
     parser.add_argument("--limits", required=True, help="limits file with [power.macro_mw]")
+    parser.add_argument("--period-ns", type=float, default=0.9042, help="core_clk period of the grade")
     parser.add_argument("--window-cycles", type=int, default=REQUIRED_CYCLES, help="core_clk cycles the bench records")
     parser.add_argument("--netlist-timeout", type=int, default=300, help="seconds for writing the netlist")
     parser.add_argument("--sim-timeout", type=int, default=600, help="seconds for the simulation")
@@ -185,7 +185,7 @@ def main():
         os.remove(dump)
     # A shell runs the simulator command, which may begin with settings.
     command = ["sh", "-c", simulator + ' "$@"', "simulate", BENCH_TOP, file_list, os.path.join(args.work, "sim"),
-               f"+vcd={dump}", f"+window_cycles={args.window_cycles}"]
+               f"+vcd={dump}", f"+window_cycles={args.window_cycles}", f"+core_period_ns={args.period_ns}"]
     log = os.path.join(args.work, "sim.log")
     status, output, sim_seconds = run("simulation", command, log, args.sim_timeout)
     for line in output.splitlines():
@@ -204,10 +204,10 @@ def main():
     # WINDOW
     window_start_ns, span_ns, cycles, unknown_nets, block_nets, unknown_changes = read_dump(dump)
     print(f"dump: {cycles} core_clk cycles in {span_ns:.1f} ns from {window_start_ns:.3f} ns")
-    if cycles < REQUIRED_CYCLES or span_ns < REQUIRED_CYCLES * CORE_PERIOD_NS * (1 - PERIOD_TOLERANCE):
+    if cycles < REQUIRED_CYCLES or span_ns < REQUIRED_CYCLES * args.period_ns * (1 - PERIOD_TOLERANCE):
         fail(f"the dump covers {cycles} core_clk cycles in {span_ns:.1f} ns, at least {REQUIRED_CYCLES} are asked")
-    if abs(span_ns / cycles / CORE_PERIOD_NS - 1) > PERIOD_TOLERANCE:
-        fail(f"core_clk runs at {span_ns / cycles:.4f} ns in the dump, not {CORE_PERIOD_NS} ns")
+    if abs(span_ns / cycles / args.period_ns - 1) > PERIOD_TOLERANCE:
+        fail(f"core_clk runs at {span_ns / cycles:.4f} ns in the dump, not {args.period_ns} ns")
 
     # POWER
     table_path = os.path.join(args.work, "instances.tsv")

@@ -8,18 +8,22 @@ IDLE_POWER_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
 IDLE_POWER_NETLIST ?= $(wildcard $(IDLE_POWER_SIGNOFF)/layout/final.v)
 IDLE_POWER_DB ?= $(BUILD)/8_final.odb
 
-.PHONY: idle_power idle_power_case
+.PHONY: idle_power idle_power_fast idle_power_case
 
-# $(1) folder
+# $(1) folder, $(2) core_clk period in ns, $(3) sign-off run
 idle_power_check = SIM_RUN='$(SIM_RUN)' PNR_RUN='$(PNR_RUN)' python3 scripts/idle_power.py \
     $(if $(IDLE_POWER_NETLIST),--netlist $(IDLE_POWER_NETLIST),--database $(IDLE_POWER_DB)) \
-    --signoff-run $(IDLE_POWER_SIGNOFF) --limits signoff/$(DESIGN_NAME).limits.toml --work $(1)
+    --signoff-run $(3) --limits signoff/$(DESIGN_NAME).limits.toml --work $(1) --period-ns $(2)
 
 idle_power:
-	$(call idle_power_check,$(IDLE_POWER))
+	$(call idle_power_check,$(IDLE_POWER),0.9042,$(IDLE_POWER_SIGNOFF))
+
+# The 1,228.8 MHz grade idles on the same layout with the faster core_clk.
+idle_power_fast:
+	$(call idle_power_check,$(IDLE_POWER)_fast,0.8138,$(IDLE_POWER_SIGNOFF))
 
 # A dump of 500 cycles must fail.
 idle_power_case:
 	@mkdir -p $(IDLE_POWER)_case
-	! $(call idle_power_check,$(IDLE_POWER)_case) --window-cycles 500 > $(IDLE_POWER)_case/result.txt
+	! $(call idle_power_check,$(IDLE_POWER)_case,0.9042,$(IDLE_POWER_SIGNOFF)) --window-cycles 500 > $(IDLE_POWER)_case/result.txt
 	grep -E "^idle power FAILED: the dump covers 500 core_clk cycles" $(IDLE_POWER)_case/result.txt

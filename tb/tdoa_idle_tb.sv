@@ -4,7 +4,8 @@ module tdoa_idle_tb;
   timeprecision 10fs;
 
   // TIMING
-  localparam real CORE_PERIOD_NS = 0.9042;
+  // core_clk runs at the 1,105.92 MHz grade unless +core_period_ns gives the other.
+  real core_period_ns = 0.9042;
   localparam real L2_PERIOD_NS = 1.6667;
   localparam real L2_PHASE_NS = 0.3173;
   localparam real DRIVE_DELAY_NS = 0.1;
@@ -16,7 +17,10 @@ module tdoa_idle_tb;
   logic core_clk = 1'b0;
   logic l2_clk = 1'b0;
 
-  always #(CORE_PERIOD_NS / 2) core_clk = ~core_clk;
+  initial begin
+    void'($value$plusargs("core_period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2) core_clk = ~core_clk;
+  end
 
   initial begin
     #(L2_PHASE_NS);
@@ -71,13 +75,13 @@ module tdoa_idle_tb;
       window_cycles = DEFAULT_WINDOW_CYCLES;
     end
 
-    #(RESET_CYCLES * CORE_PERIOD_NS + DRIVE_DELAY_NS);
+    #(RESET_CYCLES * core_period_ns + DRIVE_DELAY_NS);
     core_rst_n = 1'b1;
     l2_rst_n = 1'b1;
     $display("resets released at %0.4f ns after %0d core_clk cycles", $realtime, RESET_CYCLES);
 
     repeat (SETTLE_CYCLES) @(posedge core_clk);
-    #(CORE_PERIOD_NS / 4);
+    #(core_period_ns / 4);
     if (in_ready !== 1'b1 || res_valid !== 1'b0) begin
       $error("IDLE FAIL: in_ready is %b and res_valid %b after reset, ready and empty expected", in_ready, res_valid);
     end
@@ -85,7 +89,7 @@ module tdoa_idle_tb;
     $dumpfile(dump_file);
     $dumpvars(0, u_dut, window_end);
 
-    #(window_cycles * CORE_PERIOD_NS);
+    #(window_cycles * core_period_ns);
     window_end = 1'b1;
     $display("window ends at %0.4f ns after %0d core_clk cycles", $realtime, window_cycles);
     $display("IDLE DONE");
