@@ -241,6 +241,10 @@ proc connect_tap {buffer tap} {
 
 proc macro_offset {pin} { expr {[pin_arrival $pin slow] - $::register_mean} }
 
+# A tap high in the tree can lie far from its macro, and the edge at the buffer then breaks the 60 ps
+# clock limit (90 ps at SS in the first build). These estimates read that edge about 15% slower than
+# the sign-off's extraction, so a tap is taken only while its edge here stays under 55 ps.
+set tap_slew_limit 55
 set register_mean [mean_clock_arrival core_clk slow]
 set report [open $reports/cts_macro_clock.rpt w]
 puts $report [format "mean core_clk register arrival at SS %.1f ps" $register_mean]
@@ -252,17 +256,21 @@ for {set pass 1} {$pass <= 3 && [llength $pending]} {incr pass} {
     foreach entry $pending {
         lassign $entry pin buffer taps
         set tried {}
+        set slews {}
         foreach tap $taps {
             connect_tap $buffer $tap
             estimate_parasitics -placement
             lappend tried [macro_offset $pin]
+            lappend slews [get_property [get_pins [$buffer getName]/A] slew_max]
         }
         set best 0
         for {set level 1} {$level < [llength $taps]} {incr level} {
+            if {[lindex $slews $level] > $::tap_slew_limit} continue
             if {abs([lindex $tried $level]) < abs([lindex $tried $best])} { set best $level }
         }
         connect_tap $buffer [lindex $taps $best]
-        puts $report [format "pass %d %-60s level %d, tried %s ps" $pass $pin $best [join [lmap value $tried { format %+.1f $value }] " "]]
+        puts $report [format "pass %d %-60s level %d, tried %s ps, slews %s ps" $pass $pin $best \
+            [join [lmap value $tried { format %+.1f $value }] " "] [join [lmap value $slews { format %.1f $value }] " "]]
     }
 
     # A tap chosen later loads the nets above the earlier ones, so a pin that has moved off by more
