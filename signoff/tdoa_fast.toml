@@ -21,11 +21,12 @@ sdc = ["constraints/shift.sdc", "constraints/tdoa.sdc"]
 
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
 # The specification budgets in_* and res_* in functional mode only. The scan ports get a fifth of their
-# chain clock's period on each side, and the functional ports keep their budgets in shift mode.
+# chain clock's period on each side (0.1628 ns on core_clk at this grade), and the functional ports
+# keep their budgets in shift mode.
 [[timing.port]]
 name = ["scan_*"]
-input_ns = [0.0, 0.18]
-output_ns = [0.0, 0.18]
+input_ns = [0.0, 0.16]
+output_ns = [0.0, 0.16]
 
 [[timing.port]]
 name = ["in_*", "res_*"]
@@ -78,3 +79,8 @@ reason = "packet storage, read on l2_clk only after the write pointer of a commi
 what = "constant_output"
 names = ["res_data[48]", "res_data[49]", "res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]", "res_data[55]", "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
 reason = "reserved bits of the result packet, 0 in every beat by the interface"
+
+# POWER
+# The workload runs at this grade's period. The bench takes the first +period_ns that it is given.
+[power]
+workload = "test=workload +period_ns=0.8138"
