@@ -1,10 +1,13 @@
 # DRC WINDOWS
-# Each sign-off drc run checks 80 of the die's 396 windows. drc_union places the windows of the
-# runs listed for each revision and prints what they cover together and what was never drawn.
+# Each sign-off drc run checks 80 of the die's 396 windows. drc_union places the windows of both
+# grades' runs and the seed runs listed for each revision, which share one GDS, and prints what they
+# cover together and what was never drawn.
 DRC_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 DRC_UNION = build/drc_union
 DRC_DEFAULT_BASE ?= build/signoff/tdoa
 DRC_DEFAULT_ECO ?= build/signoff/tdoa_eco
+DRC_FAST_BASE ?= build/signoff/tdoa_fast
+DRC_FAST_ECO ?= build/signoff/tdoa_fast_eco
 DRC_RUNS ?= build/signoff/drc11
 DRC_SEEDS ?=
 DRC_SEEDS_ECO ?= $(DRC_SEEDS)
@@ -14,9 +17,9 @@ DRC_SEEDS_ECO ?= $(DRC_SEEDS)
 drc_union:
 	@mkdir -p $(DRC_UNION)
 	$(DRC_PYTHON) scripts/drc_windows.py --json $(DRC_UNION)/tdoa.json $(DRC_DEFAULT_BASE):default \
-	    $(foreach seed,$(DRC_SEEDS),$(DRC_RUNS)/tdoa_$(seed):$(seed))
+	    $(DRC_FAST_BASE):fast $(foreach seed,$(DRC_SEEDS),$(DRC_RUNS)/tdoa_$(seed):$(seed))
 	$(DRC_PYTHON) scripts/drc_windows.py --json $(DRC_UNION)/tdoa_eco.json $(DRC_DEFAULT_ECO):default \
-	    $(foreach seed,$(DRC_SEEDS_ECO),$(DRC_RUNS)/tdoa_eco_$(seed):$(seed))
+	    $(DRC_FAST_ECO):fast $(foreach seed,$(DRC_SEEDS_ECO),$(DRC_RUNS)/tdoa_eco_$(seed):$(seed))
 
 # BAD INPUTS
 # The case folders link to the window files of a finished run rather than copy them, which saves
