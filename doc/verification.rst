@@ -307,6 +307,46 @@ Sign-off's bench and coverage checks pass on the RTL, and its gate-level
 check passes every run on the synthesized and the final netlist from three
 random starts and from all ones (signoff-2 in the run records).
 
+Release 1.2
+-----------
+
+The RTL of release 1.2 (``b6dd1f2``) adds a cycle to the lanes' magnitude
+and 55 cycles to each full solve, and ends a solve at once when no valid
+pair has the reference. The sign-off runs the bench at 0.9042 ns only, so
+``make latency_runs`` builds the same bench in Verilator and runs every run
+of ``design.json`` at 0.8138 ns, and the double close whose first occasion
+re-solves at both periods. The locked bench reads its double-close case
+from ``tests/cases/double_close``, so that run gets a folder of its own in
+which that name points to ``double_close_resolve``. All runs pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 0.9042 ns
+     - 0.8138 ns
+   * - ``workload``
+     - ``occasion_cycles`` 7,169, ``latency_cycles`` 8,219
+     - 7,169 and 8,221
+   * - ``nominal_rate``
+     - passes
+     - ``latency_cycles`` 8,204
+   * - ``double_close``
+     - ``latency_cycles`` 8,235
+     - 8,239
+   * - ``double_close_resolve``
+     - 8,620 (9,032 without the short solve)
+     - 8,624 (9,035)
+   * - other nine runs
+     - pass
+     - pass
+
+The figures at 0.9042 ns are the sign-off's bench check and the runs of
+the short-solve change; those at 0.8138 ns are ``make latency_runs``.
+``make latency_runs_case`` runs the same with the short solve taken out
+of a copy of the engine and must see ``double_close_resolve`` fail at
+9,032 cycles.
+
 Unit benches
 ============
 
@@ -387,7 +427,11 @@ its 55,824 points. The 224 that it leaves to 64 random runs of 20,000 cycles
 are the next states of 14 bits in each of the ``high_re``, ``high_im``,
 ``low_re`` and ``low_im`` registers of both twiddle units
 (``u_twiddle_512``, ``u_twiddle_64``) in both lanes, the products of the
-twiddle multiplication. Our
+twiddle multiplication. In release 1.2 those registers hold the eight single
+products, and the rtl check leaves 227 of its 56,871 points to random runs,
+again in the products (``im_cosine_high`` and the like). Every twiddle input
+was run through the 1.2 unit against the 1.1 unit and the specification's
+formula with no mismatch (*Correlation lane*, *At the faster clock*). Our
 proofs say nothing of those registers one by one. A difference in them
 would have to reach an output or a macro pin to be found, and none did.
 
@@ -460,6 +504,15 @@ mutants on the new gates, the clock of a bank macro and of an FFT write
 port stuck at 0 are caught, and an inverted test enable of a bank gate is
 set aside by the sign-off, since it shows only while ``scan_en`` is high.
 The proofs below were run again on the 1.1 RTL and gave the same verdicts.
+
+The RTL of release 1.2 moves lines again. The sign-off draw on it holds the
+same three survivors as numbers 20 (W8 bit 3), 26 (crossbar operand B
+bit 22) and 100 (the normal-equation row counter), and passes the mutant
+check. The induction proof of the row-counter mutant was run on the 1.2
+engine and still proves it, and the case that changes the pass still
+fails. The short solve is exercised by the solver unit bench, which checks
+every case whose reference has no valid pair against a bound of 24
+cycles, and by ``double_close_resolve``.
 
 Survivors
 ---------
