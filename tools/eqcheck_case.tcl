@@ -1,7 +1,9 @@
 read_db $::env(PLACE_DB)
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
-    if {[string match {scan_out*} [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+    if {![string match {scan_out*} [$bterm getName]]} continue
+    [$bterm getNet] setDoNotTouch 0
+    odb::dbBTerm_destroy $bterm
 }
 
 # ONE GATE CHANGED
