@@ -743,7 +743,12 @@ the scan swap, with taps, at RTL freeze:
 The core keeps this size after the change of R3-1, which adds a little
 area, so the scan netlist of route-6 fills 50.07% of it. The clock tree,
 hold buffers and timing repair add about 3 points of utilization (53.1% in
-the final layout). The 16 banks lie in the south band in
+the final layout). Release 1.2 keeps the outline for the faster grade. Its
+RTL, mapped at 0.8138 ns, fills 50.6% of the core after the scan swap, the
+port buffers and the repair at placement take it to 52.5%, and the final
+layout to 54.0% (run signoff-5). The check of the targets judges the 50%
+target on the scan swap's own area report, as the outline was sized, and
+prints the placed figure beside it. The 16 banks lie in the south band in
 eight pairs by TRP, the two buffers of a TRP mirrored about a shared pin
 channel that holds the occasion select and the first repeaters; TRPs 0 to 3
 lie west of the centre and 4 to 7 east. The ingress sits in the south

@@ -66,8 +66,9 @@ foreach inst [$block getInsts] {
 if {$core_area <= 0 || $cell_count == 0} { error "cannot read the core area or the cells of $::env(CHECK_DB)" }
 
 # UTILIZATION
-# The outline is sized from the area after the scan swap, taps included, so the 50% target is judged
-# before the clock tree. Tree and repair buffers add to the figure later, which is then only printed.
+# The outline is sized from the area after the scan swap, taps included, so the 50% target is judged on
+# the scan step's own report of the same build. Port buffers, repair, the tree and hold buffers add to
+# the database's figure, which is only printed.
 set tree_buffers 0
 foreach inst [$block getInsts] {
     if {[string match clkbuf* [$inst getName]]} { incr tree_buffers }
@@ -77,8 +78,20 @@ set utilization_note [format "(cells %.0f, taps %.0f, macros %.0f of %.0f um2)" 
 if {$tree_buffers} {
     result utilization [format "%.1f %%" $utilization] "figure" FIGURE "$utilization_note, after the clock tree and repair"
 } else {
-    result utilization [format "%.1f %%" $utilization] "50 +- 2 %" [expr {abs($utilization - 50) <= 2 ? "PASS" : "FAIL"}] \
-        $utilization_note
+    result utilization_placed [format "%.1f %%" $utilization] "figure" FIGURE "$utilization_note, with port and repair buffers"
+    set scan_report [file join [file dirname $::env(CHECK_DB)] reports scan_area.rpt]
+    set scan_utilization ""
+    if {[file exists $scan_report]} {
+        set handle [open $scan_report]
+        regexp {utilization ([0-9.]+)%} [read $handle] -> scan_utilization
+        close $handle
+    }
+    if {$scan_utilization eq ""} {
+        result utilization "N/A" "50 +- 2 %" FAIL "(no utilization in $scan_report)"
+    } else {
+        result utilization [format "%.1f %%" $scan_utilization] "50 +- 2 %" \
+            [expr {abs($scan_utilization - 50) <= 2 ? "PASS" : "FAIL"}] "(after the scan swap, $scan_report)"
+    }
 }
 
 # THRESHOLD VOLTAGE

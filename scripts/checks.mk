@@ -9,7 +9,7 @@ ECO_DB ?= build/eco/$(DESIGN_NAME)_eco.odb
 ECO_BASE_DB ?= $(BUILD)/8_final.odb
 ECO_CHECKS = build/checks_eco
 
-.PHONY: check_targets check_targets_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case xprop_sim_netlist checks_cases
+.PHONY: check_targets check_targets_case check_targets_util_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case xprop_sim_netlist checks_cases
 .PHONY: eco_touched eco_touched_case eco_targets eco_scan_sim eco_xprop_sim eco_checks
 
 # TARGETS
@@ -41,6 +41,15 @@ check_targets_case: $(BUILD)/4_place.odb
 	! CHECK_DB=$(BUILD)/4_place.odb CHECK_CASE=tests/cases/checks/bad_slvt_swap.tcl CHECK_REPORT=$(CHECKS)/case/targets.rpt \
 	    $(PNR_RUN) -log $(CHECKS)/case/check_targets.log scripts/check_targets.tcl > /dev/null 2>&1
 	grep -E "^slvt_share_count .* FAIL " $(CHECKS)/case/targets.rpt
+
+# A placed database without the scan step's area report beside it must fail the utilization target.
+check_targets_util_case: $(BUILD)/4_place.odb
+	@rm -rf $(CHECKS)/util_case
+	@mkdir -p $(CHECKS)/util_case
+	ln -s $(abspath $(BUILD)/4_place.odb) $(CHECKS)/util_case/4_place.odb
+	! CHECK_DB=$(CHECKS)/util_case/4_place.odb CHECK_REPORT=$(CHECKS)/util_case/targets.rpt \
+	    $(PNR_RUN) -log $(CHECKS)/util_case/check_targets.log scripts/check_targets.tcl > /dev/null 2>&1
+	grep -E "^utilization +N/A .* FAIL .*no utilization in" $(CHECKS)/util_case/targets.rpt
 
 # A bank macro clocked ahead of its gate must fail.
 check_targets_gate_case: $(BUILD)/4_place.odb
@@ -101,7 +110,7 @@ xprop_sim_netlist: $(BUILD)/4_place.odb
 eco_xprop_sim: $(ECO_DB)
 	$(call xprop_netlist_check,$(ECO_DB),$(ECO_CHECKS))
 
-checks_cases: check_targets_case check_targets_gate_case scan_sim_case xprop_sim_case
+checks_cases: check_targets_case check_targets_util_case check_targets_gate_case scan_sim_case xprop_sim_case
 
 # ECO INSTANCES
 # The ECO database is compared with the frozen base layout instance by instance. The base's cell list
