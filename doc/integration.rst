@@ -114,23 +114,27 @@ propagated clocks, so they read without the sign-off helper.
      - TT
      - FF
    * - ``core_clk``
-     - 278.6 ps
-     - 215.2 ps
-     - 181.8 ps
+     - 280.3 ps
+     - 216.1 ps
+     - 182.2 ps
    * - ``l2_clk``
-     - 165.4 ps
-     - 130.3 ps
-     - 112.0 ps
+     - 155.0 ps
+     - 121.1 ps
+     - 103.8 ps
 
-The ECO adds no clock cells, so both revisions have these arrivals
-(signoff-4 and signoff-eco-2). The netlist and the SPEF use the same net names.
+The ECO adds no clock cells, so both revisions have these arrivals, and
+both grades share them, because they are one layout (signoff-5). Each
+hand-off folder has the functional SDC of each grade: ``REV_func.sdc`` at
+1,105.92 MHz and ``REV_func_fast.sdc`` at 1,228.8 MHz. The netlist and the SPEF use the same net names.
 Extraction stops on any short or open, and ``make handoff`` then fails
 before the SPEF, SDCs and timing models are written.
 
 Clocks and resets
 =================
 
-* ``core_clk`` (1,105.92 MHz) and ``l2_clk`` (600 MHz) are asynchronous.
+* ``core_clk`` (1,105.92 MHz, or 1,228.8 MHz in the faster grade) and
+  ``l2_clk`` (600 MHz) are asynchronous. Both grades are signed off on the
+  same GDS of each revision, so a part may be binned at either.
   Both enter on the west edge on M6.
 * Both reset pins are asynchronous, active low, and are released inside
   the block through synchronizers. Hold each low for at least 32
@@ -143,10 +147,12 @@ Port timing
 
 ``in_*`` ports have 360 ps of input and output delay on ``core_clk`` and
 ``res_*`` ports 830 ps on ``l2_clk``, counted from the mean clock arrival
-at the block's registers. The ``in_last`` to ``in_ready`` path is
-combinational inside the block and uses the rest of the ``core_clk``
-period, about 150 ps, so the driving register and the receiving register
-must meet those budgets exactly. Every port expects a ``BUFx4_ASAP7_75t_R``
+at the block's registers. The ``in_last`` and ``in_cfg`` to ``in_ready``
+paths are combinational inside the block and use the rest of the
+``core_clk`` period, 159 ps at 1,105.92 MHz and 69 ps at 1,228.8 MHz after
+the 25 ps uncertainty, so the driving register and the receiving register
+must meet those budgets exactly. Inside the block they pass a port gate of
+two cells between the port buffers (62.9 ps at SS). Every port expects a ``BUFx4_ASAP7_75t_R``
 driver and a 4 fF load. The scan ports have a fifth of the 10 ns shift
 period on each side.
 
@@ -155,15 +161,21 @@ period on each side.
 
    * - Ports
      - ``tdoa``
+     - ``tdoa_fast``
      - ``tdoa_eco``
+     - ``tdoa_fast_eco``
    * - ``in_*``
-     - +79.3 ps / +25.5 ps
-     - +79.3 ps / +20.5 ps
+     - +96.3 ps / +20.5 ps
+     - +5.9 ps / +20.5 ps
+     - +96.3 ps / +15.5 ps
+     - +5.9 ps / +15.5 ps
    * - ``res_*``
-     - +375.4 ps / +26.6 ps
-     - +375.4 ps / +21.6 ps
+     - +299.1 ps / +39.0 ps
+     - +299.1 ps / +39.0 ps
+     - +299.1 ps / +34.0 ps
+     - +299.1 ps / +34.0 ps
 
-The tightest ``in_*`` setup is ``in_last`` to ``in_ready``, through the
+The tightest ``in_*`` setup is ``in_cfg`` to ``in_ready``, through the
 block. Hold of the ECO revision is with its 10 ps of uncertainty.
 
 Scan
@@ -189,29 +201,63 @@ taken as ideal at the M8 pins, both revisions give:
    :header-rows: 1
 
    * - Figure (TT)
+     - 1.2, 1,105.92 MHz
+     - 1.2, 1,228.8 MHz
      - Release 1.1
      - Release 1.0
    * - power, ``workload`` run
+     - 85.3 mW
+     - 91.5 mW
      - 83.5 mW
      - 139.0 mW
    * - power, idle after reset
      - 34.0 mW
+     - 34.6 mW
+     - 34.0 mW
      - 81.6 mW
    * - static drop VDD / VSS, workload
      - 0.98% / 1.01%
+     - 1.05% / 1.08%
+     - 0.98% / 1.01%
      - 1.58% / 1.63%
 
-The workload figures are the sign-off's (signoff-4, signoff-eco-2 and
-signoff-3). The idle figure comes from ``make idle_power``: the final
+The workload figures are the sign-off's (signoff-5 for 1.2, signoff-4,
+signoff-eco-2 and signoff-3 before). Both revisions of 1.2 give the same
+figures to 0.01 mW. The goal of 90 mW applies to the 1,105.92 MHz grade;
+the faster grade's figure is 1.5 mW over it, and the flip-flop delay lines
+of FFT stages 3 to 5 (11.2 mW at 1,228.8 MHz) are the lever if it must
+come down. The idle figure comes from ``make idle_power``: the final
 netlist runs 2,000 ``core_clk`` cycles after a 32-cycle reset with both
 clocks at their functional frequencies, no traffic, ``res_ready`` high and
 ``scan_en`` low, and the activity is priced with the same Liberty views,
 macro figures and TT parasitics as the sign-off's power check (sign-off run
-``base11c`` for 1.1, ``base3`` for 1.0). 26.2 mW of each figure are the
+``base11c`` for 1.1, ``base3`` for 1.0, ``tdoa`` of signoff-5 for 1.2 at
+both periods). 26.2 mW of each figure are the
 specification's fixed per-macro figures, which the macros' views do not
 scale with activity. All are estimates, because the macros' power comes
 from their typical views. The SoC grid adds its own drop on top, so its
 budget must leave room for the block's.
+
+Changes from release 1.1
+========================
+
+* A second grade, ``core_clk`` at 1,228.8 MHz, signed off on the same GDS
+  of each revision. The ports, pin places, outline, macro places, scan
+  chains and power grid are those of 1.1.
+* The flow control at the ports is unchanged. ``in_ready`` is now built
+  from a two-cell port gate, and the locked testbench passes unchanged.
+* The lanes' results come one cycle later, and a full solve 55 cycles
+  later. The largest latency of the bench runs is 8,235 cycles at
+  1,105.92 MHz and 8,239 at 1,228.8 MHz (1.1: 8,537). A double close whose
+  first occasion re-solves takes 8,620 and 8,624 cycles.
+* The clock tree is rebuilt. The gated macros are tapped where their clock
+  comes nearest the registers (-2.1 to +39.0 ps at SS, against about
+  +30 ps in 1.1), and the ``core_clk`` arrival is 280.3 ps at SS.
+* Setup at SS is +96.3 ps at 1,105.92 MHz and +5.9 ps at 1,228.8 MHz. Hold
+  at FF is +9.1 ps on the base and +4.1 ps with 10 ps on the ECO revision
+  (1.1: +11.0 and +6.0 ps).
+* Workload power at 1,105.92 MHz is 85.3 mW (1.1: 83.5 mW).
+* The ECO revision touches 18 cells (1.1: one).
 
 Changes from release 1.0
 ========================

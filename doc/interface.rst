@@ -24,7 +24,7 @@ Ports
      - 1
      -
      - west
-     - 1,105.92 MHz
+     - 1,105.92 MHz, or 1,228.8 MHz in the faster grade
    * - ``l2_clk``
      - in
      - 1

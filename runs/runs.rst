@@ -7,7 +7,8 @@ One row per layout run that decided something. Slack is at SS with 5% OCV and
 is the sign-off figure of the slack, electrical and clocks checks, with the
 flow's own figure at final in brackets. DRC counts the router's markers, and
 cell area counts cells and taps without fill. Records of single runs sit
-beside this file.
+beside this file. From ``fast-11`` on, slack is timed at the 1,228.8 MHz
+period (0.8138 ns) unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +221,76 @@ beside this file.
      - 0
      - 0
      - 12,425
+   * - ``fast-11`` route-9 timed at 0.8138 ns
+       (`speed-1 <speed-1.rst>`_)
+     - ``2d7c160``
+     - sign-off slack only: FAIL
+     - -57.0
+     - -4,257
+     - not read
+     - 0
+     - 0
+     - 12,425
+   * - ``f0`` 1.1 RTL and flow at 0.8138 ns
+     - ``2d1d434``
+     - global route
+     - flow -53.8 (``in_ready`` only)
+     - -53.8
+     - flow -4.9
+     - 0
+     - not routed
+     - 12,601
+   * - ``trial-3`` f0 with macro taps chosen by arrival
+     - ``9a05daa`` and the tap script
+     - global route
+     - flow -53.6 (``in_ready`` only)
+     - -53.6
+     - flow -4.4
+     - 0
+     - not routed
+     - 12,428
+   * - ``trial-4`` radix-2 divider, ``in_ready`` port gate
+     - ``67b20d0``
+     - GDS, sign-off slack and electrical: ports unbuffered
+     - +17.3 (flow -31.1)
+     - 0
+     - not read
+     - 0
+     - 0
+     - 12,290
+   * - ``trial-5`` data port nets held to their buffers
+     - ``67b20d0`` and the placement change
+     - GDS, sign-off slack and electrical: PASS
+     - +6.1 (flow -42.3)
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 12,306
+   * - ``trial-6`` twiddle products registered, third magnitude stage
+     - ``6204024``
+     - GDS, sign-off slack and electrical: PASS
+     - +5.3 (flow -39.7)
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 12,537
+   * - ``trial-8`` 1.2 RTL, macro taps with the slew guard
+     - ``1aef37c``
+     - GDS, sign-off slack and electrical: PASS
+     - +5.9 (flow -44.6 at global route)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 12,657
+   * - ``signoff-5`` release 1.2 RTL, all four levels (`signoff-5 <signoff-5.rst>`_)
+     - ``51150dd``
+     - both revisions at both grades, sign-off: PASS
+     - +5.9 at 0.8138 ns, +96.3 at 0.9042 ns (flow -41.6)
+     - 0
+     - +9.1 (base), +4.1 (ECO, 10 ps)
+     - 0
+     - 0
+     - 12,657
