@@ -288,7 +288,7 @@ period (0.8138 ns) unless a row says otherwise.
    * - ``signoff-5`` release 1.2 RTL, all four levels (`signoff-5 <signoff-5.rst>`_)
      - ``51150dd``
      - both revisions at both grades, sign-off: PASS
-     - +5.9 at 0.8138 ns, +96.3 at 0.9042 ns (flow -41.6)
+     - +5.9 at 0.8138 ns, +96.3 at 0.9042 ns (flow -41.7)
      - 0
      - +9.1 (base), +4.1 (ECO, 10 ps)
      - 0
