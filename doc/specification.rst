@@ -631,10 +631,11 @@ Power at the faster grade
 The workload power of release 1.1 is 83.5 mW at TT, of which 26.2 mW are
 the specification's fixed macro figures. The rest scales with the clock,
 about 89.8 mW at 1,228.8 MHz, and the added flops and the faster layout's
-sizing come on top, so the faster grade is expected near 90 mW. The goal
-of 90 mW applies to the 1,105.92 MHz grade. The faster grade's figure is
-recorded, and the flip-flop delay lines of FFT stages 3 to 5 (10.1 mW in
-both lanes in release 1.0) are the lever if it must come down.
+sizing come on top. The sign-off of release 1.2 gave 85.3 mW at
+1,105.92 MHz and 91.5 mW at 1,228.8 MHz (run signoff-5). The goal of 90 mW
+applies to the 1,105.92 MHz grade. The faster grade's figure is recorded,
+and the flip-flop delay lines of FFT stages 3 to 5 (11.2 mW at 1,228.8 MHz)
+are the lever if it must come down.
 
 Clocks and resets
 =================
