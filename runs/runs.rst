@@ -294,3 +294,13 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0
      - 12,657
+   * - ``release-1.2`` make signoff and make handoff from a fresh clone
+       (`release-1.2 <release-1.2.rst>`_)
+     - ``598c1a0``
+     - all four levels, sign-off --release: PASS
+     - +5.9 at 0.8138 ns, +96.3 at 0.9042 ns
+     - 0
+     - +9.1 (base), +4.1 (ECO, 10 ps)
+     - 0
+     - 0 in the sign-off's windows
+     - 12,657

@@ -1,0 +1,28 @@
+==========================================================
+release-1.2: make signoff and make handoff from a checkout
+==========================================================
+
+The release run started from a fresh clone of commit ``598c1a0`` with an
+empty build folder. ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the
+base from synthesis at 0.8138 ns to GDS, signed it off at both grades with
+the release bars, ran its own checks, built the ECO revision on the base's
+extraction, and signed that off at both grades with its own checks.
+``make handoff`` then wrote both revisions' views. The run took about 80
+minutes beside the own DRC run below. The commits after ``598c1a0`` change
+documents and ``signoff/pending``, whose rows are the project's own.
+
+.. code-block:: text
+
+   SIGNOFF PASS tdoa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS check_targets, scan_sim, xprop_sim, xprop_sim_netlist, eco
+   SIGNOFF PASS tdoa_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tdoa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tdoa_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   6 passed, 0 failed (eco_touched, eco_touched_case, eco_targets, eco_scan_sim, eco_xprop_sim, eco_equivalence)
+
+The record check compared each level's figures with ``runs/signoff.csv``
+(written by signoff-5) and every figure of ``report.json`` equals
+signoff-5's: setup +96.3 / +5.9 ps, hold +9.1 ps (base) and +4.1 ps (ECO),
+power 85.28 / 91.49 mW. The routed DEF equals signoff-5's line for line,
+and the GDS files have the same size and differ only in their structure
+dates (2,208 bytes).

@@ -35,9 +35,14 @@ revision's. The plan is in the [specification](doc/specification.rst),
 
 The clock tree step taps each gated macro's clock buffer at the tree level
 that clocks it nearest the registers, which took the hold buffers from
-4,004 in 1.1 to 2,756. The figures below are from `make signoff
-SIGNOFF_FLAGS=--record` on commit `51150dd` (run record
-[signoff-5](runs/signoff-5.rst)).
+4,004 in 1.1 to 2,756. The figures below are from the release run,
+`make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a fresh clone
+of commit `598c1a0` with an empty build folder: SIGNOFF PASS on all four
+levels under the release bars, every own check passed
+([release-1.2](runs/release-1.2.rst)). They equal those of the recording
+run [signoff-5](runs/signoff-5.rst) on `51150dd`. The commits after
+`598c1a0` change documents and `signoff/pending` only. CI (`.ci/run`)
+passed 22 of 22 steps on a fresh clone of `598c1a0`.
 
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
 |---|---|---|---|---|---|---|
@@ -62,7 +67,7 @@ SIGNOFF_FLAGS=--record` on commit `51150dd` (run record
 | SLVT share of cells | <= 35% | 13.2% | same | 13.2% | same as ECO | own check |
 | hold buffers, share of cell area | < 10% | 1.79% (2,756 cells) | same | 1.79% | same as ECO | own check |
 | ECO instances touched | <= 4% | | | 18 of 77,762 (0.02%) | same GDS | own check |
-| DRC, LVS, router markers | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | see DRC below |
+| DRC, LVS, router markers | clean | 0 in the sign-off's 80 windows, pass, 0 | same | same | same | whole die open, below |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7% lines, 98.4% branches; 28 of 30, 19 of 20 | same | same | same | |
 | equivalence to the RTL | proved | 1,989 of 1,989 points (placed) | same netlist | 1,989 of 1,989 points (routed) | same netlist | own proofs |
 | scan chains | shift through every chain | 16 chains | same | 16 chains | same | own check |
@@ -87,12 +92,13 @@ down. The power split by group of both grades is in
 
 ### Open
 
-- DRC on the whole die through the sign-off command alone. Its drc check
-  draws 80 of the die's 396 windows, weighted towards logic, and both
-  grades' runs of one GDS draw the same 80. This stays open as a `tool:`
-  row in `signoff/pending` for each revision, and our own run of the flow's
-  KLayout deck on the 316 windows left (`make drc_left`) stands in for the
-  sign-off there ([drc-coverage-1.2](runs/drc-coverage-1.2.rst)).
+- DRC on the whole die. The sign-off's drc check draws 80 of the die's 396
+  windows, and both grades' runs of one GDS draw the same 80, which pass
+  with no violation. Our own run of the flow's KLayout deck on the 316
+  windows left (`make drc_left`) ran out of memory in its second pass and
+  gave no verdict, so those windows of the 1.2 GDS files are not checked.
+  This stays open as a `tool:` row in `signoff/pending` for each revision
+  ([drc-coverage-1.2](runs/drc-coverage-1.2.rst)).
 - The whitening iterations, the W8 units and the solver's closure checks
   are met by synthesis at 0.8138 ns, not by RTL changes. A carry-select
   form of the whitening updates was proved exact but gave no slack, because
