@@ -74,9 +74,11 @@ drc_left_tdoa_eco: drc_union
 	    --windows @$(DRC_UNION)/tdoa_eco.json --out $(DRC_LEFT)/tdoa_eco --json $(DRC_LEFT)/tdoa_eco.json -j $(DRC_LEFT_CORES) \
 	    > $(DRC_LEFT)/tdoa_eco.txt; status=$$?; cat $(DRC_LEFT)/tdoa_eco.txt; exit $$status
 
-# Bad inputs: a 10 nm wide M2 wire drawn into window 0,0 must fail as a width violation, and a
-# reference run of another GDS must be refused.
+# Bad inputs: a 10 nm wide M2 wire drawn into window 0,0 must fail as a width violation, a
+# reference run of another GDS must be refused, a GDS without its tap cells must fail the latch-up
+# rule in every cut up to 32 um, and a sign-off module without a STOCK set must stop the run.
 DRC_LEFT_CASE = $(DRC_LEFT)/case
+DRC_TAP_CELL ?= TAPCELL_ASAP7_75t_R
 
 drc_left_case:
 	@rm -rf $(DRC_LEFT_CASE)
@@ -93,10 +95,30 @@ drc_left_case:
 	    $(DRC_LEFT_CASE)/narrow_m2.gds
 	! $(DRC_PYTHON) scripts/drc_left_windows.py $(DRC_LEFT_CASE)/narrow_m2.gds --reference $(DRC_LEFT_CASE)/reference \
 	    --windows 0,0 --out $(DRC_LEFT_CASE)/narrow > $(DRC_LEFT_CASE)/narrow.txt
-	grep -E "^window 0,0 FAIL: .* M2\.W\.[0-9]+=[0-9]+" $(DRC_LEFT_CASE)/narrow.txt
+	grep -E "^window 0,0 (\(.*\) )?FAIL: .* M2\.W\.[0-9]+=[0-9]+" $(DRC_LEFT_CASE)/narrow.txt
 	! $(DRC_PYTHON) scripts/drc_left_windows.py $(DRC_BASE_GDS) --reference $(DRC_LEFT_CASE)/reference \
 	    --windows 0,0 --out $(DRC_LEFT_CASE)/other > $(DRC_LEFT_CASE)/other.txt
 	grep -E "^ERROR reference report .* did not read $(DRC_BASE_GDS)" $(DRC_LEFT_CASE)/other.txt
+	$(DRC_PYTHON) -c "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    tap = layout.cell(sys.argv[3]); assert tap is not None and not tap.is_empty(); \
+	    print('emptied %s, placed %d times' % (sys.argv[3], sum(1 for _ in tap.each_parent_inst()))); \
+	    tap.clear_shapes(); layout.write(sys.argv[2])" $(DRC_BASE_GDS) $(DRC_LEFT_CASE)/no_taps.gds $(DRC_TAP_CELL)
+	@mkdir -p $(DRC_LEFT_CASE)/reference_no_taps/drc
+	cp $(DRC_DEFAULT_BASE)/drc/violations.txt $(DRC_LEFT_CASE)/reference_no_taps/drc/
+	$(DRC_PYTHON) -c "import json, hashlib, sys; report = json.load(open(sys.argv[1])); \
+	    report['inputs'] = {sys.argv[3]: hashlib.sha256(open(sys.argv[3], 'rb').read()).hexdigest()}; \
+	    json.dump(report, open(sys.argv[2], 'w'))" $(DRC_DEFAULT_BASE)/report.json \
+	    $(DRC_LEFT_CASE)/reference_no_taps/report.json $(DRC_LEFT_CASE)/no_taps.gds
+	! $(DRC_PYTHON) scripts/drc_left_windows.py $(DRC_LEFT_CASE)/no_taps.gds --reference $(DRC_LEFT_CASE)/reference_no_taps \
+	    --windows 3,8 --out $(DRC_LEFT_CASE)/no_taps -j 3 > $(DRC_LEFT_CASE)/no_taps.txt
+	grep -E "^window 3,8 \(ACTIVE\.LUP\.1: 8 um cut [1-9][0-9]*, 14 um cut [1-9][0-9]*, 32 um cut [1-9][0-9]*\) FAIL: .* ACTIVE\.LUP\.1=[1-9]" \
+	    $(DRC_LEFT_CASE)/no_taps.txt
+	! $(DRC_PYTHON) scripts/drc_left_windows.py $(DRC_BASE_GDS) --reference $(DRC_DEFAULT_BASE) --windows 0,0 \
+	    --signoff-stock scripts/drc_windows.py --out $(DRC_LEFT_CASE)/no_stock > $(DRC_LEFT_CASE)/no_stock.txt
+	grep -E "^ERROR scripts/drc_windows.py has 0 assignments to STOCK, not one" $(DRC_LEFT_CASE)/no_stock.txt
+	! $(DRC_PYTHON) scripts/drc_left_windows.py $(DRC_BASE_GDS) --reference $(DRC_DEFAULT_BASE) --windows 0,0 \
+	    --signoff-stock scripts/drc.mk --out $(DRC_LEFT_CASE)/no_stock > $(DRC_LEFT_CASE)/no_python.txt
+	grep -E "^ERROR scripts/drc.mk cannot be read as Python" $(DRC_LEFT_CASE)/no_python.txt
 
 # SEED MAP
 # drc_draw_map counts the draws of the probe maps that scripts/drc_probe.sh writes. Its bad inputs: a

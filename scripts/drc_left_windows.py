@@ -5,11 +5,21 @@ This is the project's own stand-in for the windows that the sign-off's seeded dr
 reach (runs/drc-coverage-1.1.rst says why). It cuts each window out of the GDS with a halo, runs the
 flow's ASAP7 deck on the cut, and keeps the markers that touch the window itself: a marker that lies
 only in the halo can come from the cut edge. A marker counts as a violation unless its rule is among
-those that a passing sign-off drc run of the same GDS listed in its violations.txt, which the
-sign-off counts as rules that stock blocks break too.
+those that the sign-off counts as rules that stock blocks break too: the rules that a passing
+sign-off drc run of the same GDS listed in its violations.txt, and the STOCK set that the sign-off's
+help names for the kit (read at run time from the installed command, never copied here).
+
+A rule that looks farther than the halo (ACTIVE.LUP.1: a device with no tap within 30 um) is judged
+again where the first cut shows it: a deck reduced to that rule alone, written at run time from the
+flow's deck into the output folder, runs on wider cuts of the window (8, then 14, then 32 um), and
+stops at the first cut that shows no marker of the rule in the window. The rule merges every device
+grown by 30 um and flags a merged region that holds no tap, so a cut that holds less of the layout can
+only flag more: a window clear in a narrower cut is clear in the whole die. Markers of the rule that
+the 32 um cut still shows are violations. The other rules are judged from the first cut.
 
 Fails on: a window outside the die, a deck that does not finish or leaves no report, a report item
-that cannot be read, a missing or empty reference violations.txt, and any violation.
+that cannot be read, a missing or empty reference violations.txt, a STOCK set that cannot be read,
+a deck without the long-reach rule's outputs, and any violation.
 """
 import argparse
 import concurrent.futures
@@ -32,6 +42,7 @@ HALO_UM = 2.0  # default; --halo sets another
 # Rules that look farther than the halo: a window with a marker in one of them is cut again with
 # this reach plus 2 um and judged from that run alone (ACTIVE.LUP.1 wants a tap within 30 um).
 LONG_REACH_UM = {"ACTIVE.LUP.1": 30.0}
+WIDER_HALOS_UM = (8.0, 14.0)
 DECK_TIMEOUT_S = 1800
 
 
@@ -53,6 +64,28 @@ def read_stock_rules(path):
     if not rules:
         raise CheckError("reference %s lists no marker, so no rule can be told apart" % path)
     return rules
+
+
+def read_signoff_stock(path):
+    """The STOCK set of the installed sign-off's ASAP7 module, evaluated from its own assignment."""
+    import ast
+    if not path.is_file():
+        raise CheckError("sign-off module %s is missing" % path)
+    try:
+        tree = ast.parse(path.read_text())
+    except (SyntaxError, ValueError) as error:
+        raise CheckError("%s cannot be read as Python: %s" % (path, error))
+    assignments = [node for node in tree.body if isinstance(node, ast.Assign)
+                   and any(isinstance(target, ast.Name) and target.id == "STOCK" for target in node.targets)]
+    if len(assignments) != 1:
+        raise CheckError("%s has %d assignments to STOCK, not one" % (path, len(assignments)))
+    try:
+        stock = eval(compile(ast.Expression(assignments[0].value), str(path), "eval"), {"__builtins__": {"range": range}})
+    except Exception as error:  # any failure to evaluate it is a check that cannot run
+        raise CheckError("STOCK in %s cannot be evaluated: %s" % (path, error))
+    if not isinstance(stock, (set, frozenset)) or not stock or not all(isinstance(rule, str) for rule in stock):
+        raise CheckError("STOCK in %s is not a set of rule names" % path)
+    return set(stock)
 
 
 def check_reference_gds(report_path, gds):
@@ -109,6 +142,27 @@ def cut_windows(gds, windows, folder, halo):
         jobs.append({"window": (column, row), "box": [window.left, window.bottom, window.right, window.top],
                      "gds": path, "report": folder / ("%s.lyrdb" % name), "log": folder / ("%s.log" % name)})
     return jobs
+
+
+def write_rule_deck(deck, rules, path):
+    """The flow's deck cut down to its header, its layer definitions and the given rules' outputs."""
+    lines = deck.read_text().splitlines(keepends=True)
+    starts = [index for index, line in enumerate(lines) if line.startswith("# DRC section")]
+    ends = [index for index, line in enumerate(lines) if line.strip() == "</text>"]
+    if len(starts) != 1 or len(ends) != 1 or ends[0] < starts[0]:
+        raise CheckError("deck %s: no single '# DRC section' ahead of its </text>" % deck)
+    kept = {rule: 0 for rule in rules}
+    body = []
+    for line in lines[starts[0]:ends[0]]:
+        for rule in rules:
+            if '.output("%s"' % rule in line.replace(" ", ""):
+                body.append(line)
+                kept[rule] += 1
+    missing = [rule for rule, count in kept.items() if not count]
+    if missing:
+        raise CheckError("deck %s has no output of %s" % (deck, " ".join(missing)))
+    path.write_text("".join(lines[:starts[0]] + body + lines[ends[0]:]))
+    return kept
 
 
 def run_deck(deck, job):
@@ -168,6 +222,11 @@ def read_report(job, stock_rules):
                 raise CheckError("window %d,%d: category %r has neither name nor rule in its description"
                                  % (*job["window"], raw))
             name = match.group(1)
+        # Two outputs of the flow's deck lack the comma between rule and description, so their
+        # category is "RULERULE : description": the rule is the doubled word ahead of the colon.
+        doubled = re.fullmatch(r"(\S+?)\1 : .*", name)
+        if doubled:
+            name = doubled.group(1)
         names[raw.strip("'")] = name
     left, bottom, right, top = job["box"]
     counts = {"markers": 0, "halo_only": 0, "stock": 0, "violations": {}}
@@ -199,6 +258,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--deck", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/drc/asap7.lydrc")
+    parser.add_argument("--signoff-stock", type=Path, default=Path("/opt/signoff/signoff/asap7.py"),
+                        help="the installed sign-off's ASAP7 module, whose STOCK set lists the rules it does not judge")
     parser.add_argument("-j", type=int, default=4)
     parser.add_argument("--halo", type=float, default=HALO_UM,
                         help="um of layout kept around each window (ACTIVE.LUP.1 looks 30 um away)")
@@ -225,6 +286,7 @@ def main():
             return 0
         digest = check_reference_gds(arguments.reference / "report.json", arguments.gds)
         stock_rules = read_stock_rules(arguments.reference / "drc" / "violations.txt")
+        stock_rules |= read_signoff_stock(arguments.signoff_stock)
         arguments.out.mkdir(parents=True, exist_ok=True)
         arguments.out = arguments.out.resolve()
         for old in arguments.out.glob("w*_*.*"):
@@ -238,40 +300,72 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.j) as pool:
         failures = list(pool.map(lambda job: run_deck(arguments.deck, job), jobs))
 
-    # WIDER CUTS for markers in rules that reach beyond the halo
+    # WIDER CUTS for markers in rules that reach beyond the halo: those rules alone, on growing cuts
     wide = {}
-    for job, failure in zip(jobs, failures):
+    for index, (job, failure) in enumerate(zip(jobs, failures)):
         if failure:
             continue
         try:
             counts = read_report(job, stock_rules)
         except CheckError:
             continue
-        reach = max([LONG_REACH_UM[rule] for rule in counts["violations"] if rule in LONG_REACH_UM] or [0.0])
-        if reach + 2.0 > arguments.halo:
-            wide.setdefault(reach + 2.0, []).append(job["window"])
-    for halo, windows_wide in sorted(wide.items()):
-        folder = arguments.out / ("halo_%.0f" % halo)
-        folder.mkdir(exist_ok=True)
-        print("cut again with %.0f um: %s" % (halo, " ".join("%d,%d" % window for window in windows_wide)))
+        rules = sorted(rule for rule in counts["violations"] if rule in LONG_REACH_UM)
+        if rules and max(LONG_REACH_UM[rule] for rule in rules) + 2.0 > arguments.halo:
+            wide[index] = rules
+    rules_wide = sorted({rule for rules in wide.values() for rule in rules})
+    if rules_wide:
+        rule_deck = arguments.out / "long_reach.lydrc"
         try:
-            wide_jobs = cut_windows(arguments.gds, windows_wide, folder, halo)
-        except (CheckError, OSError, RuntimeError) as error:
+            kept = write_rule_deck(arguments.deck, rules_wide, rule_deck)
+        except (CheckError, OSError) as error:
             print("ERROR %s" % error)
             print("FAIL")
             return 1
-        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.j) as pool:
-            wide_failures = list(pool.map(lambda job: run_deck(arguments.deck, job), wide_jobs))
-        for wide_job, wide_failure in zip(wide_jobs, wide_failures):
-            index = [job["window"] for job in jobs].index(wide_job["window"])
-            jobs[index] = dict(wide_job, halo=halo)
-            failures[index] = wide_failure
+        print("deck for the rules that reach beyond the halo: %s (%s)" % (
+            rule_deck, ", ".join("%s %d outputs" % item for item in sorted(kept.items()))))
+        reach = max(LONG_REACH_UM[rule] for rule in rules_wide) + 2.0
+        halos = [halo for halo in WIDER_HALOS_UM if arguments.halo < halo < reach] + [reach]
+        for halo in halos:
+            if not wide:
+                break
+            folder = arguments.out / ("halo_%.0f" % halo)
+            folder.mkdir(exist_ok=True)
+            for old in folder.glob("w*_*.*"):
+                old.unlink()
+            order = sorted(wide)
+            print("cut again with %.0f um for %s: %s" % (halo, " ".join(rules_wide),
+                                                         " ".join("%d,%d" % jobs[index]["window"] for index in order)))
+            try:
+                wide_jobs = cut_windows(arguments.gds, [jobs[index]["window"] for index in order], folder, halo)
+            except (CheckError, OSError, RuntimeError) as error:
+                print("ERROR %s" % error)
+                print("FAIL")
+                return 1
+            with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.j) as pool:
+                wide_failures = list(pool.map(lambda job: run_deck(rule_deck, job), wide_jobs))
+            for index, wide_job, wide_failure in zip(order, wide_jobs, wide_failures):
+                rules = wide.pop(index)
+                job = jobs[index]
+                if wide_failure:
+                    failures[index] = "%s in the %.0f um cut" % (wide_failure, halo)
+                    continue
+                try:
+                    wide_counts = read_report(wide_job, set())
+                except CheckError as error:
+                    failures[index] = "%s in the %.0f um cut" % (error, halo)
+                    continue
+                left_rules = sorted(rule for rule in rules if wide_counts["violations"].get(rule))
+                job.setdefault("wide", []).append((halo, wide_job, {rule: wide_counts["violations"].get(rule, 0)
+                                                                  for rule in rules}))
+                if left_rules and halo < halos[-1]:
+                    wide[index] = left_rules
 
     failed = False
     total = {"markers": 0, "halo_only": 0, "stock": 0, "violations": 0}
     results = []
     print("GDS %s SHA-256 %s, deck %s, halo %.1f um" % (arguments.gds, digest[:12], arguments.deck, arguments.halo))
-    print("rules not judged, as in the reference run %s: %s" % (arguments.reference, " ".join(sorted(stock_rules))))
+    print("rules not judged, as in the reference run %s and the sign-off's STOCK set %s: %s" % (
+        arguments.reference, arguments.signoff_stock, " ".join(sorted(stock_rules))))
     for job, failure in zip(jobs, failures):
         label = "%d,%d" % job["window"]
         if failure:
@@ -286,14 +380,23 @@ def main():
             failed = True
             results.append({"window": job["window"], "error": str(error)})
             continue
+        for halo, wide_job, wide_counts in job.get("wide", []):
+            # the long-reach rule is judged by the last (widest) cut that ran for it
+            for rule, count in wide_counts.items():
+                first = counts["violations"].pop(rule, 0)
+                counts.setdefault("first_cut", {})[rule] = first
+                if count:
+                    counts["violations"][rule] = count
+            counts.setdefault("cuts", []).append({"halo": halo, "markers": wide_counts})
         violations = sum(counts["violations"].values())
         total["markers"] += counts["markers"]
         total["halo_only"] += counts["halo_only"]
         total["stock"] += counts["stock"]
         total["violations"] += violations
         status = "pass" if not violations else "FAIL"
-        if "halo" in job:
-            label += " (cut with %.0f um)" % job["halo"]
+        if "wide" in job:
+            label += " (%s: %s)" % (" ".join(sorted(job["wide"][0][2])), ", ".join(
+                "%.0f um cut %d" % (halo, sum(markers.values())) for halo, _, markers in job["wide"]))
         print("window %s %s: %d markers, %d in the halo only, %d in rules not judged, %d violations%s" % (
             label, status, counts["markers"], counts["halo_only"], counts["stock"], violations,
             "".join(" %s=%d" % item for item in sorted(counts["violations"].items()))))
