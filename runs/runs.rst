@@ -304,3 +304,14 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the sign-off's windows
      - 12,657
+   * - ``drc-left-1.2`` make drc_left on the 316 windows that the sign-off
+       did not draw, on the GDS files of signoff-5
+       (`drc-coverage-1.2 <drc-coverage-1.2.rst>`_)
+     - ``f5bb354`` (script)
+     - own DRC run on both revisions: PASS
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in the 316 windows left
+     - 12,657

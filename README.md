@@ -41,7 +41,7 @@ of commit `598c1a0` with an empty build folder: SIGNOFF PASS on all four
 levels under the release bars, every own check passed
 ([release-1.2](runs/release-1.2.rst)). They equal those of the recording
 run [signoff-5](runs/signoff-5.rst) on `51150dd`. The commits after
-`598c1a0` change documents and `signoff/pending` only. CI (`.ci/run`)
+`598c1a0` change documents, `signoff/pending` and the script of the own DRC run on the windows left only. CI (`.ci/run`)
 passed 22 of 22 steps on a fresh clone of `598c1a0`.
 
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
@@ -67,7 +67,7 @@ passed 22 of 22 steps on a fresh clone of `598c1a0`.
 | SLVT share of cells | <= 35% | 13.2% | same | 13.2% | same as ECO | own check |
 | hold buffers, share of cell area | < 10% | 1.79% (2,756 cells) | same | 1.79% | same as ECO | own check |
 | ECO instances touched | <= 4% | | | 18 of 77,762 (0.02%) | same GDS | own check |
-| DRC, LVS, router markers | clean | 0 in the sign-off's 80 windows, pass, 0 | same | same | same | whole die open, below |
+| DRC, LVS, router markers | clean | 0 in the sign-off's 80 windows, 0 in the 316 others (`make drc_left`), pass, 0 | same | same | same | whole die: `tool:` row, below |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7% lines, 98.4% branches; 28 of 30, 19 of 20 | same | same | same | |
 | equivalence to the RTL | proved | 1,989 of 1,989 points (placed) | same netlist | 1,989 of 1,989 points (routed) | same netlist | own proofs |
 | scan chains | shift through every chain | 16 chains | same | 16 chains | same | own check |
@@ -86,19 +86,22 @@ down. The power split by group of both grades is in
 - The latency bound with the slower divider, through the short solve, with
   the review case `double_close_resolve` run at both grades.
 - The macro clock taps, with their offsets reported by the tree step.
+- Every one of the 396 DRC windows of both 1.2 GDS files checked once: 80
+  by the sign-off's drc check, 316 by our own run of the same deck, with no
+  violation ([drc-coverage-1.2](runs/drc-coverage-1.2.rst)).
 - Why synthesis gave 363 fewer cells for the 1.1 RTL than for 1.0: the
   synthesizer's own scatter, which the 24 gate instances set off
   ([synth-cells](runs/synth-cells.rst)).
 
 ### Open
 
-- DRC on the whole die. The sign-off's drc check draws 80 of the die's 396
-  windows, and both grades' runs of one GDS draw the same 80, which pass
-  with no violation. Our own run of the flow's KLayout deck on the 316
-  windows left (`make drc_left`) ran out of memory in its second pass and
-  gave no verdict, so those windows of the 1.2 GDS files are not checked.
-  This stays open as a `tool:` row in `signoff/pending` for each revision
-  ([drc-coverage-1.2](runs/drc-coverage-1.2.rst)).
+- DRC on the whole die stays a `tool:` row in `signoff/pending` for each
+  revision, because the sign-off's drc check draws 80 of the die's 396
+  windows a run (both grades' runs of one GDS draw the same 80, and pass
+  with no violation). Our own run of the flow's KLayout deck on the 316
+  windows left (`make drc_left`, the latch-up rule judged on cuts of up to
+  32 um) passed on both 1.2 GDS files with no violation, so every window has
+  been checked once ([drc-coverage-1.2](runs/drc-coverage-1.2.rst)).
 - The whitening iterations, the W8 units and the solver's closure checks
   are met by synthesis at 0.8138 ns, not by RTL changes. A carry-select
   form of the whitening updates was proved exact but gave no slack, because
