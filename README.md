@@ -42,7 +42,7 @@ levels under the release bars, every own check passed
 ([release-1.2](runs/release-1.2.rst)). They equal those of the recording
 run [signoff-5](runs/signoff-5.rst) on `51150dd`. The commits after
 `598c1a0` change documents, `signoff/pending` and the script of the own DRC run on the windows left only. CI (`.ci/run`)
-passed 22 of 22 steps on a fresh clone of `598c1a0`.
+passed 22 of 22 steps on a fresh clone of `598c1a0`, and again on `f6deccd`.
 
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
 |---|---|---|---|---|---|---|
