@@ -123,3 +123,19 @@ the sign-off's drc check (pass) and 316 by the project's run of the same
 deck (pass, no violation). The sign-off command itself still draws 80
 windows a run, so ``signoff/pending`` keeps a ``tool:`` row for each
 revision, renewed with these figures.
+
+The drc check tried again
+=========================
+
+The sign-off's drc check was run once more on both GDS files above with
+the same sign-off command (1.6d), ``signoff run signoff/LEVEL.toml --only
+drc -j 4`` for ``tdoa`` and ``tdoa_eco`` side by side, from 05:03 to
+05:17 UTC on 2026-12-24. Both passed (832 s and 840 s) with the same
+notes::
+
+   note: the deck ran on 80 of the die's 396 windows; --seed draws others
+   note: 82468 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Its help still reads that a die of over 36 windows is checked on 36 of
+them or a fifth, whichever is more, and it has no setting for every
+window, so both ``tool:`` rows stay.

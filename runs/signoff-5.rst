@@ -70,7 +70,7 @@ check, which reads register pins only, passed.
    :header-rows: 1
 
    * - Figure
-     - Release 1.1 (signoff-4)
+     - Release 1.1 (signoff-4, signoff-eco-2)
      - Release 1.2
    * - hold buffers, cells and share of cell area
      - 4,004, 2.79%
@@ -90,6 +90,40 @@ check, which reads register pins only, passed.
    * - wire length
      - 426,708 um
      - 441,899 um
+   * - hold at FF, base / ECO revision (5 / 10 ps uncertainty)
+     - +11.0 / +6.0 ps
+     - +9.1 / +4.1 ps
+   * - ``l2_clk`` hold at FF, base / ECO revision
+     - +19.1 / +14.1 ps
+     - +16.5 / +11.5 ps
+   * - ``in_*`` hold at FF, base / ECO revision
+     - +25.5 / +20.5 ps
+     - +20.5 / +15.5 ps
+   * - data transition at SS, base / ECO revision (limits 150 / 110 ps)
+     - 108.9 / 106.6 ps
+     - 146.5 / 107.8 ps
+   * - clock transition, register pins at TT / every clock pin at SS
+     - 34.0 / 49.4 ps
+     - 31.3 / 51.7 ps
+   * - static IR drop at TT, VDD / VSS, 1,105.92 MHz
+     - 0.98% / 1.01%
+     - 0.98% / 1.01%
+   * - workload power at TT, 1,105.92 MHz
+     - 83.5 mW
+     - 85.3 mW
+
+Every figure of the table meets its limit in both releases. Worse than in
+1.1, and still within the limits: hold at FF (1.9 ps less on both
+revisions, with 1,248 fewer hold buffers), the base's data transition
+(146.5 ps at ``_069740_/A`` against the base's 150 ps, which the ECO
+revision brings to 107.8 ps against its 110 ps), the clock transition at
+every clock pin at SS (2.3 ps more), the SLVT share (13.2% against
+35%) and the workload power at 1,105.92 MHz (1.8 mW more, with the 1.2
+registers, against the 90 mW goal). The largest latency over the bench runs
+is 8,624 cycles, in the re-solve case that the 1.2 review added, against
+8,537 in 1.1's double close, which now takes 8,235 (against 9,000;
+*Speed grades* in the specification). The 1.1 figures are from its README table at ``2d7c160``; no
+further run was made to split the hold change by cause.
 
 Power by group
 ==============

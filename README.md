@@ -119,8 +119,11 @@ down. The power split by group of both grades is in
   40 ps worse in setup and 20 ps worse in hold than the sign-off does. The
   ECO keeps that cone out of its repairs.
 - The sign-off's clock transition check reads the register clock pins
-  only. The 24 macro gates and the macro buffers are held to 60 ps by our
-  own target check on the sign-off's SS extraction.
+  only, so the macro clock pins stand as a `tool:` row in `signoff/pending`
+  for each revision (added after the release run of 1.2).
+  The 24 macro gates, the macro buffers and every other clock pin are held
+  to 60 ps by our own target check on the sign-off's SS extraction
+  (51.7 ps at worst of 19,819 clock pins, both revisions).
 
 ## Release 1.1
 
