@@ -117,3 +117,88 @@ dropped, and the whitening paths are met by mapping at 0.8138 ns
 Not checked in these trials: the other sign-off checks, the ECO and hold
 at 10 ps uncertainty. They ran in the whole sign-off of the layout built
 from the frozen RTL (run table).
+
+Power of the trials
+===================
+
+The trials above were judged on slack, area and hold buffers; their power
+was not measured when they ran. On 2026-12-24 each trial was rebuilt from
+its commits with ``scripts/trial_rebuild.sh`` (a fresh clone, ``make gds``,
+``make check_targets`` and ``signoff run signoff/tdoa.toml --only power``
+on the trial's routed layout), which gives the workload power at TT at
+1,105.92 MHz, the period at which release 1.1 and signoff-5 give theirs.
+The changes that a trial ran with before they were committed were
+cherry-picked onto its commit: the tap step (``46933ae``) for trial-3, and
+the port-net change of the placement step (``52fc15d``) for trial-5 and
+trial-6. f0 is commit ``9a05daa``, whose constraints take 0.8138 ns, with
+the 1.1 flow. f0 and trial-3 had stopped at global routing; here they were
+routed to GDS as well.
+
+Each rebuild gave the hold buffer count and SLVT share of the table above
+exactly, so it repeats the trial's layout. Its cell area, read by the own
+target check, is 18 to 19 um2 above the table's, which was read at global
+routing from the flow's own report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 12 10 10
+
+   * - Run
+     - Rebuilt from
+     - Power, workload, TT, 1,105.92 MHz
+     - Hold buffers
+     - SLVT
+     - Cell area (um2)
+   * - release 1.1
+     - signoff-4
+     - 83.47 mW
+     - 4,004
+     - 7.4%
+     - 12,425
+   * - f0
+     - ``9a05daa``
+     - 84.21 mW
+     - 3,955
+     - 10.1%
+     - 12,620
+   * - trial-3
+     - ``9a05daa`` + ``46933ae``
+     - 84.35 mW
+     - 2,277
+     - 14.6%
+     - 12,446
+   * - trial-4
+     - ``67b20d0``
+     - 83.54 mW
+     - 2,009
+     - 9.6%
+     - 12,308
+   * - trial-5
+     - ``67b20d0`` + ``52fc15d``
+     - 83.65 mW
+     - 2,026
+     - 12.0%
+     - 12,325
+   * - trial-6
+     - ``6204024`` + ``52fc15d``
+     - 84.79 mW
+     - 2,684
+     - 9.3%
+     - 12,556
+   * - trial-8, signoff-5
+     - ``1aef37c``, ``51150dd`` (not rebuilt: signoff-5's figure)
+     - 85.28 mW
+     - 2,756
+     - 13.2%
+     - 12,657
+
+Synthesis at 0.8138 ns (f0) cost 0.7 mW over release 1.1. The macro taps
+(trial-3) took 1,678 hold buffers out for 0.15 mW more, with the SLVT
+share up from 10.1% to 14.6%. The radix-2 divider and the port gate
+(trial-4) saved 0.8 mW and 138 um2. Holding the port nets to their
+buffers (trial-5) cost 0.1 mW. The registered twiddle products and the
+third magnitude stage (trial-6: 78 flops in each of the four twiddle
+units and the magnitude's new stage; 231 um2 and 658 hold buffers more
+than trial-5) cost 1.1 mW, and the 1.2 RTL with the macro taps' slew guard (trial-8)
+another 0.5 mW. The sign-off's power check gives the total only; the split
+by group is in signoff-5 for the final layout alone.
