@@ -132,7 +132,10 @@ cherry-picked onto its commit: the tap step (``46933ae``) for trial-3, and
 the port-net change of the placement step (``52fc15d``) for trial-5 and
 trial-6. f0 is commit ``9a05daa``, whose constraints take 0.8138 ns, with
 the 1.1 flow. f0 and trial-3 had stopped at global routing; here they were
-routed to GDS as well.
+routed to GDS as well. The five rebuilds ran these commands from a scratch
+script, four cores each, before ``scripts/trial_rebuild.sh`` was written;
+trial-4 was then rebuilt once more with the script and gave the same
+figures (83.535 mW, 2,009 hold buffers, 12,308 um2).
 
 Each rebuild gave the hold buffer count and SLVT share of the table above
 exactly, so it repeats the trial's layout. Its cell area, read by the own
