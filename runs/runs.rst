@@ -315,3 +315,45 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the 316 windows left
      - 12,657
+   * - ``trial-power`` the layout trials f0 to trial-6 rebuilt from their
+       commits, with the sign-off's power check at 1,105.92 MHz
+       (`speed-1 <speed-1.rst>`_, *Power of the trials*)
+     - ``9a05daa`` to ``6204024``, with ``scripts/trial_rebuild.sh``
+       (``fa63bba``)
+     - GDS, sign-off power: 83.5 to 84.8 mW
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 12,308 to 12,620
+   * - ``drc-retry-1.2`` the sign-off's drc check once more on both GDS
+       files of signoff-5 (`drc-coverage-1.2 <drc-coverage-1.2.rst>`_)
+     - ``bdb3c6f``
+     - sign-off drc: PASS, 80 of 396 windows
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in the sign-off's windows
+     - 12,657
+   * - ``rebuild-1.1`` tag 1.1 rebuilt with the limits files of 1.2
+       (`rebuild-1.0-1.1 <rebuild-1.0-1.1.rst>`_)
+     - ``2d7c160``
+     - both revisions, sign-off --release: PASS
+     - +33.4
+     - 0
+     - +11.0 (base), +6.0 (ECO, 10 ps)
+     - 0
+     - 0 in the sign-off's windows
+     - 12,425
+   * - ``rebuild-1.0`` tag 1.0 rebuilt with the limits files of 1.2
+       (`rebuild-1.0-1.1 <rebuild-1.0-1.1.rst>`_)
+     - ``53ff9cf``
+     - both revisions, sign-off --release: PASS
+     - +32.4
+     - 0
+     - +2.5 (base), +4.9 (ECO, 10 ps)
+     - 0
+     - 0 in the sign-off's windows
+     - 12,325

@@ -41,7 +41,10 @@ of commit `598c1a0` with an empty build folder: SIGNOFF PASS on all four
 levels under the release bars, every own check passed
 ([release-1.2](runs/release-1.2.rst)). They equal those of the recording
 run [signoff-5](runs/signoff-5.rst) on `51150dd`. The commits after
-`598c1a0` change documents, `signoff/pending` and the script of the own DRC run on the windows left only. CI (`.ci/run`)
+`598c1a0` change documents, the project's own rows in `signoff/pending`,
+the script of the own DRC run on the windows left and a script that
+rebuilds the layout trials (`scripts/trial_rebuild.sh`) only: no input of
+the layout or of its views. CI (`.ci/run`)
 passed 22 of 22 steps on a fresh clone of `598c1a0`, and again on `f6deccd`.
 
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
@@ -92,6 +95,13 @@ down. The power split by group of both grades is in
 - Why synthesis gave 363 fewer cells for the 1.1 RTL than for 1.0: the
   synthesizer's own scatter, which the 24 gate instances set off
   ([synth-cells](runs/synth-cells.rst)).
+- What each layout trial at 0.8138 ns cost in power as well as area and
+  hold buffers: every trial rebuilt from its commits, 83.5 to 84.8 mW at
+  1,105.92 MHz against 83.5 mW in 1.1 and 85.3 mW in 1.2
+  ([speed-1](runs/speed-1.rst), *Power of the trials*).
+- Releases 1.0 and 1.1 rebuilt from their tags with the sign-off command
+  of 1.2: SIGNOFF PASS on both revisions of each, every recorded figure
+  met ([rebuild-1.0-1.1](runs/rebuild-1.0-1.1.rst)).
 
 ### Open
 
@@ -134,22 +144,34 @@ with setup +33.4 ps and hold +11.0 ps (+6.0 ps on the ECO revision). Its
 figures are in [release-1.1](runs/release-1.1.rst) and
 [signoff-4](runs/signoff-4.rst), and its DRC coverage in
 [drc-coverage-1.1](runs/drc-coverage-1.1.rst). To rebuild it, check out the
-tag in a fresh clone and run `make signoff SIGNOFF_FLAGS=--release` and
-`make handoff` there; the release run of 1.1 was made from `07cad85`, and
-the commits up to the tag change documents, DRC scripts and
-`signoff/pending` only. The lock now holds the limits of the faster levels
-as well, which the lock check of such a rebuild compares with its copies.
+tag in a fresh clone, take the limits files of the faster levels from tag
+`1.2`, which the lock now holds and without which the lock check fails:
+
+    git checkout 1.2 -- signoff/tdoa_fast.limits.toml signoff/tdoa_fast_eco.limits.toml
+
+and run `make signoff SIGNOFF_FLAGS=--release` and `make handoff` there.
+The release run of 1.1 was made from `07cad85`, and the commits up to the
+tag change documents, DRC scripts and `signoff/pending` only. Rebuilt so
+on 2026-12-24 with the sign-off command of 1.2: SIGNOFF PASS on both
+levels, every recorded figure met, and every hand-off file of the size
+that the 1.1 release lists ([rebuild-1.0-1.1](runs/rebuild-1.0-1.1.rst)).
 
 ## Release 1.0
 
 Release 1.0 (tag `1.0`, commit `53ff9cf`) has the same ports, outline, pins
 and macro places, without the macro clock gates. Its figures are in
 [release-1.0](runs/release-1.0.rst) (139.0 mW on the workload). To rebuild
-it, check out the tag in a fresh clone and run
-`make signoff SIGNOFF_FLAGS=--release` and `make handoff` there. The
-locked limits have changed since (the latency goal now names the largest
-latency over all runs), so the lock check of such a rebuild compares the
-1.0 copies with the current lock. We have not rebuilt 1.0 in this release.
+it, check out the tag in a fresh clone and take the four limits files from
+tag `1.2`, since the lock now holds the faster levels' limits and names
+the largest latency over all runs in the latency goal:
+
+    git checkout 1.2 -- signoff/tdoa.limits.toml signoff/tdoa_eco.limits.toml \
+                        signoff/tdoa_fast.limits.toml signoff/tdoa_fast_eco.limits.toml
+
+then run `make signoff SIGNOFF_FLAGS=--release` and `make handoff` there.
+Rebuilt so on 2026-12-24 with the sign-off command of 1.2: SIGNOFF PASS
+on both levels, every recorded figure met, the largest latency 8,537
+cycles against 9,000 ([rebuild-1.0-1.1](runs/rebuild-1.0-1.1.rst)).
 
 ## Building and testing
 
