@@ -26,3 +26,19 @@ signoff-5's: setup +96.3 / +5.9 ps, hold +9.1 ps (base) and +4.1 ps (ECO),
 power 85.28 / 91.49 mW. The routed DEF equals signoff-5's line for line,
 and the GDS files have the same size and differ only in their structure
 dates (2,208 bytes).
+
+After the release: the sign-off with the four project rows
+==========================================================
+
+``signoff/pending`` gained a ``tool:`` row for the macro clock pins of each
+revision after the release run, beside the two DRC rows. With the four
+rows, ``signoff run signoff/LEVEL.toml --release -j 12`` ran once more on
+the build of signoff-5 for ``tdoa`` (809 s) and then ``tdoa_eco`` (985 s),
+one at a time, from commit ``c6b92db``::
+
+   SIGNOFF PASS tdoa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tdoa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures equal signoff-5's (setup +96.3 ps, hold +9.1 ps on the base,
+85.279 mW). The faster levels were not run again: they read the same GDS
+files, and the rows are the same for both grades.

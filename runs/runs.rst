@@ -357,3 +357,14 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the sign-off's windows
      - 12,325
+   * - ``release-rows-1.2`` whole sign-off --release of ``tdoa`` and
+       ``tdoa_eco`` with the four project rows
+       (`release-1.2 <release-1.2.rst>`_)
+     - ``c6b92db``
+     - both revisions, sign-off --release: PASS
+     - +96.3 at 0.9042 ns
+     - 0
+     - +9.1 (base), +4.1 (ECO, 10 ps)
+     - 0
+     - 0 in the sign-off's windows
+     - 12,657

@@ -45,7 +45,8 @@ run [signoff-5](runs/signoff-5.rst) on `51150dd`. The commits after
 the script of the own DRC run on the windows left and a script that
 rebuilds the layout trials (`scripts/trial_rebuild.sh`) only: no input of
 the layout or of its views. CI (`.ci/run`)
-passed 22 of 22 steps on a fresh clone of `598c1a0`, and again on `f6deccd`.
+passed 22 of 22 steps on a fresh clone of `598c1a0`, again on `f6deccd`,
+and on `c6b92db` (853 s, empty HOME).
 
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
 |---|---|---|---|---|---|---|
@@ -130,7 +131,9 @@ down. The power split by group of both grades is in
   ECO keeps that cone out of its repairs.
 - The sign-off's clock transition check reads the register clock pins
   only, so the macro clock pins stand as a `tool:` row in `signoff/pending`
-  for each revision (added after the release run of 1.2).
+  for each revision (added after the release run of 1.2; a whole
+  `--release` sign-off of `tdoa` and `tdoa_eco` passed again with the four
+  rows, [release-1.2](runs/release-1.2.rst)).
   The 24 macro gates, the macro buffers and every other clock pin are held
   to 60 ps by our own target check on the sign-off's SS extraction
   (51.7 ps at worst of 19,819 clock pins, both revisions).
