@@ -139,3 +139,9 @@ notes::
 Its help still reads that a die of over 36 windows is checked on 36 of
 them or a fifth, whichever is more, and it has no setting for every
 window, so both ``tool:`` rows stay.
+
+It was run a third time from commit ``98808d9``, from 08:09 to 08:21 UTC
+on 2026-12-24, with the same command and sign-off 1.6d, each revision on
+four cores side by side. Both passed again (671 s and 670 s, 3.4 GB each)
+with the same two notes and the same 82,468 stock markers, so the check
+again read 80 of the 396 windows and both rows stay.

@@ -368,3 +368,15 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the sign-off's windows
      - 12,657
+   * - ``drc-retry-1.2b`` the sign-off's drc and clocks checks once more on
+       the GDS files of signoff-5 (`drc-coverage-1.2 <drc-coverage-1.2.rst>`_,
+       `release-1.2 <release-1.2.rst>`_)
+     - ``98808d9``
+     - sign-off drc: PASS, 80 of 396 windows; clocks: PASS, slew read on
+       18,313 register clock pins
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in the sign-off's windows
+     - 12,657

@@ -136,7 +136,10 @@ down. The power split by group of both grades is in
   rows, [release-1.2](runs/release-1.2.rst)).
   The 24 macro gates, the macro buffers and every other clock pin are held
   to 60 ps by our own target check on the sign-off's SS extraction
-  (51.7 ps at worst of 19,819 clock pins, both revisions).
+  (51.7 ps at worst of 19,819 clock pins, both revisions). The drc and
+  clocks checks were run once more from `98808d9` with the same sign-off
+  command: 80 windows and 18,313 register clock pins again, both passing
+  ([release-1.2](runs/release-1.2.rst)).
 
 ## Release 1.1
 
