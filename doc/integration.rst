@@ -11,8 +11,9 @@ Revisions
 =========
 
 The block comes in two revisions of one design, with the same RTL, ports,
-outline, pins, macros, clock tree and scan chains. These notes describe
-release 1.1. What changed from release 1.0 is listed at the end.
+outline, pins, macros, clock tree and scan chains, and each revision in two
+speed grades on one GDS. These notes describe release 1.2. What changed
+from releases 1.1 and 1.0 is listed at the end.
 
 .. list-table::
    :header-rows: 1
@@ -21,11 +22,12 @@ release 1.1. What changed from release 1.0 is listed at the end.
      - Layout
      - Limits
    * - ``tdoa`` (base)
-     - route-9, signed off in signoff-4
+     - the 1.2 base layout, signed off as ``tdoa`` (1,105.92 MHz) and
+       ``tdoa_fast`` (1,228.8 MHz) in signoff-5
      - hold uncertainty 5 ps, data transition 150 ps
    * - ``tdoa_eco`` (ECO)
-     - route-9 after the hold and transition ECO (eco-2), signed off in
-       signoff-eco-2
+     - the 1.2 base after the hold and transition ECO, signed off as
+       ``tdoa_eco`` and ``tdoa_fast_eco`` in signoff-5
      - hold uncertainty 10 ps, data transition 110 ps
 
 Take ``tdoa_eco``. It is the default revision, because it meets the
@@ -41,17 +43,17 @@ footprint.
      - ``tdoa_eco``
    * - cells touched
      - none, the frozen start
-     - 1 of 77,173 (one repair buffer swapped in threshold voltage for
-       data transition)
+     - 18 of 77,762 (17 ``BUFx2`` added, one cell swapped in threshold
+       voltage)
    * - hold at FF, worst
-     - +11.0 ps with 5 ps uncertainty
-     - +6.0 ps with 10 ps uncertainty
+     - +9.1 ps with 5 ps uncertainty
+     - +4.1 ps with 10 ps uncertainty
    * - data transition at SS, worst
-     - 108.9 ps
-     - 106.6 ps
+     - 146.5 ps
+     - 107.8 ps
    * - setup at SS, worst
-     - +33.4 ps
-     - +33.4 ps
+     - +96.3 ps at 1,105.92 MHz, +5.9 ps at 1,228.8 MHz
+     - the same
    * - ports, pins, outline, clock tree, scan chains, power grid
      - as built
      - unchanged
@@ -177,6 +179,13 @@ period on each side.
 
 The tightest ``in_*`` setup is ``in_cfg`` to ``in_ready``, through the
 block. Hold of the ECO revision is with its 10 ps of uncertainty.
+
+Hold inside the block was timed with the SDC's driving cell on the clock
+ports. A top that drives ``core_clk`` or ``l2_clk`` with another slew
+changes the delays of the block's tree, and +4.1 ps at FF on the ECO
+revision leaves little room for that. We have not timed the block inside a
+top. Time it flat at the top at FF (``REV.v`` with ``REV_ff.spef``) rather
+than by its timing model alone.
 
 Scan
 ====
