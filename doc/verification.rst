@@ -398,9 +398,12 @@ netlist with the RTL, and the placed netlist, with its scan cells and
 chains, with the RTL without ``scan_out``. Both hold ``scan_en`` at 0, start
 from reset, leave the registers free rather than pairing them, and compare
 at the outputs, the macro input pins and the inputs of sequential cells.
-The table gives the counts from the proofs' own reports of the release 1.1
-base (RTL ``4498717``, layout route-9). The 24 macro clock gates of release
-1.1 add 72 sequential inputs to the counts of release 1.0 (1,933 and 1,917).
+The table gives the counts from the proofs' own reports of the release 1.2
+base (RTL ``b6dd1f2``, the layout of signoff-5), which equal those of the
+release 1.1 base (RTL ``4498717``, layout route-9). The 24 macro clock gates
+of release 1.1 add 72 sequential inputs to the counts of release 1.0 (1,933
+and 1,917). The proof of the ECO revision's routed netlist decides the same
+1,989 points as the placed one.
 
 .. list-table::
    :header-rows: 1
@@ -414,12 +417,12 @@ base (RTL ``4498717``, layout route-9). The 24 macro clock gates of release
      - 2,005 (83 outputs, 1,838 macro pins, 84 sequential inputs)
      - 2,005
      - 0
-     - equivalent, certificate accepted, 21 s
+     - equivalent, certificate accepted, 18 s
    * - placed netlist against the RTL
      - 1,989 (67 outputs, 1,838 macro pins, 84 sequential inputs)
      - 1,989
      - 0
-     - equivalent, certificate accepted, 25 s
+     - equivalent, certificate accepted, 18 s
 
 So every compare point of our proofs is decided. They do not count the same
 points as sign-off's rtl check, which pairs registers and proves 55,600 of
