@@ -46,7 +46,7 @@ the script of the own DRC run on the windows left and a script that
 rebuilds the layout trials (`scripts/trial_rebuild.sh`) only: no input of
 the layout or of its views. CI (`.ci/run`)
 passed 22 of 22 steps on a fresh clone of `598c1a0`, again on `f6deccd`,
-and on `c6b92db` (853 s, empty HOME).
+on `c6b92db` (853 s, empty HOME) and on `1389d94` (16 min).
 
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
 |---|---|---|---|---|---|---|
