@@ -889,6 +889,135 @@ block near 83 mW against the goal of 90 mW at TT. The flip-flop delay lines
 of FFT stages 3 to 5 (10.1 mW in both lanes) are the next lever, to be
 taken only if the goal is missed.
 
+Delay lines of FFT stages 3 to 5
+================================
+
+Release 1.3 cuts the power of the flip-flop delay lines of FFT stages 3 to
+5 so that the faster grade stays inside the 90 mW that the slower grade's
+goal sets. In release 1.2 these lines are shift registers of 64, 32 and 16
+samples (24 bits each, 2,688 flops a lane) that move on every edge of the
+lane's clock. On the workload both lanes are busy in nearly every cycle,
+so a gate on an idle lane saves little. The lines gave 10.11 mW at
+1,105.92 MHz and 11.23 mW at 1,228.8 MHz (run signoff-5, group *flops,
+FFT stages 3 to 5*), 91.49 mW in all at the faster grade.
+
+Structure
+---------
+
+Each of the three lines is split into four ways of ``D/4`` samples (16, 8
+and 4), each way a shift register on a clock gate of its own. A one-hot
+phase register of four flops in the stage, set to way 0 by the lane's reset
+and rotated on every edge of the lane's clock, selects the way of the
+cycle:
+
+* the way whose phase bit is set takes the stage's feedback sample at the
+  end of the cycle and shifts by one;
+* the same way's last flop gives the held sample of the cycle, which is the
+  sample that this way took ``D`` cycles before.
+
+Way ``j`` is therefore written in cycles ``j``, ``j + 4``, ``j + 8`` and so
+on, and each of its flops changes once in four cycles. The stage is the
+same pure delay of ``D`` cycles as the single line, whatever the stream
+address does, so the arithmetic and every output of the lane are those of
+release 1.2. Stages 1 and 2 (macros) and stages 6 to 9 (24 to 192 flops
+each) are unchanged. The ways keep the complement on every other flop, as
+the single line does, and the last flop of a way (``D/4`` is even) holds the
+complement, so its inverted output is the sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Delay
+     - Way length
+     - Flops behind each gate
+     - Gates a lane
+   * - 3
+     - 64
+     - 16
+     - 384
+     - 4
+   * - 4
+     - 32
+     - 8
+     - 192
+     - 4
+   * - 5
+     - 16
+     - 4
+     - 96
+     - 4
+
+The read select is a one-hot AND-OR of the four way tails, per bit two
+``AOI22x1`` and one ``NAND2x1`` instantiated from the kit
+(``g_bit[*].u_select*``), so that they keep their names for the power split
+by group. It adds two gates between the tail flop and the butterfly, about
+25 ps at SS, on paths that had more than 150 ps of slack in release 1.2.
+
+Clock gates and timing
+----------------------
+
+Each way's gate is an ``ICGx1`` in the same wrapper as the unit gates
+(``tdoa_clock_gate``), enabled by its phase bit, which is a register on the
+lane's clock. The gate sees the enable a full cycle ahead of the edge that it
+passes. There are 12 gates a lane and 24 in all, each below its lane's
+unit gate. The clock tree step builds a tree below each of them like the
+trees below the unit gates.
+
+Every path stays single-cycle, and no multicycle path is declared. A way's
+flops hold their value for four cycles, but that relation is not used: the
+tail is read in the cycle after its last write at the earliest, as in a
+plain shift register. The paths that cross from the lane's clock into a way
+are the feedback into each way's first flop (from the stage's input
+register through the butterfly and the feedback select), and the paths out
+of a way go from its last flop through the read select into the butterfly
+and the stage's output register. The skew between the gated and the lane's
+own branches falls on these paths, so the hold repair pads the first flops
+of the ways where the gated branch is late.
+
+Scan and reset
+--------------
+
+Every way gate has ``scan_en`` as its test enable, so scan shift clocks
+every flop behind it in every cycle, and the chains are stitched by location
+as before. The phase registers are scan flops with a synchronous reset from
+the lane's reset, which the lane's unit gate passes while it is asserted.
+The way flops have no reset, as in release 1.2. In capture the phase
+register may hold any pattern, which only changes which ways capture.
+
+Cost and expected figures
+-------------------------
+
+Synthesis of this RTL at 0.8138 ns gives 63,688 cells and 16,818 um2
+against 63,108 cells and 16,758 um2 for the 1.2 RTL in the same run of the
+synthesis, so the change costs 580 cells and 60 um2: 432 select cells,
+24 gates, 24 phase flops and their inverters. That is 0.16% of the core,
+and takes the fill after the scan swap from 50.6% to about 50.8%, inside
+the 51.0% that the outline allows. The gates and selects are placed by the
+placer beside their ways in each lane's FFT region of the north band.
+
+A way's flops see a clock edge and a new sample once in four cycles, so the
+lines' clock and data power fall to about a quarter. From the 1.2 figures
+we expect the group, gates and selects included, near 2.9 mW at
+1,105.92 MHz and 3.2 mW at 1,228.8 MHz, against the target of half the 1.2
+figure (5.06 and 5.62 mW). The clock tree buffers below the way gates also
+switch once in four cycles, about 30% of the lanes' leaf buffers. The block
+should then come to about 77 mW at 1,105.92 MHz and 82 mW at
+1,228.8 MHz on the workload at TT. The power split by group counts the way
+gates and the read selects with the lines, and names the clock tree buffers
+below the way gates on a line of their own.
+
+Equivalence to release 1.2
+--------------------------
+
+The new stage is proved equal to the 1.2 stage by a sequential proof:
+from any pair of states in which the ways hold the samples of the single
+line, each in the place that the phase gives it, the two stages give equal
+outputs in every cycle for any input, and the pair of states stays so
+matched. The unit bench of the lane and the locked testbench run at both
+grades. The synthesized and placed netlists are
+proved equal to the 1.3 RTL as before.
+
 Power
 =====
 
