@@ -1,6 +1,8 @@
 // 512-point radix-2^3 single-path delay-feedback inverse FFT with 12-bit samples.
 module tdoa_ifft (
   input  logic               clk,
+  input  logic               rst,
+  input  logic               test_enable,
   input  logic [8:0]         in_position,
   input  logic signed [11:0] in_re,
   input  logic signed [11:0] in_im,
@@ -177,9 +179,12 @@ module tdoa_ifft (
   );
 
   tdoa_sdf_stage #(
-    .DELAY (64)
+    .DELAY (64),
+    .WAYS  (4)
   ) u_stage3 (
     .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
     .second_half (stage3_half),
     .rotate      (stage3_rotate),
     .in_re       (w8_512_re),
@@ -210,9 +215,12 @@ module tdoa_ifft (
   logic signed [11:0] twiddle_64_im;
 
   tdoa_sdf_stage #(
-    .DELAY (32)
+    .DELAY (32),
+    .WAYS  (4)
   ) u_stage4 (
     .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
     .second_half (stage4_half),
     .rotate      (1'b0),
     .in_re       (twiddle_512_re),
@@ -222,9 +230,12 @@ module tdoa_ifft (
   );
 
   tdoa_sdf_stage #(
-    .DELAY (16)
+    .DELAY (16),
+    .WAYS  (4)
   ) u_stage5 (
     .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
     .second_half (stage5_half),
     .rotate      (stage5_rotate),
     .in_re       (stage4_re),
@@ -246,6 +257,8 @@ module tdoa_ifft (
     .DELAY (8)
   ) u_stage6 (
     .clk         (clk),
+    .rst         (1'b0),
+    .test_enable (1'b0),
     .second_half (stage6_half),
     .rotate      (stage6_rotate),
     .in_re       (w8_64_re),
@@ -275,6 +288,8 @@ module tdoa_ifft (
     .DELAY (4)
   ) u_stage7 (
     .clk         (clk),
+    .rst         (1'b0),
+    .test_enable (1'b0),
     .second_half (stage7_half),
     .rotate      (1'b0),
     .in_re       (twiddle_64_re),
@@ -287,6 +302,8 @@ module tdoa_ifft (
     .DELAY (2)
   ) u_stage8 (
     .clk         (clk),
+    .rst         (1'b0),
+    .test_enable (1'b0),
     .second_half (stage8_half),
     .rotate      (stage8_rotate),
     .in_re       (stage7_re),
@@ -308,6 +325,8 @@ module tdoa_ifft (
     .DELAY (1)
   ) u_stage9 (
     .clk         (clk),
+    .rst         (1'b0),
+    .test_enable (1'b0),
     .second_half (stage9_half),
     .rotate      (stage9_rotate),
     .in_re       (w8_8_re),

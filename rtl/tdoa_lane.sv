@@ -114,6 +114,8 @@ module tdoa_lane
 
   tdoa_ifft u_ifft (
     .clk                (clk),
+    .rst                (rst),
+    .test_enable        (test_enable),
     .in_position        (cross_position),
     .in_re              (cross_re),
     .in_im              (cross_im),

@@ -45,7 +45,7 @@ run_bench sched tdoa_sched_tb \
 
 # LANE
 run_bench lane tdoa_lane_tb \
-    "rtl/tdoa_pkg.sv sim/models/fakeregfile_128x64.sv sim/models/fakeregfile_64x64.sv rtl/tdoa_clock_gate.sv sim/models/ICGx1_ASAP7_75t_R.sv rtl/tdoa_regfile_128x64.sv rtl/tdoa_regfile_64x64.sv rtl/tdoa_twiddle_rom.sv rtl/tdoa_butterfly.sv rtl/tdoa_sdf_stage.sv rtl/tdoa_sdf_memory_stage.sv rtl/tdoa_w8.sv rtl/tdoa_twiddle.sv rtl/tdoa_cross_power.sv rtl/tdoa_ifft.sv rtl/tdoa_magnitude.sv rtl/tdoa_peak_search.sv rtl/tdoa_lane.sv tb/unit/tdoa_lane_tb.sv" \
+    "rtl/tdoa_pkg.sv sim/models/fakeregfile_128x64.sv sim/models/fakeregfile_64x64.sv rtl/tdoa_clock_gate.sv sim/models/ICGx1_ASAP7_75t_R.sv rtl/tdoa_regfile_128x64.sv rtl/tdoa_regfile_64x64.sv rtl/tdoa_twiddle_rom.sv rtl/tdoa_butterfly.sv rtl/tdoa_sdf_stage.sv rtl/tdoa_sdf_memory_stage.sv sim/models/AOI22x1_ASAP7_75t_R.sv sim/models/NAND2x1_ASAP7_75t_R.sv rtl/tdoa_w8.sv rtl/tdoa_twiddle.sv rtl/tdoa_cross_power.sv rtl/tdoa_ifft.sv rtl/tdoa_magnitude.sv rtl/tdoa_peak_search.sv rtl/tdoa_lane.sv tb/unit/tdoa_lane_tb.sv" \
     ""
 
 # SOLVER
