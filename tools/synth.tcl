@@ -34,6 +34,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC_COMMON)
 # The in_ready port gate's two cells stay as instantiated, so that in_last passes one gate.
 set_dont_touch [get_cells -hierarchical *u_icg*]
 set_dont_touch [get_cells -hierarchical {*u_ready_gate*u_held *u_ready_gate*u_ready}]
+# The read selects of the gated delay ways stay as instantiated, so that their power is counted by name.
+set_dont_touch [get_cells -hierarchical {*g_ways*u_select*}]
 
 synthesize -effort medium
 report_results
