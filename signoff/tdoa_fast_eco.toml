@@ -95,3 +95,10 @@ reason = "reserved bits of the result packet, 0 in every beat by the interface"
 # The workload runs at this grade's period. The bench takes the first +period_ns that it is given.
 [power]
 workload = "test=workload +period_ns=0.8138"
+
+# GOALS BEYOND THE SPECIFICATION'S
+# The binned part has one power envelope, so the faster grade keeps the 90 mW of the slower grade's
+# goal. Release 1.3 gates the delay ways of FFT stages 3 to 5 to meet it.
+[[goal]]
+figure = "power_mw"
+max = 90
