@@ -57,14 +57,60 @@ proc remove_tie_tree {net} {
     odb::dbNet_destroy $net
 }
 
+# NESTED CLOCK GATES
+# A gate whose clock comes from another gate (the delay ways of the FFT) gets a tree of its own, whose
+# arrival differs from its neighbours'. Chained in with them by location, every link between two
+# branches needs hold buffers in shift, so the flops of each nested gate run as one stretch of the
+# chain, placed at their mean position along the band.
+proc nested_gate {flop} {
+    set driver [clock_driver [[$flop findITerm CLK] getNet]]
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} { return "" }
+    set upstream [clock_driver [[$driver findITerm CLK] getNet]]
+    if {$upstream eq "" || ![string match ICG* [[$upstream getMaster] getName]]} { return "" }
+    return [$driver getName]
+}
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Orders one half of a band along x, each nested gate's flops kept together.
+proc half_order {entries decreasing} {
+    set direction [expr {$decreasing ? "-decreasing" : "-increasing"}]
+    set items {}
+    set groups [dict create]
+    foreach entry $entries {
+        set gate [lindex $entry 3]
+        if {$gate eq ""} {
+            lappend items [list [lindex $entry 2] [list $entry]]
+        } else {
+            dict lappend groups $gate $entry
+        }
+    }
+    dict for {gate members} $groups {
+        set sum 0
+        foreach entry $members { incr sum [lindex $entry 2] }
+        lappend items [list [expr {$sum / [llength $members]}] [lsort -integer $direction -index 2 $members]]
+    }
+    set order {}
+    foreach item [lsort -integer $direction -index 0 $items] {
+        lappend order {*}[lindex $item 1]
+    }
+    return $order
+}
+
 proc stitch {flops first_chain chains} {
-    set sorted [lsort -real -index 1 [lmap flop $flops { list $flop [lindex [$flop getLocation] 1] [lindex [$flop getLocation] 0] }]]
+    set sorted [lsort -real -index 1 [lmap flop $flops {
+        list $flop [lindex [$flop getLocation] 1] [lindex [$flop getLocation] 0] [nested_gate $flop]
+    }]]
     set count [llength $sorted]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set band [lrange $sorted [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
         set middle [expr {[llength $band] / 2}]
-        set order [concat [lsort -integer -index 2 [lrange $band 0 $middle-1]] \
-                          [lsort -integer -decreasing -index 2 [lrange $band $middle end]]]
+        set order [concat [half_order [lrange $band 0 $middle-1] 0] [half_order [lrange $band $middle end] 1]]
         set port [expr {$first_chain + $chain}]
         set previous [[$::block findBTerm scan_in\[$port\]] getNet]
         foreach entry $order {
@@ -80,7 +126,13 @@ proc stitch {flops first_chain chains} {
         $scan_out disconnect
         remove_tie_tree $tied
         $scan_out connect $previous
-        puts "scan chain $port: [llength $order] flops"
+        set links 0
+        set gate_before ""
+        foreach entry $order {
+            if {[lindex $entry 3] ne $gate_before} { incr links }
+            set gate_before [lindex $entry 3]
+        }
+        puts "scan chain $port: [llength $order] flops, $links changes of nested gate"
     }
 }
 
