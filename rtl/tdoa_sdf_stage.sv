@@ -48,11 +48,13 @@ module tdoa_sdf_stage #(
     logic [WAYS-1:0] phase;                      // one-hot, way written in this cycle
     logic [23:0]     tail [WAYS];
 
+    // The rotation refills way 0 only when the lower bits are clear, so a phase that scan capture
+    // or an upset left with no bit or several bits set is one-hot again within three edges.
     always_ff @(posedge clk) begin
       if (rst) begin
         phase <= WAYS'(1);
       end else begin
-        phase <= {phase[WAYS-2:0], phase[WAYS-1]};
+        phase <= {phase[WAYS-2:0], ~|phase[WAYS-2:0]};
       end
     end
 
