@@ -90,7 +90,7 @@ same rule, names the database, the commit and the constraint files.
      - with scan chains, fillers left out
    * - parasitics
      - ``REV_ss.spef``, ``REV_tt.spef``, ``REV_ff.spef``
-     - equal, because the platform has one set of extraction rules
+     - the sign-off's own extraction of each corner
    * - constraints
      - ``REV_func.sdc``, ``REV_shift.sdc``
      - port reference pins resolved; the ECO's end with its own hold
@@ -98,10 +98,23 @@ same rule, names the database, the commit and the constraint files.
 
 ``REV`` is the revision's name. We write each timing model in a session
 with one corner loaded, from the functional SDC without
-``set_driving_cell``. With several corners loaded the fast model takes the
-slow clock-to-output, and a driving cell on the clock port is counted into
-every arc. The macros have a typical view only, derated by 10%, so macro
-timing in the slow and fast models, power and drop are estimates.
+``set_driving_cell``, on the sign-off's extraction of that corner, because
+with several corners loaded the fast model takes the slow clock-to-output.
+The setup and hold arcs carry the block's 5% derate, and the delay arcs
+(clock to output, ``in_cfg`` and ``in_last`` to ``in_ready``) carry none,
+so the top must derate cell delays by 5% early and late and must not
+derate the model's checks. Timed so, every model is within 2 ps or 1% of
+the block's flat timing, whichever is larger, on these arcs: setup and
+hold of the ``in_*`` inputs and of ``res_ready``, ``core_clk`` to
+``in_ready``, ``in_cfg`` and ``in_last`` to ``in_ready``, and ``l2_clk``
+to ``res_*``, each max and min. This was checked at a 20 ps input
+transition and a 4 fF load, at SS, TT and FF, for both revisions and both
+grades (model-vs-flat-1.2), where the largest difference was 0.3 ps. The
+models in the 1.2 hand-off folders were written on the hand-off's own
+extraction instead, and read input hold up to 7.6 ps optimistic and input
+setup up to 8.8 ps pessimistic at SS, so they must be written again by
+``make handoff`` before this tolerance applies. The macros have a typical view only, derated by 10%, so macro timing in the
+slow and fast models, power and drop are estimates.
 
 The port budgets count from the clock's mean arrival at the block's
 registers. In the SDCs of the hand-off folders that arrival is given as
@@ -128,8 +141,8 @@ The ECO adds no clock cells, so both revisions have these arrivals, and
 both grades share them, because they are one layout (signoff-5). Each
 hand-off folder has the functional SDC of each grade: ``REV_func.sdc`` at
 1,105.92 MHz and ``REV_func_fast.sdc`` at 1,228.8 MHz. The netlist and the SPEF use the same net names.
-Extraction stops on any short or open, and ``make handoff`` then fails
-before the SPEF, SDCs and timing models are written.
+The SPEF files are copies of the sign-off's extraction, so ``make handoff``
+stops when the sign-off of the revision has not run on this layout.
 
 Clocks and resets
 =================

@@ -8,6 +8,16 @@ HANDOFF_PERIOD_func_fast = 813.8
 HANDOFF_CORNERS = ss tt ff
 export HANDOFF_CORNERS
 
+# Sign-off runs whose extraction the models are written on, and against whose layout they are compared,
+# one for each grade. Both grades share one layout and one extraction, so the first grade's serves.
+SIGNOFF_RUNS ?= build/signoff
+HANDOFF_SIGNOFF_$(DESIGN_NAME) ?= $(SIGNOFF_RUNS)/$(DESIGN_NAME)
+HANDOFF_SIGNOFF_$(DESIGN_NAME)_eco ?= $(SIGNOFF_RUNS)/$(DESIGN_NAME)_eco
+MODEL_COMPARE_LEVELS_$(DESIGN_NAME) ?= $(SIGNOFF_RUNS)/$(DESIGN_NAME) $(SIGNOFF_RUNS)/$(DESIGN_NAME)_fast
+MODEL_COMPARE_LEVELS_$(DESIGN_NAME)_eco ?= $(SIGNOFF_RUNS)/$(DESIGN_NAME)_eco $(SIGNOFF_RUNS)/$(DESIGN_NAME)_fast_eco
+MODEL_COMPARE ?= build/model_compare
+STA_RUN = sta -no_init -no_splash -threads 1 -exit
+
 ECO_DB ?= build/eco/$(DESIGN_NAME)_eco.odb
 ECO_GDS ?= build/eco/$(DESIGN_NAME)_eco.gds
 ECO_SDC ?= constraints/eco.sdc
@@ -53,12 +63,15 @@ $$(HANDOFF_DATABASE_$(1)) &: $(2) flow/handoff_layout.tcl
 	    { tail -20 $(HANDOFF)/$(1)/logs/layout.log; exit 1; }
 	$$(call handoff_check,$$(HANDOFF_DATABASE_$(1)))
 
-# Extraction needs a layout without shorts or opens, and stops without a SPEF otherwise.
-$$(HANDOFF_SPEF_$(1)) &: $(HANDOFF)/$(1)/$(1).odb flow/handoff_spef.tcl
+# The SPEF of each corner is the sign-off's own extraction of this layout, so that a top timed flat
+# reads the parasitics that the block was signed off on.
+$$(HANDOFF_SPEF_$(1)) &: $(HANDOFF)/$(1)/$(1).odb
 	rm -f $$(HANDOFF_SPEF_$(1))
-	$$(HANDOFF_RUN_$(1)) $$(TIMED) $(HANDOFF)/$(1)/logs/spef.time \
-	    $$(PNR_RUN) -log $(HANDOFF)/$(1)/logs/spef.log flow/handoff_spef.tcl > /dev/null 2>&1 || \
-	    { tail -20 $(HANDOFF)/$(1)/logs/spef.log; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+	    spef=$$(HANDOFF_SIGNOFF_$(1))/parasitics/$$$$(echo $$$$corner | tr a-z A-Z).spef; \
+	    test -s $$$$spef || { echo "$$$$spef is missing: run the sign-off of $(1) first"; exit 1; }; \
+	    cp $$$$spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; \
+	done
 	$$(call handoff_check,$$(HANDOFF_SPEF_$(1)))
 
 $$(HANDOFF_SDC_$(1)): $(HANDOFF)/$(1)/$(1)_%.sdc: $$(HANDOFF_SPEF_$(1)) flow/handoff_sdc.tcl flow/load.tcl $(sort $(4) $(5))
@@ -68,19 +81,29 @@ $$(HANDOFF_SDC_$(1)): $(HANDOFF)/$(1)/$(1)_%.sdc: $$(HANDOFF_SPEF_$(1)) flow/han
 	    { tail -20 $(HANDOFF)/$(1)/logs/sdc_$$*.log; exit 1; }
 	$$(call handoff_check,$$@)
 
-# The timing models are written without the outside driving cell, which would otherwise be counted
-# into every arc from the clock ports.
+# The timing models are written without the outside driving cell, which some versions of the model
+# writer count into every arc from the clock ports.
 $(HANDOFF)/$(1)/$(1)_model.sdc: $(HANDOFF)/$(1)/$(1)_func.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
 	! grep -q set_driving_cell $$@
 	$$(call handoff_check,$$@)
 
+# Each model is written on the sign-off's extraction of its corner, so the sign-off of the revision
+# must have run on this layout. model_compare then holds the models to flat timing on that extraction.
 $$(HANDOFF_LIB_$(1)): $(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_model.sdc $(HANDOFF)/$(1)/$(1)_%.spef flow/handoff_model.tcl
 	rm -f $$@
-	$$(HANDOFF_RUN_$(1)) HANDOFF_CORNER=$$* $$(TIMED) $(HANDOFF)/$(1)/logs/lib_$$*.time \
+	$$(HANDOFF_RUN_$(1)) HANDOFF_CORNER=$$* HANDOFF_MODEL_SDC=$(HANDOFF)/$(1)/$(1)_model.sdc \
+	    HANDOFF_MODEL_SPEF=$(HANDOFF)/$(1)/$(1)_$$*.spef $$(TIMED) $(HANDOFF)/$(1)/logs/lib_$$*.time \
 	    $$(PNR_RUN) -log $(HANDOFF)/$(1)/logs/lib_$$*.log flow/handoff_model.tcl > /dev/null 2>&1 || \
 	    { tail -20 $(HANDOFF)/$(1)/logs/lib_$$*.log; exit 1; }
 	$$(call handoff_check,$$@)
+
+# MODEL AGAINST FLAT TIMING
+.PHONY: model_compare_$(1)
+model_compare_$(1):
+	@mkdir -p $(MODEL_COMPARE)/$(1)
+	FLAT_RUN='$$(PNR_RUN)' MODEL_RUN='$$(STA_RUN)' python3 scripts/model_vs_flat.py --revision $(1) --handoff $(HANDOFF)/$(1) \
+	    --signoff $$(MODEL_COMPARE_LEVELS_$(1)) --work $(MODEL_COMPARE)/$(1) --report $(HANDOFF)/$(1)/model_compare.rpt
 
 $(HANDOFF)/$(1)/README.rst: $$(HANDOFF_VIEWS_$(1)) flow/handoff_readme.rst
 	sed -e 's#@REVISION@#$(1)#g' -e 's#@CELL@#$(DESIGN_NAME)#g' -e 's#@DATABASE@#$(2)#' -e 's#@LAYOUT@#$(3)#' \
@@ -97,3 +120,27 @@ $(eval $(call handoff_revision,$(DESIGN_NAME)_eco,$(ECO_DB),$(ECO_GDS),$(SDC_FUN
 .PHONY: handoff
 .NOTPARALLEL: handoff handoff_$(DESIGN_NAME) handoff_$(DESIGN_NAME)_eco
 handoff: handoff_$(DESIGN_NAME) handoff_$(DESIGN_NAME)_eco
+	$(MAKE) --no-print-directory model_compare
+
+.PHONY: model_compare model_compare_case
+.NOTPARALLEL: model_compare
+model_compare: model_compare_$(DESIGN_NAME) model_compare_$(DESIGN_NAME)_eco
+
+# A base model at FF written on the router's own extraction must fail. That extraction is not the
+# sign-off's, and such a model reads hold at the ingress ports 3 to 5 ps short of flat timing.
+MODEL_CASE = $(MODEL_COMPARE)/case
+model_compare_case: $(HANDOFF)/$(DESIGN_NAME)/$(DESIGN_NAME)_model.sdc $(HANDOFF)/$(DESIGN_NAME)/$(DESIGN_NAME).odb
+	@rm -rf $(MODEL_CASE)
+	@mkdir -p $(MODEL_CASE)/$(DESIGN_NAME)
+	ln -s $(abspath $(HANDOFF)/$(DESIGN_NAME)/$(DESIGN_NAME).odb $(HANDOFF)/$(DESIGN_NAME)/$(DESIGN_NAME).v) $(MODEL_CASE)/$(DESIGN_NAME)
+	HANDOFF=$(MODEL_CASE)/$(DESIGN_NAME) HANDOFF_NAME=$(DESIGN_NAME) HANDOFF_CORNERS=ff \
+	    $(PNR_RUN) -log $(MODEL_CASE)/spef.log flow/handoff_spef.tcl > /dev/null 2>&1 || { tail -5 $(MODEL_CASE)/spef.log; exit 1; }
+	HANDOFF=$(MODEL_CASE)/$(DESIGN_NAME) HANDOFF_NAME=$(DESIGN_NAME) HANDOFF_CORNER=ff \
+	    HANDOFF_MODEL_SDC=$(HANDOFF)/$(DESIGN_NAME)/$(DESIGN_NAME)_model.sdc \
+	    HANDOFF_MODEL_SPEF=$(MODEL_CASE)/$(DESIGN_NAME)/$(DESIGN_NAME)_ff.spef \
+	    $(PNR_RUN) -log $(MODEL_CASE)/lib_ff.log flow/handoff_model.tcl > /dev/null 2>&1 || { tail -5 $(MODEL_CASE)/lib_ff.log; exit 1; }
+	! FLAT_RUN='$(PNR_RUN)' MODEL_RUN='$(STA_RUN)' python3 scripts/model_vs_flat.py --revision $(DESIGN_NAME) \
+	    --handoff $(MODEL_CASE)/$(DESIGN_NAME) --signoff $(firstword $(MODEL_COMPARE_LEVELS_$(DESIGN_NAME))) --corners ff \
+	    --work $(MODEL_CASE)/work --report $(MODEL_CASE)/model_compare.rpt > /dev/null
+	grep -E "^  hold +in_valid .* FAIL$$" $(MODEL_CASE)/model_compare.rpt
+	grep -E "^MODEL COMPARE FAIL" $(MODEL_CASE)/model_compare.rpt

@@ -21,8 +21,12 @@ foreach macro $::env(MACROS) {
 
 # DESIGN
 read_db $handoff/$revision.odb
-read_sdc $handoff/${revision}_model.sdc
-read_spef $handoff/${revision}_$corner.spef
+read_sdc $::env(HANDOFF_MODEL_SDC)
+
+# The model is written on the sign-off's extraction of this corner. The hand-off SPEF comes from
+# another extractor, and a model written on it read hold at the ingress ports up to 5 ps short of flat
+# sign-off timing at FF.
+read_spef $::env(HANDOFF_MODEL_SPEF)
 report_parasitic_annotation
 
 # MODEL
