@@ -72,6 +72,17 @@ foreach inst $macro_gates {
 }
 puts "macro clock pins taken off the tree: [llength $macro_pins], [llength $macro_gates] of them through gates"
 
+# UNIT AND WAY GATES
+# The RTL instantiates the kit's smallest gate, which takes about 40 ps at SS into a tree. The delay
+# ways of the FFT sit behind two gates in series, and the tree builder delays every other branch to
+# match them, which put the mean register arrival 39 ps later than in release 1.2. SLVT x2 gates took
+# it back to 321 ps (trial t13d).
+set unit_gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
+foreach inst $unit_gates {
+    $inst swapMaster $unit_gate_master
+}
+detailed_placement
+
 # CLOCK TREE
 # SLVT buffers take about 50 ps off the insertion delay at SS, and the 5% derates on the clock paths
 # shrink with it. They are under 1% of the cells.
