@@ -21,6 +21,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 12
+
+# Once an end fails, setup repair on the global routes resizes cells all over the design. It enlarges
+# the inverters behind full-adder outputs, which have no larger size, up to the 150 ps limit (146.5 ps
+# at sign-off in release 1.2). A last repair_design keeps 20% of the limit in hand, and buffers the
+# nets whose driver can't grow.
+repair_design -slew_margin 20
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
