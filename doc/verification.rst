@@ -438,6 +438,221 @@ formula with no mismatch (*Correlation lane*, *At the faster clock*). Our
 proofs say nothing of those registers one by one. A difference in them
 would have to reach an output or a macro pin to be found, and none did.
 
+Delay ways of release 1.3
+-------------------------
+
+Release 1.3 splits the delay lines of FFT stages 3 to 5 into four ways, each
+on a clock gate of its own (*Balclutha-TDOA block specification*, section
+*Delay lines of FFT stages 3 to 5*). We check the stage alone against the
+stage of release 1.2, which is kept renamed as ``tdoa_sdf_stage_1_2`` in
+``tests/proofs``, so that no check reads the tag.
+
+``make delay_ways_proof`` proves the two stages equal in SymbiYosys (Yosys
+with read_slang, k-induction in Yices) at delays 64, 32 and 16. Both stages
+take the same inputs, with ``test_enable`` low and ``rst`` free. The select
+cells and the clock gate are read from their behavioural models in
+``sim/models``. The solver runs on a global clock, and the stage clock
+changes level on every step of it (``multiclock on``, which applies
+``clk2fflogic``), so the latch and AND gate of each way gate are modelled as
+they are, and a way moves only on the edges that its gate passes. A clock
+stopped upstream moves neither stage and is not modelled.
+
+The proof asserts in every step:
+
+* Flop ``m`` of way ``w`` holds the sample of the single line's flop
+  ``4m + a``, inverted where the two flops differ in parity, where ``a`` is
+  the number of edges since way ``w`` was last written, taken from the phase
+  of the last three cycles.
+* The phase is one-hot from the first reset on, and differs from each phase
+  of the last three cycles since the reset.
+* The outputs are equal whenever they are computed from a clean sample.
+
+A reset restarts the phase at way 0 wherever it stood, so the pair stays
+matched through a reset only in a phase 3 cycle. Otherwise the ways hold the
+earlier samples in another order than the single line, and the two stages
+can differ until those samples have left. The proof therefore marks a sample
+clean when it was written after the last reset and computed from no sample
+held across it, and applies the first rule to clean samples only.
+Without a reset every sample of a matched pair stays clean, which is the
+statement of the specification. After a reset the outputs agree again once
+the held samples are clean, within ``2D`` cycles of the stream's halves.
+The release 1.2 lines have no reset, so the samples held across one are
+stale in both releases.
+
+The base case starts from any state with the proof's own registers clear,
+so it covers the power-up reset. The step starts from any 12 solver steps
+(six clock cycles) that meet the assertions. At delay 16 a bounded run of 40
+steps from reset and a cover of a butterfly on a clean held sample show that
+the output check is reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Result
+     - Time
+   * - delay 64, depth 12
+     - base case and induction pass
+     - 247 s
+   * - delay 32, depth 12
+     - base case and induction pass
+     - 75 s
+   * - delay 16, depth 12
+     - base case and induction pass
+     - 19 s
+   * - delay 16, bounded, 40 steps
+     - passes
+     - 43 s
+   * - delay 16, cover
+     - reached in step 35
+     - 6 s
+
+The figures come from one run of ``make delay_ways_proof`` on the release
+1.3 stage, with up to four solver processes (248 s in all). ``make
+delay_ways_proof_case`` runs the same proof on a copy of the stage with the
+phase inputs of the low select pair swapped. Its induction fails, which is
+no counterexample, and its bounded run fails at step 35 on the output
+assertion. The target passes only on that bounded failure (19 s).
+
+The unit bench ``tdoa_sdf_stage_tb`` drives the release 1.2 stage and the
+release 1.3 stage with four ways and with the single line side by side at
+delays 64, 32 and 16, with random samples (full scale at both ends in one
+sample of four). It alternates stretches of the stream's halves, taken from
+a position counter as the FFT does, with stretches of random halves and
+rotations. Clock stops of 1 to 20 cycles stand for the lane's unit gate,
+resets last 1 to 40 cycles, and test stretches of 1 to 60 cycles raise
+``test_enable``. It checks in every cycle:
+
+* The outputs of both release 1.3 stages against release 1.2 whenever they
+  come from a clean sample, as in the proof, where a test stretch also
+  spoils every sample of the ways.
+* The phase is one-hot from the first reset on.
+* Each way's gated clock pulses in the cycles of its phase bit, and in every
+  cycle of a test stretch.
+
+A run fails when it compares fewer than half of its cycles at any delay, or
+misses a clock stop, a test stretch, a random stretch or a reset in any of
+the four phases. ``tests/unit_benches.sh`` runs seeds 1, 2 and 3 of 60,000
+cycles each, 0.2 s a run after an 8 s build. Seeds 2 and 3 start from
+random register values (Verilator's ``+verilator+rand+reset+2``). All
+three pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Cycles compared at 64, 32, 16
+     - Stopped cycles
+     - Resets by phase
+   * - 1
+     - 46,871, 51,724, 54,385
+     - 2,027
+     - 26, 27, 26, 32
+   * - 2
+     - 46,207, 51,217, 53,966
+     - 1,794
+     - 30, 29, 24, 28
+   * - 3
+     - 48,684, 53,173, 55,425
+     - 2,158
+     - 19, 21, 31, 21
+
+With the select swap of the proof's case in the stage, seed 1 fails, first
+in cycle 21 at delay 16 and in cycle 37 at delay 32, with 76,529
+mismatches in the run.
+
+We wrote 12 mutants of the four-way part of the stage
+(``tests/mutants/ways_*.patch``). ``make delay_ways_mutants`` runs each
+against the stage bench and, where that bench misses, the lane bench, and
+fails unless exactly the two mutants below that are proved equal survive
+(95 s). The lane column comes from a run with ``--both``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 26 20
+
+   * - Mutant
+     - Stage bench
+     - Lane bench
+     - Proof
+   * - ``01`` phase reset to way 1
+     - passes
+     - passes
+     - equal, 259 s
+   * - ``02`` phase reset to zero
+     - caught, phase not one-hot
+     - passes
+     -
+   * - ``03`` phase rotated downwards
+     - passes
+     - passes
+     - equal, 309 s
+   * - ``04`` phase rotated by two ways
+     - caught, outputs
+     - caught
+     -
+   * - ``05`` phase without reset
+     - caught from a random start, phase not one-hot
+     - passes
+     -
+   * - ``06`` gate enabled by the next phase bit
+     - caught, way clocks
+     - caught
+     -
+   * - ``07`` gate test enable tied low
+     - caught, way clocks in a test stretch
+     - passes
+     -
+   * - ``08`` gate test enable tied high
+     - caught, way clocks
+     - caught
+     -
+   * - ``09`` way one flop longer
+     - caught, outputs
+     - caught
+     -
+   * - ``10`` way tail not inverted
+     - caught, outputs
+     - caught
+     -
+   * - ``11`` high select pair swapped
+     - caught, outputs
+     - caught
+     -
+   * - ``12`` select output inverted
+     - caught, outputs
+     - caught
+     -
+
+Mutants 01 and 03 are equivalent. The stage is a pure delay for any start
+way and for any order that writes each way once in four cycles, because the
+read always takes the tail of the way written in the same cycle. ``make
+delay_ways_mutant_proofs`` proves both with the same proof, whose relation
+takes the ways' ages from the phase history rather than from a fixed order.
+The lane bench misses mutants 02 and 05 because the rotation makes a
+cleared phase one-hot on the next edge, and the lane holds no live sample
+in the cycles after a reset. Mutant 07 shows only while ``test_enable`` is
+high, where the lane bench never goes. Scan shift would then clock each way
+once in four cycles, so the stage bench checks the way clocks in its test
+stretches.
+
+Mutant 05 leaves the phase to the rotation, which refills way 0 whenever
+the lower three bits are clear. From a zero start the phase is one-hot after
+the first edge, and a reset then leaves it in its own order, which is a
+pure delay as well. From a random start it is not one-hot in the first
+cycles after the reset, which seeds 2 and 3 catch.
+
+The task ``recover16`` of the same proof starts the four-way stage from any
+register state, with ``rst`` held low, and proves by induction that the
+phase is one-hot from the third edge on. ``make delay_ways_recovery_case``
+runs it on a copy of the stage with the plain rotation of the first 1.3
+RTL, which never leaves an empty phase, and passes only on the
+counterexample that the proof then gives at the third edge (2 s).
+
+The stage bench compares data only with ``test_enable`` low. Scan shift
+through the ways is left to the scan shift simulation of the netlist, and
+the synthesized and placed netlists to the equivalence proofs above.
+
 Mutants
 =======
 

@@ -34,7 +34,7 @@ mutant_induction:
 	tests/mutants/prove_engine.sh case_engine_slot5 tests/mutants/case_engine_slot5.patch fail $(MUTANT_INDUCTION_DIR)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model_tests unit_tests function latency_runs latency_runs_case place check_floorplan check_floorplan_case check_targets check_targets_case check_targets_util_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early early_eco early_fast early_fast_eco drc_draw_map_case
+CI_STEPS = model_tests unit_tests delay_ways_proof delay_ways_proof_case delay_ways_recovery_case delay_ways_mutants function latency_runs latency_runs_case place check_floorplan check_floorplan_case check_targets check_targets_case check_targets_util_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early early_eco early_fast early_fast_eco drc_draw_map_case
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
@@ -63,3 +63,31 @@ signoff: gds
 	signoff run signoff/tdoa_fast_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	scripts/run_steps.sh $(ECO_STEPS) || status=1; \
 	exit $$status
+
+# DELAY WAYS OF FFT STAGES 3 TO 5
+# The gated ways of release 1.3 are proved equal to release 1.2's single line at delays 64, 32 and
+# 16, and the phase is proved one-hot again within three edges from any state. The case swaps two
+# select inputs and must end in a counterexample, not in an undecided proof.
+DELAY_WAYS_DIR ?= build/ways_verif
+.PHONY: delay_ways_proof delay_ways_proof_case delay_ways_mutants
+delay_ways_proof:
+	tests/proofs/delay_ways_proof.sh stage none pass $(DELAY_WAYS_DIR)/proof
+
+delay_ways_proof_case:
+	tests/proofs/delay_ways_proof.sh select_swapped tests/proofs/case_select_swapped.patch fail $(DELAY_WAYS_DIR)/proof
+
+# The phase must be one-hot again from any state without a reset. A plain rotation never recovers
+# from an empty phase and must fail that proof.
+.PHONY: delay_ways_recovery_case
+delay_ways_recovery_case:
+	tests/proofs/delay_ways_proof.sh plain_rotation tests/proofs/case_plain_rotation.patch no_recovery $(DELAY_WAYS_DIR)/proof
+
+# Mutants of the gated ways against the stage bench, and the lane bench where the stage bench
+# misses. The two mutants that both benches miss are proved equal to the stage by the proof above.
+delay_ways_mutants:
+	tests/proofs/delay_ways_mutants.sh $(DELAY_WAYS_DIR)/mutants
+
+.PHONY: delay_ways_mutant_proofs
+delay_ways_mutant_proofs:
+	tests/proofs/delay_ways_proof.sh ways_01_reset_way1 tests/mutants/ways_01_reset_way1.patch pass $(DELAY_WAYS_DIR)/mutant_proofs
+	tests/proofs/delay_ways_proof.sh ways_03_rotate_down tests/mutants/ways_03_rotate_down.patch pass $(DELAY_WAYS_DIR)/mutant_proofs

@@ -48,6 +48,13 @@ run_bench lane tdoa_lane_tb \
     "rtl/tdoa_pkg.sv sim/models/fakeregfile_128x64.sv sim/models/fakeregfile_64x64.sv rtl/tdoa_clock_gate.sv sim/models/ICGx1_ASAP7_75t_R.sv rtl/tdoa_regfile_128x64.sv rtl/tdoa_regfile_64x64.sv rtl/tdoa_twiddle_rom.sv rtl/tdoa_butterfly.sv rtl/tdoa_sdf_stage.sv rtl/tdoa_sdf_memory_stage.sv sim/models/AOI22x1_ASAP7_75t_R.sv sim/models/NAND2x1_ASAP7_75t_R.sv rtl/tdoa_w8.sv rtl/tdoa_twiddle.sv rtl/tdoa_cross_power.sv rtl/tdoa_ifft.sv rtl/tdoa_magnitude.sv rtl/tdoa_peak_search.sv rtl/tdoa_lane.sv tb/unit/tdoa_lane_tb.sv" \
     ""
 
+# DELAY-FEEDBACK STAGE
+# Release 1.3's gated ways and single line side by side with release 1.2's stage, at delays 64, 32
+# and 16 in every run. Seeds 2 and 3 start from random register values.
+run_bench sdf_stage tdoa_sdf_stage_tb \
+    "rtl/tdoa_butterfly.sv rtl/tdoa_clock_gate.sv sim/models/ICGx1_ASAP7_75t_R.sv sim/models/AOI22x1_ASAP7_75t_R.sv sim/models/NAND2x1_ASAP7_75t_R.sv rtl/tdoa_sdf_stage.sv tests/proofs/tdoa_sdf_stage_1_2.sv tb/unit/tdoa_sdf_stage_tb.sv" \
+    "+seed=1" "+seed=2 +verilator+rand+reset+2 +verilator+seed+2" "+seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+
 # SOLVER
 run_bench solver tdoa_solver_tb \
     "rtl/tdoa_pkg.sv rtl/tdoa_solver_multiplier.sv rtl/tdoa_solver_divider.sv rtl/tdoa_solver_engine.sv rtl/tdoa_solver.sv rtl/tdoa_sram_64x28.sv sim/models/fakeram7_64x28.sv tb/unit/tdoa_solver_tb.sv" \
