@@ -9,9 +9,12 @@ ECO_RESULT = $(ECO)/$(DESIGN_NAME)_eco
 
 # Repair targets: hold slack and setup slack to keep in hand (ps), a slew margin in percent of the
 # limit, and the cap on edited cells in percent of the base's cells.
-ECO_HOLD_MARGIN ?= 2
+# The ECO revision is the one that the top integrates, and hold inside a block read 4 to 6 ps worse in
+# flat timing at a top than alone, so 6 ps are kept beyond the revision's own uncertainty. The slew
+# margin is the base flow's own, 20% of the revision's limit.
+ECO_HOLD_MARGIN ?= 6
 ECO_SETUP_MARGIN ?= 10
-ECO_SLEW_MARGIN ?= 2
+ECO_SLEW_MARGIN ?= 20
 ECO_EDIT_LIMIT ?= 2
 
 export ECO ECO_SDC ECO_BASE_DB ECO_PARASITICS ECO_RESULT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_EDIT_LIMIT

@@ -178,6 +178,11 @@ note "frozen: [llength $frozen_insts] cells (macros, flops, clock tree, $port_co
 
 # REPAIR
 remove_fillers
+# No cell of the base may move, and a larger size needs room that the locked neighbours hold, so the
+# repairs may only add buffers. Resized cells of a first run were moved by the legalization.
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} { $inst setDoNotTouch 1 }
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 # By default the hold repair also pads endpoints that already meet the margin, and moves cells for
 # shorter wires. Both would spend the budget on cells that need no change.
