@@ -29,7 +29,7 @@ STAGE_LINES = ["flops, FFT stages 3 to 5", "way gates, FFT stages 3 to 5", "read
 CLOCK_BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
-def group_of(name, master, way_clock_buffers):
+def group_of(name, master, way_clock_buffers=frozenset()):
     for label, pattern in MACRO_GROUPS:
         if pattern.search(master):
             return label, True
