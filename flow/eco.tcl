@@ -179,9 +179,13 @@ note "frozen: [llength $frozen_insts] cells (macros, flops, clock tree, $port_co
 # REPAIR
 remove_fillers
 # No cell of the base may move, and a larger size needs room that the locked neighbours hold, so the
-# repairs may only add buffers. Resized cells of a first run were moved by the legalization.
+# repairs may only add buffers. Resized cells of a first run were moved by the legalization. The
+# cells are free again after the repairs.
+set held_insts {}
 foreach inst [$block getInsts] {
-    if {![$inst isDoNotTouch]} { $inst setDoNotTouch 1 }
+    if {[$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 # By default the hold repair also pads endpoints that already meet the margin, and moves cells for
@@ -189,6 +193,7 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_missed_only -skip_cell_moves -max_buffer_percent $::env(ECO_EDIT_LIMIT)
 short_of_hold "after repair" $::env(ECO_HOLD_MARGIN)
+foreach inst $held_insts { $inst setDoNotTouch 0 }
 
 # EDITS
 # A cell that keeps its function and drive but changes its threshold voltage is a swap, any other
