@@ -380,3 +380,69 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the sign-off's windows
      - 12,657
+   * - ``transition-1.2`` tag 1.2 rebuilt with the last repair at a 20%
+       slew margin (`transition-1.2 <transition-1.2.rst>`_)
+     - ``1.2`` with ``35a773e``'s change
+     - GDS, sign-off timing and electrical: PASS
+     - +96.5 at 0.9042 ns
+     - 0
+     - +9.5
+     - 0
+     - not run
+     - 12,639
+   * - ``t13a`` four gated delay ways (`power-2 <power-2.rst>`_)
+     - ``c254162``
+     - GDS, sign-off at 0.9042 ns: PASS but record; power 76.52 / 81.77 mW
+     - +96.0 at 0.9042 ns (flow -43.1)
+     - 0
+     - +10.6 (flow -10.9)
+     - 0
+     - 0 in the sign-off's windows
+     - 12,738
+   * - ``t13b`` nested gates stitched as one stretch (`power-2 <power-2.rst>`_)
+     - ``8b13fa0``
+     - GDS, sign-off at 0.8138 ns: timing PASS; power 81.91 mW
+     - +4.3 (flow -46.1)
+     - 0
+     - +10.8 (flow -8.8)
+     - 0
+     - not run
+     - 12,654
+   * - ``t13c`` way gates SLVT ``ICGx2`` (`power-2 <power-2.rst>`_)
+     - ``8b13fa0`` and a trial edit
+     - GDS
+     - flow -40.5
+     - not timed
+     - flow -7.9
+     - 0
+     - not run
+     - 12,682
+   * - ``t13d`` unit and way gates SLVT ``ICGx2`` (`power-2 <power-2.rst>`_)
+     - ``99878ce``
+     - GDS, sign-off power 81.48 mW
+     - flow -39.9
+     - not timed
+     - flow -8.0
+     - 0
+     - not run
+     - 12,644
+   * - ``signoff-6`` release 1.3, both revisions at both grades
+       (`signoff-6 <signoff-6.rst>`_)
+     - ``35a773e``, ECO ``4d7cd52``
+     - four levels: SIGNOFF PASS, recorded
+     - +95.8 at 0.9042 ns, +5.4 (flow -37.3)
+     - 0
+     - +12.4 (base), +6.3 (ECO, 10 ps)
+     - 0
+     - 0 in the sign-off's windows
+     - 12,676
+   * - ``model-vs-flat-1.2`` hand-off models of 1.2 against flat timing
+       (`model-vs-flat-1.2 <model-vs-flat-1.2.rst>`_)
+     - ``c996005``
+     - 1.2 models: FAIL (8.8 ps); models on the sign-off extraction: PASS (0.3 ps)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
