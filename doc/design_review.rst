@@ -373,3 +373,90 @@ changes exact and the macro gate enables at +460 ps or more.
      - The figures and the macro name are corrected, and the tap rule and
        its report are described as built.
      - ``cts_macro_clock.rpt``; *Speed grades*
+
+Delay-way review
+================
+
+The plan of release 1.3 (*Balclutha-TDOA block specification*, *Delay lines
+of FFT stages 3 to 5*, as first written) was reviewed by a reviewer who had
+no part in it and was given the requirements and the plan. The review ran
+while the first RTL and the first layout trials of the plan existed, so its
+cases were worked on the plan, that RTL and the trial layouts t13a and
+t13b. It found the stage a pure delay in every case it worked (lane clock
+stopped, lane reset, jumps of the stream address, reset release, scan
+capture), the gate enables a full cycle ahead of their edges, and the
+power of the trial within the goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DW-1
+     - The way registers sit behind two gates in series, and the tree
+       builder delayed every other branch to match them: path depth 9 to
+       10-11, mean register arrival at SS 321.0 to 359.6 ps. The port
+       budgets count from that arrival, and the flow read ``in_cfg`` to
+       ``in_ready`` 4.3 ps worse at 0.8138 ns.
+     - medium
+     - The clock tree step swaps the unit and way gates to ``ICGx2`` SLVT
+       before it builds the tree (mean arrival 321.5 ps in trial t13d).
+     - ``cts_macro_clock.rpt``; sign-off ``slack`` of ``tdoa_fast``;
+       run record power-2
+   * - DW-2
+     - Stitched by location, the chains hop between the ways' branches,
+       which differ by about 25 ps at FF. Hold repair put 809 buffers on
+       scan inputs of way flops (3,553 in all against 2,756 in 1.2), none
+       where the plan expected them.
+     - medium
+     - The stitch runs the flops of each nested gate as one stretch of its
+       chain (2,596 hold buffers in trial t13b). The plan says where the
+       hold buffers go.
+     - own check of the targets (hold buffers); ``scan_sim``; sign-off
+       ``slack`` in shift mode
+   * - DW-3
+     - The select adds more than the planned 25 ps: the phase bit drives 24
+       select pins and its gate, and the stage paths kept +56.6 to +95.0 ps
+       at SS at 0.8138 ns, where the plan said more than 150 ps in 1.2.
+     - low
+     - The plan gives the measured slack. The paths keep their margin, so
+       the phase is not duplicated.
+     - sign-off ``slack`` of ``tdoa_fast``
+   * - DW-4
+     - A phase left at ``0000`` by scan capture or an upset never
+       recovers without a reset, and every first-half output of the stage
+       is then zero. ``0011`` writes two ways a cycle for ever.
+     - low
+     - The rotation sets way 0 only when ways 0 to 2 are clear, so any
+       phase is one-hot within three edges.
+     - ``make delay_ways_proof`` (``recover16``),
+       ``delay_ways_recovery_case``
+   * - DW-5
+     - The sign-off's mutants run only the top-level testbench, which sees
+       the stage through result packets, and the select cells cannot be
+       mutated there.
+     - low
+     - Mutants of the four-way stage are written and run against a
+       stage bench and the lane bench; the two that survive both are
+       proved equal.
+     - ``make delay_ways_mutants``, ``delay_ways_mutant_proofs``; sign-off
+       ``mutants``
+   * - DW-6
+     - The proof is narrower than the plan said: a reset restarts the
+       phase, so the pair of states is matched only while the reset is
+       low, and the proof compares outputs from samples written after it.
+     - low
+     - The plan states the proof's scope and why samples held across a
+       reset are never used (the lane's reset ends its live frames).
+     - ``make delay_ways_proof``; ``reset_core``, ``reset_start``
+   * - DW-7
+     - The plan's cost left out what the layout adds: clock buffers of the
+       new trees and hold buffers of the scan links, with the fill after
+       the scan swap at 50.8% against 51.0%.
+     - low
+     - The plan gives the layout's figures of the release layout.
+     - own check of the targets; *Release 1.3 layout* in the plan

@@ -12,8 +12,8 @@ Revisions
 
 The block comes in two revisions of one design, with the same RTL, ports,
 outline, pins, macros, clock tree and scan chains, and each revision in two
-speed grades on one GDS. These notes describe release 1.2. What changed
-from releases 1.1 and 1.0 is listed at the end.
+speed grades on one GDS. These notes describe release 1.3. What changed
+from releases 1.2, 1.1 and 1.0 is listed at the end.
 
 .. list-table::
    :header-rows: 1
@@ -22,12 +22,12 @@ from releases 1.1 and 1.0 is listed at the end.
      - Layout
      - Limits
    * - ``tdoa`` (base)
-     - the 1.2 base layout, signed off as ``tdoa`` (1,105.92 MHz) and
-       ``tdoa_fast`` (1,228.8 MHz) in signoff-5
+     - the 1.3 base layout, signed off as ``tdoa`` (1,105.92 MHz) and
+       ``tdoa_fast`` (1,228.8 MHz) in signoff-6
      - hold uncertainty 5 ps, data transition 150 ps
    * - ``tdoa_eco`` (ECO)
-     - the 1.2 base after the hold and transition ECO, signed off as
-       ``tdoa_eco`` and ``tdoa_fast_eco`` in signoff-5
+     - the 1.3 base after the hold and transition ECO, signed off as
+       ``tdoa_eco`` and ``tdoa_fast_eco`` in signoff-6
      - hold uncertainty 10 ps, data transition 110 ps
 
 Take ``tdoa_eco``. It is the default revision, because it meets the
@@ -43,16 +43,15 @@ footprint.
      - ``tdoa_eco``
    * - cells touched
      - none, the frozen start
-     - 18 of 77,762 (17 ``BUFx2`` added, one cell swapped in threshold
-       voltage)
+     - 201 of 77,974 (200 ``BUFx2`` and one ``BUFx3`` added)
    * - hold at FF, worst
-     - +9.1 ps with 5 ps uncertainty
-     - +4.1 ps with 10 ps uncertainty
+     - +12.4 ps with 5 ps uncertainty
+     - +6.3 ps with 10 ps uncertainty
    * - data transition at SS, worst
-     - 146.5 ps
-     - 107.8 ps
+     - 107.5 ps
+     - 98.9 ps
    * - setup at SS, worst
-     - +96.3 ps at 1,105.92 MHz, +5.9 ps at 1,228.8 MHz
+     - +95.8 ps at 1,105.92 MHz, +5.4 ps at 1,228.8 MHz
      - the same
    * - ports, pins, outline, clock tree, scan chains, power grid
      - as built
@@ -109,11 +108,12 @@ hold of the ``in_*`` inputs and of ``res_ready``, ``core_clk`` to
 ``in_ready``, ``in_cfg`` and ``in_last`` to ``in_ready``, and ``l2_clk``
 to ``res_*``, each max and min. This was checked at a 20 ps input
 transition and a 4 fF load, at SS, TT and FF, for both revisions and both
-grades (model-vs-flat-1.2), where the largest difference was 0.3 ps. The
-models in the 1.2 hand-off folders were written on the hand-off's own
-extraction instead, and read input hold up to 7.6 ps optimistic and input
-setup up to 8.8 ps pessimistic at SS, so they must be written again by
-``make handoff`` before this tolerance applies. The macros have a typical view only, derated by 10%, so macro timing in the
+grades (model-vs-flat-1.2), where the largest difference was 0.3 ps, and
+``make handoff`` repeats the comparison on every release
+(``model_compare.rpt`` in each hand-off folder). The models of release 1.2
+were written on the router's own extraction, and read input hold up to
+7.6 ps optimistic and input setup up to 8.8 ps pessimistic at SS. The
+macros have a typical view only, derated by 10%, so macro timing in the
 slow and fast models, power and drop are estimates.
 
 The port budgets count from the clock's mean arrival at the block's
@@ -129,16 +129,16 @@ propagated clocks, so they read without the sign-off helper.
      - TT
      - FF
    * - ``core_clk``
-     - 280.3 ps
-     - 216.1 ps
-     - 182.2 ps
+     - 285.9 ps
+     - 222.7 ps
+     - 189.3 ps
    * - ``l2_clk``
-     - 155.0 ps
-     - 121.1 ps
-     - 103.8 ps
+     - 155.7 ps
+     - 121.4 ps
+     - 103.4 ps
 
 The ECO adds no clock cells, so both revisions have these arrivals, and
-both grades share them, because they are one layout (signoff-5). Each
+both grades share them, because they are one layout (signoff-6). Each
 hand-off folder has the functional SDC of each grade: ``REV_func.sdc`` at
 1,105.92 MHz and ``REV_func_fast.sdc`` at 1,228.8 MHz. The netlist and the SPEF use the same net names.
 The SPEF files are copies of the sign-off's extraction, so ``make handoff``
@@ -167,7 +167,7 @@ paths are combinational inside the block and use the rest of the
 ``core_clk`` period, 159 ps at 1,105.92 MHz and 69 ps at 1,228.8 MHz after
 the 25 ps uncertainty, so the driving register and the receiving register
 must meet those budgets exactly. Inside the block they pass a port gate of
-two cells between the port buffers (62.9 ps at SS). Every port expects a ``BUFx4_ASAP7_75t_R``
+two cells between the port buffers (63.5 ps at SS in signoff-6). Every port expects a ``BUFx4_ASAP7_75t_R``
 driver and a 4 fF load. The scan ports have a fifth of the 10 ns shift
 period on each side.
 
@@ -180,24 +180,25 @@ period on each side.
      - ``tdoa_eco``
      - ``tdoa_fast_eco``
    * - ``in_*``
-     - +96.3 ps / +20.5 ps
-     - +5.9 ps / +20.5 ps
-     - +96.3 ps / +15.5 ps
-     - +5.9 ps / +15.5 ps
+     - +95.8 ps / +21.1 ps
+     - +5.4 ps / +21.1 ps
+     - +95.8 ps / +16.1 ps
+     - +5.4 ps / +16.1 ps
    * - ``res_*``
-     - +299.1 ps / +39.0 ps
-     - +299.1 ps / +39.0 ps
-     - +299.1 ps / +34.0 ps
-     - +299.1 ps / +34.0 ps
+     - +372.8 ps / +27.1 ps
+     - +372.8 ps / +27.1 ps
+     - +372.8 ps / +22.1 ps
+     - +372.8 ps / +22.1 ps
 
 The tightest ``in_*`` setup is ``in_cfg`` to ``in_ready``, through the
 block. Hold of the ECO revision is with its 10 ps of uncertainty.
 
 Hold inside the block was timed with the SDC's driving cell on the clock
 ports. A top that drives ``core_clk`` or ``l2_clk`` with another slew
-changes the delays of the block's tree, and +4.1 ps at FF on the ECO
-revision leaves little room for that. We have not timed the block inside a
-top. Time it flat at the top at FF (``REV.v`` with ``REV_ff.spef``) rather
+changes the delays of the block's tree. The ECO revision keeps +6.3 ps at
+FF beyond its 10 ps of uncertainty, because hold inside a block has read 4
+to 6 ps worse in flat timing at a top than alone. We have not timed the
+block inside a top. Time it flat at the top at FF (``REV.v`` with ``REV_ff.spef``) rather
 than by its timing model alone.
 
 Scan
@@ -207,7 +208,8 @@ Sixteen chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are
 clocked by ``core_clk`` and chain 15 by ``l2_clk``. The chains invert,
 because the scan flop has only an inverted output. Shift at 100 MHz with
 ``scan_en`` high, which also opens every clock gate, the 24 macro gates
-included, so every macro is clocked in every shift cycle. Synchronizer and
+and the 24 gates of the FFT delay ways included, so every macro and every
+flop is clocked in every shift cycle. Synchronizer and
 reset-synchronizer flops are not on a chain.
 
 Power
@@ -223,16 +225,22 @@ taken as ideal at the M8 pins, both revisions give:
    :header-rows: 1
 
    * - Figure (TT)
+     - 1.3, 1,105.92 MHz
+     - 1.3, 1,228.8 MHz
      - 1.2, 1,105.92 MHz
      - 1.2, 1,228.8 MHz
      - Release 1.1
      - Release 1.0
    * - power, ``workload`` run
+     - 76.6 mW
+     - 81.8 mW
      - 85.3 mW
      - 91.5 mW
      - 83.5 mW
      - 139.0 mW
    * - power, idle after reset
+     - 34.0 mW
+     - 34.5 mW
      - 34.0 mW
      - 34.6 mW
      - 34.0 mW
@@ -241,24 +249,49 @@ taken as ideal at the M8 pins, both revisions give:
      - 0.98% / 1.01%
      - 1.05% / 1.08%
      - 0.98% / 1.01%
+     - 1.05% / 1.08%
+     - 0.98% / 1.01%
      - 1.58% / 1.63%
 
-The workload figures are the sign-off's (signoff-5 for 1.2, signoff-4,
-signoff-eco-2 and signoff-3 before). Both revisions of 1.2 give the same
-figures to 0.01 mW. The goal of 90 mW applies to the 1,105.92 MHz grade;
-the faster grade's figure is 1.5 mW over it, and the flip-flop delay lines
-of FFT stages 3 to 5 (11.2 mW at 1,228.8 MHz) are the lever if it must
-come down. The idle figure comes from ``make idle_power``: the final
+The workload figures are the sign-off's (signoff-6 for 1.3, signoff-5 for
+1.2, signoff-4, signoff-eco-2 and signoff-3 before). Both revisions of a
+release give the same figures to 0.02 mW. The goal of 90 mW applies to
+both grades, since the binned part has one power envelope. The idle figure comes from ``make idle_power``: the final
 netlist runs 2,000 ``core_clk`` cycles after a 32-cycle reset with both
 clocks at their functional frequencies, no traffic, ``res_ready`` high and
 ``scan_en`` low, and the activity is priced with the same Liberty views,
 macro figures and TT parasitics as the sign-off's power check (sign-off run
-``base11c`` for 1.1, ``base3`` for 1.0, ``tdoa`` of signoff-5 for 1.2 at
-both periods). 26.2 mW of each figure are the
+``base11c`` for 1.1, ``base3`` for 1.0, ``tdoa`` of signoff-5 for 1.2 and
+of signoff-6 for 1.3, at both periods). 26.2 mW of each figure are the
 specification's fixed per-macro figures, which the macros' views do not
 scale with activity. All are estimates, because the macros' power comes
 from their typical views. The SoC grid adds its own drop on top, so its
 budget must leave room for the block's.
+
+Changes from release 1.2
+========================
+
+* The flip-flop delay lines of FFT stages 3 to 5 are split into four ways
+  on clock gates of their own, each written once in four cycles. The
+  function at the ports and every cycle count are unchanged, and the
+  locked testbench passes unchanged. The ports, pin places, outline, macro
+  places and power grid are those of 1.2.
+* Workload power at TT is 76.6 mW at 1,105.92 MHz and 81.8 mW at
+  1,228.8 MHz (1.2: 85.3 and 91.5 mW). Idle power and the static drop are
+  as in 1.2.
+* The clock tree is rebuilt with 24 more gates. The unit gates are now
+  SLVT ``ICGx2``, the ``core_clk`` arrival is 285.9 ps at SS (1.2:
+  280.3 ps), the clock skew 49.6 ps (1.2: 25.7 ps) and the macro pins lie
+  -28.0 to +49.5 ps from the register mean (1.2: -2.1 to +39.0 ps).
+* The scan chains are stitched again, with the flops of each way gate in
+  one stretch. The chains, ports and shift mode are as before.
+* Setup at SS is +95.8 ps at 1,105.92 MHz and +5.4 ps at 1,228.8 MHz (1.2:
+  +96.3 and +5.9 ps). Hold at FF is +12.4 ps on the base and +6.3 ps with
+  10 ps on the ECO revision (1.2: +9.1 and +4.1 ps). The base's data
+  transition is 107.5 ps (1.2: 146.5 ps).
+* The ECO revision adds 201 buffers (1.2: 18 cells touched).
+* The timing models and SPEF files are written on the sign-off's own
+  extraction and checked against flat timing by ``make handoff``.
 
 Changes from release 1.1
 ========================

@@ -24,9 +24,11 @@ RTL freeze
 The RTL is frozen at commit ``f480913``. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 outline is fixed from the area of this RTL after the scan swap. The RTL of
-release 1.1 is frozen at ``4498717``, and that of release 1.2 at
-``b6dd1f2``, the last change below. Every change of 1.2 serves the faster
-grade of *Speed grades*.
+release 1.1 is frozen at ``4498717``, that of release 1.2 at
+``b6dd1f2`` and that of release 1.3 at ``4db6646``, the last change below.
+Every change of 1.2 serves the faster grade of *Speed grades*, and every
+change of 1.3 the power of that grade (*Delay lines of FFT stages 3 to
+5*).
 
 .. list-table:: Changes after freeze
    :header-rows: 1
@@ -61,6 +63,15 @@ grade of *Speed grades*.
        cycles
      - Short solve when no valid pair has the reference
        (``tdoa_solver_engine``)
+   * - ``ce3f626``
+     - Power of the 1,228.8 MHz grade, 91.5 mW against 90 mW (signoff-5)
+     - Delay lines of FFT stages 3 to 5 split into four gated ways with a
+       one-hot phase and a kit-cell read select (``tdoa_sdf_stage``,
+       ``tdoa_ifft``, ``tdoa_lane``)
+   * - ``4db6646``
+     - Delay-way review DW-4, a phase left empty never recovers
+     - The phase refills way 0 only when ways 0 to 2 are clear
+       (``tdoa_sdf_stage``)
 
 Units
 =====
@@ -747,7 +758,9 @@ hold buffers and timing repair add about 3 points of utilization (53.1% in
 the final layout). Release 1.2 keeps the outline for the faster grade. Its
 RTL, mapped at 0.8138 ns, fills 50.6% of the core after the scan swap, the
 port buffers and the repair at placement take it to 52.5%, and the final
-layout to 54.0% (run signoff-5). The check of the targets judges the 50%
+layout to 54.0% (run signoff-5). The gated delay ways of release 1.3
+take the fill after the scan swap to 50.8%, within the 51.0% allowed for
+that change, and the final layout stays at 54.0% (run signoff-6). The check of the targets judges the 50%
 target on the scan swap's own area report, as the outline was sized, and
 prints the placed figure beside it. The 16 banks lie in the south band in
 eight pairs by TRP, the two buffers of a TRP mirrored about a shared pin
@@ -808,7 +821,10 @@ to about 280 ps at SS. Clock transition is at most 60 ps. ``l2_clk`` enters
 near the north end of the west edge, the shortest way to the FIFO read side.
 There is one unit clock gate per lane, one for the solver and one for the
 ingress whitening datapath, and 24 macro clock gates below them, each with
-its test enable on ``scan_en``.
+its test enable on ``scan_en``. From release 1.3 each lane also has 12
+gates of the FFT delay ways below its unit gate, and the clock tree step
+swaps the unit and way gates to ``ICGx2`` SLVT before it builds the tree
+(*Delay lines of FFT stages 3 to 5*).
 
 Clock gating of the macros
 ==========================
@@ -908,7 +924,9 @@ Each of the three lines is split into four ways of ``D/4`` samples (16, 8
 and 4), each way a shift register on a clock gate of its own. A one-hot
 phase register of four flops in the stage, set to way 0 by the lane's reset
 and rotated on every edge of the lane's clock, selects the way of the
-cycle:
+cycle. The rotation sets way 0 only when ways 0 to 2 are clear, so a phase
+that holds no bit or several bits after scan capture or an upset is
+one-hot again within three edges. In each cycle:
 
 * the way whose phase bit is set takes the stage's feedback sample at the
   end of the cycle and shifts by one;
@@ -951,18 +969,31 @@ complement, so its inverted output is the sample.
 The read select is a one-hot AND-OR of the four way tails, per bit two
 ``AOI22x1`` and one ``NAND2x1`` instantiated from the kit
 (``g_bit[*].u_select*``), so that they keep their names for the power split
-by group. It adds two gates between the tail flop and the butterfly, about
-25 ps at SS, on paths that had more than 150 ps of slack in release 1.2.
+by group. It adds two gates between the tail flop and the butterfly. The
+latest input of the select is the phase bit, which drives 24 select pins
+and its gate. In trial t13a the paths of stages 3 to 5 into their output
+registers kept +56.6 to +95.0 ps at SS at 0.8138 ns and those into the
+ways +62.8 to +77.3 ps, against +97 to +206 ps for the same paths in
+release 1.2.
 
 Clock gates and timing
 ----------------------
 
-Each way's gate is an ``ICGx1`` in the same wrapper as the unit gates
+Each way's gate sits in the same wrapper as the unit gates
 (``tdoa_clock_gate``), enabled by its phase bit, which is a register on the
 lane's clock. The gate sees the enable a full cycle ahead of the edge that it
 passes. There are 12 gates a lane and 24 in all, each below its lane's
 unit gate. The clock tree step builds a tree below each of them like the
 trees below the unit gates.
+
+A way's registers sit behind two gates in series, and the tree builder
+delays every other branch to match them. With the kit's ``ICGx1`` RVT as
+instantiated (about 40 ps at SS), the mean register arrival at SS went
+from 321.0 ps in release 1.2 to 359.6 ps (trial t13b), and the port
+budgets, which count from that arrival, lost its derate. The clock tree
+step therefore swaps the unit gates and the way gates to ``ICGx2`` SLVT
+before it builds the tree, which brought the mean arrival back to
+321.5 ps (trial t13d).
 
 Every path stays single-cycle, and no multicycle path is declared. A way's
 flops hold their value for four cycles, but that relation is not used: the
@@ -971,16 +1002,22 @@ plain shift register. The paths that cross from the lane's clock into a way
 are the feedback into each way's first flop (from the stage's input
 register through the butterfly and the feedback select), and the paths out
 of a way go from its last flop through the read select into the butterfly
-and the stage's output register. The skew between the gated and the lane's
-own branches falls on these paths, so the hold repair pads the first flops
-of the ways where the gated branch is late.
+and the stage's output register. Within a lane the balance is close: the
+way registers of stage 3 arrived at 340 to 350 ps at SS against 338 ps for
+the stage's own registers in trial t13a, and no hold buffer landed on a
+functional input of a way.
 
 Scan and reset
 --------------
 
 Every way gate has ``scan_en`` as its test enable, so scan shift clocks
-every flop behind it in every cycle, and the chains are stitched by location
-as before. The phase registers are scan flops with a synchronous reset from
+every flop behind it in every cycle. Stitched by location as before, the
+chains hopped between the ways' branches, which differ by about 25 ps at
+FF, and hold repair put 809 buffers on the scan inputs of way flops (trial
+t13a, 3,553 hold buffers in all against 2,756 in release 1.2). The stitch
+now runs the flops of each nested gate as one stretch of its chain, placed
+at their mean position along the band, which left 369 changes of branch in
+the 16 chains and 2,596 hold buffers (trial t13b). The phase registers are scan flops with a synchronous reset from
 the lane's reset, which the lane's unit gate passes while it is asserted.
 The way flops have no reset, as in release 1.2. In capture the phase
 register may hold any pattern, which only changes which ways capture.
@@ -992,9 +1029,12 @@ Synthesis of this RTL at 0.8138 ns gives 63,688 cells and 16,818 um2
 against 63,108 cells and 16,758 um2 for the 1.2 RTL in the same run of the
 synthesis, so the change costs 580 cells and 60 um2: 432 select cells,
 24 gates, 24 phase flops and their inverters. That is 0.16% of the core,
-and takes the fill after the scan swap from 50.6% to about 50.8%, inside
-the 51.0% that the outline allows. The gates and selects are placed by the
-placer beside their ways in each lane's FFT region of the north band.
+and takes the fill after the scan swap from 50.6% to 50.8%, inside
+the 51.0% that the outline allows, with about 77 um2 left. The gates and
+selects are placed by the placer beside their ways in each lane's FFT
+region of the north band. The layout adds clock buffers for the 24 new
+trees and the hold buffers of the scan links above. The figures of the
+built layout are in *Release 1.3 layout* below.
 
 A way's flops see a clock edge and a new sample once in four cycles, so the
 lines' clock and data power fall to about a quarter. From the 1.2 figures
@@ -1014,9 +1054,57 @@ The new stage is proved equal to the 1.2 stage by a sequential proof:
 from any pair of states in which the ways hold the samples of the single
 line, each in the place that the phase gives it, the two stages give equal
 outputs in every cycle for any input, and the pair of states stays so
-matched. The unit bench of the lane and the locked testbench run at both
-grades. The synthesized and placed netlists are
+matched while the lane's reset is low. A reset restarts the phase at way
+0, so the samples held across it sit in another order than in the single
+line. Those samples are stale in both releases, because the lane's reset
+also ends its live frames, and the proof compares the outputs computed
+from samples written after the reset. The proof also shows that the
+phase is one-hot again within three edges from any state. The unit bench
+of the stage runs it beside the 1.2 stage, and the unit bench of the lane
+and the locked testbench run at both grades. The synthesized and placed netlists are
 proved equal to the 1.3 RTL as before.
+
+Release 1.3 layout
+------------------
+
+The recording run signoff-6 (commit ``35a773e``) gives, against signoff-5
+of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - cells after synthesis
+     - 63,086
+     - 63,602
+   * - fill after the scan swap
+     - 50.6%
+     - 50.8%
+   * - cells placed and routed, final utilization
+     - 77,762, 54.0%
+     - 77,974, 54.0%
+   * - clock buffers
+     - 671
+     - 680
+   * - hold buffers, share of cell area
+     - 2,756, 1.8%
+     - 2,214, 1.4%
+   * - mean ``core_clk`` register arrival at SS (tree step)
+     - 321.0 ps
+     - 325.6 ps
+   * - stages 3 to 5 with gates and selects, 1,105.92 / 1,228.8 MHz
+     - 10.11 / 11.23 mW
+     - 3.25 / 3.61 mW
+   * - workload power at TT, 1,105.92 / 1,228.8 MHz
+     - 85.28 / 91.49 mW
+     - 76.55 / 81.80 mW
+
+The stages come to 30% of their 1.2 figure, not a quarter, because their
+144 output registers and 24 phase flops still switch in every cycle. With
+the 184 clock buffers below the way gates the stages are 4.38 mW at
+1,228.8 MHz. The trials that led to this layout are in run record power-2.
 
 Power
 =====
@@ -1034,5 +1122,6 @@ Scan
 
 Flops are swapped to ``SDFH`` cells after the floorplan and stitched by
 location after global placement into 16 chains: 0 to 14 on ``core_clk``,
-15 on ``l2_clk``. ``SDFH`` has only QN, so chains invert. Synchronizer and
+15 on ``l2_clk``. From release 1.3 the flops behind each gate of the FFT
+delay ways run as one stretch of their chain. ``SDFH`` has only QN, so chains invert. Synchronizer and
 reset-synchronizer flops are not scanned.
