@@ -398,12 +398,12 @@ netlist with the RTL, and the placed netlist, with its scan cells and
 chains, with the RTL without ``scan_out``. Both hold ``scan_en`` at 0, start
 from reset, leave the registers free rather than pairing them, and compare
 at the outputs, the macro input pins and the inputs of sequential cells.
-The table gives the counts from the proofs' own reports of the release 1.2
-base (RTL ``b6dd1f2``, the layout of signoff-5), which equal those of the
-release 1.1 base (RTL ``4498717``, layout route-9). The 24 macro clock gates
-of release 1.1 add 72 sequential inputs to the counts of release 1.0 (1,933
-and 1,917). The proof of the ECO revision's routed netlist decides the same
-1,989 points as the placed one.
+The table gives the counts from the proofs' own reports of the release 1.3
+base (RTL ``4db6646``, the layout of signoff-6). The 24 gates of the FFT
+delay ways add 72 sequential inputs to the counts of releases 1.2 and 1.1
+(2,005 and 1,989), as the 24 macro clock gates of release 1.1 did to those
+of release 1.0 (1,933 and 1,917). The proof of the ECO revision's routed
+netlist decides the same 2,061 points as the placed one.
 
 .. list-table::
    :header-rows: 1
@@ -414,15 +414,15 @@ and 1,917). The proof of the ECO revision's routed netlist decides the same
      - Undecided
      - Result
    * - synthesized netlist against the RTL
-     - 2,005 (83 outputs, 1,838 macro pins, 84 sequential inputs)
-     - 2,005
+     - 2,077 (83 outputs, 1,838 macro pins, 156 sequential inputs)
+     - 2,077
      - 0
-     - equivalent, certificate accepted, 18 s
+     - equivalent, certificate accepted, 25 s
    * - placed netlist against the RTL
-     - 1,989 (67 outputs, 1,838 macro pins, 84 sequential inputs)
-     - 1,989
+     - 2,061 (67 outputs, 1,838 macro pins, 156 sequential inputs)
+     - 2,061
      - 0
-     - equivalent, certificate accepted, 18 s
+     - equivalent, certificate accepted, 25 s
 
 So every compare point of our proofs is decided. They do not count the same
 points as sign-off's rtl check, which pairs registers and proves 55,600 of
@@ -432,7 +432,8 @@ are the next states of 14 bits in each of the ``high_re``, ``high_im``,
 (``u_twiddle_512``, ``u_twiddle_64``) in both lanes, the products of the
 twiddle multiplication. In release 1.2 those registers hold the eight single
 products, and the rtl check leaves 227 of its 56,871 points to random runs,
-again in the products (``im_cosine_high`` and the like). Every twiddle input
+again in the products (``im_cosine_high`` and the like), and in release 1.3 221 of its
+56,943 points. Every twiddle input
 was run through the 1.2 unit against the 1.1 unit and the specification's
 formula with no mismatch (*Correlation lane*, *At the faster clock*). Our
 proofs say nothing of those registers one by one. A difference in them
