@@ -34,7 +34,7 @@ mutant_induction:
 	tests/mutants/prove_engine.sh case_engine_slot5 tests/mutants/case_engine_slot5.patch fail $(MUTANT_INDUCTION_DIR)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model_tests unit_tests delay_ways_proof delay_ways_proof_case delay_ways_recovery_case delay_ways_mutants function latency_runs latency_runs_case place check_floorplan check_floorplan_case check_targets check_targets_case check_targets_util_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early early_eco early_fast early_fast_eco drc_draw_map_case
+CI_STEPS = model_tests unit_tests delay_ways_proof_short delay_ways_proof_case delay_ways_recovery_case delay_ways_mutants function latency_runs latency_runs_case place check_floorplan check_floorplan_case check_targets check_targets_case check_targets_util_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early early_eco early_fast early_fast_eco drc_draw_map_case
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
@@ -56,7 +56,7 @@ ECO_STEPS = eco_touched eco_touched_case eco_targets eco_scan_sim eco_xprop_sim 
 .PHONY: signoff
 signoff: gds
 	signoff run signoff/tdoa.toml $(SIGNOFF_FLAGS); status=$$?; \
-	scripts/run_steps.sh check_targets scan_sim xprop_sim xprop_sim_netlist || status=1; \
+	scripts/run_steps.sh check_targets scan_sim xprop_sim xprop_sim_netlist delay_ways_proof || status=1; \
 	scripts/run_steps.sh eco || status=1; \
 	signoff run signoff/tdoa_fast.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tdoa_eco.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -72,6 +72,12 @@ DELAY_WAYS_DIR ?= build/ways_verif
 .PHONY: delay_ways_proof delay_ways_proof_case delay_ways_mutants
 delay_ways_proof:
 	tests/proofs/delay_ways_proof.sh stage none pass $(DELAY_WAYS_DIR)/proof
+
+# CI leaves out the delay of 64, which takes four of the proof's five minutes, and make signoff runs
+# the whole proof.
+.PHONY: delay_ways_proof_short
+delay_ways_proof_short:
+	tests/proofs/delay_ways_proof.sh stage none pass_short $(DELAY_WAYS_DIR)/proof_short
 
 delay_ways_proof_case:
 	tests/proofs/delay_ways_proof.sh select_swapped tests/proofs/case_select_swapped.patch fail $(DELAY_WAYS_DIR)/proof

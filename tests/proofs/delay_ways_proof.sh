@@ -22,6 +22,8 @@ cp tests/proofs/delay_ways.sby tests/proofs/tdoa_formal_clock.v tests/proofs/tdo
 # the failing case counts only where the bounded run from a reset finds one.
 if [ "$expected" = pass ]; then
     tasks="delay64 delay32 delay16 reach16 cover16 recover16"
+elif [ "$expected" = pass_short ]; then
+    tasks="delay32 delay16 reach16 cover16 recover16"
 elif [ "$expected" = no_recovery ]; then
     tasks="recover16"
 else
@@ -37,7 +39,7 @@ done_line() {
     grep -q "\[delay_ways_$1\] DONE ($2, rc=$3)" "$work/proof.log"
 }
 
-if [ "$expected" = pass ]; then
+if [ "$expected" = pass ] || [ "$expected" = pass_short ]; then
     ok=1
     for task in $tasks; do
         done_line "$task" PASS 0 || ok=0
