@@ -448,7 +448,8 @@ on a clock gate of its own (*Balclutha-TDOA block specification*, section
 stage of release 1.2, which is kept renamed as ``tdoa_sdf_stage_1_2`` in
 ``tests/proofs``, so that no check reads the tag.
 
-``make delay_ways_proof`` proves the two stages equal in SymbiYosys (Yosys
+``make delay_ways_proof``, which ``make signoff`` runs with the base's own
+checks, proves the two stages equal in SymbiYosys (Yosys
 with read_slang, k-induction in Yices) at delays 64, 32 and 16. Both stages
 take the same inputs, with ``test_enable`` low and ``rst`` free. The select
 cells and the clock gate are read from their behavioural models in
@@ -508,7 +509,8 @@ the output check is reached.
      - reached in step 35
      - 6 s
 
-The figures come from one run of ``make delay_ways_proof`` on the release
+CI runs ``make delay_ways_proof_short``, the same proof without the delay
+of 64 (95 s), with the failing cases and the mutants below. The figures come from one run of ``make delay_ways_proof`` on the release
 1.3 stage, with up to four solver processes (248 s in all). ``make
 delay_ways_proof_case`` runs the same proof on a copy of the stage with the
 phase inputs of the low select pair swapped. Its induction fails, which is
