@@ -446,3 +446,23 @@ period (0.8138 ns) unless a row says otherwise.
      - not routed
      - not run
      - not measured
+   * - ``release-1.3`` make signoff --release and make handoff from a clone
+       of the tag (`release-1.3 <release-1.3.rst>`_)
+     - ``9b34997``
+     - four levels, sign-off --release: PASS; models within 0.5 ps
+     - +95.8 at 0.9042 ns, +5.4
+     - 0
+     - +12.4 (base), +6.3 (ECO, 10 ps)
+     - 0
+     - 0 in the sign-off's windows
+     - 12,676
+   * - ``drc-left-1.3`` own DRC of the 316 windows that the sign-off's
+       draws leave, both 1.3 GDS files (`drc-coverage-1.3 <drc-coverage-1.3.rst>`_)
+     - ``9b34997``
+     - PASS, 0 violations on both revisions
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in the 316 windows
+     - 12,676
