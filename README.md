@@ -21,7 +21,7 @@ workload at TT, against 91.5 and 85.3 mW in release 1.2 and a goal of
 1.2. The plan is in the [specification](doc/specification.rst), *Delay
 lines of FFT stages 3 to 5*, with its review (DW-1 to DW-7) in the
 [design review](doc/design_review.rst). The RTL of 1.3 is frozen at
-`4db6646`. Its one change splits each flip-flop delay line of FFT stages
+`4db6646`. Its change splits each flip-flop delay line of FFT stages
 3 to 5 (64, 32 and 16 samples) into four ways, each on a clock gate of
 its own and written once in four cycles, with a one-hot phase and a read
 select of kit cells. The stage is the same pure delay as before: an
