@@ -61,8 +61,8 @@ They equal those of the recording run [signoff-6](runs/signoff-6.rst) on
 `35a773e`, whose routed DEF files are the same. The commits after
 `9b34997` change documents, the project's own rows in `signoff/pending`
 and the CI's share of the delay-way proof only: no input of the layout or
-of its views. CI (`.ci/run`) passed 26 of 26 steps on a fresh clone of
-`c37c9b9` with an empty HOME. The RTL of 1.3 is frozen at `4db6646`.
+of its views. CI (`.ci/run`) passed 26 of 26 steps on fresh clones of
+`c37c9b9` and of `af1105b` (1,162 s), with an empty HOME. The RTL of 1.3 is frozen at `4db6646`.
 
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
 |---|---|---|---|---|---|---|
