@@ -1125,3 +1125,162 @@ location after global placement into 16 chains: 0 to 14 on ``core_clk``,
 15 on ``l2_clk``. From release 1.3 the flops behind each gate of the FFT
 delay ways run as one stretch of their chain. ``SDFH`` has only QN, so chains invert. Synchronizer and
 reset-synchronizer flops are not scanned.
+
+Spare cells
+===========
+
+From release 1.4 the base holds clusters of spare cells, so that a late
+change after the base masks are made is done in metal and via layers only.
+The ECO revision of 1.4 is the first such change.
+
+Cluster contents
+----------------
+
+Every cluster holds the same twelve cells. The mix covers a buffer or an
+inverter pair inserted into a net, a load split, a two-input gate, a select
+made from an AND-OR or OR-AND gate with an inverter, a parity term, and one
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - Count
+     - Use
+   * - ``bufx2``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - hold delay, short load split
+   * - ``bufx4``
+     - ``BUFx4f_ASAP7_75t_R``
+     - 2
+     - transition repair, load split
+   * - ``invx2``, ``invx4``
+     - ``INVx2_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+     - 1 each
+     - inversion, inverter pair as a buffer
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 1 each
+     - gating, enables
+   * - ``ao22``, ``oa22``
+     - ``AO22x1_ASAP7_75t_R``, ``OA22x2_ASAP7_75t_R``
+     - 1 each
+     - two-way select with an inverter
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - parity, conditional inversion
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - one register bit
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds every input of the cluster low
+
+All are regular-VT cells for the lowest leakage. Every input of a spare,
+the flop's ``D``, ``SI`` and ``SE`` included, is on the cluster's tie net,
+and every output is left open, so a spare draws leakage only. A spare is
+free while all its inputs are on the tie net.
+
+The spare flop's ``CLK`` is connected to the clock port before the clock
+tree is built (``core_clk``, or ``l2_clk`` where most registers in reach are
+on that clock), so the tree balances it like any other register. A change
+that uses it moves only the ``D`` and ``QN`` wires and leaves the tree alone.
+The spare flops are not stitched into the scan chains, because a chain
+through a flop with a tied ``D`` only lengthens the chain. A change that
+uses one can stitch it into the nearest chain in metal (``SI`` from one
+chain flop's ``QN``, its ``QN`` to the next ``SI``). Until then the spare
+flops are not covered by the scan test.
+
+Names and queries
+-----------------
+
+Each cell is named ``spare_<cluster>_<type>_<k>`` (``spare_07_bufx4_1``) and
+the tie net ``spare_<cluster>_tie_0``. A script finds the spares by the
+pattern ``spare_*`` and a free spare by its inputs on a ``spare_*_tie_0``
+net. The spares are counted beside the cells after synthesis, never among
+them, and have a line of their own in the power split.
+
+Places
+------
+
+The clusters are placed after global placement and scan stitching, so the
+fill after the scan swap (at most 51.0%) does not include them. A cluster is
+first put where each of these units has most registers in reach: the FFT of
+each lane, the peak search of each lane, the solver, the ingress, the
+crossbar read path (``u_xbar``) and the result FIFO. The rest are placed in
+turn at the point of the core rows that reaches most cells not yet within
+16 um (Manhattan) of a cluster, until every cell is covered. The 4 um left
+to the 20 um goal covers the spread of a cluster's twelve cells after
+legalization and the moves of later stages. The clusters therefore follow
+the cell density: dense logic gets more of them and the empty strips at the
+west and east ends get none. The gate spares and the tie cells are marked
+dont_touch so that repair neither sizes nor removes them. The spare flops
+are left free, because the tree builder stops on a dont_touch register.
+
+A cell is served by a cluster when every spare of that cluster lies within
+20 um of it. A prototype on the global placement of release 1.3 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Prototype
+     - Goal
+   * - clusters
+     - 120
+     -
+   * - spare cells and tie cells
+     - 1,320 and 120
+     -
+   * - area
+     - 178.5 um2, 1.46% of 12,189 um2 placed
+     - at most 1.5% of the base's cells
+   * - distance to a full cluster, median / 99% / largest
+     - 10.0 / 17.3 / 19.9 um
+     - at most 20 um
+   * - clusters by unit
+     - FFT 18 and 18, peak 4 and 5, solver 13, ingress 14, crossbar read 5,
+       result FIFO 6, banks 27, other lane logic 9, other 1
+     - each named unit has one
+
+The leakage from the Liberty state averages is about 1.0 nW a cluster at TT
+and 13.5 nW at SS, about 0.12 and 1.6 uW in all. The 120 spare flops add
+their clock pins to the tree, a few tenths of a milliwatt at 1,228.8 MHz.
+The final figures are reported by ``make spare_report`` on the routed base
+and in the power split.
+
+Changes in metal
+----------------
+
+The ECO revision is made on the routed base by the stage ``flow/eco.tcl``.
+It reads the base's sign-off extraction, finds each net whose transition
+exceeds 80% of the revision's 110 ps limit and each endpoint with less
+than 6 ps of hold beyond the revision's 10 ps uncertainty, and for each
+takes the nearest free spare of the right type by distance. A transition is
+repaired by a ``bufx4`` spare that takes over the net's loads, the old
+driver keeping only the wire to the spare. A hold endpoint gets a ``bufx2``
+spare in front of its pin. The spare's inputs leave the tie net and its
+output joins the new net. Only the changed nets lose their wires, and the
+router rebuilds them. No cell is added, removed, moved, resized or swapped,
+and the fill stays, so the base layers of the GDS are unchanged.
+
+A spare cluster cannot serve every change:
+
+* A hold fix at an endpoint where many others also need one uses up the
+  local buffers, and the next cluster adds 20 um or more of wire.
+* A transition on a long net (a crossbar net of 200 um) is not cured by one
+  spare near the driver, because the spare's output then drives the whole
+  wire, and a spare in the middle of the wire is not on the route.
+* A new register inside a lane is possible with the spare flop, but its
+  logic needs gates from one or two clusters, and the path may not meet
+  0.8138 ns.
+* The router may move wires of neighbouring nets to make room for the new
+  connections. The stage reports every net whose wires changed.
+
+Which metal and via layers change is found by comparing the two GDS files
+layer by layer. Each changed layer is a mask of the change.
