@@ -1,5 +1,5 @@
 # CLOCKS
-set_clock_uncertainty -hold 10 [get_clocks {core_clk l2_clk}]
+set_clock_uncertainty -hold 10 [all_clocks]
 
 # TRANSITION
 # The clock-path limit of 60 ps stays as the common constraints set it.

@@ -34,6 +34,7 @@ proc read_constraints {} {
     set ::scan_enable_free 1
     read_sdc $::env(SDC_FUNC)
     read_sdc $::env(SDC_COMMON)
+    read_sdc [expr {[info exists ::env(SDC_FLOW)] ? $::env(SDC_FLOW) : "constraints/flow_ports.sdc"}]
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
