@@ -119,11 +119,19 @@ proc leaf_driver {net} {
 }
 
 # A macro clock pin loads its net with 25 fF, as much as half a leaf of registers. Each pin therefore
-# gets a leaf buffer of its own, placed in front of the pin. A copy of the register leaf buffer gave a
-# 90 ps edge at the macro, so the buffer is a large one. A gated pin has its clock gate between that
-# buffer and the pin, at x8 for a 35 ps edge into the pin. The x8 gate's clock input (5.9 fF) hung
-# directly on the parent net gave up to 80 ps there at SS, four times the load of a BUFx12, so the
-# buffer stays.
+# gets a leaf buffer of its own. A gated pin has its clock gate in front of the pin, at x8 for a 35 ps
+# edge into the pin. The x8 gate's clock input (5.9 fF) hung directly on the parent net gave up to
+# 80 ps there at SS, so a buffer stays between the gate and the tree.
+#
+# The buffer is placed on the tapped net, at the pin of that net nearest the macro, and drives the long
+# wire to the macro itself. The gated taps sit one or two levels above the register leaves, where the
+# tree builder pads the ungated branches with chains of BUFx4 to match the way gates of the FFT. In
+# release 1.3 the buffer stood at the macro, so each tap hung up to 66 um of wire on such a BUFx4 and
+# delayed the bank and lane registers below it by up to 30 ps at SS. A gated pin gets the smallest of
+# BUFx4, BUFx8 and BUFx12 that keeps the edges at its input and at the gate under the limit below. A
+# pin with a single tap (the ungated ones) gets a BUFx12, or a BUFx16f where its edge needs it, and
+# goes back in front of the pin where neither is fast enough (a copy of the register leaf buffer there
+# gave a 90 ps edge).
 #
 # The tap sets the macro's clock arrival. An ungated pin's buffer is fed from the same net as the
 # nearest register leaf buffer, so it is one stage from that net like the registers. A gated pin has
@@ -132,6 +140,26 @@ proc leaf_driver {net} {
 # macro about 30 ps behind its registers at SS, which cost hold buffers on the macro inputs and setup
 # on the macro reads.
 set macro_buffer [$db findMaster BUFx12_ASAP7_75t_SL]
+set tap_buffers [lmap name {BUFx4 BUFx8 BUFx12} { $db findMaster ${name}_ASAP7_75t_SL }]
+set tap_targets [dict create]
+
+proc place_on_tap {buffer net} {
+    lassign [dict get $::tap_targets [$buffer getName]] target_x target_y
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match clkbuf_macro_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set place [list $x $y]
+        }
+    }
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+}
+
 set macro_gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
 set step [expr {2 * [$block getDbUnitsPerMicron]}]
 set macro_clock_pins {}
@@ -173,7 +201,8 @@ foreach entry $macro_pins {
     }
     set tap [lindex $taps 0]
     set name [$macro getId]_[[$pin getMTerm] getName]
-    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
+    set master [expr {$inst eq $macro ? $macro_buffer : [lindex $tap_buffers 0]}]
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$name]
     set net [odb::dbNet_create $block clknet_macro_$name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $tap
@@ -182,12 +211,13 @@ foreach entry $macro_pins {
     set side [expr {[$macro getOrient] eq "R0" ? -1 : 1}]
     $buffer setLocation [expr {$pin_x + $side * $step}] $pin_y
     $buffer setPlacementStatus PLACED
+    dict set tap_targets [$buffer getName] [list [expr {$pin_x + $side * $step}] $pin_y]
     if {$inst ne $macro} {
         $inst swapMaster $macro_gate_master
         $inst setLocation [expr {$pin_x + $side * $step}] $pin_y
         $inst setPlacementStatus PLACED
-        $buffer setLocation [expr {$pin_x + $side * 3 * $step}] $pin_y
     }
+    place_on_tap $buffer $tap
     puts "[$macro getName]/[[$pin getMTerm] getName] on [$buffer getName], beside [$sibling getName]"
     lappend macro_clock_pins [list "[$macro getName]/[[$pin getMTerm] getName]" $buffer $taps]
 }
@@ -247,18 +277,44 @@ proc connect_tap {buffer tap} {
     if {[$input getNet] ne $tap} {
         $input disconnect
         $input connect $tap
+        place_on_tap $buffer $tap
     }
+}
+
+proc tap_slew {buffer} {
+    set slew [get_property [get_pins [$buffer getName]/A] slew_max]
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+        set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
+    }
+    return $slew
 }
 
 proc macro_offset {pin} { expr {[pin_arrival $pin slow] - $::register_mean} }
 
-# A tap high in the tree can lie far from its macro, and the edge at the buffer then breaks the 60 ps
-# clock limit (90 ps at SS in the first build). These estimates read that edge about 15% slower than
-# the sign-off's extraction, so a tap is taken only while its edge here stays under 55 ps.
+# A tap high in the tree can lie far from its macro, and the edge at the buffer or the gate then breaks
+# the 60 ps clock limit (90 ps at SS in the first build). These estimates read that edge about 15%
+# slower than the sign-off's extraction, so a tap is taken only while both edges here stay under 55 ps.
 set tap_slew_limit 55
 set register_mean [mean_clock_arrival core_clk slow]
 set report [open $reports/cts_macro_clock.rpt w]
 puts $report [format "mean core_clk register arrival at SS %.1f ps" $register_mean]
+foreach entry $macro_clock_pins {
+    lassign $entry pin buffer taps
+    if {[llength $taps] > 1} continue
+    foreach master {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {
+        $buffer swapMaster [$db findMaster $master]
+        estimate_parasitics -placement
+        set slew [tap_slew $buffer]
+        if {$slew <= $tap_slew_limit} break
+    }
+    if {$slew > $tap_slew_limit} {
+        $buffer swapMaster $macro_buffer
+        $buffer setLocation {*}[dict get $tap_targets [$buffer getName]]
+    }
+    puts $report [format "single tap %-56s %s, slew %.1f ps" $pin [[$buffer getMaster] getName] $slew]
+}
 set pending {}
 foreach entry $macro_clock_pins {
     if {[llength [lindex $entry 2]] > 1} { lappend pending $entry }
@@ -268,20 +324,29 @@ for {set pass 1} {$pass <= 3 && [llength $pending]} {incr pass} {
         lassign $entry pin buffer taps
         set tried {}
         set slews {}
+        set sizes {}
         foreach tap $taps {
             connect_tap $buffer $tap
-            estimate_parasitics -placement
+            foreach master $tap_buffers {
+                $buffer swapMaster $master
+                estimate_parasitics -placement
+                set slew [tap_slew $buffer]
+                if {$slew <= $tap_slew_limit} break
+            }
             lappend tried [macro_offset $pin]
-            lappend slews [get_property [get_pins [$buffer getName]/A] slew_max]
+            lappend slews $slew
+            lappend sizes $master
         }
         set best 0
         for {set level 1} {$level < [llength $taps]} {incr level} {
-            if {[lindex $slews $level] > $::tap_slew_limit} continue
+            if {[lindex $slews $level] > $tap_slew_limit} continue
             if {abs([lindex $tried $level]) < abs([lindex $tried $best])} { set best $level }
         }
         connect_tap $buffer [lindex $taps $best]
-        puts $report [format "pass %d %-60s level %d, tried %s ps, slews %s ps" $pass $pin $best \
-            [join [lmap value $tried { format %+.1f $value }] " "] [join [lmap value $slews { format %.1f $value }] " "]]
+        $buffer swapMaster [lindex $sizes $best]
+        puts $report [format "pass %d %-60s level %d, %s, tried %s ps, slews %s ps" $pass $pin $best \
+            [[lindex $sizes $best] getName] [join [lmap value $tried { format %+.1f $value }] " "] \
+            [join [lmap value $slews { format %.1f $value }] " "]]
     }
 
     # A tap chosen later loads the nets above the earlier ones, so a pin that has moved off by more
@@ -305,6 +370,8 @@ puts $report [format "macro pins %d, offset from %+.1f to %+.1f ps, mean %+.1f p
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
     [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]]
 close $report
+detailed_placement
+estimate_parasitics -placement
 report_worst_slack -max > $reports/cts_before_repair.rpt
 report_tns >> $reports/cts_before_repair.rpt
 report_worst_slack -min >> $reports/cts_before_repair.rpt
@@ -312,7 +379,7 @@ report_worst_slack -min >> $reports/cts_before_repair.rpt
 # TIMING REPAIR
 # Hold is repaired at both corners with a margin over the constraints' own 5 ps, because the
 # extracted wires at sign-off read a little differently from these estimates.
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose
