@@ -7,15 +7,15 @@ SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN_NAME).v
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
 RTL_FILES = rtl/tdoa_pkg.sv $(filter-out rtl/tdoa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_COMMON = flow/config.mk flow/load.tcl $(SDC_FUNC) $(SDC_COMMON)
+FLOW_COMMON = flow/config.mk flow/load.tcl $(SDC_FUNC) $(SDC_COMMON) $(SDC_FLOW)
 TIMED = /usr/bin/time -f "%e s, %M KB" -o
 STREAM_VERSION := $(shell klayout -v 2>/dev/null)
 
-export PLATFORM_DIR MACROS NUM_CORES DESIGN_NAME SDC_FUNC SDC_COMMON
+export PLATFORM_DIR MACROS NUM_CORES DESIGN_NAME SDC_FUNC SDC_COMMON SDC_FLOW
 export CORE_UTILIZATION CORE_ASPECT_RATIO CORE_SIZE CORE_MARGIN MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 export TAP_CELL_NAME TAPCELL_DISTANCE IO_PLACER_H IO_PLACER_V ECO_STRIP_WIDTH ECO_STRIP_DENSITY
 export SCAN_CHAINS_CORE SCAN_CHAINS_L2 PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN OR_SEED ROUTE_CORES
+export GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN OR_SEED ROUTE_CORES SPARE_REACH SPARE_AREA_REACH
 export RTL_FILES BUILD REPORTS SYNTH_NETLIST
 
 .PHONY: all synth floorplan scan place picture cts groute route final gds final_picture check_floorplan \
@@ -33,7 +33,7 @@ endef
 $(call content_sum,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SDC_COMMON),$(SYNTH_VERSION) $(MACROS) $(NUM_CORES))
 $(call content_sum,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pin_placement.tcl,$(PNR_VERSION) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_SIZE) $(CORE_MARGIN) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) $(TAP_CELL_NAME) $(TAPCELL_DISTANCE) $(IO_PLACER_H) $(IO_PLACER_V) $(ECO_STRIP_WIDTH) $(ECO_STRIP_DENSITY) $(NUM_CORES))
 $(call content_sum,scan,$(FLOW_COMMON) flow/scan_swap.tcl,$(PNR_VERSION) $(NUM_CORES))
-$(call content_sum,place,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl,$(PNR_VERSION) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_L2) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(OR_SEED) $(NUM_CORES))
+$(call content_sum,place,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl scripts/spare_clusters.py flow/flow_checks.tcl,$(PNR_VERSION) $(SPARE_REACH) $(SPARE_AREA_REACH) $(SCAN_CHAINS_CORE) $(SCAN_CHAINS_L2) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN) $(OR_SEED) $(NUM_CORES))
 $(call content_sum,picture,flow/picture.tcl,$(NUM_CORES))
 $(call content_sum,cts,$(FLOW_COMMON) flow/cts.tcl flow/repair_reports.tcl,$(PNR_VERSION) $(ROUTE_CORES))
 $(call content_sum,groute,$(FLOW_COMMON) flow/global_route.tcl flow/repair_reports.tcl,$(PNR_VERSION) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_CORES))

@@ -8,6 +8,7 @@ NUM_CORES = 4
 DESIGN_NAME = tdoa
 SDC_FUNC = constraints/func.sdc
 SDC_COMMON = constraints/tdoa.sdc
+SDC_FLOW = constraints/flow_ports.sdc
 
 # FLOORPLAN
 CORE_UTILIZATION = 50
@@ -26,6 +27,13 @@ ECO_STRIP_DENSITY = 70
 # SCAN
 SCAN_CHAINS_CORE = 15
 SCAN_CHAINS_L2 = 1
+
+# SPARE CELLS
+# Manhattan radii in um: each placed cell is within SPARE_REACH of a cluster, and every point of the rows
+# within SPARE_AREA_REACH, so that the cells that repair and the tree add later have one in reach too.
+# The goal is 20 um, and the rest covers a cluster's spread after legalization.
+SPARE_REACH = 17
+SPARE_AREA_REACH = 18
 
 # PLACEMENT
 PLACE_DENSITY = 0.62

@@ -22,11 +22,12 @@ repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 12
 
-# Once an end fails, setup repair on the global routes resizes cells all over the design. It enlarges
-# the inverters behind full-adder outputs, which have no larger size, up to the 150 ps limit (146.5 ps
-# at sign-off in release 1.2). A last repair_design keeps 20% of the limit in hand, and buffers the
-# nets whose driver can't grow.
-repair_design -slew_margin 20
+# Setup repair on the global routes enlarges the inverters behind full-adder outputs, which have no
+# larger size, up to the 150 ps limit (146.5 ps at sign-off in release 1.2). A last repair_design
+# buffers the nets whose driver can't grow. It keeps 40% of the limit in hand, 90 ps, near the ECO
+# revision's own target of 88 ps, because that revision can only connect spare cells: in the first
+# base with spares, 232 nets lay over 88 ps, and 103 of them had no free spare within reach.
+repair_design -slew_margin 40
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

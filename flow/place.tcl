@@ -19,6 +19,10 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# The spare clusters are placed once the port and repair buffers stand, so that those count towards
+# the cells that each cluster must reach.
+source flow/spares.tcl
+
 # Each data port keeps its buffer as the only cell on the port's net. Timing repair otherwise moves
 # the in_ready port gate in front of the in_last and in_cfg buffers, and the port is then left
 # without one.

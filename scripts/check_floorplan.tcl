@@ -183,7 +183,11 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS_CORE) + $::env(SCAN_CHAINS_L2)} {
     if {!$ended} { fail "scan chain $chain does not reach scan_out\[$chain\] ($length flops followed)" }
     lappend lengths $length
 }
-set scan_flops [lmap inst [$block getInsts] { if {![string match SDFH* [[$inst getMaster] getName]]} continue; set inst }]
+# Spare flops are not stitched: their inputs are tied until a change in metal uses them.
+set scan_flops [lmap inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set inst
+}]
 if {[llength [lsort -unique $on_chain]] != [llength $scan_flops] || [llength $on_chain] != [llength $scan_flops]} {
     fail "[llength $scan_flops] scan flops, [llength $on_chain] on chains"
 }

@@ -40,6 +40,8 @@ set slvt_area 0.0
 set hold_prefix [expr {[info exists ::env(HOLD_BUFFER_PREFIX)] ? $::env(HOLD_BUFFER_PREFIX) : "hold"}]
 set hold_count 0
 set hold_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
     set area [master_area $inst]
@@ -50,6 +52,12 @@ foreach inst [$block getInsts] {
     if {$type eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
     if {$type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
         set tap_area [expr {$tap_area + $area}]
+        continue
+    }
+    # Spare cells and their ties are counted on their own, beside the design's cells.
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_count
+        set spare_area [expr {$spare_area + $area}]
         continue
     }
     incr cell_count
@@ -75,8 +83,15 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 set utilization_note [format "(cells %.0f, taps %.0f, macros %.0f of %.0f um2)" $cell_area $tap_area $macro_area $core_area]
+set spare_utilization [expr {100 * ($cell_area + $spare_area + $tap_area + $macro_area) / $core_area}]
+if {$spare_count} {
+    set spare_share [expr {100 * $spare_area / $cell_area}]
+    result spare_area [format "%.2f %%" $spare_share] "<= 1.5 %" [expr {$spare_share <= 1.5 ? "PASS" : "FAIL"}] \
+        [format "(%d spare and tie cells, %.1f um2, of %.1f um2 of other cells)" $spare_count $spare_area $cell_area]
+}
 if {$tree_buffers} {
-    result utilization [format "%.1f %%" $utilization] "figure" FIGURE "$utilization_note, after the clock tree and repair"
+    result utilization [format "%.1f %%" $utilization] "figure" FIGURE "$utilization_note, after the clock tree and repair, without spares"
+    result utilization_spares [format "%.1f %%" $spare_utilization] "figure" FIGURE "with the spare cells"
 } else {
     result utilization_placed [format "%.1f %%" $utilization] "figure" FIGURE "$utilization_note, with port and repair buffers"
     set scan_report [file join [file dirname $::env(CHECK_DB)] reports scan_area.rpt]

@@ -140,3 +140,49 @@ eco_touched_case: $(ECO_DB) $(ECO_CHECKS)/base_cells.tsv scripts/eco_touched.tcl
 	grep -E "^eco_touched .* FAIL " $(ECO_CHECKS)/case/touched.rpt
 
 eco_checks: eco_touched eco_touched_case eco_targets eco_scan_sim eco_xprop_sim
+
+# SPARE CELLS
+# Count, area and reach of the spare clusters on the routed base. The case removes the XOR of one
+# cluster from the DEF, and that cluster must then be reported as incomplete.
+SPARE_TYPES = bufx2,bufx4,invx2,invx4,nand2,nor2,ao22,oa22,xor2,flop,tie
+SPARE_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+.PHONY: spare_report spare_report_case spare_power eco_layers eco_layers_case
+
+spare_report: $(BUILD)/8_final.odb
+	@mkdir -p $(CHECKS)
+	python3 scripts/spare_report.py $(BUILD)/8_final.def $(BUILD)/spare_clusters.txt --lef $(SPARE_LEFS) \
+	    --types $(SPARE_TYPES) | tee $(CHECKS)/spares.rpt
+
+spare_report_case: $(BUILD)/8_final.odb
+	@mkdir -p $(CHECKS)/case
+	sed '/^ *- spare_07_xor2_0 /,/;/d' $(BUILD)/8_final.def > $(CHECKS)/case/no_xor.def
+	! python3 scripts/spare_report.py $(CHECKS)/case/no_xor.def $(BUILD)/spare_clusters.txt --lef $(SPARE_LEFS) \
+	    --types $(SPARE_TYPES) > $(CHECKS)/case/spares.rpt
+	grep "FAILED: cluster 7 lacks xor2" $(CHECKS)/case/spares.rpt
+
+# Power of the spare cells at SS on the base's sign-off extraction. The sign-off's own power split at TT
+# gives their line there (scripts/power_groups.py).
+spare_power: $(BUILD)/8_final.odb
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(BUILD)/8_final.odb CHECK_PARASITICS=$(SIGNOFF_BASE)/parasitics CHECK_REPORT=$(CHECKS)/spare_power.rpt \
+	    $(PNR_RUN) -log $(CHECKS)/spare_power.log scripts/spare_power.tcl > /dev/null 2>&1 || \
+	    { tail -5 $(CHECKS)/spare_power.log; exit 1; }
+	cat $(CHECKS)/spare_power.rpt
+
+# LAYERS OF THE CHANGE
+# The ECO revision's GDS against the base's, layer by layer. Every changed layer is a mask of the
+# change, and no cell may be added, removed or moved. The case compares the base with a copy that has
+# one cell moved by a site, which must fail.
+ECO_GDS ?= build/eco/$(DESIGN_NAME)_eco.gds
+eco_layers: $(ECO_GDS)
+	@mkdir -p $(ECO_CHECKS)
+	python3 scripts/gds_layer_diff.py $(BUILD)/$(DESIGN_NAME).gds $(ECO_GDS) --top $(DESIGN_NAME) --metal-only \
+	    | tee $(ECO_CHECKS)/layers.rpt
+
+eco_layers_case: $(BUILD)/$(DESIGN_NAME).gds
+	@mkdir -p $(ECO_CHECKS)/case
+	python3 tests/cases/spares/move_one_cell.py $(BUILD)/$(DESIGN_NAME).gds $(ECO_CHECKS)/case/moved.gds --top $(DESIGN_NAME)
+	! python3 scripts/gds_layer_diff.py $(BUILD)/$(DESIGN_NAME).gds $(ECO_CHECKS)/case/moved.gds --top $(DESIGN_NAME) \
+	    --metal-only > $(ECO_CHECKS)/case/layers.rpt
+	grep "FAILED: base layers changed: 1 cell instances added, 1 removed or moved" $(ECO_CHECKS)/case/layers.rpt

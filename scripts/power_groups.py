@@ -28,11 +28,17 @@ STAGE_LINES = ["flops, FFT stages 3 to 5", "way gates, FFT stages 3 to 5", "read
                "clock tree below the way gates"]
 CLOCK_BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 
+# Spare cells and their ties (release 1.4), by name. A spare that a change in metal has connected
+# stays on this line.
+SPARE = re.compile(r"^spare_\d+_")
+
 
 def group_of(name, master, way_clock_buffers=frozenset()):
     for label, pattern in MACRO_GROUPS:
         if pattern.search(master):
             return label, True
+    if SPARE.match(name):
+        return "spare cells", False
     if master.startswith("ICG"):
         if STAGE_WAYS.search(name):
             return "way gates, FFT stages 3 to 5", False
@@ -112,6 +118,7 @@ def main():
         sys.exit(f"{args.config} and its include give no [power.macro_mw]")
 
     groups = {}
+    leakage_by_group = {}
     leakage = 0.0
     macro_counts = {}
     with table.open() as handle:
@@ -121,6 +128,7 @@ def main():
         for row in rows:
             label, is_macro = group_of(row["instance"], row["cell"], way_clock_buffers)
             groups[label] = groups.get(label, 0.0) + float(row["total_w"]) * 1e3
+            leakage_by_group[label] = leakage_by_group.get(label, 0.0) + float(row["leakage_w"]) * 1e3
             if is_macro:
                 macro_counts[row["cell"]] = macro_counts.get(row["cell"], 0) + 1
             else:
@@ -141,12 +149,13 @@ def main():
 
     order = [label for label, _ in MACRO_GROUPS] + ["per-macro figures of the specification"]
     order += STAGE_LINES + [label for label, _ in FLOP_GROUPS[1:]]
-    order += ["clock gates", "clock tree buffers", "combinational and repair cells"]
+    order += ["clock gates", "clock tree buffers", "combinational and repair cells", "spare cells"]
     print(f"{'group':<42} {'mW':>8}")
     for label in order:
         print(f"{label:<42} {groups.get(label, 0.0):8.2f}")
     print(f"{'total':<42} {total:8.2f}")
     print(f"{'of which standard-cell leakage':<42} {leakage:8.2f}")
+    print(f"{'spare cells, leakage alone (uW)':<42} {leakage_by_group.get('spare cells', 0.0) * 1e3:8.2f}")
     stages = sum(groups.get(label, 0.0) for label in STAGE_LINES[:3])
     print(f"{'FFT stages 3 to 5: flops, gates, selects':<42} {stages:8.2f}")
     if args.netlist:

@@ -128,7 +128,8 @@ def main():
 
     # CHAINS IN THE NETLIST
     pins, loads, outputs = read_netlist(text)
-    scan_flops = sum(1 for cell, _ in pins.values() if cell.startswith("SDFH"))
+    # Spare flops are not stitched until a change in metal uses them.
+    scan_flops = sum(1 for name, (cell, _) in pins.items() if cell.startswith("SDFH") and not name.startswith("spare_"))
     if scan_flops == 0:
         fail(f"no SDFH cells in {args.netlist}")
     invert = 0

@@ -52,11 +52,12 @@ early_fast_eco: $(BUILD)/4_place.odb
 # grades and followed by the project's own checks. The ECO is built only after the base's sign-off,
 # because it starts from that run's parasitics. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ECO_STEPS = eco_touched eco_touched_case eco_targets eco_scan_sim eco_xprop_sim eco_equivalence
+ECO_STEPS = eco_touched eco_touched_case eco_targets eco_scan_sim eco_xprop_sim eco_equivalence eco_layers eco_layers_case
 .PHONY: signoff
 signoff: gds
 	signoff run signoff/tdoa.toml $(SIGNOFF_FLAGS); status=$$?; \
-	scripts/run_steps.sh check_targets scan_sim xprop_sim xprop_sim_netlist delay_ways_proof || status=1; \
+	scripts/run_steps.sh check_targets scan_sim xprop_sim xprop_sim_netlist delay_ways_proof spare_report spare_report_case \
+	    spare_power || status=1; \
 	scripts/run_steps.sh eco || status=1; \
 	signoff run signoff/tdoa_fast.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tdoa_eco.toml $(SIGNOFF_FLAGS) || status=1; \
