@@ -16,8 +16,9 @@ ECO_HOLD_MARGIN ?= 6
 ECO_SETUP_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 20
 ECO_EDIT_LIMIT ?= 2
+ECO_SPARE_REACH ?= 20
 
-export ECO ECO_SDC ECO_BASE_DB ECO_PARASITICS ECO_RESULT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_EDIT_LIMIT
+export ECO ECO_SDC ECO_BASE_DB ECO_PARASITICS ECO_RESULT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_EDIT_LIMIT ECO_SPARE_REACH
 
 .PHONY: eco eco_sizing
 eco: $(ECO_RESULT).gds
@@ -28,8 +29,8 @@ $(shell mkdir -p $(ECO)/sums && { cat $(2) | sha256sum; echo '$(3)'; } > $(ECO)/
     if cmp -s $(ECO)/sums/$(1).new $(ECO)/sums/$(1); then rm $(ECO)/sums/$(1).new; \
     else mv $(ECO)/sums/$(1).new $(ECO)/sums/$(1); fi)
 endef
-$(call eco_content_sum,eco,$(FLOW_COMMON) $(ECO_SDC) flow/eco.tcl flow/repair_reports.tcl,$(PNR_VERSION) $(ROUTE_CORES) \
-    $(ECO_BASE_DB) $(ECO_PARASITICS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_EDIT_LIMIT))
+$(call eco_content_sum,eco,$(FLOW_COMMON) $(ECO_SDC) flow/eco.tcl,$(PNR_VERSION) $(ROUTE_CORES) \
+    $(ECO_BASE_DB) $(ECO_PARASITICS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_EDIT_LIMIT) $(ECO_SPARE_REACH))
 $(call eco_content_sum,eco_gds,flow/stream.py,$(STREAM_VERSION))
 
 # STAGE

@@ -57,8 +57,23 @@ dict for {name fields} $base {
 }
 if {$kept == 0} { error "no cell of $::env(CHECK_DB) is found unchanged in $base_list" }
 
+# SPARES IN USE
+# A spare cell whose inputs have left its cluster's tie net is part of the change.
+set used {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> type] || $type eq "tie"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+            lappend used [list connected [$inst getName] [[$inst getMaster] getName] [[$inst getMaster] getName]]
+            break
+        }
+    }
+}
+
 # TOUCHED LIST
-set touched [concat $added $resized $swapped $removed]
+set touched [concat $added $resized $swapped $removed $used]
 if {[info exists ::env(TOUCHED_LIST)] && $::env(TOUCHED_LIST) ne ""} {
     set handle [open $::env(TOUCHED_LIST) w]
     foreach row $touched {
@@ -72,10 +87,14 @@ set share [expr {100.0 * [llength $touched] / $base_cells}]
 set status [expr {$share <= 4 ? "PASS" : "FAIL"}]
 set lines [list [format "%-28s %-16s %-18s %-13s %s" target figure limit result note]]
 lappend lines [format "%-28s %-16s %-18s %-13s %s" eco_touched [format "%.2f %%" $share] "<= 4 %" $status \
-    [format "(%d added, %d resized, %d Vt swaps, %d removed, of %d base cells)" \
-        [llength $added] [llength $resized] [llength $swapped] [llength $removed] $base_cells]]
-lappend lines [format "%-28s %-16s %-18s %-13s %s" eco_moved [llength $moved] figure FIGURE \
-    "(base cells at another place or orientation)"]
+    [format "(%d spares connected, %d added, %d resized, %d Vt swaps, %d removed, of %d base cells)" \
+        [llength $used] [llength $added] [llength $resized] [llength $swapped] [llength $removed] $base_cells]]
+# The change is made in metal: no base cell may be added, removed, resized, swapped or moved.
+set base_changes [expr {[llength $added] + [llength $resized] + [llength $swapped] + [llength $removed] + [llength $moved]}]
+set metal_status [expr {$base_changes == 0 ? "PASS" : "FAIL"}]
+lappend lines [format "%-28s %-16s %-18s %-13s %s" eco_base_cells $base_changes "0" $metal_status \
+    [format "(%d base cells at another place or orientation)" [llength $moved]]]
+if {$metal_status eq "FAIL"} { set status FAIL }
 lappend lines "database $::env(CHECK_DB) against $base_list: [expr {$status eq {FAIL}}] failed"
 if {[info exists ::env(CHECK_REPORT)] && $::env(CHECK_REPORT) ne ""} {
     set handle [open $::env(CHECK_REPORT) w]
@@ -83,4 +102,4 @@ if {[info exists ::env(CHECK_REPORT)] && $::env(CHECK_REPORT) ne ""} {
     close $handle
 }
 puts [join $lines \n]
-if {$status eq "FAIL"} { error "the ECO touches [llength $touched] cells, more than 4% of $base_cells" }
+if {$status eq "FAIL"} { error "the ECO touches [llength $touched] cells ([format %.2f $share]% of $base_cells) and changes $base_changes base cells" }

@@ -25,11 +25,11 @@ name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/tdoa.sdc", "constraints/eco.sdc"]
 
 # FROZEN LAYOUT
-# The ECO may only add buffers and resize or swap the threshold voltage of cells in place, on the routed
-# base layout.
+# From release 1.4 the ECO is made in metal: it connects spare cells of the routed base and routes the
+# changed nets again. Every cell, fill included, keeps its master and place.
 [frozen]
 start = "build/flow/8_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement", "base_layers"]
 
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
 # The specification budgets in_* and res_* in functional mode only. The scan ports get a fifth of their
