@@ -353,6 +353,11 @@ if {[llength $changed]} { error "the base layers changed: [lrange $changed 0 9]"
 note "cells added, removed, moved or resized: 0 of [dict size $start] instances"
 
 write_db $result.odb
+
+# DEF has no soft partial blockage, so the density strips stay in the database only.
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+}
 write_def $result.def
 write_verilog -remove_cells {FILLER*} $result.v
 
