@@ -186,3 +186,19 @@ eco_layers_case: $(BUILD)/$(DESIGN_NAME).gds
 	! python3 scripts/gds_layer_diff.py $(BUILD)/$(DESIGN_NAME).gds $(ECO_CHECKS)/case/moved.gds --top $(DESIGN_NAME) \
 	    --metal-only > $(ECO_CHECKS)/case/layers.rpt
 	grep "FAILED: base layers changed: 1 cell instances added, 1 removed or moved" $(ECO_CHECKS)/case/layers.rpt
+
+# MACRO CLOCK ARRIVALS
+# Each macro clock pin's arrival against the register mean at SS and FF, with the slack that its write
+# and read paths keep, on the base's sign-off extraction.
+.PHONY: macro_clock_report
+macro_clock_report: $(BUILD)/8_final.odb
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(BUILD)/8_final.odb CHECK_PARASITICS=$(SIGNOFF_BASE)/parasitics CHECK_REPORT=$(CHECKS)/macro_clock.rpt \
+	    $(PNR_RUN) -log $(CHECKS)/macro_clock.log scripts/macro_clock_report.tcl > /dev/null 2>&1 || \
+	    { tail -5 $(CHECKS)/macro_clock.log; exit 1; }
+	cat $(CHECKS)/macro_clock.rpt
+
+# Picture of the spare clusters on the routed base, for the integration notes.
+.PHONY: spare_picture
+spare_picture: $(BUILD)/8_final.odb
+	python3 scripts/spare_picture.py $(BUILD)/8_final.def $(BUILD)/spares.png --lef $(SPARE_LEFS)
