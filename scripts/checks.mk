@@ -152,7 +152,7 @@ SPARE_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)
 spare_report: $(BUILD)/8_final.odb
 	@mkdir -p $(CHECKS)
 	python3 scripts/spare_report.py $(BUILD)/8_final.def $(BUILD)/spare_clusters.txt --lef $(SPARE_LEFS) \
-	    --types $(SPARE_TYPES) | tee $(CHECKS)/spares.rpt
+	    --types $(SPARE_TYPES) > $(CHECKS)/spares.rpt; status=$$?; cat $(CHECKS)/spares.rpt; exit $$status
 
 spare_report_case: $(BUILD)/8_final.odb
 	@mkdir -p $(CHECKS)/case
@@ -178,7 +178,7 @@ ECO_GDS ?= build/eco/$(DESIGN_NAME)_eco.gds
 eco_layers: $(ECO_GDS)
 	@mkdir -p $(ECO_CHECKS)
 	python3 scripts/gds_layer_diff.py $(BUILD)/$(DESIGN_NAME).gds $(ECO_GDS) --top $(DESIGN_NAME) --metal-only \
-	    | tee $(ECO_CHECKS)/layers.rpt
+	    > $(ECO_CHECKS)/layers.rpt; status=$$?; cat $(ECO_CHECKS)/layers.rpt; exit $$status
 
 eco_layers_case: $(BUILD)/$(DESIGN_NAME).gds
 	@mkdir -p $(ECO_CHECKS)/case
