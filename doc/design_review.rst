@@ -460,3 +460,133 @@ power of the trial within the goal.
      - low
      - The plan gives the layout's figures of the release layout.
      - own check of the targets; *Release 1.3 layout* in the plan
+
+Spare-cell review
+=================
+
+The plan of release 1.4 (*Balclutha-TDOA block specification*, *Spare
+cells*, as first written) was reviewed by a reviewer who had no part in it
+and was given the requirements and the plan. The first placement trial with
+spares and the first draft of the metal-only ECO stage existed, so some
+cases were worked on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - A hold fix at a crowded endpoint finds no spare. A cluster has one
+       ``bufx2``, and the write-data pins of a bank lie along one 21.6 um
+       edge within reach of two or three clusters.
+     - high
+     - The base keeps its own hold margin of 12 ps, so the ECO's hold fixes
+       stay few and scattered. The stage takes a ``bufx4`` once the
+       ``bufx2`` spares in reach are used.
+     - ECO stage report (``eco.rpt``, ``short_of_margin.tsv``); run record
+       spares-1
+   * - SP-2
+     - A transition on a long crossbar or bank write net is not cured by a
+       spare near the driver, and the ECO of release 1.3 put 201 buffers on
+       nets over 88 ps, against two ``bufx4`` spares a cluster.
+     - high
+     - The base's last repair at global route keeps 40% of its 150 ps limit
+       in hand (90 ps), near the ECO's own target of 88 ps, so the ECO
+       finds few such nets. A spare is connected only where it lies within
+       half the net's reach of the driver.
+     - first ECO trial (232 nets over 88 ps, 103 without a spare in reach)
+       against the release ECO in run record spares-1
+   * - SP-3
+     - If the base already meets the ECO's margins, the stage connects no
+       spare and the sign-off's ``frozen`` check cannot run on a layout
+       equal to its start.
+     - medium
+     - The stage stops with an error when it connects nothing. The base
+       keeps the bank write-data hold ends near the ECO's margin, and the
+       ECO's transition target lies below the base's.
+     - ECO stage; sign-off ``frozen`` of ``tdoa_eco``
+   * - SP-4
+     - Distances from cell centres misjudge a macro pin, which can lie
+       19 um from the bank's centre.
+     - medium
+     - The stage measures from the driver pin or the endpoint pin. The reach
+       report judges cells, which are small.
+     - ``flow/eco.tcl`` (``pin_center``)
+   * - SP-5
+     - The 4 um between the cover radius and the 20 um goal is spent by
+       legalization and by cells that later steps add where no cell stood.
+     - high
+     - The cover runs after the port and repair buffers of placement, and
+       a last pass covers every point of the rows within 18 um. The reach is
+       judged on the routed base.
+     - ``make spare_report`` on the routed base, ``spare_report_case``
+   * - SP-6
+     - The area limit has no fixed base.
+     - medium
+     - The limit is taken of the final standard cells without spares, taps
+       and fill, as the target check counts them.
+     - ``check_targets`` (``spare_area``), ``make spare_report``
+   * - SP-7
+     - The chain simulation counts every ``SDFH`` as a scan flop, and a used
+       spare flop stays outside the scan test.
+     - medium
+     - Spare flops are left out of the scan counts by name. A spare flop
+       that a change uses is listed as unscanned until a change stitches
+       it.
+     - ``make scan_sim``, ``check_floorplan``, ``eco_scan_sim``
+   * - SP-8
+     - The final netlist holds 126 registers and about 1,400 gates that
+       neither the synthesized netlist nor the RTL has.
+     - medium
+     - None needed: the sign-off's ``equiv`` and ``structure`` pass with
+       the spares in place.
+     - sign-off ``equiv``, ``rtl``, ``structure`` of ``tdoa`` and
+       ``tdoa_eco``
+   * - SP-9
+     - The spare flops sit on the ungated clock root and switch in every
+       cycle, and they enter the tree's sinks.
+     - low
+     - The plan no longer calls them leakage alone. Their clock power is on
+       the spares' line of the power split.
+     - power split in run record spares-1; sign-off ``clocks``
+   * - SP-10
+     - No step gave the spares' line of the power split or their leakage at
+       SS.
+     - medium
+     - The power split has a spares line with its leakage at TT, and
+       ``make spare_power`` gives their power at SS.
+     - ``scripts/power_groups.py``, ``make spare_power``
+   * - SP-11
+     - When a spare leaves its tie net, the tie net's old wire still reaches
+       the pin, which would short the tie to the repaired net.
+     - high
+     - Every tie net that loses a pin is routed again with the changed nets.
+     - ECO stage; sign-off ``routing`` and ``lvs`` of ``tdoa_eco``
+   * - SP-12
+     - The router may move neighbouring wires, clock wires included, to
+       reach a spare, and the stage timed such neighbours on their old
+       extraction.
+     - medium
+     - The stage lists every net whose wires changed and how many are clock
+       nets, and its last figures use its own extraction of the whole
+       layout. The sign-off extracts the revision again.
+     - ``eco.rpt``; sign-off ``parasitics`` and ``slack`` of ``tdoa_eco``
+   * - SP-13
+     - A transition fix checked no setup, and a far spare leaves the old
+       driver on a long stub.
+     - medium
+     - An edit is taken only where the loads keep 35 ps of setup, and the
+       spare lies within half the net's reach of its driver.
+     - ``flow/eco.tcl``; sign-off ``slack`` of ``tdoa_fast_eco``
+   * - SP-14
+     - The kit's LEF files have no antenna values, so antennas on new wires
+       are not judged, and layers compared shape by shape would differ in
+       fracturing.
+     - low
+     - Changed layers are found by a geometric XOR of the routing shapes of
+       each layer, and the cells are compared by name and place.
+     - ``make eco_layers``, ``eco_layers_case``

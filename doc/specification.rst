@@ -1199,75 +1199,72 @@ flops are not covered by the scan test.
 Names and queries
 -----------------
 
-Each cell is named ``spare_<cluster>_<type>_<k>`` (``spare_07_bufx4_1``) and
-the tie net ``spare_<cluster>_tie_0``. A script finds the spares by the
-pattern ``spare_*`` and a free spare by its inputs on a ``spare_*_tie_0``
+Each cell is named ``spare_<cluster>_<type>_<k>`` (``spare_07_bufx4_1``, the
+tie cell ``spare_07_tie_0``) and the tie net ``spare_<cluster>_low``. A script finds the spares by the
+pattern ``spare_*`` and a free spare by its inputs on a ``spare_*_low``
 net. The spares are counted beside the cells after synthesis, never among
 them, and have a line of their own in the power split.
 
 Places
 ------
 
-The clusters are placed after global placement and scan stitching, so the
-fill after the scan swap (at most 51.0%) does not include them. A cluster is
-first put where each of these units has most registers in reach: the FFT of
-each lane, the peak search of each lane, the solver, the ingress, the
-crossbar read path (``u_xbar``) and the result FIFO. The rest are placed in
-turn at the point of the core rows that reaches most cells not yet within
-16 um (Manhattan) of a cluster, until every cell is covered. The 4 um left
-to the 20 um goal covers the spread of a cluster's twelve cells after
-legalization and the moves of later stages. The clusters therefore follow
-the cell density: dense logic gets more of them and the empty strips at the
-west and east ends get none. The gate spares and the tie cells are marked
-dont_touch so that repair neither sizes nor removes them. The spare flops
-are left free, because the tree builder stops on a dont_touch register.
+The clusters are placed after global placement, scan stitching and the
+port and repair buffers of placement, so the fill after the scan swap (at
+most 51.0%) does not include them. A cluster is first put where each of
+these units has most registers in reach: the FFT of each lane, the peak
+search of each lane, the solver, the ingress, the crossbar read path
+(``u_xbar``) and the result FIFO. The rest are placed in turn at the point
+of the core rows that reaches most cells not yet within 17 um (Manhattan)
+of a cluster, until every cell is covered. The clusters therefore follow
+the cell density. A last pass adds clusters where a stretch of the rows
+still lies more than 18 um from every cluster, because the clock tree and
+the repair steps place cells there later (the first trial left repair
+buffers beside a tall macro 24.5 um from the nearest cluster). The gate
+spares and the tie cells are marked dont_touch so that repair neither sizes
+nor removes them. The spare flops are left free, because the tree builder
+stops on a dont_touch register.
 
-A cell is served by a cluster when every spare of that cluster lies within
-20 um of it. A prototype on the global placement of release 1.3 gave:
+A cluster stands at the mean place of its cells, and a cell is served by
+the nearest complete cluster. The goal of 20 um is judged from the cell's
+centre to that place. The distance to the farthest spare of that cluster is
+reported as well, because legalization spreads a cluster over a few rows,
+and in the narrow pin channels between banks over up to 14 um.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Prototype
-     - Goal
-   * - clusters
-     - 120
-     -
-   * - spare cells and tie cells
-     - 1,320 and 120
-     -
-   * - area
-     - 178.5 um2, 1.46% of 12,189 um2 placed
-     - at most 1.5% of the base's cells
-   * - distance to a full cluster, median / 99% / largest
-     - 10.0 / 17.3 / 19.9 um
-     - at most 20 um
-   * - clusters by unit
-     - FFT 18 and 18, peak 4 and 5, solver 13, ingress 14, crossbar read 5,
-       result FIFO 6, banks 27, other lane logic 9, other 1
-     - each named unit has one
+The area limit of 1.5% is taken of the base's final standard cells,
+without spares, taps and fill, as the project's target check counts them.
+At 126 clusters a cluster's 1.49 um2 leaves no room for more.
 
 The leakage from the Liberty state averages is about 1.0 nW a cluster at TT
-and 13.5 nW at SS, about 0.12 and 1.6 uW in all. The 120 spare flops add
-their clock pins to the tree, a few tenths of a milliwatt at 1,228.8 MHz.
-The final figures are reported by ``make spare_report`` on the routed base
-and in the power split.
+and 13.5 nW at SS. The spare flops are on the ungated clock root, so their
+clock pins switch in every cycle and they are not leakage alone. The final
+figures are reported by ``make spare_report`` and ``make spare_power`` on
+the routed base and in the power split of the sign-off run.
 
 Changes in metal
 ----------------
 
 The ECO revision is made on the routed base by the stage ``flow/eco.tcl``.
 It reads the base's sign-off extraction, finds each net whose transition
-exceeds 80% of the revision's 110 ps limit and each endpoint with less
-than 6 ps of hold beyond the revision's 10 ps uncertainty, and for each
-takes the nearest free spare of the right type by distance. A transition is
-repaired by a ``bufx4`` spare that takes over the net's loads, the old
-driver keeping only the wire to the spare. A hold endpoint gets a ``bufx2``
-spare in front of its pin. The spare's inputs leave the tie net and its
-output joins the new net. Only the changed nets lose their wires, and the
-router rebuilds them. No cell is added, removed, moved, resized or swapped,
-and the fill stays, so the base layers of the GDS are unchanged.
+exceeds 80% of the revision's 110 ps limit (88 ps) and each endpoint with
+less than 6 ps of hold beyond the revision's 10 ps uncertainty, and for each
+takes the nearest free spare of the right type, measured from the driver
+pin or the endpoint pin. A transition is repaired by a ``bufx4`` spare that
+takes over the net's loads, the old driver keeping only the wire to the
+spare. The spare must lie within half the distance from the driver to its
+farthest load, because a spare farther out lengthens the driver's own wire,
+and the loads must keep 35 ps of setup. A hold endpoint gets a ``bufx2``
+spare in front of its pin, or a ``bufx4`` once the ``bufx2`` spares in
+reach are used, where the endpoint keeps 50 ps of setup. The spare's inputs
+leave the tie net and its output drives a new net. The changed nets and the
+tie nets that lost a pin lose their wires, and the router rebuilds them.
+No cell is added, removed, moved, resized or swapped, and the fill stays,
+so the base layers of the GDS are unchanged. Every net and endpoint left
+short of a margin is listed with its figure and the distance to the
+nearest free spare.
+
+The base's last repair at global route keeps its transitions under 90 ps
+(40% of its 150 ps limit), close to the ECO's target, because a spare
+cannot take the load off a weak driver on a short net.
 
 A spare cluster cannot serve every change:
 
