@@ -12,8 +12,8 @@ Revisions
 
 The block comes in two revisions of one design, with the same RTL, ports,
 outline, pins, macros, clock tree and scan chains, and each revision in two
-speed grades on one GDS. These notes describe release 1.3. What changed
-from releases 1.2, 1.1 and 1.0 is listed at the end.
+speed grades on one GDS. These notes describe release 1.4. What changed
+from releases 1.3, 1.2, 1.1 and 1.0 is listed at the end.
 
 .. list-table::
    :header-rows: 1
@@ -22,12 +22,13 @@ from releases 1.2, 1.1 and 1.0 is listed at the end.
      - Layout
      - Limits
    * - ``tdoa`` (base)
-     - the 1.3 base layout, signed off as ``tdoa`` (1,105.92 MHz) and
-       ``tdoa_fast`` (1,228.8 MHz) in signoff-6
+     - the 1.4 base layout with its spare cells, signed off as ``tdoa``
+       (1,105.92 MHz) and ``tdoa_fast`` (1,228.8 MHz) in signoff-7
      - hold uncertainty 5 ps, data transition 150 ps
    * - ``tdoa_eco`` (ECO)
-     - the 1.3 base after the hold and transition ECO, signed off as
-       ``tdoa_eco`` and ``tdoa_fast_eco`` in signoff-6
+     - the 1.4 base after the hold and transition ECO, made in metal and
+       via layers only, signed off as ``tdoa_eco`` and ``tdoa_fast_eco``
+       in signoff-7
      - hold uncertainty 10 ps, data transition 110 ps
 
 Take ``tdoa_eco``. It is the default revision, because it meets the
@@ -43,15 +44,20 @@ footprint.
      - ``tdoa_eco``
    * - cells touched
      - none, the frozen start
-     - 201 of 77,974 (200 ``BUFx2`` and one ``BUFx3`` added)
+     - 9 spare cells connected (8 ``BUFx4f``, 1 ``BUFx2``); no cell added,
+       removed, moved or resized
+   * - masks
+     - all
+     - M1 to M7 and V1 to V6 differ from the base; every base layer is the
+       same
    * - hold at FF, worst
-     - +12.4 ps with 5 ps uncertainty
-     - +6.3 ps with 10 ps uncertainty
+     - +10.6 ps with 5 ps uncertainty
+     - +6.2 ps with 10 ps uncertainty
    * - data transition at SS, worst
-     - 107.5 ps
-     - 98.9 ps
+     - 97.2 ps
+     - 91.5 ps
    * - setup at SS, worst
-     - +95.8 ps at 1,105.92 MHz, +5.4 ps at 1,228.8 MHz
+     - +96.6 ps at 1,105.92 MHz, +6.2 ps at 1,228.8 MHz
      - the same
    * - ports, pins, outline, clock tree, scan chains, power grid
      - as built
@@ -129,16 +135,16 @@ propagated clocks, so they read without the sign-off helper.
      - TT
      - FF
    * - ``core_clk``
-     - 285.9 ps
-     - 222.7 ps
-     - 189.3 ps
+     - 288.4 ps
+     - 225.3 ps
+     - 192.1 ps
    * - ``l2_clk``
-     - 155.7 ps
-     - 121.4 ps
-     - 103.4 ps
+     - 152.2 ps
+     - 119.0 ps
+     - 101.9 ps
 
 The ECO adds no clock cells, so both revisions have these arrivals, and
-both grades share them, because they are one layout (signoff-6). Each
+both grades share them, because they are one layout (signoff-7). Each
 hand-off folder has the functional SDC of each grade: ``REV_func.sdc`` at
 1,105.92 MHz and ``REV_func_fast.sdc`` at 1,228.8 MHz. The netlist and the SPEF use the same net names.
 The SPEF files are copies of the sign-off's extraction, so ``make handoff``
@@ -180,22 +186,22 @@ period on each side.
      - ``tdoa_eco``
      - ``tdoa_fast_eco``
    * - ``in_*``
-     - +95.8 ps / +21.1 ps
-     - +5.4 ps / +21.1 ps
-     - +95.8 ps / +16.1 ps
-     - +5.4 ps / +16.1 ps
+     - +96.6 ps / +20.0 ps
+     - +6.2 ps / +20.0 ps
+     - +96.6 ps / +15.0 ps
+     - +6.2 ps / +15.0 ps
    * - ``res_*``
-     - +372.8 ps / +27.1 ps
-     - +372.8 ps / +27.1 ps
-     - +372.8 ps / +22.1 ps
-     - +372.8 ps / +22.1 ps
+     - +369.3 ps / +28.6 ps
+     - +369.3 ps / +28.6 ps
+     - +369.3 ps / +23.6 ps
+     - +369.3 ps / +23.6 ps
 
 The tightest ``in_*`` setup is ``in_cfg`` to ``in_ready``, through the
 block. Hold of the ECO revision is with its 10 ps of uncertainty.
 
 Hold inside the block was timed with the SDC's driving cell on the clock
 ports. A top that drives ``core_clk`` or ``l2_clk`` with another slew
-changes the delays of the block's tree. The ECO revision keeps +6.3 ps at
+changes the delays of the block's tree. The ECO revision keeps +6.2 ps at
 FF beyond its 10 ps of uncertainty, because hold inside a block has read 4
 to 6 ps worse in flat timing at a top than alone. We have not timed the
 block inside a top. Time it flat at the top at FF (``REV.v`` with ``REV_ff.spef``) rather
@@ -212,6 +218,34 @@ and the 24 gates of the FFT delay ways included, so every macro and every
 flop is clocked in every shift cycle. Synchronizer and
 reset-synchronizer flops are not on a chain.
 
+Spare cells
+===========
+
+The base holds 126 clusters of spare cells for changes after its masks are
+made. Each cluster has a ``BUFx2``, two ``BUFx4f``, an ``INVx2``, an
+``INVx4``, a ``NAND2x1``, a ``NOR2x1``, an ``AO22x1``, an ``OA22x2``, an
+``XOR2x1`` and an ``SDFHx1``, all RVT, with every input on the cluster's
+``TIELOx1`` and every output open. The spare flop is clocked from the clock
+root (``core_clk``, or ``l2_clk`` near the result FIFO) and balanced by the
+tree, and it is on no scan chain.
+
+.. figure:: images/tdoa_spares.png
+
+   Spare clusters (red) on the routed base of release 1.4, over the
+   standard cells (grey) and the macros (dark). Made by ``make
+   spare_picture``.
+
+Every standard cell lies within 19.3 um (Manhattan) of a cluster's place.
+The clusters in the pin channels between the banks are spread along the
+channel. A change in metal finds the spares by name, ``spare_<cluster>_
+<type>_<k>``, and a free spare by its inputs on the net
+``spare_<cluster>_low``. To use one, take its inputs off that net, connect
+them and its output, and route the changed nets and the tie net again. The
+ECO stage of the project (``flow/eco.tcl``) does that by script and lists
+what it connected. After the 1.4 ECO, 1,377 spares are free. A spare flop
+that a change uses is not scanned until the change also stitches it into a
+chain.
+
 Power
 =====
 
@@ -225,6 +259,8 @@ taken as ideal at the M8 pins, both revisions give:
    :header-rows: 1
 
    * - Figure (TT)
+     - 1.4, 1,105.92 MHz
+     - 1.4, 1,228.8 MHz
      - 1.3, 1,105.92 MHz
      - 1.3, 1,228.8 MHz
      - 1.2, 1,105.92 MHz
@@ -232,6 +268,8 @@ taken as ideal at the M8 pins, both revisions give:
      - Release 1.1
      - Release 1.0
    * - power, ``workload`` run
+     - 76.7 mW
+     - 82.0 mW
      - 76.6 mW
      - 81.8 mW
      - 85.3 mW
@@ -239,21 +277,25 @@ taken as ideal at the M8 pins, both revisions give:
      - 83.5 mW
      - 139.0 mW
    * - power, idle after reset
+     - 34.3 mW
+     - 34.9 mW
      - 34.0 mW
      - 34.5 mW
      - 34.0 mW
      - 34.6 mW
      - 34.0 mW
      - 81.6 mW
-   * - static drop VDD / VSS, workload
-     - 0.98% / 1.01%
-     - 1.05% / 1.08%
+   * - static drop, workload, worst rail
+     - 1.01%
+     - 1.08%
+     - 1.01%
+     - 1.08%
      - 0.98% / 1.01%
      - 1.05% / 1.08%
      - 0.98% / 1.01%
      - 1.58% / 1.63%
 
-The workload figures are the sign-off's (signoff-6 for 1.3, signoff-5 for
+The workload figures are the sign-off's (signoff-7 for 1.4, signoff-6 for 1.3, signoff-5 for
 1.2, signoff-4, signoff-eco-2 and signoff-3 before). Both revisions of a
 release give the same figures to 0.02 mW. The goal of 90 mW applies to
 both grades, since the binned part has one power envelope. The idle figure comes from ``make idle_power``: the final
@@ -262,11 +304,31 @@ clocks at their functional frequencies, no traffic, ``res_ready`` high and
 ``scan_en`` low, and the activity is priced with the same Liberty views,
 macro figures and TT parasitics as the sign-off's power check (sign-off run
 ``base11c`` for 1.1, ``base3`` for 1.0, ``tdoa`` of signoff-5 for 1.2 and
-of signoff-6 for 1.3, at both periods). 26.2 mW of each figure are the
+of signoff-6 for 1.3 and of signoff-7 for 1.4, at both periods). The spare
+cells take 0.17 mW of the 1.4 figures, their flops' clock pins. 26.2 mW of each figure are the
 specification's fixed per-macro figures, which the macros' views do not
 scale with activity. All are estimates, because the macros' power comes
 from their typical views. The SoC grid adds its own drop on top, so its
 budget must leave room for the block's.
+
+Changes from release 1.3
+========================
+
+* The RTL, ports, pin places, outline, macro places, power grid and scan
+  chains are those of 1.3.
+* The base holds 126 spare clusters (1,512 cells with their ties, 1.47% of
+  the cell area), and the ECO revision differs from the base in metal and
+  via layers only.
+* The macro clock taps drive their own wire: the clock skew is 21.6 ps
+  (1.3: 49.6 ps), the ``core_clk`` arrival 288.4 ps at SS (1.3: 285.9 ps),
+  and the macro pins lie -7.8 to +11.9 ps from the register mean (1.3:
+  -28.0 to +49.5 ps).
+* Setup at SS is +96.6 ps at 1,105.92 MHz and +6.2 ps at 1,228.8 MHz (1.3:
+  +95.8 and +5.4 ps), with +22.3 ps between registers at 1,228.8 MHz (1.3:
+  +56.3 ps). Hold at FF is +10.6 ps on the base and +6.2 ps with 10 ps on
+  the ECO revision (1.3: +12.4 and +6.3 ps). Data transition is 97.2 ps on
+  the base and 91.5 ps on the ECO revision (1.3: 107.5 and 98.9 ps).
+* Workload power at TT is 76.7 and 82.0 mW (1.3: 76.6 and 81.8 mW).
 
 Changes from release 1.2
 ========================

@@ -466,3 +466,33 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the 316 windows
      - 12,676
+   * - ``t14a`` to ``t14g`` spare-cell placement trials, new tree step
+       and flow port constraints (`spares-1 <spares-1.rst>`_)
+     - working tree before ``7401aec``
+     - GDS; t14c: sign-off timing and logic at 0.8138 ns PASS
+     - flow +5.8 to +6.9
+     - 0
+     - flow +9.7 to +12.9
+     - 0
+     - 0
+     - 12,557 to 12,958
+   * - ``e14a`` first metal-only ECO on t14c (`spares-1 <spares-1.rst>`_)
+     - working tree before ``d046570``
+     - ECO GDS, not signed off: 153.8 ps at a spare's input
+     - flow +6.1
+     - 0
+     - +6.26 (10 ps)
+     - 0
+     - 0
+     - 12,764
+   * - ``signoff-7`` release 1.4 base and metal-only ECO, both grades,
+       recorded (`spares-1 <spares-1.rst>`_)
+     - ``bf96daf`` (layout flow of ``d046570``, ECO ``9d6223c``)
+     - three levels SIGNOFF PASS with --record; tdoa all checks but the
+       record (wire length +3%), renewed with --only routing --record
+     - +96.6 at 0.9042 ns, +6.2 (flow +5.8)
+     - 0
+     - +10.6 (base), +6.2 (ECO, 10 ps)
+     - 0
+     - 0 in the sign-off's windows
+     - 12,709 (and 187 of spares)

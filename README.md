@@ -7,145 +7,112 @@ phase-synchronized TRPs (512 bins each), correlates the 28 TRP pairs through a
 first-path peak and fits the pair delays to seven arrival differences against a
 reference TRP by weighted least squares. It is one flat ASAP7 block in two
 speed grades on one layout, `core_clk` at 1,105.92 MHz or 1,228.8 MHz, with a
-600 MHz result port, 22 SRAM macros and 63,602 cells after synthesis (78,401
-placed, with the clock tree, repair buffers and taps).
+600 MHz result port, 22 SRAM macros and 63,602 cells after synthesis (78,924
+placed with the clock tree, repair buffers and taps, and 1,512 spare and tie
+cells beside them).
 
-![Routed base layout of release 1.3: 432.6 x 89.9 um, banks along the south edge, lanes and solver in the north band, clock nets drawn (make final_picture on signoff-6, reduced to 1,400 pixels)](doc/images/tdoa_layout.png)
+![Routed base layout of release 1.4: 432.6 x 89.9 um, banks along the south edge, lanes and solver in the north band, clock nets drawn (make final_picture on the base of signoff-7, reduced to 1,400 pixels)](doc/images/tdoa_layout.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 brings the faster grade inside the power envelope of the
-binned part: 81.8 mW at 1,228.8 MHz and 76.6 mW at 1,105.92 MHz on the
-workload at TT, against 91.5 and 85.3 mW in release 1.2 and a goal of
-90 mW at both grades. The outline, pins and macro places are those of
-1.2. The plan is in the [specification](doc/specification.rst), *Delay
-lines of FFT stages 3 to 5*, with its review (DW-1 to DW-7) in the
-[design review](doc/design_review.rst). The RTL of 1.3 is frozen at
-`4db6646`. Its change splits each flip-flop delay line of FFT stages
-3 to 5 (64, 32 and 16 samples) into four ways, each on a clock gate of
-its own and written once in four cycles, with a one-hot phase and a read
-select of kit cells. The stage is the same pure delay as before: an
-induction proof holds it equal to the 1.2 stage, and a stage bench runs
-both side by side ([verification notes](doc/verification.rst), *Delay
-ways of release 1.3*). Stages 3 to 5 fell from 11.23 to 3.61 mW at
-1,228.8 MHz with their gates and selects, 4.38 mW with the clock tree
-below the gates ([power-2](runs/power-2.rst)).
+Release 1.4 keeps the RTL of 1.3 (`4db6646`), the outline, pins and macro
+places, and changes the layout so that late changes can be made in metal:
 
-The layout changed with it:
+- the base holds 126 clusters of spare cells (two buffers and two
+  inverters of two strengths, NAND2, NOR2, AO22, OA22, XOR2, a scan flop
+  and a tie cell), named `spare_<cluster>_<type>_<k>`, placed by the cell
+  density so that every cell lies within 19.3 um of a full cluster, 1.47%
+  of the cell area ([specification](doc/specification.rst), *Spare cells*,
+  and its review SP-1 to SP-14 in the [design review](doc/design_review.rst));
+- the ECO revision is made by connecting spares and routing again: no cell
+  is added, removed, moved or resized, which the sign-off's frozen check of
+  both ECO levels confirms with `base_layers`;
+- the macro clock taps stand on the tapped net and drive their own wire,
+  which took the clock skew from 49.6 to 21.6 ps;
+- the flow times `in_cfg` and `in_last` to `in_ready` against a virtual
+  clock, and now reads those paths as the sign-off does (within 0.02 ps,
+  where it read 43 ps short), so setup repair at global route resizes 7
+  cells where it resized 7,672.
 
-- the clock tree step swaps the unit and way clock gates to SLVT `ICGx2`,
-  which keeps the mean register arrival near that of 1.2 although the way
-  registers sit behind two gates;
-- the scan stitch runs the flops of each way gate as one stretch of their
-  chain, which took the hold buffers from 3,553 in the first trial to
-  2,214;
-- global routing ends with a repair at a 20% slew margin, which buffers
-  the full-adder outputs that setup repair had loaded with large
-  inverters, so the base's data transition went from 146.5 to 107.5 ps
-  ([transition-1.2](runs/transition-1.2.rst));
-- the ECO keeps 6 ps of hold beyond its 10 ps of uncertainty and 20% of
-  its transition limit, with buffers only (201 of 77,974 cells), because
-  the 1.3 base already met the ECO's old margins and a revision with no
-  edit is refused by the sign-off's frozen check;
-- each hand-off timing model and SPEF is written from the sign-off's own
-  extraction, and `make handoff` compares the models with flat timing
-  (within 2 ps or 1%; the 1.2 models were up to 8.8 ps off,
-  [model-vs-flat-1.2](runs/model-vs-flat-1.2.rst)).
-
-The figures below are from the release run, `make signoff
-SIGNOFF_FLAGS=--release` and `make handoff` from a fresh clone of commit
-`9b34997` (tag `1.3`) with an empty build folder: SIGNOFF PASS on all four
-levels under the release bars, every own check passed, and the hand-off
-models within 0.5 ps of flat timing ([release-1.3](runs/release-1.3.rst)).
-They equal those of the recording run [signoff-6](runs/signoff-6.rst) on
-`35a773e`, whose routed DEF files are the same. The commits after
-`9b34997` change documents, the project's own rows in `signoff/pending`
-and the CI's share of the delay-way proof only: no input of the layout or
-of its views. CI (`.ci/run`) passed 26 of 26 steps on fresh clones of
-`c37c9b9` and of `af1105b` (1,162 s), with an empty HOME. The RTL of 1.3 is frozen at `4db6646`.
+The trials, the port-path comparison, the clock-tree cause and the ECO
+trials are in [spares-1](runs/spares-1.rst). The figures below are from the
+recording run signoff-7 on the layouts that the flow of commit `bf96daf`
+builds: `tdoa_fast`, `tdoa_eco` and `tdoa_fast_eco` signed off whole with
+`--record` (SIGNOFF PASS), and `tdoa` whole with every check passing but
+the record of the wire length (+3%), renewed by `--only routing --record`
+(runs/signoff.csv).
 
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
 |---|---|---|---|---|---|---|
 | occasion interval, sustained input | <= 7,500 cycles | 7,169 | 7,169 | 7,169 | 7,169 | `workload` run |
-| latency, closing beat to last result beat | <= 9,000 cycles | 8,235 largest (`double_close`) | 8,239 (`make latency_runs`) | same as base | same as base | bench runs |
-| latency, double close with a re-solve | <= 9,000 cycles | 8,620 | 8,624 | same | same | `make latency_runs` |
-| `core_clk` setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +95.8 ps | +5.4 ps (`in_cfg` to `in_ready`), +56.3 ps between registers | +95.8 ps | +5.4 ps, +57.3 ps between registers | func, SS |
-| hold, `core_clk` registers | slack >= 0 | +12.4 ps (5 ps uncertainty) | +12.4 ps | +6.3 ps (10 ps) | +6.3 ps (10 ps) | func and shift, FF |
-| `l2_clk` setup / hold | slack >= 0 | +372.8 / +18.0 ps | +358.2 / +18.0 ps | +372.8 / +13.0 ps | +358.2 / +13.0 ps | func, SS / FF |
-| port budgets `in_*` (360 ps), setup / hold | slack >= 0 | +95.8 / +21.1 ps | +5.4 / +21.1 ps | +95.8 / +16.1 ps | +5.4 / +16.1 ps | func, SS / FF |
-| port budgets `res_*` (830 ps), setup / hold | slack >= 0 | +372.8 / +27.1 ps | same | +372.8 / +22.1 ps | +372.8 / +22.1 ps | func, SS / FF |
-| data transition | <= 150 ps / <= 110 ps | 107.5 ps | 107.5 ps | 98.9 ps | 98.9 ps | func and shift, SS |
-| clock transition | <= 60 ps | 31.6 ps at the registers; 52.5 ps at every clock pin at SS (own check) | same | same at the registers | same | TT; SS |
-| clock insertion, `core_clk` / `l2_clk` | figure | 285.9 / 155.7 ps | same | same | same | SS |
-| clock skew, port-register skew | figure; 5% or 30 ps | 49.6 ps, 20.2 ps | same | same | same | worst corner |
-| macro clock pins against the register mean | figure | -28.0 to +49.5 ps, mean +7.5 ps | same | same | same | SS, tree step |
-| static IR drop, VDD / VSS | <= 2% | 0.98% / 1.01% | 1.05% / 1.08% | 0.98% / 1.01% | 1.05% / 1.08% | workload, TT |
-| power, workload | goal <= 90 mW at both grades | 76.6 mW (44.0 mW in macros) | 81.8 mW (45.6 mW in macros) | 76.6 mW | 81.8 mW | TT |
-| power, idle after reset | figure | 34.0 mW (`make idle_power`) | 34.5 mW (`make idle_power_fast`) | | | TT |
-| outline | die <= 38,900 um2, 50% at 5:1 | 38,899 um2, 432.648 x 89.910 um; 50.8% after the scan swap, 54.0% final | same | same | same | |
-| SLVT share of cells | <= 35% | 12.4% | same | 12.4% | same as ECO | own check |
-| hold buffers, share of cell area | < 10% | 1.44% (2,214 cells) | same | 1.45% (2,221 cells) | same as ECO | own check |
-| ECO instances touched | <= 4% | | | 201 of 77,974 (0.26%) | same GDS | own check |
-| DRC, LVS, router markers | clean | 0 in the sign-off's 80 windows, 0 in the 316 others (`make drc_left`), pass, 0 | same | same | same | whole die: `tool:` row, below |
+| latency, closing beat to last result beat | <= 9,000 cycles | 8,235 largest (`double_close`) | 8,239 (RTL of 1.3) | same | same | bench runs |
+| `core_clk` setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +96.6 ps | +6.2 ps (`in_cfg` to `in_ready`), +22.3 ps between registers | +96.6 ps | +6.2 ps, +22.3 ps between registers | func, SS |
+| hold, `core_clk` registers | slack >= 0 | +10.6 ps (5 ps uncertainty) | +10.6 ps | +6.2 ps (10 ps) | +6.2 ps (10 ps) | func and shift, FF |
+| data transition | <= 150 ps / <= 110 ps | 97.2 ps | 97.2 ps | 91.5 ps | 91.5 ps | func, SS |
+| clock transition | <= 60 ps | 33.4 ps at the registers; 50.8 ps at every clock pin at SS (own check) | same | same | same | TT; SS |
+| clock insertion `core_clk` / `l2_clk` | figure | 288.4 / 152.2 ps | same | same | same | SS |
+| clock skew, port-register skew | figure; 5% or 30 ps | 21.6 ps, 6.1 ps | same | same | same | worst corner |
+| macro clock pins against the register mean | figure | -7.8 to +11.9 ps (`make macro_clock_report`) | same | same | same | SS |
+| static IR drop | <= 2% | 1.01% | 1.08% | 1.01% | 1.08% | workload, TT |
+| power, workload | goal <= 90 mW at both grades | 76.7 mW (0.17 mW in spares) | 82.0 mW | 76.7 mW | 82.0 mW | TT |
+| power, idle after reset | figure | 34.3 mW | 34.9 mW | | | TT |
+| outline | die <= 38,900 um2 | 38,899 um2; 50.8% after the scan swap, 54.1% final without spares, 54.6% with | same | same | same | |
+| spare cells | 1.5% of cell area, 20 um reach | 126 clusters, 1,512 cells with ties, 1.47%, 19.3 um largest | same | 9 connected | same GDS | own check |
+| SLVT share of cells | <= 35% | 9.1% | same | same | same | own check |
+| hold buffers, share of cell area | < 10% | 1.82% (2,855 cells) | same | same | same | own check |
+| ECO cells touched, base cells changed | <= 4%; 0 | | | 9 spares (0.01%); 0 added, removed, resized or moved, 121 nets rerouted | same GDS | own check, sign-off `frozen` |
+| DRC, LVS, router markers | clean | 0 in the sign-off's 80 windows, the 316 others by our own run ([drc-coverage-1.4](runs/drc-coverage-1.4.rst)), pass, 0 | same | same | same | whole die: `tool:` row |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7% lines, 98.4% branches; 28 of 30, 19 of 20 | same | same | same | |
-| equivalence to the RTL | proved | 2,077 of 2,077 points (synthesized), 2,061 of 2,061 (placed) | same netlist | 2,061 of 2,061 points (routed) | same netlist | own proofs |
-| scan chains | shift through every chain | 16 chains | same | 16 chains | same | own check |
-
-Figures that touch the SRAM macros are estimates, because the macros have
-typical timing views only and their power comes from their Liberty plus the
-specification's per-macro figure. The power split by group of both grades
-is in [power-2](runs/power-2.rst).
+| equivalence | proved | sign-off `equiv` and `rtl` pass with the spares; own proofs of the placed netlist pass | same | same | same | |
 
 ### Closed
 
-- Both grades inside 90 mW on both revisions, with the goal in all four
-  levels' configurations.
-- Stages 3 to 5 at 3.61 mW at 1,228.8 MHz with their gates and selects,
-  32% of the 11.23 mW of 1.2 (target at most half); the fill after the
-  scan swap 50.8% (at most 51.0%).
-- The base's data transition at its cause: 15 full-adder outputs that
-  setup repair had loaded with large inverters, fixed in the flow. The hold
-  change from 1.1 to 1.2 split by cause: the worst end moved to a bank
-  write-data pin once the macro taps were raised
-  ([transition-1.2](runs/transition-1.2.rst)).
-- The hand-off timing models against the block's flat timing, with the
-  tolerance in the [integration notes](doc/integration.rst)
-  ([model-vs-flat-1.2](runs/model-vs-flat-1.2.rst)).
+- Spare cells planned, placed and reported (`make spare_report`,
+  `make spare_power`, `make spare_picture`), with a line of their own in
+  the power split: 0.17 mW at TT, of which 0.23 uW leakage; 151 uW at SS,
+  3.0 uW of it leakage, the rest the spare flops' clock pins.
+- The ECO revision in metal only: 8 `BUFx4f` spares take the loads of nets
+  over 88 ps and one `BUFx2` pads a scan link short of its hold margin. The
+  changed layers are M1 to M7 and V1 to V6 (`make eco_layers`).
+- Clock skew 21.6 ps (goal 30 ps), macro pins within 12 ps of the register
+  mean, each with the slack of its read and write paths.
+- The flow's timer agrees with the sign-off on the port path.
 
 ### Open
 
-- DRC on the whole die stays a `tool:` row in `signoff/pending` for each
-  revision, because the sign-off's drc check draws 80 of the die's 396
-  windows a run. Our own run of the flow's KLayout deck on the 316 windows
-  left passed on both 1.3 GDS files with no violation, so every window has
-  been checked once ([drc-coverage-1.3](runs/drc-coverage-1.3.rst)).
-- The sign-off's clock transition check reads the register clock pins
-  only, so the macro clock pins stand as a `tool:` row in `signoff/pending`
-  for each revision. Every clock pin, the 24 macro gates, the 24 way gates
-  and their buffers included, is held to 60 ps by our own target check on
-  the sign-off's SS extraction (52.5 ps at worst of 19,909 clock pins).
-- Worse than 1.2 and within the limits: `in_cfg` to `in_ready` at
-  1,228.8 MHz +5.4 ps (1.2: +5.9 ps), the worst path between registers at
-  that grade +56.3 ps (1.2: +61.6 ps), the clock skew 49.6 ps (1.2:
-  25.7 ps) and the macro clock pins -28.0 to +49.5 ps from the register
-  mean (1.2: -2.1 to +39.0 ps). The way registers sit behind two gates,
-  and the tree builder balances them with the rest; the macro taps were
-  not planned again for the new tree.
-- The whitening iterations, the W8 units and the solver's closure checks
-  are met by synthesis at 0.8138 ns, not by RTL changes
-  ([speed-1](runs/speed-1.rst)).
-- Mutant 26 (crossbar `operand_b[22]` inverted) survives as a listed miss in
-  the [verification notes](doc/verification.rst). The rtl check of the
-  sign-off leaves 221 compare points, the twiddle products, to random runs;
-  our own proofs decide all of theirs.
-- The place-and-route tool reads `in_cfg`/`in_last` to `in_ready` about
-  40 ps worse in setup and 20 ps worse in hold than the sign-off does. The
-  ECO keeps that cone out of its repairs.
-- The delay-way proof compares the two stages with `test_enable` low;
-  scan shift through the ways is left to the scan shift simulation of the
-  netlist.
-- Macro timing views are typical only, and the block has not been timed
-  inside a top.
+- 23 nets of the ECO revision stay between 88.0 and 91.5 ps, over the
+  stage's own 88 ps target and under the 110 ps limit. Each is a weak driver
+  on a short net, where a spare would lengthen the driver's wire; only a
+  larger driver would serve them. They are listed with the distance to the
+  nearest free spare in `build/eco/short_of_margin.tsv`.
+- The ECO changes all 13 routing masks, because the router moved 95
+  neighbouring nets; holding the other wires was not tried.
+- Worse than 1.3, within the limits: the worst path between registers at
+  1,228.8 MHz +22.3 ps (1.3: +56.3 ps), because setup repair no longer works
+  on the whole design against the false port miss; hold at FF +10.6 ps on
+  the base (1.3: +12.4 ps); hold buffers 1.82% (1.3: 1.44%); workload power
+  +0.2 mW at both grades, mostly the spare flops' clock.
+- 15 cells lie more than 20 um from one spare of their nearest cluster,
+  since legalization spreads clusters in the pin channels between banks.
+- DRC on the whole die and the clock transition at the macro pins stay
+  `tool:` rows in `signoff/pending`, as in 1.3, with our own runs standing
+  in (renewed with the 1.4 figures).
+- Mutant 26 survives as a listed miss; the rtl check leaves 231 compare
+  points to random runs. Macro timing views are typical only, and the
+  block has not been timed inside a top.
+
+## Release 1.3
+
+Release 1.3 (tag `1.3` on `9b34997`, RTL frozen at `4db6646`) split the
+flip-flop delay lines of FFT stages 3 to 5 into gated ways and brought the
+1,228.8 MHz grade inside the 90 mW goal: 76.6 mW and 81.8 mW on the
+workload, setup +95.8 ps and +5.4 ps, hold +12.4 ps (+6.3 ps on the ECO
+revision, which added 201 buffers). Its figures are in
+[release-1.3](runs/release-1.3.rst) and [signoff-6](runs/signoff-6.rst),
+its power trials in [power-2](runs/power-2.rst) and its DRC coverage in
+[drc-coverage-1.3](runs/drc-coverage-1.3.rst). To rebuild it, check out the
+tag in a fresh clone and run `make signoff SIGNOFF_FLAGS=--release` and
+`make handoff` there.
 
 ## Release 1.2
 
@@ -239,6 +206,12 @@ levels on the placed design. It ends with a pass/fail count.
 - `make idle_power IDLE_POWER_SIGNOFF=<sign-off folder>` gives the idle power
   at TT of the final layout (`make idle_power_fast` at 1,228.8 MHz), and `python3 scripts/power_groups.py <sign-off
   folder>` splits a sign-off run's workload power by group.
+- `make spare_report`, `make spare_power` and `make spare_picture` give the
+  spare clusters' count, area, reach, power at SS and picture on the routed
+  base; `make eco_layers` compares the ECO revision's GDS with the base's
+  layer by layer and fails on any change to a cell; `make
+  macro_clock_report` gives each macro clock pin's arrival with the slack
+  of its macro's paths.
 - `make eco_sizing SIGNOFF_BASE=<sign-off folder>` counts what the ECO limits
   would fail on a base, by class; `make mutant_proofs` and
   `make mutant_induction` rerun the proofs of the surviving mutants.
