@@ -45,8 +45,8 @@ the record of the wire length (+3%), renewed by `--only routing --record`
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
 |---|---|---|---|---|---|---|
 | occasion interval, sustained input | <= 7,500 cycles | 7,169 | 7,169 | 7,169 | 7,169 | `workload` run |
-| latency, closing beat to last result beat | <= 9,000 cycles | 8,235 largest (`double_close`) | 8,239 (RTL of 1.3) | same | same | bench runs |
-| `core_clk` setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +96.6 ps | +6.2 ps (`in_cfg` to `in_ready`), +22.3 ps between registers | +96.6 ps | +6.2 ps, +22.3 ps between registers | func, SS |
+| latency, closing beat to last result beat | <= 9,000 cycles | 8,235 largest (`double_close`) | 8,239 (`make latency_runs`, which CI runs on the unchanged RTL) | same | same | bench runs |
+| `core_clk` setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +96.6 ps | +6.2 ps (`in_cfg` to `in_ready`), +22.3 ps between registers (the flow's timer on the sign-off's extraction of the base) | +96.6 ps | +6.2 ps | func, SS |
 | hold, `core_clk` registers | slack >= 0 | +10.6 ps (5 ps uncertainty) | +10.6 ps | +6.2 ps (10 ps) | +6.2 ps (10 ps) | func and shift, FF |
 | data transition | <= 150 ps / <= 110 ps | 97.2 ps | 97.2 ps | 91.5 ps | 91.5 ps | func, SS |
 | clock transition | <= 60 ps | 33.4 ps at the registers; 50.8 ps at every clock pin at SS (own check) | same | same | same | TT; SS |
