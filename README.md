@@ -40,7 +40,11 @@ recording run signoff-7 on the layouts that the flow of commit `bf96daf`
 builds: `tdoa_fast`, `tdoa_eco` and `tdoa_fast_eco` signed off whole with
 `--record` (SIGNOFF PASS), and `tdoa` whole with every check passing but
 the record of the wire length (+3%), renewed by `--only routing --record`
-(runs/signoff.csv).
+(runs/signoff.csv). The release run, `make signoff SIGNOFF_FLAGS=--release`
+and `make handoff` from a fresh clone of `410d42f` (tag `1.4`) with an
+empty build folder, gave SIGNOFF PASS on all four levels, every own check
+passed, MODEL COMPARE PASS on both revisions, and routed DEF files equal to
+signoff-7's ([release-1.4](runs/release-1.4.rst)).
 
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
 |---|---|---|---|---|---|---|
