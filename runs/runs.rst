@@ -496,3 +496,23 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the sign-off's windows
      - 12,709 (and 187 of spares)
+   * - ``release-1.4`` make signoff --release and make handoff from a clone
+       of the tag (`release-1.4 <release-1.4.rst>`_)
+     - ``410d42f``
+     - four levels, sign-off --release: PASS; models PASS
+     - +96.6 at 0.9042 ns, +6.2
+     - 0
+     - +10.6 (base), +6.2 (ECO, 10 ps)
+     - 0
+     - 0 in the sign-off's windows
+     - 12,709 (and 187 of spares)
+   * - ``drc-left-1.4`` own DRC of the 316 windows that the sign-off's
+       draws leave, both 1.4 GDS files (`drc-coverage-1.4 <drc-coverage-1.4.rst>`_)
+     - ``410d42f``
+     - PASS, 0 violations on both revisions
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in the 316 windows
+     - 12,709
