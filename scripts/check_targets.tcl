@@ -84,10 +84,16 @@ foreach inst [$block getInsts] {
 set utilization [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 set utilization_note [format "(cells %.0f, taps %.0f, macros %.0f of %.0f um2)" $cell_area $tap_area $macro_area $core_area]
 set spare_utilization [expr {100 * ($cell_area + $spare_area + $tap_area + $macro_area) / $core_area}]
+# The spares' limit is a share of the final cells, which the tree, repair and hold buffers add to, so
+# before the tree it is only printed.
 if {$spare_count} {
     set spare_share [expr {100 * $spare_area / $cell_area}]
-    result spare_area [format "%.2f %%" $spare_share] "<= 1.5 %" [expr {$spare_share <= 1.5 ? "PASS" : "FAIL"}] \
-        [format "(%d spare and tie cells, %.1f um2, of %.1f um2 of other cells)" $spare_count $spare_area $cell_area]
+    set spare_note [format "(%d spare and tie cells, %.1f um2, of %.1f um2 of other cells)" $spare_count $spare_area $cell_area]
+    if {$tree_buffers} {
+        result spare_area [format "%.2f %%" $spare_share] "<= 1.5 %" [expr {$spare_share <= 1.5 ? "PASS" : "FAIL"}] $spare_note
+    } else {
+        result spare_area_placed [format "%.2f %%" $spare_share] "figure" FIGURE "$spare_note, before the tree"
+    }
 }
 if {$tree_buffers} {
     result utilization [format "%.1f %%" $utilization] "figure" FIGURE "$utilization_note, after the clock tree and repair, without spares"
