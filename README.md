@@ -44,7 +44,12 @@ the record of the wire length (+3%), renewed by `--only routing --record`
 and `make handoff` from a fresh clone of `410d42f` (tag `1.4`) with an
 empty build folder, gave SIGNOFF PASS on all four levels, every own check
 passed, MODEL COMPARE PASS on both revisions, and routed DEF files equal to
-signoff-7's ([release-1.4](runs/release-1.4.rst)).
+signoff-7's ([release-1.4](runs/release-1.4.rst)). CI on a fresh clone of
+`3c8f8bf` failed two placement-stage own checks, which judged the spares'
+1.5% on the placed cells and could not swap the dont_touch spares in a bad
+case; `76dc4df` fixes both without touching any layout input, so the tag
+stays on the release-run commit. CI (`.ci/run`) then passed 26 of 26 steps on
+a fresh clone of `76dc4df` in 1,073 s, with an empty HOME.
 
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
 |---|---|---|---|---|---|---|
