@@ -29,18 +29,90 @@ $(shell mkdir -p $(ECO)/sums && { cat $(2) | sha256sum; echo '$(3)'; } > $(ECO)/
     if cmp -s $(ECO)/sums/$(1).new $(ECO)/sums/$(1); then rm $(ECO)/sums/$(1).new; \
     else mv $(ECO)/sums/$(1).new $(ECO)/sums/$(1); fi)
 endef
-$(call eco_content_sum,eco,$(FLOW_COMMON) $(ECO_SDC) flow/eco.tcl,$(PNR_VERSION) $(ROUTE_CORES) \
+ECO_BASE_DEF ?= $(BUILD)/8_final.def
+ECO_ROUTE = $(ECO)/route
+# The held-wire routing step routes the changed nets on these layers alone, and at a pinned thread
+# count, since the router repeats its result exactly only at the same count.
+ECO_ROUTE_LAYERS ?= M2-M4
+ECO_ROUTE_CORES ?= 4
+ECO_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+export ECO_ROUTE_LAYERS
+
+$(call eco_content_sum,eco,$(FLOW_COMMON) $(ECO_SDC) flow/eco.tcl flow/eco_common.tcl,$(PNR_VERSION) $(ROUTE_CORES) \
     $(ECO_BASE_DB) $(ECO_PARASITICS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_EDIT_LIMIT) $(ECO_SPARE_REACH))
+$(call eco_content_sum,eco_plan,scripts/eco_wires.py $(ECO_LEFS),$(ECO_BASE_DEF))
+$(call eco_content_sum,eco_route,flow/eco_route.tcl,$(PNR_VERSION) $(PNR_ECO_ROUTE_ARGS) $(ECO_ROUTE_CORES) $(ECO_ROUTE_LAYERS) $(MACROS))
+$(call eco_content_sum,eco_finish,$(FLOW_COMMON) $(ECO_SDC) flow/eco_finish.tcl flow/eco_common.tcl $(PNR_ROUTE_CHECK),$(PNR_VERSION) $(ROUTE_CORES) \
+    $(ECO_PARASITICS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SPARE_REACH))
 $(call eco_content_sum,eco_gds,flow/stream.py,$(STREAM_VERSION))
 
-# STAGE
-# The database is written before extraction, which drops the router's patches, so a failure later in
-# the step removes it again.
-$(ECO_RESULT).odb: $(ECO_BASE_DB) $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef) $(ECO)/sums/eco
+# EDIT STAGE
+# The edits connect spare cells in the base's database and change no wire. The DEF that this stage
+# writes holds the new pin lists beside the base's wires, and touched_nets.txt lists the changed nets.
+$(ECO)/edited.def: $(ECO_BASE_DB) $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef) $(ECO)/sums/eco
 	@mkdir -p $(ECO)/logs
-	rm -f $(ECO_RESULT).odb $(ECO_RESULT).def $(ECO_RESULT).v $(ECO)/eco.rpt
+	rm -f $@ $(ECO)/eco_edit.rpt
 	NUM_CORES=$(ROUTE_CORES) REPORTS=$(ECO) $(TIMED) $(ECO)/logs/eco.time $(PNR_RUN_ROUTE) -log $(ECO)/logs/eco.log flow/eco.tcl \
 	    > /dev/null 2>&1 || { rm -f $@; tail -30 $(ECO)/logs/eco.log; exit 1; }
+	cp $(ECO)/eco.rpt $(ECO)/eco_edit.rpt
+
+# HELD-WIRE ROUTING
+# scripts/eco_wires.py plans the changed nets' wiring (what each keeps, where each is cut, and the
+# links that join what is left), the scratch session routes the links and the nets routed whole while
+# every other wire is held as special wiring, and the splice writes the final DEF. The comparison
+# with the base then fails on any net outside the list whose pins or wiring differ.
+$(ECO_ROUTE)/scratch.def: $(ECO)/edited.def $(ECO_BASE_DEF) $(ECO)/sums/eco_plan
+	@mkdir -p $(ECO_ROUTE)
+	rm -f $@ $(ECO_ROUTE)/plan.json
+	python3 scripts/eco_wires.py prepare --base $(ECO_BASE_DEF) --edited $(ECO)/edited.def --nets $(ECO)/touched_nets.txt \
+	    --lef $(ECO_LEFS) --out $(ECO_ROUTE) > $(ECO_ROUTE)/plan.txt || { rm -f $@; cat $(ECO_ROUTE)/plan.txt; exit 1; }
+
+$(ECO_ROUTE)/routed.def: $(ECO_ROUTE)/scratch.def $(ECO)/sums/eco_route
+	rm -f $@
+	NUM_CORES=$(ECO_ROUTE_CORES) ECO_ROUTE_DIR=$(ECO_ROUTE) $(TIMED) $(ECO_ROUTE)/route.time \
+	    $(PNR_TOOL) -no_init -no_splash -threads $(ECO_ROUTE_CORES) -exit -log $(ECO_ROUTE)/route.log flow/eco_route.tcl \
+	    > /dev/null 2>&1 || { rm -f $@; tail -30 $(ECO_ROUTE)/route.log; exit 1; }
+	@markers=$$(grep -c "violation type" $(ECO_ROUTE)/route_drc.rpt); echo "held-wire routing: $$markers router markers"; \
+	    [ "$$markers" = 0 ] || { rm -f $@; exit 1; }
+
+$(ECO)/final.def: $(ECO_ROUTE)/routed.def
+	python3 scripts/eco_wires.py splice --edited $(ECO)/edited.def --plan $(ECO_ROUTE)/plan.json --routed $< --out $@.tmp \
+	    --lengths $(ECO_ROUTE)/new_wires.tsv --lef $(ECO_LEFS) > $(ECO_ROUTE)/splice.txt || { cat $(ECO_ROUTE)/splice.txt; exit 1; }
+	mv $@.tmp $@
+
+$(ECO)/wire_compare.rpt: $(ECO)/final.def $(ECO_BASE_DEF) scripts/eco_wire_compare.py
+	rm -f $@
+	python3 scripts/eco_wire_compare.py $(ECO_BASE_DEF) $< $(ECO)/touched_nets.txt --report $@.tmp > /dev/null || \
+	    { tail -30 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: eco_wires eco_wires_case
+eco_wires: $(ECO)/wire_compare.rpt
+	cat $<
+
+# The comparison must fail on a revision in which one wire of a net outside the change has moved: the
+# case moves an M3 segment of a clock net by one track.
+ECO_WIRES_CASE_NET ?= clknet_leaf_75_core_clk
+eco_wires_case: $(ECO)/final.def
+	@mkdir -p $(ECO)/case
+	python3 tests/cases/spares/move_one_wire.py $< $(ECO)/case/moved.def --net $(ECO_WIRES_CASE_NET)
+	! python3 scripts/eco_wire_compare.py $(ECO_BASE_DEF) $(ECO)/case/moved.def $(ECO)/touched_nets.txt \
+	    --report $(ECO)/case/wire_compare.rpt > /dev/null
+	grep -E "^FAIL: 1 differences outside the changed nets" $(ECO)/case/wire_compare.rpt
+	grep -E "^  net $(ECO_WIRES_CASE_NET) \(clock\): wiring differs, 1 elements gone, 1 new, on M3$$" $(ECO)/case/wire_compare.rpt
+
+# FINISHING STAGE
+# The database is written before extraction, which drops the router's patches, so a failure later in
+# the step removes it again.
+$(ECO_RESULT).odb: $(ECO)/final.def $(ECO)/wire_compare.rpt $(ECO)/sums/eco_finish
+	rm -f $@ $(ECO_RESULT).def $(ECO_RESULT).v
+	{ cat $(ECO)/eco_edit.rpt; echo "held-wire routing:"; sed 's/^/  /' $(ECO_ROUTE)/plan.txt $(ECO_ROUTE)/splice.txt; \
+	    grep -E "^(nets not listed|layers with|PASS|FAIL)" $(ECO)/wire_compare.rpt | sed 's/^/  /'; } > $(ECO)/eco.rpt
+	cp $(ECO)/final.def $(ECO_RESULT).def
+	NUM_CORES=$(ROUTE_CORES) REPORTS=$(ECO) ECO_FINAL_DEF=$(ECO)/final.def $(TIMED) $(ECO)/logs/eco_finish.time \
+	    $(PNR_RUN_ROUTE) -log $(ECO)/logs/eco_finish.log flow/eco_finish.tcl \
+	    > /dev/null 2>&1 || { rm -f $@ $(ECO_RESULT).def; tail -30 $(ECO)/logs/eco_finish.log; exit 1; }
 
 $(ECO_RESULT).gds: $(ECO_RESULT).odb $(ECO)/sums/eco_gds
 	rm -f $@
