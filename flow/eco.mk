@@ -52,7 +52,7 @@ $(call eco_content_sum,eco_gds,flow/stream.py,$(STREAM_VERSION))
 # writes holds the new pin lists beside the base's wires, and touched_nets.txt lists the changed nets.
 $(ECO)/edited.def: $(ECO_BASE_DB) $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef) $(ECO)/sums/eco
 	@mkdir -p $(ECO)/logs
-	rm -f $@ $(ECO)/eco_edit.rpt
+	rm -f $@ $(ECO)/eco_edit.rpt $(ECO)/route_drc.rpt
 	NUM_CORES=$(ROUTE_CORES) REPORTS=$(ECO) $(TIMED) $(ECO)/logs/eco.time $(PNR_RUN_ROUTE) -log $(ECO)/logs/eco.log flow/eco.tcl \
 	    > /dev/null 2>&1 || { rm -f $@; tail -30 $(ECO)/logs/eco.log; exit 1; }
 	cp $(ECO)/eco.rpt $(ECO)/eco_edit.rpt
@@ -66,6 +66,7 @@ $(ECO_ROUTE)/scratch.def: $(ECO)/edited.def $(ECO_BASE_DEF) $(ECO)/sums/eco_plan
 	@mkdir -p $(ECO_ROUTE)
 	rm -f $@ $(ECO_ROUTE)/plan.json
 	python3 scripts/eco_wires.py prepare --base $(ECO_BASE_DEF) --edited $(ECO)/edited.def --nets $(ECO)/touched_nets.txt \
+	    --edits $(ECO)/edits.tsv \
 	    --lef $(ECO_LEFS) --out $(ECO_ROUTE) > $(ECO_ROUTE)/plan.txt || { rm -f $@; cat $(ECO_ROUTE)/plan.txt; exit 1; }
 
 $(ECO_ROUTE)/routed.def: $(ECO_ROUTE)/scratch.def $(ECO)/sums/eco_route
@@ -91,9 +92,11 @@ $(ECO)/wire_compare.rpt: $(ECO)/final.def $(ECO_BASE_DEF) scripts/eco_wire_compa
 eco_wires: $(ECO)/wire_compare.rpt
 	cat $<
 
-# The comparison must fail on a revision in which one wire of a net outside the change has moved: the
-# case moves an M3 segment of a clock net by one track.
+# The comparison must fail on a revision in which one wire of a net outside the change has moved (an
+# M3 segment of a clock net, by one track), and on one in which a changed net's wire above M4 has
+# moved (an M5 segment that a spare's output net keeps from the net it took over).
 ECO_WIRES_CASE_NET ?= clknet_leaf_75_core_clk
+ECO_WIRES_CASE_HIGH_NET ?= spare_103_bufx4_0_y
 eco_wires_case: $(ECO)/final.def
 	@mkdir -p $(ECO)/case
 	python3 tests/cases/spares/move_one_wire.py $< $(ECO)/case/moved.def --net $(ECO_WIRES_CASE_NET)
@@ -101,6 +104,23 @@ eco_wires_case: $(ECO)/final.def
 	    --report $(ECO)/case/wire_compare.rpt > /dev/null
 	grep -E "^FAIL: 1 differences outside the changed nets" $(ECO)/case/wire_compare.rpt
 	grep -E "^  net $(ECO_WIRES_CASE_NET) \(clock\): wiring differs, 1 elements gone, 1 new, on M3$$" $(ECO)/case/wire_compare.rpt
+	python3 tests/cases/spares/move_one_wire.py $< $(ECO)/case/moved_m5.def --net $(ECO_WIRES_CASE_HIGH_NET) --layer M5 --step 48
+	! python3 scripts/eco_wire_compare.py $(ECO_BASE_DEF) $(ECO)/case/moved_m5.def $(ECO)/touched_nets.txt \
+	    --report $(ECO)/case/wire_compare_m5.rpt > /dev/null
+	grep -E "^  changed nets: routing on M5 differs \(1 elements gone, 1 new\), outside M1,V1,M2,V2,M3,V3,M4$$" \
+	    $(ECO)/case/wire_compare_m5.rpt
+
+# The router's own checks must fail on a revision in which one via of a spare's new connection is
+# missing.
+ECO_WIRING_CASE_NET ?= spare_59_bufx4_0_y
+.PHONY: eco_wiring_case
+eco_wiring_case: $(ECO)/final.def
+	@mkdir -p $(ECO)/case
+	python3 tests/cases/spares/drop_one_via.py $< $(ECO)/case/open.def --net $(ECO_WIRING_CASE_NET)
+	! NUM_CORES=$(ECO_ROUTE_CORES) CHECK_DEF=$(ECO)/case/open.def CHECK_REPORT=$(ECO)/case/open_drc.rpt \
+	    $(PNR_TOOL) -no_init -no_splash -threads $(ECO_ROUTE_CORES) -exit -log $(ECO)/case/open.log flow/eco_check_wiring.tcl \
+	    > /dev/null 2>&1
+	grep -E "^router markers [0-9]+, wiring faults [1-9][0-9]*$$" $(ECO)/case/open.log
 
 # FINISHING STAGE
 # The database is written before extraction, which drops the router's patches, so a failure later in

@@ -63,8 +63,33 @@ foreach name [dict keys $route] {
     if {$wire ne "NULL"} { error "net $name to route has wires in the scratch DEF" }
 }
 
-# ROUTE
+# Special wiring keeps no non-default rule, so the held clock wires would get only the default
+# spacing. The nets to route take the design's widest-spaced rule instead, whose wires are as wide as
+# the default ones on M1 to M7: they then keep that spacing from every held wire.
 lassign [split $::env(ECO_ROUTE_LAYERS) -] bottom top
+set tech [[ord::get_db] getTech]
+set widest ""
+foreach rule [$block getNonDefaultRules] {
+    set spacing [[$rule getLayerRule [$tech findLayer $top]] getSpacing]
+    if {$widest eq "" || $spacing > $widest_spacing} {
+        set widest $rule
+        set widest_spacing $spacing
+    }
+}
+if {$widest ne ""} {
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [[$tech findLayer $top] getRoutingLevel]} continue
+        if {[[$widest getLayerRule $layer] getWidth] != [$layer getWidth]} {
+            error "rule [$widest getName] widens [$layer getName], which the splice would not keep"
+        }
+    }
+    foreach name [dict keys $route] {
+        [$block findNet $name] setNonDefaultRule $widest
+    }
+    puts "nets to route on rule [$widest getName]"
+}
+
+# ROUTE
 set_routing_layers -signal $bottom-$top
 global_route -critical_nets_percentage 0 -verbose
 # The router's own options for this session come from the tool settings (tools/tools.mk).

@@ -147,7 +147,7 @@ eco_checks: eco_touched eco_touched_case eco_targets eco_scan_sim eco_xprop_sim
 SPARE_TYPES = bufx2,bufx4,invx2,invx4,nand2,nor2,ao22,oa22,xor2,flop,tie
 SPARE_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
-.PHONY: spare_report spare_report_case spare_power eco_layers eco_layers_case
+.PHONY: spare_report spare_report_case spare_power eco_layers eco_layers_case eco_layers_mask_case
 
 spare_report: $(BUILD)/8_final.odb
 	@mkdir -p $(CHECKS)
@@ -179,6 +179,18 @@ eco_layers: $(ECO_GDS)
 	@mkdir -p $(ECO_CHECKS)
 	python3 scripts/gds_layer_diff.py $(BUILD)/$(DESIGN_NAME).gds $(ECO_GDS) --top $(DESIGN_NAME) --metal-only \
 	    > $(ECO_CHECKS)/layers.rpt; status=$$?; cat $(ECO_CHECKS)/layers.rpt; exit $$status
+
+# A via pad inside a cell's pin leaves the M1 mask as it is, and one beside it changes it: the case adds
+# an M1 pad of a VIA12 (18 x 22 nm) at the die's corner, away from every cell, to the ECO revision.
+eco_layers_mask_case: $(ECO_GDS)
+	@mkdir -p $(ECO_CHECKS)/case
+	python3 -c "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    top = layout.cell(sys.argv[3]); top.shapes(layout.layer(19, 0)).insert(db.DBox(0.5, 0.5, 0.518, 0.522)); \
+	    layout.write(sys.argv[2])" $(ECO_GDS) $(ECO_CHECKS)/case/m1_pad.gds $(DESIGN_NAME)
+	python3 scripts/gds_layer_diff.py $(BUILD)/$(DESIGN_NAME).gds $(ECO_CHECKS)/case/m1_pad.gds --top $(DESIGN_NAME) \
+	    --metal-only > $(ECO_CHECKS)/case/m1_layers.rpt
+	grep -E "^changed layers: M1 \(19/0\), " $(ECO_CHECKS)/case/m1_layers.rpt
+	grep -E "^routing masks changed: 7 \(M1, " $(ECO_CHECKS)/case/m1_layers.rpt
 
 eco_layers_case: $(BUILD)/$(DESIGN_NAME).gds
 	@mkdir -p $(ECO_CHECKS)/case

@@ -5,8 +5,8 @@
 
 Every net that CHANGED_NETS.txt does not list must keep its pins and its wiring: the same wires,
 vias and patches, on the same layers and tracks, clock nets included. Cells, ports and special nets
-must be the same too. Each difference is listed, and any one fails the check (exit 1). For the listed
-nets the report counts the routing elements kept, removed and added, by layer.
+must be the same too. The changed nets together may differ on the layers of --layers only. Each
+difference is listed, and any one fails the check (exit 1).
 """
 import argparse
 import re
@@ -107,6 +107,8 @@ def main():
     parser.add_argument("eco")
     parser.add_argument("changed")
     parser.add_argument("--report")
+    parser.add_argument("--layers", default="M1,V1,M2,V2,M3,V3,M4",
+                        help="layers on which the changed nets' routing may differ, comma-separated")
     args = parser.parse_args()
     with open(args.changed) as handle:
         changed = {unescape(line.strip()) for line in handle if line.strip()}
@@ -167,13 +169,19 @@ def main():
         out.append(f"  {layer}: {kept} / {gone} / {new}")
     touched = [l for l in order if by_layer[l][1] or by_layer[l][2]]
     out.append(f"layers with removed or added routing: {', '.join(touched) or 'none'}")
+    allowed = set(args.layers.split(","))
+    for layer in touched:
+        if layer not in allowed:
+            faults.append(f"changed nets: routing on {layer} differs ({by_layer[layer][1]} elements gone, "
+                          f"{by_layer[layer][2]} new), outside {args.layers}")
     if faults:
-        out.append(f"FAIL: {len(faults)} differences outside the changed nets")
+        out.append(f"FAIL: {len(faults)} differences outside the changed nets or their layers")
         out.extend(f"  {fault}" for fault in faults[:200])
         if len(faults) > 200:
             out.append(f"  and {len(faults) - 200} more")
     else:
-        out.append("PASS: every net outside the changed nets keeps its pins and wiring")
+        out.append(f"PASS: every net outside the changed nets keeps its pins and wiring, and the changed nets "
+                   f"differ on {args.layers} only")
     text = "\n".join(out) + "\n"
     if args.report:
         with open(args.report, "w") as handle:

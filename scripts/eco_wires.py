@@ -388,15 +388,15 @@ def anchors(kind, info):
     return []
 
 
-def dead_ends(shapes, keep, pin_rects, layers, protected=()):
-    """Kept elements on M1 to M4 that lead nowhere: a segment with an end at which no other element
+def dead_ends(shapes, keep, pin_rects, layers, protected=(), high=False):
+    """Kept elements on M1 to M4 (above M4 with high) that lead nowhere: a segment with an end at which no other element
     joins it (at a via's centre or another segment's end) and no pin lies, a via with a pad that no
     other element or pin touches, a patch on nothing. The router writes its wires so, with every joint
     at such points."""
     found = []
     for element in keep:
         kind, element_rects, info = shapes[element]
-        if element in protected or not is_low(element_rects):
+        if element in protected or is_low(element_rects) == high:
             continue
         if kind == "segment":
             layer = info["layer"]
@@ -430,11 +430,12 @@ def split_at_joints(texts, layers, vias):
     """Splits each segment where another element meets it between its ends, so that every joint of
     the wire lies at an end of a segment, as the router writes its own wires."""
     shapes = [element_shapes(t, layers, vias) for t in texts]
-    out = []
+    out, parents = [], []
     for index, text in enumerate(texts):
         kind, element_rects, info = shapes[index]
         if kind != "segment":
             out.append(text)
+            parents.append(index)
             continue
         layer = info["layer"]
         (ax, ay), (bx, by) = info["a"], info["b"]
@@ -456,6 +457,7 @@ def split_at_joints(texts, layers, vias):
                     cuts.add(along)
         if not cuts:
             out.append(text)
+            parents.append(index)
             continue
         marks = [low] + sorted(cuts) + [high]
         for start, end in zip(marks, marks[1:]):
@@ -463,13 +465,16 @@ def split_at_joints(texts, layers, vias):
                 out.append(f"{layer} ( {start} {ay} ) ( {end} * )")
             else:
                 out.append(f"{layer} ( {ax} {start} ) ( * {end} )")
-    return out
+            parents.append(index)
+    return out, parents
 
 
-def tidy(texts, layers, vias, pin_rects):
+def tidy(texts, layers, vias, pin_rects, first_routed):
     """The wire of a changed net after the splice: split at its joints, then rid of every free end on
-    M1 to M4, element by element. Returns the texts and the count of elements taken away."""
-    texts = split_at_joints(texts, layers, vias)
+    M1 to M4, element by element. Texts from first_routed on are the router's; a free end among them
+    means a new connection that joins nothing, and stops the splice. Returns the texts and the count
+    of elements taken away."""
+    texts, parents = split_at_joints(texts, layers, vias)
     shapes = [element_shapes(t, layers, vias) for t in texts]
     keep = set(range(len(texts)))
     removed = 0
@@ -477,6 +482,9 @@ def tidy(texts, layers, vias, pin_rects):
         found = dead_ends(shapes, keep, pin_rects, layers)
         if not found:
             break
+        for element in found:
+            if parents[element] >= first_routed:
+                raise SystemExit(f"eco_wires: the new wire {texts[element]} ends free")
         keep -= set(found)
         removed += len(found)
     return [texts[i] for i in sorted(keep)], removed
@@ -637,7 +645,13 @@ def prepare(args):
         # up to a segment with room for a window, which a new connection can then use.
         cut_at_pins = set()
         for pin in detached:
-            cut_at_pins.update(n for n in adjacency[pin_nodes[pin]] if not isinstance(n, tuple))
+            for element in adjacency[pin_nodes[pin]]:
+                if isinstance(element, tuple):
+                    continue
+                if not is_low(shapes[element][1]):
+                    raise SystemExit(f"eco_wires: {pin[0]}/{pin[1]} joins the wire of {wire_name} above M4 "
+                                     f"({elements[element]}), where this step may not cut")
+                cut_at_pins.add(element)
         own_set = set(own)
         needs_links = any(p not in touched for p in new_pins[owner])
         keep = set(range(count)) - cut_at_pins
@@ -663,6 +677,10 @@ def prepare(args):
             if not found:
                 break
             keep -= set(found)
+        hanging = dead_ends(shapes, keep, own_rects, layers, protected, high=True)
+        if hanging:
+            raise SystemExit(f"eco_wires: the cut leaves {elements[hanging[0]]} of {wire_name} hanging above M4, "
+                             f"which this step may not take away")
         removed = set(range(count)) - keep
         # Each metal group on M2 to M4 that a removal shortened keeps the layer's least area: removed
         # segments and patches next to it on its layer come back until it does.
@@ -810,6 +828,25 @@ def prepare(args):
             links.append(link)
             for pin in link["pins"]:
                 scratch_conns[net].remove(tuple(pin))
+    # The edits' intent: a transition spare takes its net's loads, so the net's old wire must stay with
+    # the spare's output; a hold spare sits in front of one pin, so the old wire stays with its net.
+    if args.edits:
+        with open(args.edits) as handle:
+            rows = [line.rstrip("\n").split("\t") for line in handle][1:]
+        for row in rows:
+            kind, target, spare = row[0], row[1], row[2]
+            if kind == "transition":
+                want, wire = f"{spare}_y", target
+            elif kind == "hold":
+                inst, _, pin = target.rpartition("/")
+                wire = next((n for n, ps in old_pins.items() if (inst, pin) in ps), None)
+                want = wire
+            else:
+                raise SystemExit(f"eco_wires: edit kind {kind} is not known")
+            if wire not in owner_of or owner_of[wire] != want:
+                raise SystemExit(f"eco_wires: the {kind} edit with {spare} needs the old wire of {wire} kept by "
+                                 f"{want}, not by {owner_of.get(wire)}")
+        report.append(f"every edit's old wire kept by the net that it serves ({len(rows)} edits)")
     plan["links"] = links
     plan["route_whole"] = route_whole
     plan["kept"] = {net: [text for piece in pieces for text in piece["texts"]] for net, pieces in kept_by_net.items()}
@@ -1037,14 +1074,19 @@ def splice(args):
         pins[name] = [c for c in connections if c[0] != "PIN"]
     placed = read_components(lines, sections["COMPONENTS"], {p[0] for ps in pins.values() for p in ps})
     tidied = 0
+    spans = {}
     for name in changed:
         rects = []
         for inst, pin in pins[name]:
             master, origin, orient = placed[inst]
             macro = macros[master]
             rects.extend((l, place_rect(r, origin, orient, macro["size"])) for l, r in macro["pins"][pin])
-        routing[name], count = tidy(routing.get(name, []), layers, vias, rects)
+        routing[name], count = tidy(routing.get(name, []), layers, vias, rects, len(plan["kept"].get(name, [])))
         tidied += count
+        if name in plan["route_whole"] and rects:
+            span = (max(r[2] for _, r in rects) - min(r[0] for _, r in rects)
+                    + max(r[3] for _, r in rects) - min(r[1] for _, r in rects))
+            spans[name] = span
     out = []
     skip_until = -1
     for index, line in enumerate(lines):
@@ -1064,10 +1106,14 @@ def splice(args):
         out.append(line)
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
+    # A net routed whole that runs more than twice its pins' half-perimeter found its pins hemmed in.
     with open(args.lengths, "w") as handle:
-        handle.write("route\tnet\tnew wire um\n")
+        handle.write("route\tnet\tnew wire um\tpins' half-perimeter um\n")
         for name, net, length in lengths:
-            handle.write(f"{name}\t{net}\t{length / 1000:.3f}\n")
+            span = f"{spans[net] / 1000:.3f}" if name == net and net in spans else "-"
+            handle.write(f"{name}\t{net}\t{length / 1000:.3f}\t{span}\n")
+            if name == net and net in spans and length > 2 * spans[net]:
+                print(f"detour: {net} runs {length / 1000:.2f} um for {spans[net] / 1000:.2f} um of pin span")
     longest = max(lengths, key=lambda x: x[2]) if lengths else None
     print(f"wire of the new routes inside the kept segments, left out: {covered_drops} elements; "
           f"free ends taken away after the splice: {tidied} elements")
@@ -1097,6 +1143,7 @@ def main():
     p.add_argument("--nets", required=True)
     p.add_argument("--lef", required=True, nargs="+")
     p.add_argument("--out", required=True)
+    p.add_argument("--edits", help="the edit stage's edits.tsv, whose intent the owners must follow")
     s = sub.add_parser("splice")
     s.add_argument("--edited", required=True)
     s.add_argument("--plan", required=True)

@@ -60,9 +60,12 @@ def main():
         for index in layout.layer_indexes():
             info = layout.get_info(index)
             infos[(info.layer, info.datatype)] = info
+    # A mask is made from the merged layer, cells included: a via pad that lies inside a cell's pin
+    # changes the top cell's shapes but not the mask. Where the top cells differ, the merged layer of
+    # both files is compared around each difference.
     changed = []
     dbu = layouts[0].dbu
-    print(f"{'layer':<16} {'base shapes':>12} {'revision shapes':>16} {'changed area um2':>17}")
+    print(f"{'layer':<16} {'base shapes':>12} {'revision shapes':>16} {'changed area um2':>17} {'mask area um2':>14}")
     for key in sorted(infos):
         regions = []
         for layout in layouts:
@@ -75,15 +78,30 @@ def main():
             regions.append(db.Region(iterator))
         difference = regions[0] ^ regions[1]
         area = difference.area() * dbu * dbu
-        name = layer_name(infos[key])
-        print(f"{name:<16} {regions[0].count():>12} {regions[1].count():>16} {area:>17.4f}")
+        mask_area = 0.0
         if not difference.is_empty():
+            around = db.Region([box.enlarged(200, 200) for box in (polygon.bbox() for polygon in difference.merged().each())]).merged()
+            merged = []
+            for layout in layouts:
+                index = layout.find_layer(infos[key])
+                if index is None:
+                    merged.append(db.Region())
+                    continue
+                merged.append((db.Region(layout.cell(args.top).begin_shapes_rec(index)) & around).merged())
+            mask_area = (merged[0] ^ merged[1]).area() * dbu * dbu
+        name = layer_name(infos[key])
+        print(f"{name:<16} {regions[0].count():>12} {regions[1].count():>16} {area:>17.4f} {mask_area:>14.4f}")
+        if mask_area > 0:
             changed.append(name)
+        elif not difference.is_empty():
+            print(f"  {name}: the top cell's shapes differ, but only inside the cells' own shapes")
     base_changed = [name for name in changed if not name[0] in "MV"]
     if added or removed:
         base_changed.append(f"{len(added)} cell instances added, {len(removed)} removed or moved")
 
     print("changed layers: " + (", ".join(changed) if changed else "none"))
+    routing_masks = sorted({name.split()[0] for name in changed if name[0] in "MV"})
+    print(f"routing masks changed: {len(routing_masks)} ({', '.join(routing_masks) or 'none'})")
     if args.metal_only:
         if base_changed:
             print("FAILED: base layers changed: " + ", ".join(base_changed))

@@ -24,11 +24,13 @@ name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/tdoa.sdc", "constraints/eco.sdc"]
 
 # FROZEN LAYOUT
-# From release 1.4 the ECO is made in metal: it connects spare cells of the routed base and routes the
-# changed nets again. Every cell, fill included, keeps its master and place.
+# From release 1.4 the ECO is made in metal: it connects spare cells of the routed base. From release 1.5
+# every other wire is held and the new connections are routed on M2 to M4, so every cell, fill included,
+# keeps its master and place, and nothing above M4 changes.
 [frozen]
 start = "build/flow/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement", "base_layers"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
 # The specification budgets in_* and res_* in functional mode only. The scan ports get a fifth of their

@@ -52,8 +52,8 @@ early_fast_eco: $(BUILD)/4_place.odb
 # grades and followed by the project's own checks. The ECO is built only after the base's sign-off,
 # because it starts from that run's parasitics. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ECO_STEPS = eco_wires eco_wires_case eco_touched eco_touched_case eco_targets eco_scan_sim eco_xprop_sim eco_equivalence eco_layers \
-    eco_layers_case
+ECO_STEPS = eco_wires eco_wires_case eco_wiring_case eco_touched eco_touched_case eco_targets eco_scan_sim eco_xprop_sim eco_equivalence eco_layers \
+    eco_layers_case eco_layers_mask_case
 .PHONY: signoff
 signoff: gds
 	signoff run signoff/tdoa.toml $(SIGNOFF_FLAGS); status=$$?; \
