@@ -565,6 +565,8 @@ cases were worked on them.
        the pin, which would short the tie to the repaired net.
      - high
      - Every tie net that loses a pin is routed again with the changed nets.
+       From release 1.5 the tie net keeps its wire and loses the ``VIA12``
+       on the spare's input and the stub that led to it (HW review).
      - ECO stage; sign-off ``routing`` and ``lvs`` of ``tdoa_eco``
    * - SP-12
      - The router may move neighbouring wires, clock wires included, to
@@ -573,8 +575,10 @@ cases were worked on them.
      - medium
      - The stage lists every net whose wires changed and how many are clock
        nets, and its last figures use its own extraction of the whole
-       layout. The sign-off extracts the revision again.
-     - ``eco.rpt``; sign-off ``parasitics`` and ``slack`` of ``tdoa_eco``
+       layout. The sign-off extracts the revision again. From release 1.5
+       no neighbouring wire moves (HW review).
+     - ``eco.rpt``; sign-off ``parasitics`` and ``slack`` of ``tdoa_eco``;
+       ``make eco_wires``
    * - SP-13
      - A transition fix checked no setup, and a far spare leaves the old
        driver on a long stub.
@@ -590,3 +594,140 @@ cases were worked on them.
      - Changed layers are found by a geometric XOR of the routing shapes of
        each layer, and the cells are compared by name and place.
      - ``make eco_layers``, ``eco_layers_case``
+
+Held-wire review
+================
+
+The held-wire routing step of release 1.5 (*Balclutha-TDOA block
+specification*, *Changes in metal*) was reviewed by a reviewer who had no
+part in it and was given the requirements, the spare plan and the step with
+its first result. The reviewer probed that result with scripts of its own:
+every changed net joins all its pins, no shape above M4 differs, every link
+lands inside its window, and no new shape lies closer to another net than
+its spacing. The fixes below were made before the release's ECO run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HW-1
+     - The layer comparison took the top cell's shapes without the cells,
+       so a ``VIA12`` pad inside a cell's pin counted M1 as a changed mask
+       although the merged M1 did not change.
+     - medium
+     - The comparison measures the merged layer, cells included, around
+       each difference: the revision changes 6 routing masks (M2 to M4, V1
+       to V3), not 7.
+     - ``make eco_layers``, ``eco_layers_mask_case`` (an M1 pad beside the
+       cells must count M1)
+   * - HW-2
+     - No check failed when a layer above M4 changed; the goal was only
+       printed.
+     - high
+     - The sign-off's frozen check of both ECO levels holds M5 to M9 and V4
+       to V8, and the wire comparison fails when the changed nets differ
+       outside M1 to M4 and V1 to V3.
+     - sign-off ``frozen`` of ``tdoa_eco`` and ``tdoa_fast_eco``;
+       ``eco_wires_case`` (an M5 segment of a changed net moved)
+   * - HW-3
+     - No case showed the finishing checks failing on an open, and the
+       router's wire check counts no opens.
+     - medium
+     - The finishing stage also runs the router's wiring check (opens, dead
+       ends, rings).
+     - ``eco_wiring_case`` (one via of a new connection removed: 9 markers,
+       9 faults)
+   * - HW-4
+     - The plan, SP-11, SP-12 and the ECO levels' comments still described
+       the rerouting of 1.4.
+     - low
+     - Rewritten for the held-wire step.
+     - this table; *Changes in metal* in the plan
+   * - HW-5
+     - The cut at a leaving pin took elements of any layer, so a via above
+       M4 on a macro pin could go.
+     - medium
+     - The cut takes M1 to M4 and V1 to V3 only and stops where a leaving
+       pin joins above M4.
+     - ``scripts/eco_wires.py``; ``eco_wires_case``
+   * - HW-6
+     - A via stack above M4 can be left hanging after a cut, as a stub below
+       the layer's least area.
+     - low
+     - The plan stops when a kept element above M4 ends free.
+     - ``scripts/eco_wires.py``; router's wiring check
+   * - HW-7
+     - Held clock wires lose their non-default spacing in the scratch
+       session, so a new wire could run at the default spacing beside a
+       clock trunk.
+     - medium
+     - The nets to route take the design's clock rule, whose spacing they
+       keep from every held wire; its widths equal the defaults on M1 to
+       M4, which the step checks. This cost 19 um of new wire (86.1 against
+       66.8 um).
+     - ``flow/eco_route.tcl``; eco-held-1
+   * - HW-8
+     - The router excuses held nets that are open in the scratch session,
+       which windows make on purpose, and would excuse a wrong cut the same
+       way.
+     - low
+     - Not changed: the finishing stage judges every net of the final DEF
+       for opens.
+     - router's wiring check in the finishing stage; sign-off ``lvs``
+   * - HW-9
+     - A stub kept as room for a window can cover the old access of a pin
+       that must be reached again, so the new route detours.
+     - low
+     - The splice reports each net routed whole that runs more than twice
+       its pins' half-perimeter (one in release 1.5, 5.1 um for 2.3 um).
+     - ``build/eco/route/splice.txt``
+   * - HW-10
+     - The removal of free ends after the splice could take away a new
+       connection that joins its window by metal alone.
+     - medium
+     - The splice stops when a free end is the router's wire.
+     - ``scripts/eco_wires.py``; router's wiring check
+   * - HW-11
+     - Two links that need the same kept segment stop the plan, although
+       the segment may have room for both.
+     - low
+     - Not changed: the step stops with a message, and no release edit
+       needs two.
+     - listed limit in eco-held-1
+   * - HW-12
+     - The owner of an old wire is chosen by pin count and cost, which
+       could leave a transition net's wire with its old driver.
+     - medium
+     - The plan reads the edits and stops unless each transition spare's
+       output keeps its net's old wire and each hold net keeps its own.
+     - ``scripts/eco_wires.py`` (``--edits``)
+   * - HW-13
+     - A via that the router makes, or an escaped net name, is not handled
+       by the splice.
+     - low
+     - Not changed: both stop the step with a message.
+     - ``scripts/eco_wires.py``
+   * - HW-14
+     - The edit stage could rewrite a wire, and the step would then start
+       from another layout than the base.
+     - high
+     - The plan fails on any net outside the list that differs from the
+       base, and on a listed net whose wires differ.
+     - ``scripts/eco_wires.py``; ``make eco_wires``
+   * - HW-15
+     - Equivalence sees no wire, LVS sees no mask count, and ``frozen`` with
+       ``base_layers`` sees cells only.
+     - note
+     - The masks are judged by the layer comparison and by ``frozen`` with
+       its layers (HW-1, HW-2).
+     - ``make eco_layers``; sign-off ``frozen``
+   * - HW-16
+     - A router report of 1.4 stayed in the ECO folder.
+     - low
+     - The edit stage removes it.
+     - ``flow/eco.mk``

@@ -12,8 +12,8 @@ Revisions
 
 The block comes in two revisions of one design, with the same RTL, ports,
 outline, pins, macros, clock tree and scan chains, and each revision in two
-speed grades on one GDS. These notes describe release 1.4. What changed
-from releases 1.3, 1.2, 1.1 and 1.0 is listed at the end.
+speed grades on one GDS. These notes describe release 1.5. What changed
+from releases 1.4, 1.3, 1.2, 1.1 and 1.0 is listed at the end.
 
 .. list-table::
    :header-rows: 1
@@ -22,13 +22,13 @@ from releases 1.3, 1.2, 1.1 and 1.0 is listed at the end.
      - Layout
      - Limits
    * - ``tdoa`` (base)
-     - the 1.4 base layout with its spare cells, signed off as ``tdoa``
-       (1,105.92 MHz) and ``tdoa_fast`` (1,228.8 MHz) in signoff-7
-     - hold uncertainty 5 ps, data transition 150 ps
+     - the 1.4 base layout with its spare cells, unchanged in 1.5, signed
+       off as ``tdoa`` (1,105.92 MHz) and ``tdoa_fast`` (1,228.8 MHz) in
+       signoff-7 and again in signoff-8
    * - ``tdoa_eco`` (ECO)
-     - the 1.4 base after the hold and transition ECO, made in metal and
-       via layers only, signed off as ``tdoa_eco`` and ``tdoa_fast_eco``
-       in signoff-7
+     - the base after the hold and transition ECO, made on M1 to M4 and V1
+       to V3 only, signed off as ``tdoa_eco`` and ``tdoa_fast_eco`` in
+       signoff-8
      - hold uncertainty 10 ps, data transition 110 ps
 
 Take ``tdoa_eco``. It is the default revision, because it meets the
@@ -48,8 +48,8 @@ footprint.
        removed, moved or resized
    * - masks
      - all
-     - M1 to M7 and V1 to V6 differ from the base; every base layer is the
-       same
+     - M2 to M4 and V1 to V3 differ from the base (6 masks); every other
+       layer, base layers and M1 included, is the same
    * - hold at FF, worst
      - +10.6 ps with 5 ps uncertainty
      - +6.2 ps with 10 ps uncertainty
@@ -144,7 +144,8 @@ propagated clocks, so they read without the sign-off helper.
      - 101.9 ps
 
 The ECO adds no clock cells, so both revisions have these arrivals, and
-both grades share them, because they are one layout (signoff-7). Each
+both grades share them, because they are one layout (signoff-7, and
+signoff-8 for the ECO revision of 1.5). Each
 hand-off folder has the functional SDC of each grade: ``REV_func.sdc`` at
 1,105.92 MHz and ``REV_func_fast.sdc`` at 1,228.8 MHz. The netlist and the SPEF use the same net names.
 The SPEF files are copies of the sign-off's extraction, so ``make handoff``
@@ -239,12 +240,25 @@ Every standard cell lies within 19.3 um (Manhattan) of a cluster's place.
 The clusters in the pin channels between the banks are spread along the
 channel. A change in metal finds the spares by name, ``spare_<cluster>_
 <type>_<k>``, and a free spare by its inputs on the net
-``spare_<cluster>_low``. To use one, take its inputs off that net, connect
-them and its output, and route the changed nets and the tie net again. The
-ECO stage of the project (``flow/eco.tcl``) does that by script and lists
-what it connected. After the 1.4 ECO, 1,377 spares are free. A spare flop
-that a change uses is not scanned until the change also stitches it into a
-chain.
+``spare_<cluster>_low``. After the 1.5 ECO, 1,377 spares are free. A spare
+flop that a change uses is not scanned until the change also stitches it
+into a chain.
+
+A later change in metal, a logic fix on the spares included, is made in
+the project's three ECO stages. An edit script connects the spares in the
+routed database (taking their inputs off the tie net) and lists the nets
+whose pins changed, without moving any wire. The held-wire routing step
+then keeps every other net's wires exactly, keeps each changed net's old
+wire wherever it still serves, cuts it at the pins that leave it, and
+routes only the new connections, on M2 to M4 and with the clock rule's
+spacing. A comparison with the base, net by net, fails on any other wire
+that moved. Such a change costs the masks of M2 to M4 and V1 to V3 (6
+masks) as long as every new connection reaches a kept wire or its pins
+within M2 to M4, which held for the nine connections of 1.5 (at most 13.7
+um of new wire each). M1 stays as it is while each new or removed
+``VIA12`` pad lies inside its cell's pin, as all of them do here. A
+connection that can only be made higher, such as one across the die, adds
+the masks of its layers and the vias below them.
 
 Power
 =====
@@ -259,8 +273,8 @@ taken as ideal at the M8 pins, both revisions give:
    :header-rows: 1
 
    * - Figure (TT)
-     - 1.4, 1,105.92 MHz
-     - 1.4, 1,228.8 MHz
+     - 1.5 and 1.4, 1,105.92 MHz
+     - 1.5 and 1.4, 1,228.8 MHz
      - 1.3, 1,105.92 MHz
      - 1.3, 1,228.8 MHz
      - 1.2, 1,105.92 MHz
@@ -295,7 +309,9 @@ taken as ideal at the M8 pins, both revisions give:
      - 0.98% / 1.01%
      - 1.58% / 1.63%
 
-The workload figures are the sign-off's (signoff-7 for 1.4, signoff-6 for 1.3, signoff-5 for
+The workload figures are the sign-off's (signoff-8 for 1.5, whose base is
+that of 1.4 and whose ECO revision gives the same figures, signoff-7 for
+1.4, signoff-6 for 1.3, signoff-5 for
 1.2, signoff-4, signoff-eco-2 and signoff-3 before). Both revisions of a
 release give the same figures to 0.02 mW. The goal of 90 mW applies to
 both grades, since the binned part has one power envelope. The idle figure comes from ``make idle_power``: the final
@@ -310,6 +326,20 @@ specification's fixed per-macro figures, which the macros' views do not
 scale with activity. All are estimates, because the macros' power comes
 from their typical views. The SoC grid adds its own drop on top, so its
 budget must leave room for the block's.
+
+Changes from release 1.4
+========================
+
+* The RTL is that of 1.3 and the base is that of 1.4, routed DEF and GDS
+  included.
+* The ECO revision connects the same nine spares, but changes only M2 to
+  M4 and V1 to V3, 6 masks (1.4: M2 to M7 and V1 to V6, 12 masks on the
+  merged layers), because every wire that the change does not need is
+  held. No net outside the nine connections, their drivers' nets and the
+  tie nets has a different wire (1.4: 95 nets).
+* Its timing, transition, clock and power figures are those of 1.4
+  (signoff-8): setup +96.6 and +6.2 ps, hold +6.2 ps with 10 ps, data
+  transition 91.5 ps, 76.7 and 82.0 mW.
 
 Changes from release 1.3
 ========================

@@ -1255,12 +1255,30 @@ farthest load, because a spare farther out lengthens the driver's own wire,
 and the loads must keep 35 ps of setup. A hold endpoint gets a ``bufx2``
 spare in front of its pin, or a ``bufx4`` once the ``bufx2`` spares in
 reach are used, where the endpoint keeps 50 ps of setup. The spare's inputs
-leave the tie net and its output drives a new net. The changed nets and the
-tie nets that lost a pin lose their wires, and the router rebuilds them.
-No cell is added, removed, moved, resized or swapped, and the fill stays,
-so the base layers of the GDS are unchanged. Every net and endpoint left
-short of a margin is listed with its figure and the distance to the
-nearest free spare.
+leave the tie net and its output drives a new net. No cell is added,
+removed, moved, resized or swapped, and the fill stays, so the base layers
+of the GDS are unchanged. Every net and endpoint left short of a margin is
+listed with its figure and the distance to the nearest free spare.
+
+From release 1.5 the edit moves no wire, and a held-wire routing step
+makes the new wiring:
+
+* Every net whose pins did not change keeps its wires exactly, clock nets
+  included.
+* Each old wire of a changed net stays with the new net that has most pins
+  on it. A pin that leaves the wire is cut off at its own pin, and the
+  branch that then leads nowhere is taken back on M1 to M4 only. A spare's
+  input leaves its tie so, at the ``VIA12`` on the input.
+* The new connections join a spare pin to a kept wire at a window on one of
+  its M2 to M4 segments, or to the other pins of a net that keeps no wire,
+  and are routed on M2 to M4 while every other wire is held. They take the
+  clock rule's spacing, which held clock wires would otherwise not get.
+* A comparison of the revision's routed DEF with the base's, net by net,
+  fails on any net outside the change whose pins or wiring differ.
+
+A change made so needs the masks of M2 to M4 and V1 to V3 only, as long
+as its new connections fit on M2 to M4. M1 stays as it is while every new
+or removed ``VIA12`` pad lies inside its cell's pin.
 
 The base's last repair at global route keeps its transitions under 90 ps
 (40% of its 150 ps limit), close to the ECO's target, because a spare
@@ -1276,8 +1294,11 @@ A spare cluster cannot serve every change:
 * A new register inside a lane is possible with the spare flop, but its
   logic needs gates from one or two clusters, and the path may not meet
   0.8138 ns.
-* The router may move wires of neighbouring nets to make room for the new
-  connections. The stage reports every net whose wires changed.
+* A kept wire whose M2 to M4 segments are all too short for a window
+  (about 320 nm) cannot take a connection. If it lies on M1 to M4 only, its
+  net is routed again whole; otherwise the step stops, and a connection on
+  a higher layer would add that layer's masks.
 
 Which metal and via layers change is found by comparing the two GDS files
-layer by layer. Each changed layer is a mask of the change.
+layer by layer, on the merged layer with the cells' own shapes. Each
+changed layer is a mask of the change.

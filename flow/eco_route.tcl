@@ -64,8 +64,8 @@ foreach name [dict keys $route] {
 }
 
 # Special wiring keeps no non-default rule, so the held clock wires would get only the default
-# spacing. The nets to route take the design's widest-spaced rule instead, whose wires are as wide as
-# the default ones on M1 to M7: they then keep that spacing from every held wire.
+# spacing. The nets to route take the design's widest-spaced rule instead, whose wires must be as wide
+# as the default ones on the routing layers: they then keep that spacing from every held wire.
 lassign [split $::env(ECO_ROUTE_LAYERS) -] bottom top
 set tech [[ord::get_db] getTech]
 set widest ""

@@ -516,3 +516,36 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the 316 windows
      - 12,709
+   * - ``eco-held-1`` held-wire routing of the ECO revision, trials A to G
+       on the 1.4 base (`eco-held-1 <eco-held-1.rst>`_)
+     - ``d81cd9e`` (trial E), ``0d3c176`` (trial G)
+     - ECO GDS; trial G: 0 router markers, 0 wiring faults, 6 masks
+     - flow +5.8 (ECO stage)
+     - 0
+     - +6.23 (10 ps)
+     - 0
+     - 0 (scratch session and final DEF)
+     - 12,709
+   * - ``signoff-8`` release 1.5: the 1.4 base recorded whole again, and
+       the held-wire ECO revision at both grades, recorded
+       (`eco-held-1 <eco-held-1.rst>`_)
+     - ``afc1e7b`` (base, no layout input changed) and ``0d3c176`` (ECO)
+     - three levels SIGNOFF PASS with --record (``tdoa`` 28 passed,
+       ``tdoa_eco`` and ``tdoa_fast_eco`` 29 each); ``tdoa_fast`` stays
+       signoff-7's on the same GDS
+     - +96.6 at 0.9042 ns, +6.2
+     - 0
+     - +10.6 (base), +6.2 (ECO, 10 ps)
+     - 0
+     - 0 in the sign-off's windows; ECO in M2 to M4 and V1 to V3 only
+     - 12,709 (and 187 of spares)
+   * - ``drc-left-1.5`` own DRC of the 316 windows that the sign-off's
+       draws leave on the 1.5 ECO GDS (`drc-coverage-1.5 <drc-coverage-1.5.rst>`_)
+     - ``0d3c176``
+     - PASS, 0 violations; the base GDS is 1.4's file, judged in drc-left-1.4
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in the 316 windows
+     - 12,709

@@ -1,16 +1,16 @@
 name,figure,value
 tdoa,bench_latency_cycles,8219
 tdoa,bench_occasion_cycles,7169
-tdoa,cell_area_um2,12676
+tdoa,cell_area_um2,12896.8
 tdoa,core_area_um2,36679.1
 tdoa,die_area_um2,38899.4
 tdoa,excepted_endpoints,236
 tdoa,exceptions,12
-tdoa,hold_slack_ns,0.012391
+tdoa,hold_slack_ns,0.010563
 tdoa,max_delays_ns,12.5709
 tdoa,period_ns,0.9042
-tdoa,power_mw,76.5506
-tdoa,setup_slack_ns,0.095776
+tdoa,power_mw,76.7395
+tdoa,setup_slack_ns,0.096561
 tdoa,synth_cells,63602
 tdoa,timed_endpoints,76332
 tdoa,wire_length_um,464402
@@ -24,11 +24,11 @@ tdoa_eco,exceptions,12
 tdoa_eco,hold_slack_ns,0.006219
 tdoa_eco,max_delays_ns,12.5709
 tdoa_eco,period_ns,0.9042
-tdoa_eco,power_mw,76.7403
+tdoa_eco,power_mw,76.7402
 tdoa_eco,setup_slack_ns,0.096561
 tdoa_eco,synth_cells,63602
 tdoa_eco,timed_endpoints,76332
-tdoa_eco,wire_length_um,464565
+tdoa_eco,wire_length_um,464484
 tdoa_fast,bench_latency_cycles,8219
 tdoa_fast,bench_occasion_cycles,7169
 tdoa_fast,cell_area_um2,12896.8
@@ -54,8 +54,8 @@ tdoa_fast_eco,exceptions,12
 tdoa_fast_eco,hold_slack_ns,0.006219
 tdoa_fast_eco,max_delays_ns,12.4805
 tdoa_fast_eco,period_ns,0.8138
-tdoa_fast_eco,power_mw,82.008
+tdoa_fast_eco,power_mw,82.0079
 tdoa_fast_eco,setup_slack_ns,0.006161
 tdoa_fast_eco,synth_cells,63602
 tdoa_fast_eco,timed_endpoints,76332
-tdoa_fast_eco,wire_length_um,464565
+tdoa_fast_eco,wire_length_um,464484

@@ -11,45 +11,35 @@ speed grades on one layout, `core_clk` at 1,105.92 MHz or 1,228.8 MHz, with a
 placed with the clock tree, repair buffers and taps, and 1,512 spare and tie
 cells beside them).
 
-![Routed base layout of release 1.4: 432.6 x 89.9 um, banks along the south edge, lanes and solver in the north band, clock nets drawn (make final_picture on the base of signoff-7, reduced to 1,400 pixels)](doc/images/tdoa_layout.png)
+![Routed base layout of releases 1.4 and 1.5: 432.6 x 89.9 um, banks along the south edge, lanes and solver in the north band, clock nets drawn (make final_picture on the base of signoff-7, reduced to 1,400 pixels)](doc/images/tdoa_layout.png)
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 keeps the RTL of 1.3 (`4db6646`), the outline, pins and macro
-places, and changes the layout so that late changes can be made in metal:
+Release 1.5 keeps the RTL of 1.3 (`4db6646`) and the base layout of 1.4,
+routed DEF and GDS included, and remakes the ECO revision so that it
+changes only the wires that its nine spare connections need:
 
-- the base holds 126 clusters of spare cells (two buffers and two
-  inverters of two strengths, NAND2, NOR2, AO22, OA22, XOR2, a scan flop
-  and a tie cell), named `spare_<cluster>_<type>_<k>`, placed by the cell
-  density so that every cell lies within 19.3 um of a full cluster, 1.47%
-  of the cell area ([specification](doc/specification.rst), *Spare cells*,
-  and its review SP-1 to SP-14 in the [design review](doc/design_review.rst));
-- the ECO revision is made by connecting spares and routing again: no cell
-  is added, removed, moved or resized, which the sign-off's frozen check of
-  both ECO levels confirms with `base_layers`;
-- the macro clock taps stand on the tapped net and drive their own wire,
-  which took the clock skew from 49.6 to 21.6 ps;
-- the flow times `in_cfg` and `in_last` to `in_ready` against a virtual
-  clock, and now reads those paths as the sign-off does (within 0.02 ps,
-  where it read 43 ps short), so setup repair at global route resizes 7
-  cells where it resized 7,672.
+- the edit stage connects the spares and moves no wire, and a held-wire
+  routing step keeps every other net's wires exactly (clock nets included),
+  keeps each changed net's old wire where it still serves, cuts it at the
+  pins that leave it on M1 to M4, and routes only the new connections on
+  M2 to M4 ([specification](doc/specification.rst), *Changes in metal*);
+- the revision changes M2 to M4 and V1 to V3 only, 6 masks against 12 in
+  1.4 (M2 to M7 and V1 to V6 on the merged layers, which 1.4's own count of
+  the top cell's shapes gave as 13); no net outside the change has another
+  wire (95 in 1.4), which `make eco_wires` checks net by net, and the
+  sign-off's frozen check of both ECO levels holds M5 to M9 and V4 to V8;
+- the step was reviewed afresh (HW-1 to HW-16 in the
+  [design review](doc/design_review.rst)), and its trials are in
+  [eco-held-1](runs/eco-held-1.rst).
 
-The trials, the port-path comparison, the clock-tree cause and the ECO
-trials are in [spares-1](runs/spares-1.rst). The figures below are from the
-recording run signoff-7 on the layouts that the flow of commit `bf96daf`
-builds: `tdoa_fast`, `tdoa_eco` and `tdoa_fast_eco` signed off whole with
-`--record` (SIGNOFF PASS), and `tdoa` whole with every check passing but
-the record of the wire length (+3%), renewed by `--only routing --record`
-(runs/signoff.csv). The release run, `make signoff SIGNOFF_FLAGS=--release`
-and `make handoff` from a fresh clone of `410d42f` (tag `1.4`) with an
-empty build folder, gave SIGNOFF PASS on all four levels, every own check
-passed, MODEL COMPARE PASS on both revisions, and routed DEF files equal to
-signoff-7's ([release-1.4](runs/release-1.4.rst)). CI on a fresh clone of
-`3c8f8bf` failed two placement-stage own checks, which judged the spares'
-1.5% on the placed cells and could not swap the dont_touch spares in a bad
-case; `76dc4df` fixes both without touching any layout input, so the tag
-stays on the release-run commit. CI (`.ci/run`) then passed 26 of 26 steps on
-a fresh clone of `76dc4df` in 1,073 s, with an empty HOME.
+The figures below are from the recording run signoff-8 on the layouts that
+the flow of commit `0d3c176` builds: `tdoa` (the 1.4 base, recorded whole
+again), `tdoa_eco` and `tdoa_fast_eco` signed off whole with `--record`
+(SIGNOFF PASS), and `tdoa_fast` from signoff-7 on the same base GDS. The
+base's own checks (targets, scan, X-propagation, spares, idle power) are
+those of release 1.4 on the same base layout, and the ECO revision's 12 own
+checks passed on the layout of `0d3c176` ([eco-held-1](runs/eco-held-1.rst)).
 
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
 |---|---|---|---|---|---|---|
@@ -69,46 +59,67 @@ a fresh clone of `76dc4df` in 1,073 s, with an empty HOME.
 | spare cells | 1.5% of cell area, 20 um reach | 126 clusters, 1,512 cells with ties, 1.47%, 19.3 um largest | same | 9 connected | same GDS | own check |
 | SLVT share of cells | <= 35% | 9.1% | same | same | same | own check |
 | hold buffers, share of cell area | < 10% | 1.82% (2,855 cells) | same | same | same | own check |
-| ECO cells touched, base cells changed | <= 4%; 0 | | | 9 spares (0.01%); 0 added, removed, resized or moved, 121 nets rerouted | same GDS | own check, sign-off `frozen` |
-| DRC, LVS, router markers | clean | 0 in the sign-off's 80 windows, the 316 others by our own run ([drc-coverage-1.4](runs/drc-coverage-1.4.rst)), pass, 0 | same | same | same | whole die: `tool:` row |
+| ECO cells touched, base cells changed | <= 4%; 0 | | | 9 spares (0.01%); 0 added, removed, resized or moved; 26 nets rerouted, all of them changed nets (1.4: 121) | same GDS | own check, sign-off `frozen` |
+| ECO masks, wires outside the change | fewest | | | M2 to M4 and V1 to V3 (6; 1.4: 12); 0 nets (1.4: 95); 86.1 um of new wire, 13.7 um longest, 0 router markers | same GDS | `make eco_layers`, `make eco_wires`, sign-off `frozen` layers |
+| DRC, LVS, router markers | clean | 0 in the sign-off's 80 windows, the 316 others by our own run on the same GDS in 1.4 ([drc-coverage-1.4](runs/drc-coverage-1.4.rst)), pass, 0 | same | 0 in the sign-off's 80 windows, the 316 others by our own run ([drc-coverage-1.5](runs/drc-coverage-1.5.rst)), pass, 0 | same | whole die: `tool:` row |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7% lines, 98.4% branches; 28 of 30, 19 of 20 | same | same | same | |
 | equivalence | proved | sign-off `equiv` and `rtl` pass with the spares; own proofs of the placed netlist pass | same | same | same | |
 
 ### Closed
 
-- Spare cells planned, placed and reported (`make spare_report`,
-  `make spare_power`, `make spare_picture`), with a line of their own in
-  the power split: 0.17 mW at TT, of which 0.23 uW leakage; 151 uW at SS,
-  3.0 uW of it leakage, the rest the spare flops' clock pins.
-- The ECO revision in metal only: 8 `BUFx4f` spares take the loads of nets
-  over 88 ps and one `BUFx2` pads a scan link short of its hold margin. The
-  changed layers are M1 to M7 and V1 to V6 (`make eco_layers`).
-- Clock skew 21.6 ps (goal 30 ps), macro pins within 12 ps of the register
-  mean, each with the slack of its read and write paths.
-- The flow's timer agrees with the sign-off on the port path.
+- The ECO revision in the fewest masks: M2 to M4 and V1 to V3 (`make
+  eco_layers`, on the merged layers; M1 stays because every changed
+  `VIA12` pad lies inside a cell pin). The nine connections keep the 1.4
+  repair: 8 `BUFx4f` spares take the loads of nets over 88 ps and one
+  `BUFx2` pads a scan link, with 86.1 um of new wire in all, 13.7 um at
+  most, 0 router markers and 0 wiring faults.
+- Every net outside the change keeps its wires (`make eco_wires`, with a
+  failing case for a moved clock wire and one for a moved M5 wire of a
+  changed net), and a routed DEF with a via missing fails the router's
+  checks (`make eco_wiring_case`).
+- The `tdoa` rows of `runs/signoff.csv` are now those of a whole recording
+  run on the release base.
 
 ### Open
 
 - 23 nets of the ECO revision stay between 88.0 and 91.5 ps, over the
-  stage's own 88 ps target and under the 110 ps limit. Each is a weak driver
-  on a short net, where a spare would lengthen the driver's wire; only a
-  larger driver would serve them. They are listed with the distance to the
-  nearest free spare in `build/eco/short_of_margin.tsv`.
-- The ECO changes all 13 routing masks, because the router moved 95
-  neighbouring nets; holding the other wires was not tried.
-- Worse than 1.3, within the limits: the worst path between registers at
-  1,228.8 MHz +22.3 ps (1.3: +56.3 ps), because setup repair no longer works
-  on the whole design against the false port miss; hold at FF +10.6 ps on
-  the base (1.3: +12.4 ps); hold buffers 1.82% (1.3: 1.44%); workload power
-  +0.2 mW at both grades, mostly the spare flops' clock.
-- 15 cells lie more than 20 um from one spare of their nearest cluster,
-  since legalization spreads clusters in the pin channels between banks.
+  stage's own 88 ps target and under the 110 ps limit, as in 1.4. Each is a
+  weak driver on a short net, where a spare would lengthen the driver's
+  wire. They are listed with the distance to the nearest free spare in
+  `build/eco/short_of_margin.tsv`.
+- The new routes take the clock rule's double spacing from every wire,
+  since held clock wires lose their rule in the scratch session; this cost
+  19 um of wire against routes at the default spacing.
+- Two connections that need the same kept segment stop the step (HW-11),
+  and a kept wire with no M2 to M4 segment of about 320 nm cannot take a
+  connection; neither arose.
+- Worse than 1.3 within the limits, as in 1.4: the worst path between
+  registers at 1,228.8 MHz +22.3 ps (1.3: +56.3 ps), hold at FF +10.6 ps on
+  the base (1.3: +12.4 ps), hold buffers 1.82% (1.3: 1.44%).
+- 15 cells lie more than 20 um from one spare of their nearest cluster.
 - DRC on the whole die and the clock transition at the macro pins stay
-  `tool:` rows in `signoff/pending`, as in 1.3, with our own runs standing
-  in (renewed with the 1.4 figures).
+  `tool:` rows in `signoff/pending`, with our own runs standing in. Both
+  were tried again in signoff-8: the drc check again drew 80 of the 396
+  windows, and the clocks check again read the register clock pins only.
 - Mutant 26 survives as a listed miss; the rtl check leaves 231 compare
-  points to random runs. Macro timing views are typical only, and the
-  block has not been timed inside a top.
+  points to random runs. Antennas are not judged for this kit. Macro timing
+  views are typical only, and the block has not been timed inside a top.
+
+## Release 1.4
+
+Release 1.4 (commit `410d42f`, tag `1.4`, RTL frozen at `4db6646`) placed
+126 spare clusters in the base (1,512 cells with ties, 1.47% of the cell
+area), made the ECO revision by connecting spares and routing the changed
+nets again (12 masks, 95 neighbouring nets moved), took the clock skew from
+49.6 to 21.6 ps and made the flow's timer read the port paths as the
+sign-off does. Its figures are in [release-1.4](runs/release-1.4.rst),
+[spares-1](runs/spares-1.rst) and [drc-coverage-1.4](runs/drc-coverage-1.4.rst):
+setup +96.6 ps and +6.2 ps, hold +10.6 ps (+6.2 ps on the ECO revision
+with 10 ps), 76.74 and 82.01 mW on the workload. CI failed two
+placement-stage own checks on it, which `76dc4df` fixes without touching
+any layout input. To rebuild it, check out `410d42f` (tag `1.4`) in a fresh
+clone and run `make signoff SIGNOFF_FLAGS=--release` and `make handoff`
+there.
 
 ## Release 1.3
 
@@ -119,9 +130,9 @@ workload, setup +95.8 ps and +5.4 ps, hold +12.4 ps (+6.3 ps on the ECO
 revision, which added 201 buffers). Its figures are in
 [release-1.3](runs/release-1.3.rst) and [signoff-6](runs/signoff-6.rst),
 its power trials in [power-2](runs/power-2.rst) and its DRC coverage in
-[drc-coverage-1.3](runs/drc-coverage-1.3.rst). To rebuild it, check out the
-tag in a fresh clone and run `make signoff SIGNOFF_FLAGS=--release` and
-`make handoff` there.
+[drc-coverage-1.3](runs/drc-coverage-1.3.rst). To rebuild it, check out
+`9b34997` (tag `1.3`) in a fresh clone and run `make signoff
+SIGNOFF_FLAGS=--release` and `make handoff` there.
 
 ## Release 1.2
 
@@ -133,8 +144,8 @@ setup +96.3 ps and +5.9 ps, hold +9.1 ps (+4.1 ps on the ECO revision),
 85.3 mW at 1,105.92 MHz and 91.5 mW at 1,228.8 MHz, 1.5 mW over the goal
 that 1.3 now holds at both grades. Its DRC coverage is in
 [drc-coverage-1.2](runs/drc-coverage-1.2.rst). To rebuild it, check out
-the tag in a fresh clone and run `make signoff SIGNOFF_FLAGS=--release`
-and `make handoff` there. The lock has not changed since 1.2, so no
+`598c1a0` (tag `1.2`) in a fresh clone and run `make signoff
+SIGNOFF_FLAGS=--release` and `make handoff` there. The lock has not changed since 1.2, so no
 limits file needs replacing. The hand-off models of 1.2 were written on
 the router's own extraction and are up to 8.8 ps off flat timing; the
 rebuilt tag writes them the same way.
@@ -147,11 +158,12 @@ workload power at TT from 139.0 to 83.5 mW. It has one grade, 1,105.92 MHz,
 with setup +33.4 ps and hold +11.0 ps (+6.0 ps on the ECO revision). Its
 figures are in [release-1.1](runs/release-1.1.rst) and
 [signoff-4](runs/signoff-4.rst), and its DRC coverage in
-[drc-coverage-1.1](runs/drc-coverage-1.1.rst). To rebuild it, check out the
-tag in a fresh clone, take the limits files of the faster levels from tag
-`1.2`, which the lock now holds and without which the lock check fails:
+[drc-coverage-1.1](runs/drc-coverage-1.1.rst). To rebuild it, check out
+`2d7c160` (tag `1.1`) in a fresh clone, take the limits files of the faster
+levels from `598c1a0` (tag `1.2`), which the lock now holds and without
+which the lock check fails:
 
-    git checkout 1.2 -- signoff/tdoa_fast.limits.toml signoff/tdoa_fast_eco.limits.toml
+    git checkout 598c1a0 -- signoff/tdoa_fast.limits.toml signoff/tdoa_fast_eco.limits.toml
 
 and run `make signoff SIGNOFF_FLAGS=--release` and `make handoff` there.
 The release run of 1.1 was made from `07cad85`, and the commits up to the
@@ -165,11 +177,12 @@ that the 1.1 release lists ([rebuild-1.0-1.1](runs/rebuild-1.0-1.1.rst)).
 Release 1.0 (tag `1.0`, commit `53ff9cf`) has the same ports, outline, pins
 and macro places, without the macro clock gates. Its figures are in
 [release-1.0](runs/release-1.0.rst) (139.0 mW on the workload). To rebuild
-it, check out the tag in a fresh clone and take the four limits files from
-tag `1.2`, since the lock now holds the faster levels' limits and names
-the largest latency over all runs in the latency goal:
+it, check out `53ff9cf` (tag `1.0`) in a fresh clone and take the four
+limits files from `598c1a0` (tag `1.2`), since the lock now holds the
+faster levels' limits and names the largest latency over all runs in the
+latency goal:
 
-    git checkout 1.2 -- signoff/tdoa.limits.toml signoff/tdoa_eco.limits.toml \
+    git checkout 598c1a0 -- signoff/tdoa.limits.toml signoff/tdoa_eco.limits.toml \
                         signoff/tdoa_fast.limits.toml signoff/tdoa_fast_eco.limits.toml
 
 then run `make signoff SIGNOFF_FLAGS=--release` and `make handoff` there.
@@ -218,7 +231,9 @@ levels on the placed design. It ends with a pass/fail count.
 - `make spare_report`, `make spare_power` and `make spare_picture` give the
   spare clusters' count, area, reach, power at SS and picture on the routed
   base; `make eco_layers` compares the ECO revision's GDS with the base's
-  layer by layer and fails on any change to a cell; `make
+  layer by layer, on the merged layers, and fails on any change to a cell;
+  `make eco_wires` compares the two routed DEF files net by net and fails
+  on any wire outside the change; `make
   macro_clock_report` gives each macro clock pin's arrival with the slack
   of its macro's paths.
 - `make eco_sizing SIGNOFF_BASE=<sign-off folder>` counts what the ECO limits
@@ -226,7 +241,9 @@ levels on the placed design. It ends with a pass/fail count.
   `make mutant_induction` rerun the proofs of the surviving mutants.
 - The stages are `synth`, `floorplan`, `scan`, `place`, `cts`, `groute`,
   `route`, `final`, `gds` and `eco`; each saves a database and reruns only
-  when its inputs' content changes.
+  when its inputs' content changes. The `eco` stage has three steps of its
+  own (edit, held-wire routing, finishing), each redone only when its
+  inputs change.
 
 ## Tools
 
