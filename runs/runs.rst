@@ -549,3 +549,14 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the 316 windows
      - 12,709
+   * - ``release-1.5`` make signoff --release and make handoff from a clone
+       of ``cca5735`` (`release-1.5 <release-1.5.rst>`_)
+     - ``cca5735``
+     - four levels, sign-off --release: PASS; models PASS; own checks 8 of
+       8 and 12 of 12
+     - +96.6 at 0.9042 ns, +6.2
+     - 0
+     - +10.6 (base), +6.2 (ECO, 10 ps)
+     - 0
+     - 0 in the sign-off's windows; ECO in M2 to M4 and V1 to V3 only
+     - 12,709 (and 187 of spares)

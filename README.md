@@ -40,6 +40,15 @@ again), `tdoa_eco` and `tdoa_fast_eco` signed off whole with `--record`
 base's own checks (targets, scan, X-propagation, spares, idle power) are
 those of release 1.4 on the same base layout, and the ECO revision's 12 own
 checks passed on the layout of `0d3c176` ([eco-held-1](runs/eco-held-1.rst)).
+The release run, `make signoff SIGNOFF_FLAGS=--release` and `make handoff`
+from a fresh clone of `cca5735` (tag `1.5`) with an empty build folder,
+gave SIGNOFF PASS on all four levels, every own check passed (8 of 8 on the
+base, 12 of 12 on the ECO revision), MODEL COMPARE PASS on both revisions,
+and routed DEF files equal to signoff-8's ([release-1.5](runs/release-1.5.rst)).
+CI (`.ci/run`) passed 26 of 26 steps on a fresh clone of `cca5735` in
+1,067 s, with an empty HOME. To rebuild release 1.5, check out `cca5735`
+(tag `1.5`) in a fresh clone and run `make signoff SIGNOFF_FLAGS=--release`
+and `make handoff` there.
 
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
 |---|---|---|---|---|---|---|
