@@ -41,32 +41,42 @@ module tdoa_ingress
 
   // ADMISSION
   // in_ready has about 70 ps from the pins at 1,228.8 MHz, so in_last and in_cfg reach it through a
-  // port gate of two kit cells that drives only the pin. The beats are taken by a copy of the same
+  // port gate of three kit cells that drives only the pin. The beats are taken by a copy of the same
   // function, which keeps the load of the push logic off that gate.
-  // close_token allows exactly one closing beat and is cleared in the cycle one is taken, so that
-  // a second closing beat cannot pass on the same close_allowed.
+  // close_token allows exactly one closing beat (in_last or a new tag) and is cleared in the cycle
+  // one is taken, so that a second closing beat cannot pass on the same close_allowed.
+  // A tag compare does not fit that budget, so in_occ never reaches in_ready. While an occasion is
+  // open at the pins and no token is held, a data beat is compared in the cycle it is first offered
+  // and taken in the next one if its tag is the open occasion's. The beat must stay until taken, so
+  // a new-tag beat waits for the token as an in_last beat does.
   logic  space;
   logic  close_token;
   logic  push;
   logic  closing_push;
   logic  pins_open;                      // the last data beat taken left its occasion open
   logic  [3:0] pins_tag;
+  logic  beat_checked;                   // the beat on the pins was offered before with the open tag
   beat_t push_beat;
 
-  logic  blocked;
+  logic  free;
+  logic  pass;
+  logic  new_tag;
   logic  accept;
 
-  assign blocked = !(rst_n_async & released & space);
+  assign free = rst_n_async & released & space;
+  assign pass = !pins_open | close_token | beat_checked;
 
   tdoa_ready_gate u_ready_gate (
-    .last    (in_last),
-    .cfg     (in_cfg),
-    .token   (close_token),
-    .blocked (blocked),
-    .ready   (in_ready)
+    .last  (in_last),
+    .cfg   (in_cfg),
+    .token (close_token),
+    .pass  (pass),
+    .free  (free),
+    .ready (in_ready)
   );
 
-  assign accept = !blocked & (close_token | !in_last | in_cfg);
+  assign new_tag = !in_cfg & pins_open & (in_occ != pins_tag);
+  assign accept = free & (in_cfg | pass) & (in_cfg | close_token | !in_last);
   assign push = in_valid & accept;
   assign closing_push = push & in_last & !in_cfg;
 
@@ -75,7 +85,7 @@ module tdoa_ingress
   assign push_beat.occ = in_occ;
   assign push_beat.cfg = in_cfg;
   assign push_beat.last = in_last & !in_cfg;
-  assign push_beat.new_tag = !in_cfg & pins_open & (in_occ != pins_tag);
+  assign push_beat.new_tag = new_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,6 +96,18 @@ module tdoa_ingress
       pins_tag <= in_occ;
     end
   end
+
+  // TAG CHECK
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_checked <= 1'b0;
+    end else begin
+      beat_checked <= in_valid & !push & !in_cfg & (in_occ == pins_tag);
+    end
+  end
+
+  // A new-tag beat is taken only on the token, as long as the source keeps each beat until taken.
+  assert property (@(posedge clk) disable iff (rst) (push & new_tag) |-> close_token);
 
   // SKID BUFFER
   logic             head_valid;
@@ -155,7 +177,6 @@ module tdoa_ingress
     .beat_buffer       (beat_buffer),
     .beat_close_after  (beat_close_after),
     .beat_close_before (beat_close_before),
-    .close_allowed     (close_allowed),
     .close_done        (close_done),
     .buffer_release    (buffer_release),
     .buffer_full       (buffer_full),

@@ -26,7 +26,6 @@ module tdoa_occasion_tracker
   output logic              beat_close_before,
 
   // BUFFERS
-  input  logic              close_allowed,
   input  logic [1:0]        close_done,     // the closing beat of a buffer has left the pipeline
   input  logic [1:0]        buffer_release,
   output logic [1:0]        buffer_full,
@@ -89,11 +88,9 @@ module tdoa_occasion_tracker
   logic [NUM_TRP-1:0][8:0] beat_count;      // bit 8 is set at 256 beats
 
   // ADMISSION OF THE HEAD BEAT
-  // A data beat that opens an occasion needs the next buffer free. When it also closes the
-  // filling occasion (a new tag) it waits for close_allowed as an in_last beat does at the pins.
-  // If the next buffer is still busy then, the tag close goes ahead alone and the beat stays at the
-  // head as a plain opening beat. Waiting for both at once missed the close window at the end of
-  // the lanes' last frame and delayed the closed occasion by a frame.
+  // A data beat that opens an occasion needs the next buffer free. A new-tag beat was taken on the
+  // close token, so its tag close is made at once. If the next buffer is still busy, the close goes
+  // ahead alone and the beat stays at the head as a plain opening beat.
   logic data_pop;
   logic tag_close;
   logic close_only;
@@ -102,10 +99,10 @@ module tdoa_occasion_tracker
 
   assign tag_close = head_new_tag & filling;
   assign opening = !filling | tag_close;
-  assign open_ok = !busy[next_buffer] & (!tag_close | close_allowed);
+  assign open_ok = !busy[next_buffer];
   assign pop = head_valid & (head_cfg | !opening | open_ok);
   assign data_pop = pop & !head_cfg;
-  assign close_only = head_valid & !head_cfg & tag_close & close_allowed & busy[next_buffer];
+  assign close_only = head_valid & !head_cfg & tag_close & busy[next_buffer];
 
   // BEAT COUNTING
   logic [7:0]              occasion_enable;

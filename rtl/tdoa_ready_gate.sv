@@ -3,24 +3,34 @@ module tdoa_ready_gate (
   input  logic last,
   input  logic cfg,
   input  logic token,
-  input  logic blocked,                  // reset asserted, not yet released or no skid entry free
+  input  logic pass,                     // no occasion open, the close token held or the beat checked
+  input  logic free,                     // reset released and a skid entry free
   output logic ready
 );
 
-  // ready = !blocked & (!last | cfg | token). A closing data beat without a token is held by
-  // last & !(cfg | token), which needs no inverter on in_last.
+  // ready = free & (cfg | pass) & !(last & !cfg & !token). A configuration beat passes whenever
+  // the skid buffer has room, a closing data beat needs the token, and any other data beat needs
+  // pass. Both terms of in_cfg are single cells in front of the output cell.
   logic held;
+  logic stop;
 
-  NOR2x1_ASAP7_75t_R u_held (
-    .A (cfg),
-    .B (token),
+  NOR2x1_ASAP7_75t_SL u_held (
+    .A (token),
+    .B (cfg),
     .Y (held)
   );
 
-  AOI21x1_ASAP7_75t_R u_ready (
+  OAI21x1_ASAP7_75t_SL u_stop (
+    .A1 (cfg),
+    .A2 (pass),
+    .B  (free),
+    .Y  (stop)
+  );
+
+  AOI21x1_ASAP7_75t_SL u_ready (
     .A1 (last),
     .A2 (held),
-    .B  (blocked),
+    .B  (stop),
     .Y  (ready)
   );
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import json
 import os
 import re
@@ -31,14 +32,16 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     # DESIGN FILES
-    # The clock gate and in_ready port gate wrappers of the RTL instantiate kit cells, whose models
-    # are among the sequential, simple and AND-OR cells.
+    # The clock gate and in_ready port gate wrappers of the RTL instantiate kit cells. The RVT ones are
+    # among the kit's sequential, simple and AND-OR models, and the SLVT cells of the port gate, which
+    # the kit has no model of, take the project's own.
     if args.netlist:
         models = cell_models()
         sources = [os.path.join(args.work, "netlist.v")]
         inputs = [args.netlist]
     else:
         models = [path for path in cell_models() if any(group in path for group in ("_SEQ_", "_SIMPLE_", "_AO_"))]
+        models += sorted(glob.glob("sim/models/*_ASAP7_75t_SL.sv"))
         with open("design.json") as handle:
             sources = json.load(handle)["files"]
         inputs = sources

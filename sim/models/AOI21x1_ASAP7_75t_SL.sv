@@ -1,5 +1,5 @@
-// Behavioural model of the kit's AOI21x1_ASAP7_75t_R cell, for the unit benches.
-module AOI21x1_ASAP7_75t_R (
+// Behavioural model of the kit's AOI21x1_ASAP7_75t_SL cell, for the unit benches.
+module AOI21x1_ASAP7_75t_SL (
   output logic Y,
   input  logic A1,
   input  logic A2,
