@@ -285,7 +285,7 @@ def pack_pair_word(detected, delay, quality):
 
 # SOLVER ARITHMETIC
 SOLVER_SCALE = 4096
-PIVOT_MIN = 2048
+PIVOT_MIN = 512
 RECIPROCAL_BITS = 36
 FACTOR_BITS = 16
 

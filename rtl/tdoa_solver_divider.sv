@@ -6,7 +6,7 @@ module tdoa_solver_divider (
   input  logic signed [19:0] pivot,
   output logic               busy,
   output logic               done,
-  output logic [25:0]        reciprocal
+  output logic [27:0]        reciprocal
 );
 
   logic [18:0] divisor;
@@ -25,8 +25,8 @@ module tdoa_solver_divider (
   assign next_remainder = quotient_bit ? difference[18:0] : shifted[18:0];
 
   // SEQUENCE
-  // The remainder starts at 2^36 >> 26 = 1024, below every accepted pivot, so
-  // 26 steps over the zero bits below give all 26 quotient bits.
+  // The remainder starts at 2^36 >> 28 = 256, below every accepted pivot, so
+  // 28 steps over the zero bits below give all 28 quotient bits.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
@@ -35,11 +35,11 @@ module tdoa_solver_divider (
     end else begin
       done <= 1'b0;
       if (start) begin
-        if (pivot < 20'sd2048) begin
+        if (pivot < 20'sd512) begin
           done <= 1'b1;
         end else begin
           busy <= 1'b1;
-          count <= 5'd26;
+          count <= 5'd28;
         end
       end else if (busy) begin
         count <= count - 5'd1;
@@ -55,11 +55,11 @@ module tdoa_solver_divider (
   always_ff @(posedge clk) begin
     if (start) begin
       divisor <= pivot[18:0];
-      remainder <= 19'd1024;
+      remainder <= 19'd256;
       reciprocal <= '0;
     end else if (busy) begin
       remainder <= next_remainder;
-      reciprocal <= {reciprocal[24:0], quotient_bit};
+      reciprocal <= {reciprocal[26:0], quotient_bit};
     end
   end
 

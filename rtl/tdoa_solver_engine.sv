@@ -83,7 +83,7 @@ module tdoa_solver_engine
   logic signed [19:0] matrix [7][7];
   logic signed [25:0] vector [7];
   logic signed [17:0] factor [7];
-  logic [25:0]        reciprocal [7];
+  logic [27:0]        reciprocal [7];
   logic [6:0]         reciprocal_valid;
   logic [6:0]         pivot_ok;
   logic signed [15:0] solution [7];
@@ -427,7 +427,7 @@ module tdoa_solver_engine
   logic        divider_start;
   logic        divider_busy;
   logic        divider_done;
-  logic [25:0] divider_result;
+  logic [27:0] divider_result;
   logic [2:0]  divide_index;
 
   assign divider_start = divide_ready && !divider_busy && !divider_done
@@ -594,7 +594,7 @@ module tdoa_solver_engine
   end
 
   // ISSUE
-  logic signed [26:0] operand_x;
+  logic signed [28:0] operand_x;
   logic signed [19:0] operand_y;
   logic signed [25:0] issue_target;
   logic [2:0]         issue_kind;
@@ -617,14 +617,14 @@ module tdoa_solver_engine
         issue_kind = DEST_FACTOR;
       end
       OP_UPDATE: begin
-        operand_x = 27'(factor[op_row]);
+        operand_x = 29'(factor[op_row]);
         operand_y = operand_read;
         issue_target = 26'(target_read);
         issue_kind = DEST_MATRIX;
         issue_column = op_column;
       end
       OP_VECTOR: begin
-        operand_x = 27'(vector[op_step]);
+        operand_x = 29'(vector[op_step]);
         operand_y = 20'(factor[op_row]);
         issue_target = vector[op_row];
         issue_kind = DEST_VECTOR;
@@ -635,7 +635,7 @@ module tdoa_solver_engine
         issue_row = 3'd0;
       end
       OP_PRODUCT: begin
-        operand_x = 27'(solution[op_column]);
+        operand_x = 29'(solution[op_column]);
         operand_y = operand_read;
         issue_kind = DEST_ACCUMULATOR;
         issue_row = 3'd0;
@@ -666,7 +666,7 @@ module tdoa_solver_engine
   // product shifted by 36.
   logic [3:0][3:0]    stage_op;
   logic signed [25:0] stage_target [4];
-  logic signed [26:0] multiply_x;
+  logic signed [28:0] multiply_x;
   logic signed [19:0] multiply_y;
   logic signed [46:0] multiply_addend;
   logic signed [46:0] product;

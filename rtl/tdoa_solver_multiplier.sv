@@ -1,32 +1,32 @@
-// Three-stage signed 27 x 20 multiplier with an addend: Booth rows in carry-save form, then one add.
+// Three-stage signed 29 x 20 multiplier with an addend: Booth rows in carry-save form, then one add.
 module tdoa_solver_multiplier (
   input  logic               clk,
-  input  logic signed [26:0] x,
+  input  logic signed [28:0] x,
   input  logic signed [19:0] y,
   input  logic signed [46:0] addend,        // joins in the second stage, one cycle after x and y
   output logic signed [46:0] product
 );
 
   // SIGN CONSTANTS
-  // Every Booth row is kept as 28 bits with its sign bit inverted, which adds
-  // 2^27 at the row's place. These sums of -2^27 * 4^m take that back.
-  localparam logic [46:0] LOW_CONSTANT = 47'(-(64'sd341 * 64'sd134217728));
-  localparam logic [46:0] HIGH_CONSTANT = 47'(-(64'sd349184 * 64'sd134217728));
+  // Every Booth row is kept as 30 bits with its sign bit inverted, which adds
+  // 2^29 at the row's place. These sums of -2^29 * 4^m take that back.
+  localparam logic [46:0] LOW_CONSTANT = 47'(-(64'sd341 * 64'sd536870912));
+  localparam logic [46:0] HIGH_CONSTANT = 47'(-(64'sd349184 * 64'sd536870912));
 
   // BOOTH DIGIT ROW
-  function automatic logic [46:0] booth_row(input logic signed [26:0] multiplicand, input logic [2:0] digit,
+  function automatic logic [46:0] booth_row(input logic signed [28:0] multiplicand, input logic [2:0] digit,
                                             input int position);
-    logic [27:0] magnitude;
+    logic [29:0] magnitude;
     magnitude = '0;
     if (digit[1] ^ digit[0]) begin
-      magnitude = 28'(multiplicand);
+      magnitude = 30'(multiplicand);
     end else if (digit == 3'b011 || digit == 3'b100) begin
       magnitude = {multiplicand, 1'b0};
     end
     if (digit[2] && !(digit[1] && digit[0])) begin
       magnitude = ~magnitude;
     end
-    magnitude[27] = !magnitude[27];
+    magnitude[29] = !magnitude[29];
     return 47'(magnitude) << (2 * position);
   endfunction
 
