@@ -4,6 +4,16 @@ read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
+# PORT GATE
+# The in_ready port gate has about 70 ps from pin to pin at 1,228.8 MHz, of which port buffers took 43 ps.
+# Its cells are held as the RTL gives them, so in_last, in_cfg and in_ready get no port buffer and
+# the gate sits on the pins. The repair inside timing-driven placement otherwise put a lower Vt on
+# one cell and a buffer behind the gate.
+set ready_gate [get_cells u_ingress.u_ready_gate.*]
+set ready_outputs [get_nets -of_objects [get_pins -of_objects $ready_gate -filter "direction == output"]]
+set_dont_touch $ready_gate
+set_dont_touch $ready_outputs
+
 # GLOBAL PLACEMENT
 set options [list -density $::env(PLACE_DENSITY) -random_seed $::env(OR_SEED)]
 if {$::env(GPL_TIMING_DRIVEN)} { lappend options -timing_driven }
@@ -23,9 +33,7 @@ repair_design
 # the cells that each cluster must reach.
 source flow/spares.tcl
 
-# Each data port keeps its buffer as the only cell on the port's net. Timing repair otherwise moves
-# the in_ready port gate in front of the in_last and in_cfg buffers, and the port is then left
-# without one.
+# Each other data port keeps its buffer as the only cell on the port's net.
 foreach port [concat [all_inputs] [all_outputs]] {
     if {[get_name $port] in {core_clk l2_clk}} continue
     set_dont_touch [get_nets -of_objects $port]
