@@ -40,74 +40,72 @@ module tdoa_ingress
   } beat_t;
 
   // ADMISSION
-  // in_ready has about 70 ps from the pins at 1,228.8 MHz, so in_last and in_cfg reach it through a
-  // port gate of three kit cells that drives only the pin. The beats are taken by a copy of the same
-  // function, which keeps the load of the push logic off that gate.
-  // close_token allows exactly one closing beat (in_last or a new tag) and is cleared in the cycle
-  // one is taken, so that a second closing beat cannot pass on the same close_allowed.
-  // A tag compare does not fit that budget, so in_occ never reaches in_ready. While an occasion is
-  // open at the pins and no token is held, a data beat is compared in the cycle it is first offered
-  // and taken in the next one if its tag is the open occasion's. The beat must stay until taken, so
-  // a new-tag beat waits for the token as an in_last beat does.
+  // in_ready has about 70 ps from the pins at 1,228.8 MHz, which holds a port buffer at each end and
+  // one cell between, so only in_cfg reaches it. Without the close token, every data beat is
+  // examined in the cycle it is first offered (in_ready low) and taken in the next one if it closes
+  // nothing: no in_last and, while an occasion is open, the open occasion's tag. The beat must stay
+  // until taken, so a closing beat (in_last or a new tag) waits for the token.
+  // close_token allows exactly one closing beat and is cleared in the cycle one is taken, so that
+  // a second closing beat cannot pass on the same close_allowed.
   logic  space;
   logic  close_token;
   logic  push;
   logic  closing_push;
   logic  pins_open;                      // the last data beat taken left its occasion open
   logic  [3:0] pins_tag;
-  logic  beat_checked;                   // the beat on the pins was offered before with the open tag
+  logic  beat_checked;                   // the beat on the pins was offered before and closes nothing
   beat_t push_beat;
 
   logic  free;
   logic  pass;
+  logic  cfg;
   logic  new_tag;
   logic  accept;
 
   assign free = rst_n_async & released & space;
-  assign pass = !pins_open | close_token | beat_checked;
+  assign pass = close_token | beat_checked;
 
   tdoa_ready_gate u_ready_gate (
-    .last  (in_last),
-    .cfg   (in_cfg),
-    .token (close_token),
-    .pass  (pass),
-    .free  (free),
-    .ready (in_ready)
+    .cfg      (in_cfg),
+    .pass     (pass),
+    .free     (free),
+    .ready    (in_ready),
+    .cfg_copy (cfg)
   );
 
-  assign new_tag = !in_cfg & pins_open & (in_occ != pins_tag);
-  assign accept = free & (in_cfg | pass) & (in_cfg | close_token | !in_last);
+  assign new_tag = !cfg & pins_open & (in_occ != pins_tag);
+  assign accept = free & (cfg | pass);
   assign push = in_valid & accept;
-  assign closing_push = push & in_last & !in_cfg;
+  assign closing_push = push & in_last & !cfg;
 
   assign push_beat.data = in_data;
   assign push_beat.trp = in_trp;
   assign push_beat.occ = in_occ;
-  assign push_beat.cfg = in_cfg;
-  assign push_beat.last = in_last & !in_cfg;
+  assign push_beat.cfg = cfg;
+  assign push_beat.last = in_last & !cfg;
   assign push_beat.new_tag = new_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pins_open <= 1'b0;
       pins_tag <= '0;
-    end else if (push & !in_cfg) begin
+    end else if (push & !cfg) begin
       pins_open <= !in_last;
       pins_tag <= in_occ;
     end
   end
 
-  // TAG CHECK
+  // BEAT CHECK
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_checked <= 1'b0;
     end else begin
-      beat_checked <= in_valid & !push & !in_cfg & (in_occ == pins_tag);
+      beat_checked <= in_valid & !push & !in_last & (!pins_open | (in_occ == pins_tag));
     end
   end
 
-  // A new-tag beat is taken only on the token, as long as the source keeps each beat until taken.
-  assert property (@(posedge clk) disable iff (rst) (push & new_tag) |-> close_token);
+  // A closing beat is taken only on the token, as long as the source keeps each beat until taken.
+  assert property (@(posedge clk) disable iff (rst) (push & (new_tag | (in_last & !cfg))) |-> close_token);
 
   // SKID BUFFER
   logic             head_valid;

@@ -1,37 +1,27 @@
-// Port gate of in_ready, built from kit cells so that in_last passes a single gate.
+// Port gate of in_ready, built from kit cells so that in_cfg passes a single cell.
 module tdoa_ready_gate (
-  input  logic last,
   input  logic cfg,
-  input  logic token,
-  input  logic pass,                     // no occasion open, the close token held or the beat checked
+  input  logic pass,                     // close token held, or the beat on the pins checked
   input  logic free,                     // reset released and a skid entry free
-  output logic ready
+  output logic ready,
+  output logic cfg_copy                  // in_cfg for the logic behind the pins
 );
 
-  // ready = free & (cfg | pass) & !(last & !cfg & !token). A configuration beat passes whenever
-  // the skid buffer has room, a closing data beat needs the token, and any other data beat needs
-  // pass. Both terms of in_cfg are single cells in front of the output cell.
-  logic held;
-  logic stop;
-
-  NOR2x1_ASAP7_75t_SL u_held (
-    .A (token),
-    .B (cfg),
-    .Y (held)
-  );
-
-  OAI21x1_ASAP7_75t_SL u_stop (
-    .A1 (cfg),
-    .A2 (pass),
+  // ready = free & (cfg | pass). A configuration beat passes whenever the skid buffer has room, and
+  // a data beat needs pass, which depends on registers alone.
+  OA21x2_ASAP7_75t_SL u_ready (
+    .A1 (pass),
+    .A2 (cfg),
     .B  (free),
-    .Y  (stop)
+    .Y  (ready)
   );
 
-  AOI21x1_ASAP7_75t_SL u_ready (
-    .A1 (last),
-    .A2 (held),
-    .B  (stop),
-    .Y  (ready)
+  // PIN COPY
+  // The rest of the ingress reads in_cfg through this buffer, so that the port buffer in front of
+  // the gate drives the gate and this buffer alone.
+  BUFx2_ASAP7_75t_SL u_cfg_copy (
+    .A (cfg),
+    .Y (cfg_copy)
   );
 
 endmodule
