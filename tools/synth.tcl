@@ -31,9 +31,9 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 read_sdc -read_dir /opt/signoff $::env(SDC_COMMON)
 
 # The clock gates are instantiated in their wrapper and must stay even where an enable is constant.
-# The in_ready port gate's cells stay as instantiated, so that in_last passes one cell and in_cfg two.
+# The in_ready port gate's cells stay as instantiated, so that in_cfg passes a single cell.
 set_dont_touch [get_cells -hierarchical *u_icg*]
-set_dont_touch [get_cells -hierarchical {*u_ready_gate*u_held *u_ready_gate*u_stop *u_ready_gate*u_ready}]
+set_dont_touch [get_cells -hierarchical {*u_ready_gate*u_ready *u_ready_gate*u_cfg_copy}]
 # The read selects of the gated delay ways stay as instantiated, so that their power is counted by name.
 set_dont_touch [get_cells -hierarchical {*g_ways*u_select*}]
 
