@@ -5,12 +5,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # PORT GATE
-# The in_ready port gate has about 70 ps from pin to pin at 1,228.8 MHz, of which port buffers took 43 ps.
-# Its cells are held as the RTL gives them, so in_last, in_cfg and in_ready get no port buffer and
-# the gate sits on the pins. The repair inside timing-driven placement otherwise put a lower Vt on
-# one cell and a buffer behind the gate.
+# The in_ready port gate has about 70 ps from pin to pin at 1,228.8 MHz. Its cells keep the SLVT
+# masters that the RTL gives them and its output drives the port buffer alone, because the repair
+# inside timing-driven placement otherwise put a lower Vt on a gate cell and a buffer behind it.
 set ready_gate [get_cells u_ingress.u_ready_gate.*]
-set ready_outputs [get_nets -of_objects [get_pins -of_objects $ready_gate -filter "direction == output"]]
+set ready_logic [get_cells u_ingress.u_ready_gate.u_ready]
+set ready_outputs [get_nets -of_objects [get_pins -of_objects $ready_logic -filter "direction == output"]]
 set_dont_touch $ready_gate
 set_dont_touch $ready_outputs
 
@@ -26,14 +26,27 @@ write_db $build/4_1_global.odb
 # REPAIR AND LEGALIZATION
 # Ports get buffers, and repair builds the trees of high-fanout nets such as scan_en.
 estimate_parasitics -placement
+# Held cells would keep their ports from getting a buffer, so the hold is lifted around buffer_ports.
+unset_dont_touch $ready_gate
+unset_dont_touch $ready_outputs
 buffer_ports
+# The port buffers of the gate's pins are sized up, which gave about 1.6 ps at placement.
+foreach {port master} {in_cfg BUFx4f_ASAP7_75t_SL in_ready BUFx6f_ASAP7_75t_SL} {
+    set port_buffer [get_cells -of_objects [get_nets -of_objects [get_ports $port]] -filter "ref_name =~ BUF*"]
+    if {[llength $port_buffer] != 1} { error "no single port buffer on $port" }
+    replace_cell $port_buffer $master
+    set_dont_touch $port_buffer
+}
+set_dont_touch $ready_gate
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $ready_logic -filter "direction == output"]]
 repair_design
 
 # The spare clusters are placed once the port and repair buffers stand, so that those count towards
 # the cells that each cluster must reach.
 source flow/spares.tcl
 
-# Each other data port keeps its buffer as the only cell on the port's net.
+# Each data port keeps its buffer as the only cell on the port's net. Timing repair otherwise moves
+# the in_ready port gate in front of the in_cfg buffer, and the port is then left without one.
 foreach port [concat [all_inputs] [all_outputs]] {
     if {[get_name $port] in {core_clk l2_clk}} continue
     set_dont_touch [get_nets -of_objects $port]

@@ -75,11 +75,11 @@ proc port_names {ports} {
 }
 
 # Port to port through the block, ahead of the false path that leaves the clocked arcs alone.
-foreach input {in_cfg in_last} {
+foreach input {in_cfg} {
     measure through_max $input -from [get_ports $input] -to [get_ports in_ready] -path_delay max
     measure through_min $input -from [get_ports $input] -to [get_ports in_ready] -path_delay min
 }
-set_false_path -from [get_ports {in_cfg in_last}] -to [get_ports in_ready]
+set_false_path -from [get_ports in_cfg] -to [get_ports in_ready]
 
 foreach port [port_names [concat $ingress_inputs [get_ports res_ready]]] {
     measure setup $port -from [get_ports $port] -path_delay max
