@@ -324,6 +324,85 @@ def test_solver_matches_weighted_least_squares():
             assert abs(beat['delay'] - expected[beat['trp']]) <= 8
 
 
+# Bound of the block specification (Solver, Solve) on the difference from a floating-point fit, in 1/64 sample
+FIT_TOLERANCE = 641
+
+
+def check_against_fit(ref_trp, present, words, members):
+    """The model's packet against a fit of the valid pairs, where members are the TRPs tied together."""
+    detail = tm.solve_detail(descriptor(ref_trp=ref_trp, present=present, outlier_threshold=0xFFFF),
+                             {index: (detected, delay & 0xFFFF, quality)
+                              for index, (detected, delay, quality) in words.items()})
+    tied = set(members) if ref_trp in members else set()
+    expected_valid = sum(1 << trp for trp in tied if trp != ref_trp)
+    case = f'reference {ref_trp}, present {present:02x}, pairs {sorted(words)}'
+    assert detail['valid'] == expected_valid, f'{case}: valid {detail["valid"]:02x}, expected {expected_valid:02x}'
+    assert detail['dropped'] == 0, case
+    if not expected_valid:
+        return
+    fit = numpy_solution(ref_trp, words)
+    for trp in tied - {ref_trp}:
+        error = abs(detail['delays'][trp] - fit[trp])
+        assert error <= FIT_TOLERANCE, f'{case}: TRP {trp} at {detail["delays"][trp]}, fit {fit[trp]:.2f}'
+
+
+def path_words(order, rng, hop=4096, qualities=(0, 31)):
+    """Neighbour pairs along order, with pair delays d = t_a - t_b of random arrival times."""
+    times = {order[0]: 0}
+    for previous, trp in zip(order, order[1:]):
+        times[trp] = times[previous] + rng.randint(-hop, hop)
+    words = {}
+    for previous, trp in zip(order, order[1:]):
+        a, b = min(previous, trp), max(previous, trp)
+        words[tm.pair_index(a, b)] = (True, times[a] - times[b], rng.randint(*qualities))
+    return words
+
+
+def chain_orders(rng):
+    """Numberings of chains of 2 to 8 TRPs: a sample of each length, the identity and its reverse."""
+    orders = []
+    for length in range(2, 9):
+        orders.append(list(range(length)))
+        orders.append(list(reversed(range(length))))
+        samples = 300 if length == 8 else 60
+        for _ in range(samples):
+            orders.append(rng.sample(range(8), length))
+    return orders
+
+
+def test_solver_four_chain_every_reference():
+    # TRPs 1, 2 and 3 lie 64, 128 and 192 after TRP 0, tied only through weight-1 neighbours
+    words = {tm.pair_index(trp, trp + 1): (True, -64, 20) for trp in range(3)}
+    for ref_trp in range(8):
+        check_against_fit(ref_trp, 0x0F, words, range(4))
+
+
+def test_solver_chain_every_numbering():
+    rng = random.Random(29)
+    for number, order in enumerate(chain_orders(rng)):
+        qualities = (0, 31) if number % 2 else (0, 255)
+        words = path_words(order, rng, qualities=qualities)
+        present = sum(1 << trp for trp in order) if number % 3 else 0xFF
+        for ref_trp in range(8):
+            check_against_fit(ref_trp, present, words, order)
+
+
+def test_solver_tree_every_numbering():
+    rng = random.Random(31)
+    for _ in range(300):
+        members = rng.sample(range(8), rng.randint(2, 8))
+        words = {}
+        times = {members[0]: 0}
+        for position in range(1, len(members)):
+            trp = members[position]
+            parent = members[rng.randrange(position)]
+            times[trp] = times[parent] + rng.randint(-4096, 4096)
+            a, b = min(parent, trp), max(parent, trp)
+            words[tm.pair_index(a, b)] = (True, times[a] - times[b], rng.randint(0, 255))
+        for ref_trp in range(8):
+            check_against_fit(ref_trp, 0xFF, words, members)
+
+
 def test_reach_reference_cut_off():
     truth = [0, 100, 200, 300, 400, 500, 600, 700]
     words = consistent_words(truth)

@@ -24,6 +24,13 @@ latency_runs_case:
 	! scripts/latency_runs.sh build/latency_case tests/cases/checks/no_short_solve.sed > build/latency_case.txt
 	grep -E "^double_close_resolve +0.9042 ns  FAIL  latency 90[0-9][0-9]" build/latency_case.txt
 
+# TAG CLOSE LATENCY
+# An occasion closed by the first beat of a new tag while the lanes run the occasion before it, with
+# one and two lanes at both grades. The bound is 9,000 cycles with two lanes and 17,000 with one.
+.PHONY: tag_close_runs
+tag_close_runs:
+	tests/tag_close_runs.sh build/tag_close
+
 # SEQUENTIAL PROOF OF MUTANT 101
 # The equivalence checker ended undecided on the solver engine's mutant, so both copies are proved
 # equal by induction in the open tools. The same proof must fail on a case that changes the pass.
@@ -34,7 +41,7 @@ mutant_induction:
 	tests/mutants/prove_engine.sh case_engine_slot5 tests/mutants/case_engine_slot5.patch fail $(MUTANT_INDUCTION_DIR)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model_tests unit_tests delay_ways_proof_short delay_ways_proof_case delay_ways_recovery_case delay_ways_mutants function latency_runs latency_runs_case place check_floorplan check_floorplan_case check_targets check_targets_case check_targets_util_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early early_eco early_fast early_fast_eco drc_draw_map_case
+CI_STEPS = model_tests unit_tests delay_ways_proof_short delay_ways_proof_case delay_ways_recovery_case delay_ways_mutants function latency_runs latency_runs_case tag_close_runs place check_floorplan check_floorplan_case check_targets check_targets_case check_targets_util_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early early_eco early_fast early_fast_eco drc_draw_map_case
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 

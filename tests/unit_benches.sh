@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Builds each unit bench in Verilator, runs it, and ends with a pass/fail count.
+# Usage: unit_benches.sh [WORK], build/unit by default
 set -u
-out=build/unit
+out=${1:-build/unit}
 mkdir -p "$out"
 passed=0
 failed=0
@@ -35,7 +36,7 @@ run_bench() {
 # INGRESS
 python3 tests/ingress_vectors.py "$out/ingress_vectors" > /dev/null
 run_bench ingress tdoa_ingress_tb \
-    "rtl/tdoa_pkg.sv rtl/tdoa_skid_buffer.sv rtl/tdoa_whiten.sv rtl/tdoa_occasion_tracker.sv rtl/tdoa_word_packer.sv rtl/tdoa_ready_gate.sv sim/models/NOR2x1_ASAP7_75t_R.sv sim/models/AOI21x1_ASAP7_75t_R.sv rtl/tdoa_ingress.sv tb/unit/tdoa_ingress_tb.sv" \
+    "rtl/tdoa_pkg.sv rtl/tdoa_skid_buffer.sv rtl/tdoa_whiten.sv rtl/tdoa_occasion_tracker.sv rtl/tdoa_word_packer.sv rtl/tdoa_ready_gate.sv sim/models/OA21x2_ASAP7_75t_SL.sv sim/models/BUFx2_ASAP7_75t_SL.sv rtl/tdoa_ingress.sv tb/unit/tdoa_ingress_tb.sv" \
     "+vectors=$out/ingress_vectors"
 
 # SCHEDULER, CROSSBAR AND BANKS
@@ -59,6 +60,12 @@ run_bench sdf_stage tdoa_sdf_stage_tb \
 run_bench solver tdoa_solver_tb \
     "rtl/tdoa_pkg.sv rtl/tdoa_solver_multiplier.sv rtl/tdoa_solver_divider.sv rtl/tdoa_solver_engine.sv rtl/tdoa_solver.sv rtl/tdoa_sram_64x28.sv sim/models/fakeram7_64x28.sv tb/unit/tdoa_solver_tb.sv" \
     "+vectors=tests/cases/solver_vectors.hex"
+
+# SOLVER ON CHAINS
+# Every TRP tied to the reference is valid, with delays checked against the least-squares values.
+run_bench solver_chain tdoa_solver_chain_tb \
+    "rtl/tdoa_pkg.sv rtl/tdoa_solver_multiplier.sv rtl/tdoa_solver_divider.sv rtl/tdoa_solver_engine.sv rtl/tdoa_solver.sv rtl/tdoa_sram_64x28.sv sim/models/fakeram7_64x28.sv tb/unit/tdoa_solver_chain_tb.sv" \
+    ""
 
 # RESULT FIFO
 run_bench result_fifo tdoa_result_fifo_tb \
