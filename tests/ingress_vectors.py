@@ -189,7 +189,7 @@ def build(seed=7):
     stream.command('D')
 
     # NEW-TAG HOLD
-    # The new tag closes occasion 16 only after close_allowed returns.
+    # The first beat of occasion 17 waits at the pins until close_allowed returns.
     stream.command('C 1 900')
     stream.occasion(16, {2: 20, 3: 20}, last=False)
     stream.occasion(17, {2: BEATS, 3: BEATS})
@@ -200,6 +200,30 @@ def build(seed=7):
     stream.gap_limit = 0
     for tag in range(3):
         stream.occasion(tag, {trp: BEATS for trp in range(4)})
+    stream.gap_limit = 2
+    stream.command('D')
+
+    # NEW TAG WHILE THE LANES RUN
+    # Occasion 6 closes on in_last and occasion 7 fills while 6 is processed. The first beat of
+    # occasion 8 closes 7 and must wait at the pins until the processing of 6 is about to end.
+    stream.gap_limit = 0
+    stream.occasion(6, {trp: BEATS for trp in range(4)})
+    stream.occasion(7, {trp: BEATS for trp in range(4)}, last=False)
+    stream.occasion(8, {trp: BEATS for trp in range(4)})
+    stream.gap_limit = 2
+    stream.command('D')
+
+    # TAG CHECK WHILE CLOSES ARE HELD
+    # With close_allowed held low and occasion 9 open, its beats are taken at half rate and
+    # configuration beats of other tags at once. The first beat of occasion 10 waits for the token.
+    stream.command('C 1 300')
+    stream.gap_limit = 0
+    stream.occasion(9, {0: 12, 1: 12}, last=False)
+    for index, value, tag in ((4, 80, 3), (5, 200, 12), (4, 64, 0)):
+        stream.command('A 1')
+        stream.config(index, value, occ=tag)
+    stream.occasion(9, {0: 20, 1: 20}, last=False)
+    stream.occasion(10, {0: BEATS, 1: BEATS})
     stream.gap_limit = 2
     stream.command('D')
 

@@ -105,6 +105,18 @@ module tdoa_ingress_tb;
     end
   endfunction
 
+  // Admission failures are also counted by check, since one fault can trip several of them.
+  int admission_failures [string];
+
+  function automatic void fail_admission(input string check, input string message);
+    if (admission_failures.exists(check)) begin
+      admission_failures[check]++;
+    end else begin
+      admission_failures[check] = 1;
+    end
+    fail({check, ": ", message});
+  endfunction
+
   // SCHEDULER STAND-IN
   // Takes full buffers in closing order, holds each for a random processing time and releases it.
   // close_allowed follows the scheduler's rule unless a command forces it low or high for a while.
@@ -286,11 +298,23 @@ module tdoa_ingress_tb;
 
   // ADMISSION CHECKS
   // The handshake is sampled shortly before the rising edge, where the inputs and in_ready are settled.
-  logic sampled_valid = 1'b0;
-  logic sampled_ready = 1'b0;
-  logic sampled_last = 1'b0;
-  logic sampled_cfg = 1'b0;
-  logic [3:0] sampled_occ = '0;
+  logic        sampled_valid = 1'b0;
+  logic        sampled_ready = 1'b0;
+  logic        sampled_last = 1'b0;
+  logic        sampled_cfg = 1'b0;
+  logic [3:0]  sampled_occ = '0;
+  logic [2:0]  sampled_trp = '0;
+  logic [63:0] sampled_data = '0;
+  logic        sampled_reset_pin = 1'b0;
+  logic        sampled_rst = 1'b1;
+  logic        sampled_released = 1'b0;
+  logic        sampled_close_allowed = 1'b0;
+  logic [1:0]  sampled_release = '0;
+  logic [1:0]  sampled_full = '0;
+  int          source_number = 0;      // beats raised by the source so far
+  int          source_due = 0;         // cycle in which the latest beat must be on the pins
+  int          sampled_source_number = 0;
+  int          sampled_source_due = 0;
 
   always @(negedge clk) begin
     #300;
@@ -299,71 +323,347 @@ module tdoa_ingress_tb;
     sampled_last = in_last;
     sampled_cfg = in_cfg;
     sampled_occ = in_occ;
+    sampled_trp = in_trp;
+    sampled_data = in_data;
+    sampled_reset_pin = rst_n_async;
+    sampled_rst = rst;
+    sampled_released = released;
+    sampled_close_allowed = close_allowed;
+    sampled_release = buffer_release;
+    sampled_full = buffer_full;
+    sampled_source_number = source_number;
+    sampled_source_due = source_due;
   end
 
+  localparam int CLOSE_LIMIT = 24;     // closing beat to buffer_full, as the scheduler allows
+
   logic close_allowed_before = 1'b0;
-  int   closing_beats_open = 0;
+  int   close_cycles [$];              // of the closes still to come, -1 where no bound applies
   logic released_before = 1'b0;
   logic [1:0] full_before = '0;
-  logic pins_open = 1'b0;
+  logic pins_open = 1'b0;              // the last data beat taken left its occasion open
   logic [3:0] pins_tag = '0;
-  int   tag_closes_open = 0;
   logic new_tag;
+  string kind;
+  int   taken_cycle;
+  int   close_delay_worst = 0;
+  int   resets_done = 1;               // the power-on reset included
+  int   taken_after_reset = 0;
+
+  // ADMISSION MODEL
+  // The bench follows the skid buffer, the occasion buffers and the close token from what it drives
+  // and sees: the beats taken, buffer_release, buffer_full and close_allowed. The head pops when it
+  // is a configuration beat, continues the filling occasion or finds the next buffer free. A tag
+  // close at the head whose next buffer is busy goes ahead alone and leaves the beat waiting.
+  typedef struct packed {
+    logic cfg;
+    logic last;
+    logic new_tag;
+  } entry_t;
+
+  entry_t     skid_entries [$];
+  logic       filling = 1'b0;
+  logic       filling_buffer = 1'b0;
+  logic       opening_buffer = 1'b0;
+  logic [1:0] buffer_busy = '0;
+  logic [1:0] full_delayed = '0;
+  logic [1:0] full_known = '0;         // full for two edges, so the scheduler holds it
+  logic       close_token = 1'b0;
+  logic       beat_checked = 1'b0;
+
+  // Offer history of the beat on the pins
+  // A beat refused under reset counts as offered, because the RTL examines it in the cycle between
+  // the end of rst and released, and takes it in the first cycle of in_ready.
+  int          offered_cycles = 0;     // edges at which the beat on the pins was refused
+  logic        offered_token = 1'b0;   // the token was held at its first edge
+  logic [63:0] offered_data;
+  logic [2:0]  offered_trp;
+  logic [3:0]  offered_occ;
+  logic        offered_cfg;
+  logic        offered_last;
+  int          source_seen = 0;        // number of the last beat of the source seen on the pins
+  int          taken_last_cycle = -10;
+  int          first_offer_cycle = 0;
+
+  // Cases reached
+  int at_once_token = 0;
+  int closing_at_once = 0;
+  int checked_opening = 0;
+  int checked_opening_busy = 0;
+  int checked_open = 0;
+  int half_rate_run = 0;
+  int half_rate_longest = 0;
+  int config_at_once_busy = 0;
+  int last_held = 0;
+  int last_wait_longest = 0;
+  int new_tag_held = 0;
+  int new_tag_wait_longest = 0;
+  int double_closes = 0;
 
   always @(posedge clk) begin
+    entry_t head;
+    logic   head_valid;
+    logic   tag_close;
+    logic   opening;
+    logic   pop;
+    logic   data_pop;
+    logic   close_only;
+    logic   close_room;
+    logic   closing_inside;
+    logic   space;
+    logic   free;
+    logic   pass;
+    logic   expected_ready;
+    logic   taken;
+    logic   in_reset;
+    logic   first_cycle;
+    logic   closing;
+    logic   opened;
+    logic   opened_buffer;
+    logic   token_before;
+
+    // Terms before the edge
+    head_valid = skid_entries.size() != 0;
+    head = head_valid ? skid_entries[0] : '0;
+    tag_close = head.new_tag & filling;
+    opening = !filling | tag_close;
+    pop = head_valid & (head.cfg | !opening | !buffer_busy[opening_buffer]);
+    data_pop = pop & !head.cfg;
+    close_only = head_valid & !head.cfg & tag_close & buffer_busy[opening_buffer];
+    opened = data_pop & opening;
+    opened_buffer = opening_buffer;
+    close_room = (!buffer_busy[0] | (filling & !filling_buffer) | full_known[0])
+               & (!buffer_busy[1] | (filling & filling_buffer) | full_known[1]);
+    closing_inside = 1'b0;
+    foreach (skid_entries[index]) begin
+      closing_inside |= skid_entries[index].last | skid_entries[index].new_tag;
+    end
+    space = skid_entries.size() < 2;
+    free = sampled_reset_pin & sampled_released & space;
+    pass = close_token | beat_checked;
+    expected_ready = free & (sampled_cfg | pass);
+    taken = sampled_valid & sampled_ready;
+    in_reset = !sampled_reset_pin | sampled_rst | !sampled_released;
+    first_cycle = sampled_valid & offered_cycles == 0;
+    new_tag = !sampled_cfg && pins_open && sampled_occ != pins_tag;
+    closing = !sampled_cfg && (sampled_last || new_tag);
+    token_before = close_token;
+
+    // in_ready against the rule
+    if (sampled_ready !== expected_ready) begin
+      fail_admission("rule", $sformatf("in_ready %b, expected %b: free %b (skid %0d), token %b, checked %b, in_cfg %b",
+                     sampled_ready, expected_ready, free, skid_entries.size(), close_token, beat_checked, sampled_cfg));
+    end
+
+    // Every beat at once with the token, configuration beats whenever there is room
+    if (sampled_valid && close_token && free && !taken) begin
+      fail_admission("token", $sformatf("beat of tag %0d (in_cfg %b, in_last %b) refused with the close token and a free skid entry",
+                     sampled_occ, sampled_cfg, sampled_last));
+    end
+    if (sampled_valid && sampled_cfg && free && !taken) begin
+      fail_admission("configuration", $sformatf("configuration beat refused with a free skid entry after %0d cycles",
+                     offered_cycles));
+    end
+
+    // One cycle of check for data beats without the token
+    if (first_cycle && !sampled_cfg && !close_token && taken) begin
+      fail_admission("first cycle", $sformatf("data beat of tag %0d taken in its first cycle without the token, %s",
+                     sampled_occ, pins_open ? $sformatf("tag %0d open", pins_tag) : "no occasion open"));
+    end
+    if (sampled_valid && offered_cycles != 0 && !sampled_cfg && !closing && free && !taken) begin
+      fail_admission("second cycle", $sformatf("data beat of tag %0d that closes nothing refused after %0d cycles with a free skid entry",
+                     sampled_occ, offered_cycles));
+    end
+
+    // The source offers each beat when its idle cycles are over and keeps it until taken, except under reset
+    if (sampled_valid && sampled_source_number != source_seen) begin
+      if (cycle != sampled_source_due) begin
+        fail_admission("source", $sformatf("beat offered %0d cycles after its idle cycles ended", cycle - sampled_source_due));
+      end
+      source_seen = sampled_source_number;
+    end
+    if (offered_cycles != 0 && !in_reset) begin
+      if (!sampled_valid) begin
+        fail_admission("source", "in_valid fell before the beat was taken");
+      end else if ({sampled_data, sampled_trp, sampled_occ, sampled_cfg, sampled_last}
+                   != {offered_data, offered_trp, offered_occ, offered_cfg, offered_last}) begin
+        fail_admission("source", "beat changed before it was taken");
+      end
+    end
+
+    // Cases reached
+    if (taken && !sampled_cfg) begin
+      if (first_cycle && close_token) begin
+        if (closing) begin
+          closing_at_once++;
+        end else begin
+          at_once_token++;
+        end
+      end else if (!closing && offered_cycles == 1 && !offered_token) begin
+        if (pins_open) begin
+          checked_open++;
+          half_rate_run = (first_offer_cycle == taken_last_cycle + 1) ? half_rate_run + 1 : 1;
+          if (half_rate_run > half_rate_longest) begin
+            half_rate_longest = half_rate_run;
+          end
+        end else begin
+          checked_opening++;
+          if (buffer_busy != '0) begin
+            checked_opening_busy++;
+          end
+        end
+      end else if (closing && offered_cycles != 0 && !offered_token) begin
+        if (new_tag) begin
+          new_tag_held++;
+          if (offered_cycles > new_tag_wait_longest) begin
+            new_tag_wait_longest = offered_cycles;
+          end
+        end else begin
+          last_held++;
+          if (offered_cycles > last_wait_longest) begin
+            last_wait_longest = offered_cycles;
+          end
+        end
+      end
+      if (new_tag && sampled_last) begin
+        double_closes++;
+      end
+    end
+    if (taken && sampled_cfg && first_cycle && pins_open && !close_token && sampled_occ != pins_tag) begin
+      config_at_once_busy++;
+    end
+
     if (sampled_ready && (!rst_n_async || !released)) begin
       fail("in_ready high in reset");
     end
-    if (sampled_valid && sampled_ready) begin
+    if (taken) begin
       beats_taken++;
       last_progress = cycle;
-      new_tag = !sampled_cfg && pins_open && sampled_occ != pins_tag;
-      if (sampled_last && !sampled_cfg && tag_closes_open != 0) begin
-        fail("closing beat taken while a tag close is pending");
-      end
-      if (new_tag) begin
-        tag_closes_open++;
-      end
-      if (!sampled_cfg) begin
-        pins_open = !sampled_last;
-        pins_tag = sampled_occ;
-      end
-      if (sampled_last && !sampled_cfg) begin
+      if (closing) begin
+        kind = new_tag ? (sampled_last ? "new-tag beat with in_last" : "new-tag beat") : "in_last beat";
         if (!close_allowed_before) begin
-          fail("closing beat taken without close_allowed");
+          fail_admission("closing beat", $sformatf("%s taken without a close token, close_allowed was low", kind));
         end
         // A close may overlap the end of the occasion under processing, whose buffer is still full;
         // it must never pass while a closed occasion waits for the lanes, unless the stand-in forced it.
         if (waiting.size() != 0 && close_mode != 2) begin
-          fail("closing beat taken while a closed occasion waits to start");
+          fail($sformatf("%s taken while a closed occasion waits to start", kind));
         end
-        if (closing_beats_open != 0) begin
-          fail("second closing beat taken before the first closed");
+        if (close_cycles.size() != 0) begin
+          fail($sformatf("%s taken before the earlier closing beat closed its occasion", kind));
         end
-        closing_beats_open++;
+        close_cycles.push_back(close_mode == 2 ? -1 : cycle);
+        if (new_tag && sampled_last) begin
+          close_cycles.push_back(-1);
+        end
       end
     end
-    if (released && !released_before && sampled_valid && !sampled_last && !sampled_ready) begin
-      fail("beat refused in the first cycle after reset");
+    if (released && !released_before && sampled_valid && !sampled_last) begin
+      if (sampled_ready) begin
+        taken_after_reset++;
+      end else begin
+        fail("beat refused in the first cycle after reset");
+      end
     end
     for (int buffer = 0; buffer < 2; buffer++) begin
-      if (buffer_full[buffer] && !full_before[buffer]) begin
-        if (buffer_descriptor[buffer].status[STATUS_TAG_CLOSE] && tag_closes_open > 0) begin
-          tag_closes_open--;
-        end else if (closing_beats_open > 0) begin
-          closing_beats_open--;
+      if (buffer_full[buffer] && !full_before[buffer] && close_cycles.size() != 0) begin
+        taken_cycle = close_cycles.pop_front();
+        if (taken_cycle >= 0 && cycle - taken_cycle > close_delay_worst) begin
+          close_delay_worst = cycle - taken_cycle;
+        end
+        if (taken_cycle >= 0 && cycle - taken_cycle > CLOSE_LIMIT) begin
+          fail($sformatf("buffer %0d closed %0d cycles after its closing beat was taken", buffer, cycle - taken_cycle));
         end
       end
     end
-    if (rst) begin
-      closing_beats_open = 0;
-      tag_closes_open = 0;
+
+    // Model state after the edge
+    close_token = sampled_close_allowed & close_room & !closing_inside & !(taken & closing);
+    beat_checked = sampled_valid & !taken & !sampled_last & (!pins_open | (sampled_occ == pins_tag));
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (opened && opened_buffer == 1'(buffer)) begin
+        buffer_busy[buffer] = 1'b1;
+      end else if (sampled_release[buffer]) begin
+        buffer_busy[buffer] = 1'b0;
+      end
+    end
+    if (data_pop) begin
+      filling = !head.last;
+    end else if (close_only) begin
+      filling = 1'b0;
+    end
+    if (opened) begin
+      filling_buffer = opened_buffer;
+      opening_buffer = !opened_buffer;
+    end
+    full_known = full_delayed & sampled_full;
+    full_delayed = sampled_full;
+    if (pop) begin
+      void'(skid_entries.pop_front());
+    end
+    if (taken) begin
+      if (skid_entries.size() == 2) begin
+        fail_admission("skid", "beat taken with the skid buffer full");
+      end
+      skid_entries.push_back('{cfg: sampled_cfg, last: sampled_last & !sampled_cfg, new_tag: new_tag});
+      taken_last_cycle = cycle;
+      if (!sampled_cfg) begin
+        pins_open = !sampled_last;
+        pins_tag = sampled_occ;
+      end
+    end
+
+    // Offer history
+    if (sampled_valid && !taken) begin
+      if (offered_cycles == 0) begin
+        offered_token = token_before;
+        first_offer_cycle = cycle;
+      end
+      offered_cycles++;
+      offered_data = sampled_data;
+      offered_trp = sampled_trp;
+      offered_occ = sampled_occ;
+      offered_cfg = sampled_cfg;
+      offered_last = sampled_last;
+    end else begin
+      offered_cycles = 0;
+    end
+
+    if (sampled_rst) begin
+      close_cycles.delete();
       pins_open = 1'b0;
+      pins_tag = '0;
+      skid_entries.delete();
+      filling = 1'b0;
+      filling_buffer = 1'b0;
+      opening_buffer = 1'b0;
+      buffer_busy = '0;
+      full_delayed = '0;
+      full_known = '0;
+      close_token = 1'b0;
+      beat_checked = 1'b0;
     end
     close_allowed_before = close_allowed;
     released_before = released;
     full_before = buffer_full;
   end
+
+  // ADMISSION SUMMARY
+  function automatic void print_admission();
+    $display("admission: %0d data beats taken at once with the close token, %0d of them closing",
+             at_once_token + closing_at_once, closing_at_once);
+    $display("admission: taken after one cycle of check, %0d opening beats (%0d while a buffer was in use) and %0d %s",
+             checked_opening, checked_opening_busy, checked_open, "beats of the open occasion");
+    $display("admission: longest back-to-back run of checked beats %0d", half_rate_longest);
+    $display("admission: %0d configuration beats of another tag taken at once while an occasion was open without the token",
+             config_at_once_busy);
+    $display("admission: held for the token, %0d in_last beats (longest %0d cycles) and %0d new-tag beats (longest %0d cycles)",
+             last_held, last_wait_longest, new_tag_held, new_tag_wait_longest);
+    $display("admission: %0d double closes", double_closes);
+    foreach (admission_failures[check]) begin
+      $display("admission check %s: %0d failures", check, admission_failures[check]);
+    end
+  endfunction
 
   // FOUR-STATE CHECK OF THE CONTROL OUTPUTS
   always @(negedge clk) begin
@@ -393,6 +693,7 @@ module tdoa_ingress_tb;
 
     gap = int'(value[95:88]);
     @(negedge clk);
+    source_due = cycle + gap;
     repeat (gap) @(negedge clk);
     in_data = value[63:0];
     in_occ = value[75:72];
@@ -400,6 +701,7 @@ module tdoa_ingress_tb;
     in_last = value[80];
     in_cfg = value[84];
     in_valid = 1'b1;
+    source_number++;
     waited = 0;
     forever begin
       #300;
@@ -518,14 +820,16 @@ module tdoa_ingress_tb;
         end
         "Q": begin
           dropping = 1'b0;
-          while (reset_request || !reset_seen) begin
+          resets_done++;
+          while (!reset_seen) begin
             @(posedge clk);
           end
           void'($fscanf(expected_file, "%s", token));
           if (token != "R") begin
             fail($sformatf("reset, but the next expected item is %s", token));
           end
-          // The next beat is offered before release, so the first cycle of in_ready takes it.
+          // The next beat is offered while rst is high, so the first cycle of in_ready takes it. Waiting
+          // for the pin to rise instead lets a beat with idle cycles arrive after the release.
           while (!rst) begin
             @(posedge clk);
           end
@@ -544,6 +848,18 @@ module tdoa_ingress_tb;
     end
     $display("FIGURE cycles %0d", cycle);
     $display("ingress: %0d beats taken, %0d occasions checked", beats_taken, occasions_checked);
+    $display("closing beat to buffer_full: at most %0d cycles (limit %0d)", close_delay_worst, CLOSE_LIMIT);
+    $display("reset: %0d of %0d resets followed by a beat taken in the first cycle of in_ready",
+             taken_after_reset, resets_done);
+    if (taken_after_reset != resets_done) begin
+      fail("a reset was not followed by a beat taken in the first cycle of in_ready");
+    end
+    print_admission();
+    if (at_once_token == 0 || closing_at_once == 0 || checked_opening_busy == 0 || checked_open == 0
+        || half_rate_longest < 2 || config_at_once_busy == 0 || last_held == 0 || new_tag_held == 0
+        || double_closes == 0) begin
+      fail("an admission case was not reached");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -555,6 +871,7 @@ module tdoa_ingress_tb;
   // WATCHDOG
   always @(posedge clk) begin
     if (cycle - last_progress > 20000) begin
+      print_admission();
       $display("BENCH FAIL: no progress for 20000 cycles at cycle %0d", cycle);
       $finish;
     end
