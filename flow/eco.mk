@@ -18,7 +18,15 @@ ECO_SLEW_MARGIN ?= 20
 ECO_EDIT_LIMIT ?= 2
 ECO_SPARE_REACH ?= 20
 
-export ECO ECO_SDC ECO_BASE_DB ECO_PARASITICS ECO_RESULT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_EDIT_LIMIT ECO_SPARE_REACH
+# Nets that the held-wire step cannot change on this base. The branch of _042635_ to its load climbs
+# to M5, and the cut at the load would leave a VIA45 hanging above M4 (135.852, 24.972). The links
+# of _042450_, _057429_, net17635 and net20589 left 17 router markers at the pins of their spares
+# between held wires (run eco-held-2). Each is under the 110 ps limit (89.8 to 97.0 ps), so the edit
+# stage leaves them and lists them among the nets short of the target.
+ECO_KEEP_NETS ?= _042635_ _042450_ _057429_ net17635 net20589 _057692_ _042583_
+
+export ECO ECO_SDC ECO_BASE_DB ECO_PARASITICS ECO_RESULT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_EDIT_LIMIT ECO_SPARE_REACH \
+    ECO_KEEP_NETS
 
 .PHONY: eco eco_sizing
 eco: $(ECO_RESULT).gds
@@ -40,7 +48,8 @@ ECO_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PL
 export ECO_ROUTE_LAYERS
 
 $(call eco_content_sum,eco,$(FLOW_COMMON) $(ECO_SDC) flow/eco.tcl flow/eco_common.tcl,$(PNR_VERSION) $(ROUTE_CORES) \
-    $(ECO_BASE_DB) $(ECO_PARASITICS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_EDIT_LIMIT) $(ECO_SPARE_REACH))
+    $(ECO_BASE_DB) $(ECO_PARASITICS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_EDIT_LIMIT) $(ECO_SPARE_REACH) \
+    $(ECO_KEEP_NETS))
 $(call eco_content_sum,eco_plan,scripts/eco_wires.py $(ECO_LEFS),$(ECO_BASE_DEF))
 $(call eco_content_sum,eco_route,flow/eco_route.tcl,$(PNR_VERSION) $(PNR_ECO_ROUTE_ARGS) $(ECO_ROUTE_CORES) $(ECO_ROUTE_LAYERS) $(MACROS))
 $(call eco_content_sum,eco_finish,$(FLOW_COMMON) $(ECO_SDC) flow/eco_finish.tcl flow/eco_common.tcl $(PNR_ROUTE_CHECK),$(PNR_VERSION) $(ROUTE_CORES) \

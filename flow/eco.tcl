@@ -87,6 +87,10 @@ dict for {name entry} $slow_nets {
         lappend unserved [list transition $name $slew "clock, port or fixed net" ""]
         continue
     }
+    if {$name in $::env(ECO_KEEP_NETS)} {
+        lappend unserved [list transition $name $slew "wire that the held-wire step cannot cut" ""]
+        continue
+    }
     lassign [nearest_spare bufx4 [pin_center $driver]] spare distance
     set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
     set setup [tcl::mathfunc::min {*}[lmap iterm $loads { load_setup $iterm }]]
