@@ -731,3 +731,63 @@ its spacing. The fixes below were made before the release's ECO run.
      - low
      - The edit stage removes it.
      - ``flow/eco.mk``
+
+Admission and pivot review
+==========================
+
+The checked admission and the pivot bound of release 1.6 (*Balclutha-TDOA
+block specification*, *Ingress admission*, *The port gate* and *Solve*) were
+reviewed by a reviewer who had no part in them and was given the
+requirements and the documents. The reviewer ran the tag-close bench, the
+unit benches and the latency runs, ten changes to the admission logic, a
+source that waits for ``in_ready``, and 1,400 solver stress cases against
+the reference model, and searched every weight-1 chain for its smallest
+pivot (586).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AP-1
+     - A source that raises ``in_valid`` only after it has seen
+       ``in_ready`` high never gets a beat checked while an occasion is
+       open and a close would wait, so the next occasion loads only once
+       the lanes are idle: results every 11,830 cycles against 7,500.
+     - medium
+     - The interface forbids a source to wait for ``in_ready`` before it
+       raises ``in_valid``, as the usual valid-ready rule does, and the
+       integration notes repeat it. The latency bound still held (8,211).
+     - documents only; no bench source of that kind
+   * - AP-2
+     - Latency, divider and schedule figures in the documents were those of
+       the 26-step divider.
+     - medium
+     - Figures renewed from the latency runs and the solver bench.
+     - ``make latency_runs``; solver unit bench
+   * - AP-3
+     - The ingress notes' verification section described the old stream.
+     - medium
+     - Renewed from the bench run (39 occasions, 23,077 beats) and its ten
+       changes to the tag check.
+     - ingress unit bench
+   * - AP-4
+     - ``!in_cfg`` in ``beat_checked`` has no effect, because a
+       configuration beat passes without it and clears the flag when
+       taken; a change that drops it survives.
+     - low
+     - The term was removed. The reset value of ``beat_checked`` has no
+       effect either while ``pins_open`` resets to 0, and stays for a
+       defined start.
+     - listed; equivalent changes
+   * - AP-5
+     - The specification called ``in_ready`` a register except for the
+       closing beats' terms, although ``in_cfg`` gates every data beat.
+     - low
+     - Reworded: a register except for the terms of ``in_last`` and
+       ``in_cfg``.
+     - documents only

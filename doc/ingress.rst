@@ -68,36 +68,55 @@ its own register stage before the macro.
 Admission
 =========
 
-``in_ready`` is the AND of the asynchronously asserted core reset, the
-released flag of the reset distribution, the registered ``space`` of the skid
-buffer and ``close_token | !in_last | in_cfg``. Only ``in_last`` and
-``in_cfg`` come from the pins, through two gates, because the path has about
-150 ps.
+``in_ready`` is ``free & (in_cfg | pass)``:
 
-``close_token`` lets exactly one closing beat pass. It is set from
-``close_allowed`` and our own state, and is low while:
+* ``free`` is the asynchronously asserted core reset, the released flag of
+  the reset distribution and the registered ``space`` of the skid buffer;
+* ``pass`` is ``close_token | beat_checked`` and depends on registers alone.
+
+``beat_checked`` is set when the beat on the pins was offered in the
+previous cycle, was not taken and closes nothing: it has no ``in_last``,
+and while an occasion is open (``pins_open``, the last data beat taken had
+no ``in_last``) it carries that occasion's tag (``in_occ == pins_tag``).
+With the token held every beat passes at once. Without it, a data beat is
+examined in the first cycle it is offered and taken in the next if it
+closes nothing. The interface requires the beat to stay until taken, so a
+closing beat (``in_last`` or a new tag) waits for the token. An assertion
+checks that a closing beat is never taken without the token. The input
+takes one beat every two cycles in this state, which still loads 2,048
+beats in 4,096 of the 7,168 cycles that the lanes spend on an occasion.
+A configuration beat passes whenever the skid buffer has room.
+
+Only ``in_cfg`` reaches ``in_ready``, because the path from pin to pin has
+about 69 ps at 1,228.8 MHz and the two port buffers take about 40 ps of it
+(run port-gate-1). It passes one SLVT kit cell, ``OA21x2(pass, in_cfg,
+free)`` (``tdoa_ready_gate``), which synthesis keeps as instantiated. The
+rest of the ingress reads ``in_cfg`` through a ``BUFx2`` of the gate, so
+that the port buffer drives the gate and that buffer alone, and the beats
+are taken by a copy of the same function.
+
+``close_token`` lets exactly one closing beat pass, a data beat with
+``in_last`` or with a new tag. It is set from ``close_allowed`` and our own
+state, and is low while:
 
 * a beat with ``in_last`` or a new tag is in the skid buffer or being taken,
 * a buffer other than the filling one is in use (full, or closed and still in
   the pipeline).
 
 A closing beat clears it in the cycle it is taken, and it stays low until the
-scheduler has released the closed buffer. So ``close_allowed`` never has to
-know of a close that is still inside the ingress. A closing beat is taken at
+closed buffer's ``buffer_full`` has been high for two edges, by which time
+the scheduler has registered it. So ``close_allowed`` never has to know of a
+close that is still inside the ingress. A closing beat is taken at
 most two edges after ``close_allowed`` was last high, and its ``buffer_full``
 rises at most 15 edges later, 17 in all (the scheduler allows 24).
 
-The tag of every data beat is compared at the pins with the tag of the last
-data beat taken, and the result is stored with the beat, so ``in_occ`` does
-not reach ``in_ready``. A beat with a new tag is taken and held at the head
-of the skid buffer until ``close_allowed`` is set. It then closes the
-filling occasion. If the next buffer is free in that cycle, the beat opens
-the next occasion at once. Otherwise the close travels down the pipeline
-alone, as a dropped beat, and the beat stays at the head as a plain opening
-beat. Waiting for both at once let the close miss the window at the end of
-the lanes' last frame, so the closed occasion started a drain frame late
-(closure review R3-1). While the beat waits the skid buffer fills and
-``in_ready`` falls.
+The tag compare at the pins is also stored with the beat taken. A beat
+with a new tag was taken on the close token, so it closes the filling
+occasion as soon as it reaches the head of the skid buffer. If the next
+buffer is free in that cycle, the beat opens the next occasion at once.
+Otherwise the close travels down the pipeline alone, as a dropped beat, and
+the beat stays at the head as a plain opening beat. While the beat waits
+the skid buffer fills and ``in_ready`` falls.
 
 A data beat that opens an occasion waits at the head until the next buffer
 (buffers are used alternately from buffer 0 after reset) has been released.
@@ -208,8 +227,9 @@ latch, as the clock gate does, so a late enable shows up as lost writes.
 .. code-block:: sh
 
    python3 tests/ingress_vectors.py build/ingress/vectors
-   # then simulate rtl/tdoa_pkg.sv, the five ingress modules and the
-   # testbench (top tdoa_ingress_tb) with +vectors=build/ingress/vectors
+   # then simulate rtl/tdoa_pkg.sv, the ingress modules, the models of the
+   # port gate's cells in sim/models and the testbench (top tdoa_ingress_tb)
+   # with +vectors=build/ingress/vectors
 
 At each rise of ``buffer_full`` the testbench checks the buffer order, the
 whole descriptor, every bank word written since the last release and that no
@@ -223,14 +243,19 @@ other word was written. It also checks that:
   first cycle after release,
 * no control output is unknown after reset.
 
-The stream covers 34 occasions and 19,476 beats: interleaved TRPs,
-configuration writes between and inside occasions (window length 0, 100 and
-40), ``SHORT``, ``OVERFLOW``, ``DISABLED`` and ``REF_ABSENT``, tag closes,
-one-beat occasions and the double close, a new tag followed at once by
-``in_last``, the closing-beat and new-tag holds, a configuration beat with
-``in_last`` while closes are held,
-back-to-back occasions with long processing, a ``close_allowed`` held high,
-and two 32-cycle resets in mid-traffic, one with a buffer full.
+The stream covers 39 occasions, of which 23,076 beats are taken:
+interleaved TRPs, configuration writes between and inside occasions (window
+length 0, 100 and 40), ``SHORT``, ``OVERFLOW``, ``DISABLED`` and
+``REF_ABSENT``, tag closes, one-beat occasions and the double close, a new
+tag followed at once by ``in_last``, the closing-beat and new-tag holds, a
+configuration beat with ``in_last`` while closes are held, back-to-back
+occasions with long processing, and a ``close_allowed`` held high. Without
+the token it reaches opening beats while the closed buffer is still in use,
+back-to-back beats of the open occasion and configuration beats of other
+tags while ``close_allowed`` is held low for 300 cycles. It ends with two
+32-cycle resets in mid-traffic, one with a buffer full, each followed by a
+beat that is offered during the reset and taken in the first cycle of
+``in_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +263,8 @@ and two 32-cycle resets in mid-traffic, one with a buffer full.
 
    * - Run
      - Result
-   * - Verilator, seeds 1 to 3
+   * - Verilator, from its usual start and with seeds 1 to 3 from random
+       register values
      - pass
    * - four-state simulator
      - pass
@@ -251,6 +277,16 @@ and two 32-cycle resets in mid-traffic, one with a buffer full.
        ``in_ready``, clock gate enable, angle, carry-in, y width, weight,
        head admission, status bits, snapshot, clamp, overflow, packer order,
        skid buffer)
+     - each caught
+   * - 11 changes to the admission, built without assertions
+       (``beat_checked`` or ``pass`` held at 1, ``!in_last``, ``!push``, the
+       tag term or its ``!pins_open`` removed from ``beat_checked``, the
+       token or ``beat_checked`` removed from ``pass``, ``in_cfg`` removed
+       from the port gate, ``space`` removed from ``free``, the token blind
+       to a closing beat inside)
+     - each caught
+   * - 3 changes to the testbench's source (a beat changed or dropped before
+       it is taken, ``in_valid`` waiting for ``in_ready``)
      - each caught
 
 Synthesis
@@ -273,8 +309,6 @@ a 904 ps clock, 25 ps uncertainty and 360 ps on the ``in_*`` pins:
      - +6 ps
    * - worst slack, ideal clocks before repair
      - -24 ps (CORDIC adders)
-   * - ``in_last`` to ``in_ready``
-     - three cells, +9 ps by the estimate
 
 Synthesis builds the CORDIC adders as ripple chains as long as its estimate
 is met, so the ideal-clock slack says little about the stages. At a 700 ps

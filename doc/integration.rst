@@ -106,12 +106,12 @@ with one corner loaded, from the functional SDC without
 ``set_driving_cell``, on the sign-off's extraction of that corner, because
 with several corners loaded the fast model takes the slow clock-to-output.
 The setup and hold arcs carry the block's 5% derate, and the delay arcs
-(clock to output, ``in_cfg`` and ``in_last`` to ``in_ready``) carry none,
+(clock to output, ``in_cfg`` to ``in_ready``) carry none,
 so the top must derate cell delays by 5% early and late and must not
 derate the model's checks. Timed so, every model is within 2 ps or 1% of
 the block's flat timing, whichever is larger, on these arcs: setup and
 hold of the ``in_*`` inputs and of ``res_ready``, ``core_clk`` to
-``in_ready``, ``in_cfg`` and ``in_last`` to ``in_ready``, and ``l2_clk``
+``in_ready``, ``in_cfg`` to ``in_ready``, and ``l2_clk``
 to ``res_*``, each max and min. This was checked at a 20 ps input
 transition and a 4 fF load, at SS, TT and FF, for both revisions and both
 grades (model-vs-flat-1.2), where the largest difference was 0.3 ps, and
@@ -169,12 +169,16 @@ Port timing
 
 ``in_*`` ports have 360 ps of input and output delay on ``core_clk`` and
 ``res_*`` ports 830 ps on ``l2_clk``, counted from the mean clock arrival
-at the block's registers. The ``in_last`` and ``in_cfg`` to ``in_ready``
-paths are combinational inside the block and use the rest of the
-``core_clk`` period, 159 ps at 1,105.92 MHz and 69 ps at 1,228.8 MHz after
-the 25 ps uncertainty, so the driving register and the receiving register
-must meet those budgets exactly. Inside the block they pass a port gate of
-two cells between the port buffers (63.5 ps at SS in signoff-6). Every port expects a ``BUFx4_ASAP7_75t_R``
+at the block's registers. The ``in_cfg`` to ``in_ready`` path is
+combinational inside the block and uses the rest of the ``core_clk``
+period, 159 ps at 1,105.92 MHz and 69 ps at 1,228.8 MHz after the 25 ps
+uncertainty, so the driving register and the receiving register must meet
+those budgets exactly. Inside the block it passes one cell between the port
+buffers. ``in_last`` and ``in_occ`` do not reach ``in_ready``: without a
+close token the block examines a data beat one cycle after it is first
+offered. This relies on the source holding the beat until it is taken and
+not waiting for ``in_ready`` before it raises ``in_valid``. While a close
+would wait, the input takes one beat every two cycles. Every port expects a ``BUFx4_ASAP7_75t_R``
 driver and a 4 fF load. The scan ports have a fifth of the 10 ns shift
 period on each side.
 
@@ -327,6 +331,29 @@ scale with activity. All are estimates, because the macros' power comes
 from their typical views. The SoC grid adds its own drop on top, so its
 budget must leave room for the block's.
 
+Changes from release 1.5
+========================
+
+* Without the close token, the ingress examines every data beat in the
+  first cycle it is offered and takes it in the next if it closes nothing,
+  so the input takes one beat every two cycles while a close would wait
+  (2,048 beats in 4,096 of the 7,168 cycles of an occasion). A beat with a
+  new tag now waits at the port like an ``in_last`` beat, which keeps an
+  occasion closed by a new tag within the latency bound. The source must
+  hold each beat until taken, as before, and must not wait for
+  ``in_ready`` before it raises ``in_valid``.
+* ``in_ready`` depends on ``in_cfg`` alone through one cell (``in_last``
+  left the port-to-port path).
+* The solver accepts pivots of 512 and more, so every TRP tied to the
+  reference is solved. Its outputs can differ from 1.5's only for inputs
+  where 1.5 failed a pivot.
+* The largest latency over all the project's runs is 8,644 cycles, from
+  the double close whose first occasion re-solves at 1,228.8 MHz
+  (``make latency_runs``), 8,640 at 1,105.92 MHz. With one lane the largest
+  is 15,398 cycles (``make tag_close_runs``).
+* The layout is new: RTL, netlist, placement, clock tree and routing. Pins,
+  outline, macro places and the power grid come from the scripts of 1.5.
+
 Changes from release 1.4
 ========================
 
@@ -393,10 +420,9 @@ Changes from release 1.1
   chains and power grid are those of 1.1.
 * The flow control at the ports is unchanged. ``in_ready`` is now built
   from a two-cell port gate, and the locked testbench passes unchanged.
-* The lanes' results come one cycle later, and a full solve 55 cycles
-  later. The largest latency of the bench runs is 8,235 cycles at
-  1,105.92 MHz and 8,239 at 1,228.8 MHz (1.1: 8,537). A double close whose
-  first occasion re-solves takes 8,620 and 8,624 cycles.
+* The lanes' results come one cycle later, and a full solve takes longer
+  (1.1: 8,537 cycles of latency at most; the present figure is under
+  *Changes from release 1.5*).
 * The clock tree is rebuilt. The gated macros are tapped where their clock
   comes nearest the registers (-2.1 to +39.0 ps at SS, against about
   +30 ps in 1.1), and the ``core_clk`` arrival is 280.3 ps at SS.

@@ -131,7 +131,9 @@ Input stream
 ============
 
 A beat is taken when ``in_valid`` and ``in_ready`` are high at a rising
-edge of ``core_clk``. ``in_valid`` and the beat must stay until taken.
+edge of ``core_clk``. ``in_valid`` and the beat must stay until taken, and
+``in_valid`` must not wait for ``in_ready``, which can rise only for a
+beat already offered (*Flow control*).
 
 Data beat (``in_cfg`` = 0)
 --------------------------
@@ -219,37 +221,52 @@ Occasions
 * A TRP is present when it is enabled and sent at least 256 beats. An
   enabled TRP with fewer is absent (``SHORT``); beats past 256 are dropped
   (``OVERFLOW``); beats of a disabled TRP are dropped (``DISABLED``).
+  Beats of a disabled TRP are not counted, so they set ``DISABLED`` only.
 * Pairs with an absent TRP are skipped. An occasion with no runnable pair
   still gives a packet: its header and seven invalid beats.
 
 Flow control
 ------------
 
-``in_ready`` is low while both occasion buffers are in use and the skid
-buffer is full. A data beat with ``in_last`` is taken only while no closed
-occasion is waiting for the lanes and the lanes are idle or will have taken
-the last sample of their current occasion within 40 cycles. While the lanes
-run, that holds in a window of ten cycles, 31 to 40 cycles before the
-end of the frame after which the next occasion can start; outside it the
-beat waits with ``in_ready`` low. ``in_last`` on a configuration beat is
-ignored and never holds the beat. A beat with a new tag is taken into the
-skid buffer. The occasion that it closes is closed as soon as the same
-condition holds, and the beat stays in the skid buffer until a buffer is
-free. Back-pressure runs from the result port: a full FIFO
-holds the solver, two occupied solver slots hold the scheduler, and two
-closed or filling buffers hold the input. Nothing is dropped except under
-reset.
+A closing beat, which is a data beat with ``in_last`` or with a new tag,
+is taken only while no closed occasion is waiting for the lanes and the
+lanes are idle or will have taken the last sample of their current
+occasion within 40 cycles. While the lanes run, that holds in a window of
+ten cycles, 31 to 40 cycles before the end of the frame after which the
+next occasion can start. Outside it the beat waits with ``in_ready`` low.
+The occasion that a new-tag beat closes is closed once the beat is taken,
+also when no buffer is free for the new occasion. The beat then waits
+inside the block until a buffer is free. ``in_last`` on a configuration
+beat is ignored and never holds the beat.
+
+While a closing beat would wait, every data beat is checked for one cycle
+before it is taken. ``in_ready`` is low in the first cycle that the beat is
+offered, and the beat is taken in the next cycle if it closes nothing.
+A closing beat stays until a close is allowed. The input then takes at most
+one beat every two cycles, so an occasion of 2,048 beats loads in 4,096
+cycles while the lanes run the previous one. Configuration beats are not
+checked.
+
+A beat that closes nothing is refused only in reset, in the first cycle
+that it is offered while it is checked, or while the skid buffer is full,
+which happens only while a data beat that opens an occasion waits at its
+head for a free buffer.
+
+Back-pressure runs from the result port: a full FIFO holds the solver, two
+occupied solver slots hold the scheduler, and two closed or filling
+buffers hold the input. Nothing is dropped except under reset.
 
 Performance
 -----------
 
 With two lanes and a source that always has data, one occasion of eight
-present TRPs completes every 7,500 cycles or less in steady state. The
-latency from the accepted beat that closes an occasion (its ``in_last``
-beat, or the first beat with a new tag) to its accepted ``res_last`` beat
-is at most 9,000 ``core_clk`` cycles, for any source timing, with
-``res_ready`` held high from that beat on. Both occasions that one beat
-closes count from that beat.
+present TRPs completes every 7,500 cycles or less on average in steady
+state. Single result spacings vary with the solve by up to about 400
+cycles. The latency from the accepted beat that closes an occasion (its
+``in_last`` beat, or the first beat with a new tag) to its accepted
+``res_last`` beat is at most 9,000 ``core_clk`` cycles, for any source
+timing, with ``res_ready`` held high from that beat on. Both occasions that one beat
+closes count from that beat. With one lane, 15,000 and 17,000 cycles.
 
 Result packet
 =============
@@ -335,9 +352,10 @@ Core reset alone
 ----------------
 
 All occasions in the core are lost. On the result port, a packet whose
-header ``res_valid`` has already shown is completed from the FIFO storage,
-beat by beat as ``res_ready`` allows. Packets that were complete in the
-FIFO but not started are dropped, and their number appears in field 39:32
+header ``res_valid`` has already shown is completed (also one whose header
+first shows within six ``l2_clk`` cycles after the pin falls) from the FIFO
+storage, beat by beat as ``res_ready`` allows. Packets that were complete
+in the FIFO but not started are dropped, and their number appears in field 39:32
 of the next header delivered. No packet is written until the read side has
 answered the core side's flush request; the request stays set until it is
 answered, also when the l2 reset is asserted or released meanwhile.

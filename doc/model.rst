@@ -26,6 +26,12 @@ Python code imports it either as a package module (``import
 model.tdoa_model``, from the repository root) or after putting ``model/`` on
 ``sys.path`` (``import tdoa_model``). The tests are run with
 ``python3 -m pytest tests/test_model.py`` and take about a second.
+``tests/solver_precision.py --bound N`` measures the largest difference
+between the model's solver delays and a floating-point weighted
+least-squares fit of the same pairs (random inputs, weight-1 chains in
+every numbering and with every reference, and a search for the worst
+input) and fails when a difference exceeds N/64 of a sample. It takes
+about two minutes.
 
 API
 ===

@@ -150,7 +150,13 @@ Core reset alone
 
 The write side enters ``REQUEST`` and forgets the packet it was writing (the
 solver is reset too). The read side keeps offering a packet whose header it
-has shown, until its last beat is taken. It then answers without changing
+has shown, until its last beat is taken. It can still show a new header for
+a while after the pin falls, because the request rises two ``core_clk``
+edges after the pin (at most 1.81 ns), reaches the first synchronizer stage
+by the third ``l2_clk`` edge, and passes the second stage and the extra flop
+in two more edges. A header can thus first show up to the fifth ``l2_clk``
+edge after the pin falls, or the sixth when the first stage resolves late,
+and such a packet is completed like any other. It then answers without changing
 its pointer. On the answer the write side sets its pointer to the
 synchronized read pointer, which drops every committed packet that had not
 started, and adds them to its loss count. Each dropped packet adds one plus

@@ -25,7 +25,7 @@ Structure
      - Reach, normal equations pass, operation sequencer, matrix and vector
        registers, residual pass, results
    * - ``tdoa_solver_multiplier``
-     - Signed 27 x 20 multiplier with an addend, three register stages
+     - Signed 29 x 20 multiplier with an addend, three register stages
    * - ``tdoa_solver_divider``
      - Reciprocal ``floor(2^36 / P)``, one quotient bit per cycle
 
@@ -118,9 +118,10 @@ Elimination step ``k`` issues the factors of rows ``k+1`` to 6, then each of
 those rows' updates and its vector operation. The update of ``A[k+1][k+1]``
 is issued first in its row, and the divider starts on it as soon as it is
 written, so the division overlaps the rest of the step. A
-failed pivot (``P < 2048``) gives ``r_k = 0`` from the divider at once and
-its step issues nothing. Back substitution runs from row 6 to row 0: load,
-the products with ``j`` from 6 down to ``k+1``, and the two solve passes.
+failed pivot (``P < 512``) gives ``r_k = 0`` from the divider at once and
+its step issues nothing, but no TRP can fail (Widths). Back substitution
+runs from row 6 to row 0: load, the products with ``j`` from 6 down to
+``k+1``, and the two solve passes.
 
 The high solve pass is issued two cycles after the low one. The low product
 is then in the multiplier's output register when the high pass is in the
@@ -149,32 +150,32 @@ which the FIFO takes the eighth beat, with ``fifo_write_ready`` held high.
      - 4
    * - normal equations (49 reads, five-stage pass)
      - 54
-   * - elimination (steps 0 to 5: 49, 36, 29, 31, 33, 35, plus one cycle)
-     - 214
-   * - back substitution (33 waiting for ``r_6``, 12 per row, drain)
-     - 113
+   * - elimination (steps 0 to 5: 49, 36, 31, 33, 35, 37, plus one cycle)
+     - 222
+   * - back substitution (35 waiting for ``r_6``, 12 per row, drain)
+     - 115
    * - residuals (28 reads)
      - 32
    * - second solve (reach to back substitution)
-     - 385
+     - 395
    * - packet, eight beats
      - 8
    * - total (limit 900)
-     - 815
+     - 835
 
 Steps 0 and 1 are bound by the multiplier, which issues one operation per
 cycle (48 and 35 operations). From step 2 on, the chain from a factor to
 the next pivot's update and through the divider (five cycles, five cycles
-and 28 cycles) is longer than the step's work, so each step starts by
+and 30 cycles) is longer than the step's work, so each step starts by
 waiting for its reciprocal. The division of ``r_2`` starts during step 1,
-so step 2 waits only three cycles for it. Back substitution is bound by the
+so step 2 waits only five cycles for it. Back substitution is bound by the
 chain from one row's solution through the next row's last product to its
 solve, 12 cycles a row.
 
-The divider takes 26 cycles for an accepted pivot, 13 more than the radix-4
+The divider takes 28 cycles for an accepted pivot, 15 more than the radix-4
 form of release 1.1, which gave 705 cycles (steps 2 to 5: 26, 18, 20, 22,
-and 20 cycles waiting for ``r_6``). Each solve gains 55 cycles, not the
-65 of five full waits, because step 1 hides ten cycles of the division of
+and 20 cycles waiting for ``r_6``). Each solve gains 65 cycles, not the
+75 of five full waits, because step 1 hides ten cycles of the division of
 ``r_2``.
 
 Short solve
@@ -193,11 +194,11 @@ is the same bit for bit.
 * It applies to the second solve too, when the drops leave the reference
   without a valid pair.
 * The unit testbench measures at most 14 cycles for it, where the full
-  solve took 427 to 430 (all seven pivots 4096 and accepted).
+  solve takes 437 to 440 (all seven pivots 4096 and accepted).
 
 The one-beat occasion of a double close has no present TRP. When the
 occasion closed with it re-solves, its latency in the top-level bench falls
-from 9,032 to 8,620 cycles at 0.9042 ns, and from 9,035 to 8,624 at
+from 9,063 to 8,640 cycles at 0.9042 ns, and from 9,065 to 8,644 at
 0.8138 ns.
 
 Widths
@@ -222,12 +223,12 @@ against them in simulation.
        elimination keeps it so. Every entry stays within the largest
        diagonal, plus a few units of rounding per step.
    * - ``r_k``
-     - 26, unsigned
-     - ``2048 <= P < 2^19`` gives ``2^17 <= r_k <= 2^25``.
+     - 28, unsigned
+     - ``512 <= P < 2^19`` gives ``2^17 <= r_k <= 2^27``.
    * - ``l_i``
      - 18, signed
      - Column dominance gives ``|A[i][k]| <= P``, so ``|l_i| <= 2^16``
-       plus rounding (65,546 seen at most).
+       plus rounding (65,895 seen at most).
    * - ``B[i]``
      - 26, signed
      - Each entry starts within 7 x 15 x 32,768 = 3,440,640. With
@@ -243,8 +244,9 @@ against them in simulation.
        because ``r_k >= 2^17``, so the clamp does not change the result.
    * - products
      - 47, signed
-     - The largest is ``r_k * A[i][k] < 2^44``. The solve passes give at
-       most ``2^44`` and ``2^40``.
+     - The largest is the low solve pass, ``r_k`` times 19 bits, below
+       ``2^46``. The high pass gives at most ``2^42``, and
+       ``r_k * A[i][k]`` is about ``2^36`` because ``|A[i][k]| <= P``.
    * - normal-equation sums
      - 7, 23 and 11
      - Weight sum up to 105, ``sum w d`` up to 3,440,640 in magnitude,
@@ -254,10 +256,42 @@ against them in simulation.
      - ``|d - (t_a - t_b)| <= 32,768 + 65,535``.
 
 The reciprocal is exact. The restoring division starts from the remainder
-``2^36 >> 26 = 1024``, which is below every accepted pivot, and 26 radix-2
-steps give the 26 quotient bits. Each step has one 20-bit subtraction of
+``2^36 >> 28 = 256``, which is below every accepted pivot, and 28 radix-2
+steps give the 28 quotient bits. Each step has one 20-bit subtraction of
 the pivot and a 2:1 select of the remainder, and the remainder stays below
 the pivot, so 19 bits hold it.
+
+Pivot bound
+-----------
+
+The matrix is the Laplacian of the valid pairs, each pair a conductance of
+``4096 w``, with the reference grounded. The exact pivot of row ``k`` is the
+diagonal of its Schur complement, which is the conductance from TRP ``k``
+to the reference when the TRPs of the later rows are grounded too.
+Grounding more TRPs never lowers a conductance (Rayleigh monotonicity), so
+the pivot of a TRP of ``R`` is at least that TRP's own conductance to the
+reference. Removing pairs never raises it either, and a single path of at
+most seven pairs of weight 1 or more in series gives at least
+4096/7 = 585.1. A TRP outside ``R`` has ``A[i][i] = 4096`` and no
+other entry in its row or column, so its pivot is 4096.
+
+The truncations move a pivot away from its exact value:
+
+* the floors of the updates only raise a diagonal entry;
+* the floor of ``l`` lowers each later diagonal entry by less than
+  ``|A[k][i]| / 2^16`` per step, below 7 units, and errors already in the
+  row add to this.
+
+We measured the pivots with the reference model on 561,280 solves: chains of
+weight-1 pairs in every numbering and with every reference, random inputs
+with 80% or fewer of the pairs valid, and groups of weight-15 pairs behind
+a chain of weight-1 pairs. The smallest pivot of a TRP of ``R`` was 586,
+and no computed pivot lay more than 32 units below its exact value. A
+search for the largest deficit found 44 units.
+
+We therefore accept ``P >= 512``. This leaves 73 units below 585.1, and
+``2^36 / 512 = 2^27`` keeps ``r_k`` within 28 bits. No TRP can fail its
+pivot then, and the test remains as a guard for the widths.
 
 Verification
 ============
@@ -267,9 +301,9 @@ and the FIFO would, through a model of the clock gate, and compares every
 packet bit for bit with ``model/tdoa_model.py``. The cases come from
 ``tests/solver_vectors.py`` into ``tests/cases/solver_vectors.hex``: the
 named cases (consistent, noisy, one outlier, the reference cut off, an
-island of two TRPs, 0, 1 and 2 present TRPs, a chain whose last pivots
-fail, extreme delays and weights, a drop that cuts a TRP off) and 200
-random ones, 100 of them with a re-solve. The bench runs them three times:
+island of two TRPs, 0, 1 and 2 present TRPs, a chain of weight-1 pairs
+whose last pivot is 4096/7, extreme delays and weights, a drop that cuts a
+TRP off) and 200 random ones, 100 of them with a re-solve. The bench runs them three times:
 
 * spaced, with the FIFO always ready, measuring the schedule above and
   checking that every case whose reference has no valid pair finishes
@@ -285,9 +319,10 @@ It also checks ``slot_release`` against the accepted beats, that
 unknown after reset. The bench passes in Verilator and in the four-state
 simulator, and on a further 1,012 random cases in Verilator.
 
-Synthesis of the solver alone at the slow corner gives about 11,500 cells,
-2,850 of them registers, and meets the 904 ps clock by the layout estimate.
-It also meets 804 ps, so the paths have about 100 ps in hand. The matrix
-alone is 980 registers, and the registers with their write selects and
-read multiplexers make up most of the area. The multiplier is about 1,800
-cells.
+Synthesis of the solver alone at the slow corner, with the flow's
+libraries and register rules and 25 ps of setup uncertainty, gives 13,162
+cells, 2,931 of them registers, and meets the 904 ps clock by the layout
+estimate. It also meets 804 ps, so the paths have about 100 ps in hand.
+The matrix alone is 980 registers, and the registers with their write
+selects and read multiplexers make up most of the area. The multiplier is
+about 2,000 cells.

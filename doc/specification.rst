@@ -25,10 +25,12 @@ The RTL is frozen at commit ``f480913``. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 outline is fixed from the area of this RTL after the scan swap. The RTL of
 release 1.1 is frozen at ``4498717``, that of release 1.2 at
-``b6dd1f2`` and that of release 1.3 at ``4db6646``, the last change below.
-Every change of 1.2 serves the faster grade of *Speed grades*, and every
-change of 1.3 the power of that grade (*Delay lines of FFT stages 3 to
-5*).
+``b6dd1f2``, that of releases 1.3 to 1.5 at ``4db6646`` and that of
+release 1.6 at ``4cf941a``, the last change below. Every change of 1.2
+serves the faster grade of *Speed grades*, every change of 1.3 the power
+of that grade (*Delay lines of FFT stages 3 to 5*), and the changes of 1.6
+the latency of an occasion closed by a new tag and the solution of every
+TRP tied to the reference.
 
 .. list-table:: Changes after freeze
    :header-rows: 1
@@ -72,6 +74,22 @@ change of 1.3 the power of that grade (*Delay lines of FFT stages 3 to
      - Delay-way review DW-4, a phase left empty never recovers
      - The phase refills way 0 only when ways 0 to 2 are clear
        (``tdoa_sdf_stage``)
+   * - ``d950bf9``
+     - A chain of weight-1 pairs failed its last pivots (4096/3 below 2048):
+       valid 0x06 with delays 0 for a four-TRP chain
+     - Pivots of 512 and more accepted, 28-bit reciprocal, 28 divider steps,
+       29 x 20 multiplier (``tdoa_solver_divider``, ``tdoa_solver_engine``,
+       ``tdoa_solver_multiplier``)
+   * - ``8d5145f``, ``4cf941a``
+     - An occasion closed by a new tag while the lanes ran took 13,323 cycles
+       from that beat to its last result beat (run ``tag_close_runs``).
+       A compare of ``in_occ`` on the port path missed by 0.9 ps or more
+       (run port-gate-1)
+     - Without the close token a data beat is examined one cycle before it
+       is taken, so a closing beat waits for the token, and the tag close at
+       the head no longer waits for ``close_allowed``. ``in_ready`` is one
+       ``OA21`` from ``in_cfg`` (``tdoa_ingress``, ``tdoa_ready_gate``,
+       ``tdoa_occasion_tracker``)
 
 Units
 =====
@@ -211,23 +229,29 @@ Ingress admission
 -----------------
 
 Beats pass a two-entry skid buffer behind the pins, so ``in_ready`` is a
-register except for two terms. A closing beat (``in_last``) is taken only
-when the scheduler's ``close_allowed`` is set: no occasion is full and
-waiting, the next solver slot is free, and the lanes are idle or in the
-window of counter values 475 to 484 of the last frame of their occasion, so
-that the closed buffer is full before that frame ends and the next occasion
-starts without a gap. The ingress turns ``close_allowed`` into a close
-token, a register near the pins that is cleared in the cycle a closing beat
-is taken and stays clear while a close is inside the ingress or not yet
-seen by the scheduler. So ``in_ready`` is
-``space & (!in_last | in_cfg | close token) & reset released``, and the
-latency of every accepted occasion starts with idle lanes. A beat with a
-new tag closes the filling occasion from the head of the skid buffer under
-the same rule. The close is made as soon as ``close_allowed`` is set, and
-the beat then waits at the head as a plain opening beat until a buffer is
-free. The
-asynchronously asserted core reset forces ``in_ready`` low in the cycle the
-pin asserts.
+register except for the term of ``in_cfg``. A closing beat (a data beat
+with ``in_last`` or with a new tag) is taken only when the scheduler's
+``close_allowed`` is set: no occasion is full and waiting, the next solver
+slot is free, and the lanes are idle or in the window of counter values 475
+to 484 of the last frame of their occasion, so that the closed buffer is
+full before that frame ends and the next occasion starts without a gap. The
+ingress turns ``close_allowed`` into a close token, a register near the
+pins that is cleared in the cycle a closing beat is taken and stays clear
+while a close is inside the ingress or not yet seen by the scheduler. The
+ingress also keeps the tag of the last data beat taken and whether that
+beat left its occasion open (``pins_open``, ``pins_tag``). Without the
+token, every data beat is examined in the first cycle it is offered, with
+``in_ready`` low, and taken in the next cycle if it closes nothing (no
+``in_last``, and the open occasion's tag if one is open), so a closing beat
+waits for the token. So ``in_ready`` is ``free & (in_cfg | pass)``, with
+``free`` the reset release and ``space``, and ``pass`` the register-only
+term ``close token | beat checked``, and the latency of every accepted
+occasion starts with the lanes at most 40 cycles from idle. A beat with a
+new tag closes the filling occasion as soon as it reaches the head of the
+skid buffer. When the next buffer is still in use, the close goes ahead
+alone and the beat waits at the head as a plain opening beat until a buffer
+is free. The asynchronously asserted core reset forces ``in_ready`` low in
+the cycle the pin asserts.
 
 Scheduling and crossbar
 =======================
@@ -390,7 +414,7 @@ with none), the solver runs, for the pair ``p = (a, b)`` with delay
    ``a`` is not the reference, ``A[b][b] += 4096 w``, ``B[b] -= w d`` when
    ``b`` is not, and ``A[a][b] -= 4096 w``, ``A[b][a] -= 4096 w`` when
    neither is. A TRP outside ``R`` gets ``A[i][i] = 4096`` and ``B[i] = 0``.
-3. Elimination, ``k`` = 0 to 6: ``P = A[k][k]``. If ``P < 2048`` the
+3. Elimination, ``k`` = 0 to 6: ``P = A[k][k]``. If ``P < 512`` the
    pivot fails, the TRP is invalid and ``r_k = 0``, ``l = 0`` for this
    column. Otherwise ``r_k = floor(2^36 / P)`` and for every ``i > k``:
    ``l = (A[i][k] * r_k) >> 20``, ``A[i][j] -= (l * A[k][j]) >> 16`` for
@@ -407,13 +431,30 @@ and step 5 makes every TRP invalid whatever steps 2 to 4 give. The solver
 then skips steps 2 to 4 and the closure residuals, which can drop no pair,
 and writes the packet at once. This holds for the re-solve as well.
 
-The matrix scale of 4096 per unit weight, the 16 fractional bits of
-``l`` and the 36-bit reciprocal keep the solution within about 4/64 of a
-sample of a floating-point weighted least-squares fit, also at the lowest
-weight. With a scale of 256 and 12-bit factors the error reached 80/64 at
-weight 1. The widths follow from these bounds: ``A`` within 20 bits, ``r_k`` within 26
-bits unsigned, ``l`` within 18 bits, ``B`` within 26 bits and ``acc``
-within 40 bits.
+Every TRP of ``R`` has an exact pivot of at least 4096/7, the conductance
+of seven weight-1 pairs in series. The rounding was never seen to move a
+pivot by as much as the 73 units down to 512, so no TRP of ``R`` fails.
+The solution is not exact. Each ``(l * A[k][j]) >> 16``
+loses up to one unit of ``A``, which is a relative error of up to ``1/P``
+in the delays solved through that pivot, and ``B`` has no fractional bits,
+so each ``(l * B[k]) >> 16`` loses up to one unit as well. The difference
+from a floating-point weighted least-squares fit of the same valid pairs
+and weights therefore grows as pivots fall, for TRPs tied to the reference
+only through long chains of low-weight pairs, and with the size of the
+delays. For pair delays of up to 64 samples either way, we measured:
+
+* 10.7/64 of a sample with 80% of the pairs valid and qualities 0 to 255,
+  and 30.2/64 with qualities 0 to 31;
+* 140/64 on chains of seven weight-1 pairs, in every numbering and with
+  every reference;
+* 640.2/64 in a search that starts from groups of weight-15 pairs behind a
+  chain of weight-1 pairs.
+
+The solver is held to 641/64 of a sample. The matrix scale of 4096 per
+unit weight, the 16 fractional bits of ``l``, the 36-bit reciprocal and
+the pivot bound of 512 set the widths: ``A`` within 20 bits, ``r_k``
+within 28 bits unsigned, ``l`` within 18 bits, ``B`` within 26 bits and
+``acc`` within 40 bits.
 
 Closure residuals and re-solve
 ------------------------------
@@ -567,9 +608,9 @@ in the RTL:
   is delayed with the sample. Synthesized alone, the path went from -17.0
   to +42.8 ps. The lane's results come one cycle later.
 * Divider (``tdoa_solver_divider``). The reciprocal ``floor(2^36 / P)`` is
-  formed one quotient bit per cycle (26 steps) instead of two (13 steps),
-  which removes the three-way compare of radix 4. A solve takes 55 cycles
-  more, and the longest solver schedule goes from 705 to 815 cycles.
+  formed one quotient bit per cycle instead of two, which removes the
+  three-way compare of radix 4. The divider now takes 28 steps, and the
+  longest solver schedule is 835 cycles (solver notes, *Schedule*).
 * Short solve (``tdoa_solver_engine``). When no valid pair has the
   reference, R holds at most the reference, and step 5 of *Solve* makes
   every other TRP invalid with delay 0 and quality 0 whatever the equations
@@ -586,23 +627,29 @@ gained 219 cells and no slack at 0.8138 ns, and the change was dropped.
 The port gate
 -------------
 
-``in_ready`` stays combinational from ``in_last`` and ``in_cfg``, so the flow
-control at the ports is that of release 1.1. The three pins lie side by
-side on the south edge (``in_last`` at 200.976 um, ``in_ready`` at
-201.232 um, ``in_cfg`` at 201.420 um). The budgets leave
-0.8138 - 2 x 0.360 - 0.025 = 68.8 ps from pin to pin for the input buffer,
-the logic and the output buffer, against 79.9 ps in release 1.1 (a
-``NAND2`` and an ``OA21`` between the buffers).
+``in_ready`` is combinational from ``in_cfg`` alone. The two pins lie
+together on the south edge (``in_ready`` at 201.232 um and ``in_cfg`` at
+201.420 um). The budgets leave 0.8138 - 2 x 0.360 - 0.025 = 68.8 ps from pin
+to pin, against 79.9 ps in release 1.1 (a ``NAND2`` and an ``OA21`` between
+port buffers).
 
-``in_ready`` now comes from a port gate of two kit cells
-(``tdoa_ready_gate``): ``AOI21(in_last, NOR2(in_cfg, close_token),
-blocked)``, with ``blocked`` formed from registers and the reset pin ahead
-of it. ``in_last`` passes one gate and ``in_cfg`` two, since no single cell
-takes a falling and a rising input. The gate drives only the output buffer,
-and the beats are taken by a copy of the same function. The flow keeps
-every data port's net to its buffer alone. In the trial layout of the 1.2
-RTL (trial-6), ``in_cfg`` to ``in_ready`` took 62.7 ps at SS, +6 ps in
-hand, and was the block's worst setup path at 0.8138 ns.
+``in_ready`` comes from one SLVT kit cell (``tdoa_ready_gate``),
+``OA21x2(pass, in_cfg, free)``, between the port buffers, which the flow
+sizes to ``BUFx4f`` on ``in_cfg`` and ``BUFx6f`` on ``in_ready``. ``pass``
+and ``free`` are formed from registers and the reset pin ahead of the
+gate. The rest of the ingress reads ``in_cfg`` through a ``BUFx2`` of the
+gate, and the beats are taken by a copy of the same function. The flow
+holds the gate's cells as the RTL gives them and keeps every data port's
+net to its buffer alone.
+
+Neither ``in_last`` nor ``in_occ`` fits on this path (run port-gate-1). A
+tag compare, four ``XNOR2(in_occ[i], pins_tag[i])`` into a ``NAND4`` and an
+``AOI21``, took 66.7 ps from pin to pin at SS with the 5% derate, timed
+alone with the port driver and 4 fF but without port buffers or wire. A
+gate that kept ``in_last`` on the path and held beats for the compare
+(``AOI21`` with an ``OAI21`` for ``in_cfg``) signed off at -0.9 ps. Both are
+therefore examined one cycle ahead on the beat that the source must hold
+(*Ingress admission*).
 
 The bank reads into the crossbar keep about +27 ps at 0.8138 ns in the 1.1
 layout, so the one-cycle operand read stays as the architecture fixes it.
@@ -628,13 +675,17 @@ and the hold buffers at global routing from 3,955 to 2,277.
 Latency at both grades
 ----------------------
 
-The magnitude stage adds one cycle to each lane, and the divider 55 cycles
-to each full solve. With the short solve, the largest latency over the
-bench runs is 8,235 cycles at 0.9042 ns and 8,239 at 0.8138 ns (run
-``double_close``). A double close whose first occasion re-solves
-(``double_close_resolve``) gives 8,620 and 8,624 cycles. Without the short
-solve it gave 9,032 and 9,035, because the one-beat occasion's packet then
-waits for a full solve of its own behind the re-solve of the first.
+The magnitude stage adds one cycle to each lane, and the divider 28
+cycles to each division. The largest latency over all the project's runs
+is 8,644 cycles, from the double close whose first occasion re-solves
+(``double_close_resolve``) at 0.8138 ns in ``make latency_runs``. The same
+case gives 8,640 cycles at 0.9042 ns. Over the locked bench's runs the
+largest is 8,249 cycles at 0.8138 ns and 8,245 at 0.9042 ns (run
+``double_close``), and the tag-close runs give at most 8,231 with two lanes
+and 15,398 with one lane against 17,000. Without the short solve the
+re-solve case gave 9,063 and 9,065 cycles, because the one-beat occasion's
+packet then waits for a full solve of its own behind the re-solve of the
+first.
 
 Power at the faster grade
 -------------------------

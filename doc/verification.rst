@@ -307,17 +307,16 @@ Sign-off's bench and coverage checks pass on the RTL, and its gate-level
 check passes every run on the synthesized and the final netlist from three
 random starts and from all ones (signoff-2 in the run records).
 
-Release 1.2
------------
+Latency at both grades
+----------------------
 
-The RTL of release 1.2 (``b6dd1f2``) adds a cycle to the lanes' magnitude
-and 55 cycles to each full solve, and ends a solve at once when no valid
-pair has the reference. The sign-off runs the bench at 0.9042 ns only, so
-``make latency_runs`` builds the same bench in Verilator and runs every run
-of ``design.json`` at 0.8138 ns, and the double close whose first occasion
-re-solves at both periods. The locked bench reads its double-close case
-from ``tests/cases/double_close``, so that run gets a folder of its own in
-which that name points to ``double_close_resolve``. All runs pass:
+The sign-off runs the bench at 0.9042 ns only, so ``make latency_runs``
+builds the same bench in Verilator and runs every run of ``design.json`` at
+0.8138 ns, and the double close whose first occasion re-solves at both
+periods. The locked bench reads its double-close case from
+``tests/cases/double_close``, so that run gets a folder of its own in which
+that name points to ``double_close_resolve``. On the RTL with the checked
+admission and the pivot bound of 512, all runs pass:
 
 .. list-table::
    :header-rows: 1
@@ -326,26 +325,67 @@ which that name points to ``double_close_resolve``. All runs pass:
      - 0.9042 ns
      - 0.8138 ns
    * - ``workload``
-     - ``occasion_cycles`` 7,169, ``latency_cycles`` 8,219
-     - 7,169 and 8,221
+     - ``occasion_cycles`` 7,169, ``latency_cycles`` 8,229
+     - 7,169 and 8,230
    * - ``nominal_rate``
-     - passes
-     - ``latency_cycles`` 8,204
+     - ``latency_cycles`` 8,211
+     - 8,214
    * - ``double_close``
-     - ``latency_cycles`` 8,235
-     - 8,239
+     - ``latency_cycles`` 8,245
+     - 8,249
    * - ``double_close_resolve``
-     - 8,620 (9,032 without the short solve)
-     - 8,624 (9,035)
+     - 8,640 (9,063 without the short solve)
+     - 8,644 (9,065)
    * - other nine runs
      - pass
      - pass
 
-The figures at 0.9042 ns are the sign-off's bench check and the runs of
-the short-solve change; those at 0.8138 ns are ``make latency_runs``.
+The figures at 0.9042 ns are the sign-off's bench check and one run of
+``scripts/latency_runs.sh``; those at 0.8138 ns are ``make latency_runs``.
 ``make latency_runs_case`` runs the same with the short solve taken out
-of a copy of the engine and must see ``double_close_resolve`` fail at
-9,032 cycles.
+of a copy of the engine and must see ``double_close_resolve`` fail above
+9,000 cycles.
+
+Tag close latency
+-----------------
+
+``tb/tdoa_tag_close_tb.sv`` (module ``tdoa_tag_close_tb``) drives one
+``tdoa`` instance with ``LANES`` set to 2 or 1 through its ports. It sends
+three full occasions (tags 1, 2 and 3) of eight TRPs whose bins are all
+equal, so every pair is detected at lag 0 and every solve is a full one. The
+first occasion closes on ``in_last``. The second has no ``in_last`` and is
+closed by the first beat of the third, which is offered after an idle
+offset, so the tag close lands at a different point of the lanes' work on
+the first occasion. ``res_ready`` is held high. The testbench checks each
+packet's tag and order, ``res_last`` on the eighth beat, present TRPs
+``0xFF``, valid TRPs ``0xFE``, a status of ``TAG_CLOSE`` on the second
+packet and 0 on the others, and the latency from the closing beat taken to
+``res_last`` taken: at most 9,000 cycles with two lanes and 17,000 with one.
+
+``make tag_close_runs`` (``tests/tag_close_runs.sh``) builds the testbench in
+Verilator for each lane count and runs it at 0.9042 and 0.8138 ns with six
+offsets, 0, 500, 1,500, 3,000, 4,500 and 6,000 cycles with two lanes and
+twice those with one. CI runs it on every landing. All 24 runs pass on the
+RTL of ``4cf941a``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - 0.9042 ns
+     - 0.8138 ns
+     - Bound
+   * - 2
+     - 8,227 to 8,229
+     - 8,229 to 8,231
+     - 9,000
+   * - 1
+     - 15,394 to 15,395
+     - 15,396 to 15,398
+     - 17,000
+
+Each figure is the range, over the six offsets, of the largest latency of
+a run in core cycles.
 
 Unit benches
 ============
@@ -363,8 +403,9 @@ runs it; CI runs them on every landing.
      - What it checks
    * - ``tdoa_ingress_tb``
      - 1
-     - bank words and descriptors of 34 occasions against the model's
-       whitening, the closing-beat and new-tag holds, reset behaviour
+     - bank words and descriptors of 39 occasions against the model's
+       whitening, ``in_ready`` against the admission rule in every cycle,
+       the closing-beat and new-tag holds, reset behaviour
    * - ``tdoa_sched_tb``
      - 7
      - the schedule and operand bins at each lane, buffer release, drain
@@ -377,6 +418,10 @@ runs it; CI runs them on every landing.
      - 1
      - 212 solver cases bit for bit, with both lanes in one cycle, FIFO
        stalls and restarts
+   * - ``tdoa_solver_chain_tb``
+     - 1
+     - valid TRPs and delays of seven chains against their least-squares
+       delays
    * - ``tdoa_result_fifo_tb``
      - 2
      - packet order, loss counts and each reset alone in every beat position
@@ -389,6 +434,228 @@ and an AND gate.
 These benches reach inside their units where that helps, so they do not
 count towards sign-off's coverage and mutants, which use the top-level bench
 alone.
+
+All 16 runs of ``tests/unit_benches.sh`` pass on the RTL of ``4cf941a``
+(52 s).
+
+Ingress admission
+-----------------
+
+The ingress bench holds ``in_ready`` to the admission rule of *Ingress*
+(Admission) in every cycle, using only what it drives and sees at the
+ports. ``pins_open``, ``pins_tag`` and ``beat_checked`` follow directly
+from the beats offered and taken. The skid buffer, the occasion buffers and
+the close token are internal, so the testbench keeps its own model of them,
+updated from the beats taken, ``buffer_release``, ``buffer_full`` and
+``close_allowed``:
+
+* The skid buffer holds two beats. Its head leaves when it is a
+  configuration beat, continues the filling occasion or finds the next
+  buffer free. Buffers are opened alternately from buffer 0 after reset and
+  are busy until released.
+* A new-tag beat at the head whose next buffer is busy closes the filling
+  occasion alone and stays at the head.
+* The token is set one edge after ``close_allowed`` is high while no closing
+  beat is in the skid buffer or being taken, and while every buffer but the
+  filling one is free or has shown ``buffer_full`` for two edges.
+
+A beat that waits through a reset counts as offered. The ingress examines
+it in the cycle between the end of ``rst`` and ``released`` and takes it in
+the first cycle of ``in_ready``, so that cycle is not its first.
+
+Besides the rule, the testbench checks the following. The run ends with the
+number of failures of each check under the names below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - Requirement
+   * - ``rule``
+     - ``in_ready`` equals the rule at every edge.
+   * - ``closing beat``
+     - A data beat with ``in_last`` or a new tag is taken only when
+       ``close_allowed`` was high at the edge before.
+   * - ``token``
+     - With the token held, a beat of either kind is taken in every cycle
+       in which the skid buffer has room.
+   * - ``configuration``
+     - A configuration beat is taken in every cycle in which the skid
+       buffer has room.
+   * - ``first cycle``
+     - Without the token, a data beat is never taken in the first cycle it
+       is offered, whether or not an occasion is open.
+   * - ``second cycle``
+     - A data beat that closes nothing and was refused once is taken in the
+       next cycle in which the skid buffer has room.
+   * - ``source``
+     - The source raises each beat when its idle cycles are over, without
+       looking at ``in_ready``, and keeps it unchanged until it is taken,
+       except under reset.
+   * - ``skid``
+     - No beat is taken into a full skid buffer.
+
+The closing-beat and source checks need no model. The others use the
+model's skid buffer and token, which the rule check holds to the RTL in
+every cycle. Every reset, the power-on reset included, must also be followed
+by a beat that is offered while ``rst`` is high and taken in the first cycle
+of ``in_ready``.
+
+The stream has a section in which ``close_allowed`` is held low for 300
+cycles while occasion 9 is open. Its beats come back to back and are taken
+in every second cycle. Three configuration beats of tags 3, 12 and 0 must
+each pass in their first cycle, and the first beat of occasion 10 waits
+until the token returns. After every close the token stays low until the
+closed buffer has shown ``buffer_full`` for two edges, so the beats that
+open the next occasion are checked while the closed buffer is still in
+use. The testbench prints how often each
+case was reached and fails when one was not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reached
+   * - data beat taken at once with the token
+     - 18,213, of them 23 closing beats
+   * - opening beat taken in its second cycle, no token
+     - 14, of them 12 while a buffer was in use
+   * - beat of the open occasion taken in its second cycle, no token
+     - 4,806, up to 4,224 back to back
+   * - configuration beat of another tag taken at once while an occasion
+       was open without the token
+     - 3
+   * - ``in_last`` beat held until the token
+     - 10, the longest for 812 cycles
+   * - new-tag beat held until the token
+     - 4, the longest for 777 cycles
+   * - double close (new tag with ``in_last``)
+     - 2
+
+The figures are from the Verilator run of ``tests/unit_benches.sh`` on the
+RTL of ``4cf941a``, which takes 23,076 beats and checks 39 occasions in
+62,380 cycles. The stand-in scheduler draws random processing times, so the
+counts of beats taken at once and after the check move by up to about 250
+between seeds and simulators, and the longest ``in_last`` hold lies between
+538 and 812 cycles. The other counts are the same in every run. The run also passes in
+Verilator with seeds 1 to 3 from random register values
+(``+verilator+rand+reset+2``), and in the four-state simulator three times:
+from its usual start, with the ingress started from random values, and with
+every register started from random values.
+
+We checked the testbench on mutated copies of the RTL, made in the build
+folder and built without assertions, so that the RTL's own assertion (a
+closing beat is taken only on the token) does not end the run first. Built
+with assertions in Verilator, mutants 1, 2, 3, 5 and 8 stop on that
+assertion and mutant 11 fails the testbench. Mutants
+12 to 14 change the testbench's source instead of the RTL. Every mutant
+fails the run, with these counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Mutant
+     - Change
+     - Failures by check
+   * - 1
+     - ``beat_checked`` held at 1
+     - rule 21,426, first cycle 5,754, closing beat 7
+   * - 2
+     - ``!in_last`` taken out of ``beat_checked``
+     - rule 10, closing beat 4
+   * - 3
+     - tag term (``!pins_open | in_occ == pins_tag``) taken out of
+       ``beat_checked``
+     - rule 4, closing beat 3
+   * - 4
+     - ``!pins_open`` taken out of the tag term
+     - rule 10,723, second cycle 10,723
+   * - 5
+     - ``!push`` taken out of ``beat_checked``
+     - rule 5,153, first cycle 4,714, closing beat 5
+   * - 6
+     - ``close_token`` taken out of ``pass``
+     - rule 24,089, token 22,044, then no progress, because a closing beat
+       never passes
+   * - 7
+     - ``beat_checked`` taken out of ``pass``
+     - rule 14,194, second cycle 14,194
+   * - 8
+     - ``pass`` held at 1
+     - the same as mutant 1
+   * - 9
+     - ``in_cfg`` taken out of the port gate
+     - rule 1,550, configuration 1,550
+   * - 10
+     - ``space`` taken out of ``free``
+     - rule 84, skid 5
+   * - 11
+     - token set with a closing beat in the skid buffer
+     - rule 23, first cycle 4
+   * - 12
+     - the source flips bit 0 of ``in_data`` after two refused cycles
+     - source 18
+   * - 13
+     - the source waits for ``in_ready`` before it raises ``in_valid``
+     - source 27, then no progress for 20,000 cycles
+   * - 14
+     - the source drops ``in_valid`` for one cycle after the first refusal
+     - source 3,228, rule 13, second cycle 11, first cycle 1
+
+In the four-state simulator, mutant 9 fails with rule 1,176 and
+configuration 1,172, and mutant 2 with the RTL's assertion and rule 10 and
+closing beat 4. The four extra rule failures of mutant 9 come from cycles in
+which ``in_cfg`` stays high after its beat was taken and ``in_valid`` is low.
+
+Solver on chains
+----------------
+
+``tdoa_solver_chain_tb`` drives the solver alone with the pair results of
+one lane. In each case only the neighbours along a chain of TRPs are
+detected, so the weighted least-squares delays are exact (``t_i - t_ref``).
+It checks that every TRP of the chain but the reference is valid, that no
+pair is dropped and that every delay is within 641/64 of a sample of its
+least-squares value, the bound of *Balclutha-TDOA block specification*
+(Solver, Solve). The seven cases are chains of four and eight TRPs with the
+reference at either end, the eight-chain numbered in reverse with the
+reference at either end, and an eight-chain with uneven delays and
+qualities 5 to 255. All pass. The largest difference is 2/64 of a sample on
+the weight-1 chains and 7/64 on the uneven chain (TRP 7 at 1,006 against
+999).
+
+Solver precision
+================
+
+Three tests in ``tests/test_model.py`` compare the model's solver with a
+floating-point weighted least-squares fit (NumPy) of the same pairs and
+weights. They check that exactly the TRPs tied to the reference are valid,
+that no pair is dropped, and that every delay is within 641/64 of a sample
+of the fit:
+
+* the four-chain of the unit bench, with each of the eight references;
+* chains of 2 to 8 TRPs in 674 numberings (the identity, its reverse and
+  random samples of each length), with pair delays of up to 64 samples,
+  qualities 0 to 31 or 0 to 255 and each of the eight references;
+* 300 random trees of 2 to 8 TRPs, with each of the eight references.
+
+CI runs them with the other model tests (``make model_tests``). All 53 model
+tests pass (3 s).
+
+``tests/solver_precision.py`` measures the largest difference between the
+model's delays and the same fit, over the final valid pairs of each solve.
+It is run by hand. With its default arguments (seed 1, 50,000 random solves
+per quality range, 100 search starts of 2,000 steps) it printed, in 116 s::
+
+    random, qualities 0 to 255: largest difference 10.74/64 sample, 0.01% of 50000 solves above 5/64, 0 TRPs of R invalid
+    random, qualities 0 to 31: largest difference 30.15/64 sample, 9.17% of 50000 solves above 5/64, 0 TRPs of R invalid
+    chains of weight-1 pairs, every numbering and reference: largest difference 140.00/64 sample, 41.88% of 161280 solves above 5/64, 0 TRPs of R invalid
+    search from heavy pairs behind a chain, 100 starts of 2000 steps: largest difference 640.20/64 sample, 0 TRPs of R invalid
+
+The largest difference found, 640.2/64 of a sample, lies 0.8/64 under the
+bound. Without ``--bound`` the script checks only that no TRP tied to the
+reference is reported invalid.
 
 Equivalence
 ===========
