@@ -772,7 +772,7 @@ pivot (586).
    * - AP-3
      - The ingress notes' verification section described the old stream.
      - medium
-     - Renewed from the bench run (39 occasions, 23,077 beats) and its ten
+     - Renewed from the bench run (43 occasions, 25,381 beats) and its
        changes to the tag check.
      - ingress unit bench
    * - AP-4

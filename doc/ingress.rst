@@ -243,7 +243,7 @@ other word was written. It also checks that:
   first cycle after release,
 * no control output is unknown after reset.
 
-The stream covers 39 occasions, of which 23,076 beats are taken:
+The stream covers 43 occasions, of which 25,381 beats are taken:
 interleaved TRPs, configuration writes between and inside occasions (window
 length 0, 100 and 40), ``SHORT``, ``OVERFLOW``, ``DISABLED`` and
 ``REF_ABSENT``, tag closes, one-beat occasions and the double close, a new
@@ -252,10 +252,12 @@ configuration beat with ``in_last`` while closes are held, back-to-back
 occasions with long processing, and a ``close_allowed`` held high. Without
 the token it reaches opening beats while the closed buffer is still in use,
 back-to-back beats of the open occasion and configuration beats of other
-tags while ``close_allowed`` is held low for 300 cycles. It ends with two
+tags while ``close_allowed`` is held low for 300 cycles. It has two
 32-cycle resets in mid-traffic, one with a buffer full, each followed by a
 beat that is offered during the reset and taken in the first cycle of
-``in_ready``.
+``in_ready``. It ends with a configuration beat offered in the cycle after a
+data beat fills the skid buffer behind an opening beat that waits for a
+buffer. The configuration beat must wait until the head pops.
 
 .. list-table::
    :header-rows: 1

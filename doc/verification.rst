@@ -403,9 +403,10 @@ runs it; CI runs them on every landing.
      - What it checks
    * - ``tdoa_ingress_tb``
      - 1
-     - bank words and descriptors of 39 occasions against the model's
+     - bank words and descriptors of 43 occasions against the model's
        whitening, ``in_ready`` against the admission rule in every cycle,
        the closing-beat and new-tag holds, reset behaviour
+       and a configuration beat at a full skid buffer, which catches a stuck ``space``
    * - ``tdoa_sched_tb``
      - 7
      - the schedule and operand bins at each lane, buffer release, drain
@@ -518,27 +519,29 @@ case was reached and fails when one was not:
    * - Case
      - Reached
    * - data beat taken at once with the token
-     - 18,213, of them 23 closing beats
+     - 19,216, of them 25 closing beats
    * - opening beat taken in its second cycle, no token
-     - 14, of them 12 while a buffer was in use
+     - 17, of them 15 while a buffer was in use
    * - beat of the open occasion taken in its second cycle, no token
-     - 4,806, up to 4,224 back to back
+     - 6,101, up to 5,501 back to back
    * - configuration beat of another tag taken at once while an occasion
        was open without the token
      - 3
    * - ``in_last`` beat held until the token
-     - 10, the longest for 812 cycles
+     - 12, the longest for 1,932 cycles
    * - new-tag beat held until the token
      - 4, the longest for 777 cycles
    * - double close (new tag with ``in_last``)
      - 2
 
-The figures are from the Verilator run of ``tests/unit_benches.sh`` on the
-RTL of ``4cf941a``, which takes 23,076 beats and checks 39 occasions in
-62,380 cycles. The stand-in scheduler draws random processing times, so the
+The figures are from a Verilator run of the bench on the RTL of
+``4cf941a`` with the stream of ``tests/ingress_vectors.py`` as committed
+with this section, which takes 25,381 beats and checks 43 occasions in
+69,889 cycles. The stand-in scheduler draws random processing times, so the
 counts of beats taken at once and after the check move by up to about 250
-between seeds and simulators, and the longest ``in_last`` hold lies between
-538 and 812 cycles. The other counts are the same in every run. The run also passes in
+between seeds and simulators, and so does the longest ``in_last`` hold.
+The other counts are the same in every run. The runs below, made on the
+stream before its last section, also pass in
 Verilator with seeds 1 to 3 from random register values
 (``+verilator+rand+reset+2``), and in the four-state simulator three times:
 from its usual start, with the ingress started from random values, and with

@@ -255,6 +255,24 @@ def build(seed=7):
     stream.command('P 50 200')
     stream.occasion(5, {trp: BEATS for trp in range(TRPS)})
     stream.command('D')
+
+    # SKID BUFFER FULL BEHIND A WAITING OPENING BEAT
+    # The in_last beat of occasion 7 waits for the end of occasion 6's processing, so the first beat
+    # of occasion 8 waits at the skid head with both buffers busy. Its second beat fills the skid
+    # buffer, and the configuration beat in the next cycle must wait until the head pops. Occasion 9
+    # shows whether that beat was kept.
+    stream.command('P 2500 3000')
+    stream.gap_limit = 0
+    stream.occasion(6, {0: BEATS, 1: BEATS})
+    stream.occasion(7, {0: BEATS, 1: BEATS})
+    stream.beat(stream.data(), trp=0, occ=8)
+    stream.beat(stream.data(), trp=1, occ=8)
+    stream.config(4, 500)
+    stream.occasion(8, {0: BEATS - 1, 1: BEATS - 1, 2: BEATS})
+    stream.gap_limit = 2
+    stream.command('P 50 200')
+    stream.occasion(9, {0: BEATS, 1: BEATS})
+    stream.command('D')
     return stream
 
 
