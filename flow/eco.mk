@@ -105,7 +105,7 @@ eco_wires: $(ECO)/wire_compare.rpt
 # M3 segment of a clock net, by one track), and on one in which a changed net's wire above M4 has
 # moved (an M5 segment that a spare's output net keeps from the net it took over).
 ECO_WIRES_CASE_NET ?= clknet_leaf_75_core_clk
-ECO_WIRES_CASE_HIGH_NET ?= spare_103_bufx4_0_y
+ECO_WIRES_CASE_HIGH_NET ?= spare_37_bufx4_0_y
 eco_wires_case: $(ECO)/final.def
 	@mkdir -p $(ECO)/case
 	python3 tests/cases/spares/move_one_wire.py $< $(ECO)/case/moved.def --net $(ECO_WIRES_CASE_NET)
@@ -121,7 +121,7 @@ eco_wires_case: $(ECO)/final.def
 
 # The router's own checks must fail on a revision in which one via of a spare's new connection is
 # missing.
-ECO_WIRING_CASE_NET ?= spare_59_bufx4_0_y
+ECO_WIRING_CASE_NET ?= spare_14_bufx4_0_y
 .PHONY: eco_wiring_case
 eco_wiring_case: $(ECO)/final.def
 	@mkdir -p $(ECO)/case

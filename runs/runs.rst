@@ -560,3 +560,36 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the sign-off's windows; ECO in M2 to M4 and V1 to V3 only
      - 12,709 (and 187 of spares)
+   * - ``port-gate-1`` the ``in_ready`` port gate with the tag check, four
+       gates and two placements (`port-gate-1 <port-gate-1.rst>`_)
+     - ``8d5145f`` to ``4cf941a``
+     - placement and flow to GDS; the sign-off's slack and electrical checks
+       at 0.8138 ns
+     - in_cfg to in_ready: -60.4 (tag compare, placement), -0.9 (two-level
+       gate, sign-off), +5.6 (one cell, sign-off)
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 12,688
+   * - ``eco-held-2`` the ECO revision on the 1.6 base, trials A to D
+       (`eco-held-2 <eco-held-2.rst>`_)
+     - ``182b7b6`` (trial D)
+     - ECO GDS; trial D: 7 spares, 0 router markers, 0 wiring faults
+     - flow +5.5 (ECO stage)
+     - 0
+     - +4.5 (10 ps, flow)
+     - 0
+     - 0 (scratch session and final DEF)
+     - 12,688
+   * - ``signoff-9`` release 1.6: new base from the repaired RTL and its ECO
+       revision, all four levels recorded (`signoff-9 <signoff-9.rst>`_)
+     - ``45f5d23`` (base, layout of ``690f0e1``) and ``182b7b6`` (ECO)
+     - four levels SIGNOFF PASS with --record (``tdoa`` and ``tdoa_fast`` 28
+       passed, ``tdoa_eco`` and ``tdoa_fast_eco`` 29 each)
+     - +96.0 at 0.9042 ns, +5.6
+     - 0
+     - +10.4 (base), +1.9 (ECO, 10 ps)
+     - 0
+     - 0 in the sign-off's windows
+     - 12,688 (and 170 of spares)
