@@ -7,112 +7,133 @@ phase-synchronized TRPs (512 bins each), correlates the 28 TRP pairs through a
 first-path peak and fits the pair delays to seven arrival differences against a
 reference TRP by weighted least squares. It is one flat ASAP7 block in two
 speed grades on one layout, `core_clk` at 1,105.92 MHz or 1,228.8 MHz, with a
-600 MHz result port, 22 SRAM macros and 63,602 cells after synthesis (78,924
-placed with the clock tree, repair buffers and taps, and 1,512 spare and tie
+600 MHz result port, 22 SRAM macros and 64,018 cells after synthesis (79,633
+placed with the clock tree, repair buffers and taps, and 1,368 spare and tie
 cells beside them).
 
-![Routed base layout of releases 1.4 and 1.5: 432.6 x 89.9 um, banks along the south edge, lanes and solver in the north band, clock nets drawn (make final_picture on the base of signoff-7, reduced to 1,400 pixels)](doc/images/tdoa_layout.png)
+![Routed base layout of release 1.6: 432.6 x 89.9 um, banks along the south edge, lanes and solver in the north band, clock nets drawn (make final_picture on the base of signoff-9, reduced to 1,400 pixels)](doc/images/tdoa_layout.png)
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 keeps the RTL of 1.3 (`4db6646`) and the base layout of 1.4,
-routed DEF and GDS included, and remakes the ECO revision so that it
-changes only the wires that its nine spare connections need:
+Release 1.6 repairs two faults of the RTL of 1.3 to 1.5 (`4db6646`) and
+lays the block out again:
 
-- the edit stage connects the spares and moves no wire, and a held-wire
-  routing step keeps every other net's wires exactly (clock nets included),
-  keeps each changed net's old wire where it still serves, cuts it at the
-  pins that leave it on M1 to M4, and routes only the new connections on
-  M2 to M4 ([specification](doc/specification.rst), *Changes in metal*);
-- the revision changes M2 to M4 and V1 to V3 only, 6 masks against 12 in
-  1.4 (M2 to M7 and V1 to V6 on the merged layers, which 1.4's own count of
-  the top cell's shapes gave as 13); no net outside the change has another
-  wire (95 in 1.4), which `make eco_wires` checks net by net, and the
-  sign-off's frozen check of both ECO levels holds M5 to M9 and V4 to V8;
-- the step was reviewed afresh (HW-1 to HW-16 in the
-  [design review](doc/design_review.rst)), and its trials are in
-  [eco-held-1](runs/eco-held-1.rst).
+- An occasion closed by the first beat of a new tag while the lanes ran
+  the previous one was closed only at the end of that one, 13,323 cycles
+  from the beat to its last result beat (27,657 with one lane). Now,
+  without the close token, every data beat is examined in the first cycle
+  it is offered and taken in the next if it closes nothing, so a new-tag
+  beat waits at the port like an `in_last` beat. `in_ready` depends on
+  `in_cfg` alone through one cell, because a tag compare, and even
+  `in_last`, did not fit the 68.8 ps from pin to pin at 1,228.8 MHz
+  ([port-gate-1](runs/port-gate-1.rst)). The input takes one beat every two
+  cycles while a close would wait, which still loads an occasion in 4,096
+  of its 7,168 cycles ([interface](doc/interface.rst), *Flow control*).
+- The solver failed a pivot below 2048, which the last TRP of a chain of
+  weight-1 pairs has (4096/7 for seven hops), so chains lost solvable TRPs
+  and the others came out wrong yet valid. Pivots of 512 and more are now
+  accepted, with a 28-bit reciprocal
+  ([specification](doc/specification.rst), *Solve*).
+- Both have tests that fail on `4db6646`: `make tag_close_runs` (both lane
+  counts, both grades), a solver chain bench and model tests. The
+  specification now states the precision that the solver meets (10.7/64 of
+  a sample on random inputs, up to 640.2/64 found by a search), and the
+  interface states five rules that it left open.
+- The base is a new layout from RTL to GDS, and the ECO revision connects 7
+  spares on it ([eco-held-2](runs/eco-held-2.rst)). The reworked gate was
+  reviewed afresh (AP-1 to AP-5 in the [design review](doc/design_review.rst)).
 
-The figures below are from the recording run signoff-8 on the layouts that
-the flow of commit `0d3c176` builds: `tdoa` (the 1.4 base, recorded whole
-again), `tdoa_eco` and `tdoa_fast_eco` signed off whole with `--record`
-(SIGNOFF PASS), and `tdoa_fast` from signoff-7 on the same base GDS. The
-base's own checks (targets, scan, X-propagation, spares, idle power) are
-those of release 1.4 on the same base layout, and the ECO revision's 12 own
-checks passed on the layout of `0d3c176` ([eco-held-1](runs/eco-held-1.rst)).
-The release run, `make signoff SIGNOFF_FLAGS=--release` and `make handoff`
-from a fresh clone of `cca5735` (tag `1.5`) with an empty build folder,
-gave SIGNOFF PASS on all four levels, every own check passed (8 of 8 on the
-base, 12 of 12 on the ECO revision), MODEL COMPARE PASS on both revisions,
-and routed DEF files equal to signoff-8's ([release-1.5](runs/release-1.5.rst)).
-CI (`.ci/run`) passed 26 of 26 steps on a fresh clone of `cca5735` in
-1,067 s, with an empty HOME. To rebuild release 1.5, check out `cca5735`
-(tag `1.5`) in a fresh clone and run `make signoff SIGNOFF_FLAGS=--release`
-and `make handoff` there.
+The figures below are from the recording run signoff-9 on the layouts that
+the flow of commit `182b7b6` builds (the base is the same from `690f0e1`
+on): all four levels SIGNOFF PASS with `--record`
+([signoff-9](runs/signoff-9.rst)). `make handoff` on that run ended with
+MODEL COMPARE PASS on both revisions. The release bars (`--release`) were
+not run on 1.6 from a clean clone, as they were for 1.5. CI (`.ci/run`)
+ran on a fresh clone of `d755cea`, the last commit that changes a built
+file (see below). To rebuild release 1.6, check out the commit tagged `1.6`
+in a fresh clone and run `make signoff SIGNOFF_FLAGS=--release` and `make
+handoff` there.
 
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
 |---|---|---|---|---|---|---|
 | occasion interval, sustained input | <= 7,500 cycles | 7,169 | 7,169 | 7,169 | 7,169 | `workload` run |
-| latency, closing beat to last result beat | <= 9,000 cycles | 8,235 largest (`double_close`) | 8,239 (`make latency_runs`, which CI runs on the unchanged RTL) | same | same | bench runs |
-| `core_clk` setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +96.6 ps | +6.2 ps (`in_cfg` to `in_ready`), +22.3 ps between registers (the flow's timer on the sign-off's extraction of the base) | +96.6 ps | +6.2 ps | func, SS |
-| hold, `core_clk` registers | slack >= 0 | +10.6 ps (5 ps uncertainty) | +10.6 ps | +6.2 ps (10 ps) | +6.2 ps (10 ps) | func and shift, FF |
-| data transition | <= 150 ps / <= 110 ps | 97.2 ps | 97.2 ps | 91.5 ps | 91.5 ps | func, SS |
-| clock transition | <= 60 ps | 33.4 ps at the registers; 50.8 ps at every clock pin at SS (own check) | same | same | same | TT; SS |
-| clock insertion `core_clk` / `l2_clk` | figure | 288.4 / 152.2 ps | same | same | same | SS |
-| clock skew, port-register skew | figure; 5% or 30 ps | 21.6 ps, 6.1 ps | same | same | same | worst corner |
-| macro clock pins against the register mean | figure | -7.8 to +11.9 ps (`make macro_clock_report`) | same | same | same | SS |
+| latency, closing beat to last result beat | <= 9,000 cycles | 8,644 largest over all runs (`double_close_resolve` at 0.8138 ns, `make latency_runs`); 8,245 in the sign-off's runs | 8,644 | same | same | bench runs |
+| latency with one lane | 17,000 cycles | 15,398 largest (`make tag_close_runs`) | | | | bench runs |
+| `core_clk` setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +96.0 ps (`in_cfg` to `in_ready`) | +5.6 ps (`in_cfg` to `in_ready`), +13.9 ps between registers | +96.0 ps | +5.6 ps | func, SS |
+| hold, `core_clk` registers | slack >= 0 | +10.4 ps (5 ps uncertainty) | +10.4 ps | +1.9 ps (10 ps) | +1.9 ps (10 ps) | func and shift, FF |
+| data transition | <= 150 ps / <= 110 ps | 98.4 ps | 98.4 ps | 98.4 ps | 98.4 ps | func, SS |
+| clock transition | <= 60 ps | 33.6 ps at the registers; 48.4 ps at every clock pin at SS (own check) | same | same | same | TT; SS |
+| clock insertion `core_clk` / `l2_clk` | figure | 283.3 / 171.9 ps | same | same | same | SS |
+| clock skew, port-register skew | figure; 5% or 30 ps | 21.9 ps, 9.8 ps | same | same | same | worst corner |
+| macro clock pins against the register mean | figure | -9.4 to +14.3 ps (`make macro_clock_report`) | same | same | same | SS |
 | static IR drop | <= 2% | 1.01% | 1.08% | 1.01% | 1.08% | workload, TT |
-| power, workload | goal <= 90 mW at both grades | 76.7 mW (0.17 mW in spares) | 82.0 mW | 76.7 mW | 82.0 mW | TT |
-| power, idle after reset | figure | 34.3 mW | 34.9 mW | | | TT |
-| outline | die <= 38,900 um2 | 38,899 um2; 50.8% after the scan swap, 54.1% final without spares, 54.6% with | same | same | same | |
-| spare cells | 1.5% of cell area, 20 um reach | 126 clusters, 1,512 cells with ties, 1.47%, 19.3 um largest | same | 9 connected | same GDS | own check |
-| SLVT share of cells | <= 35% | 9.1% | same | same | same | own check |
-| hold buffers, share of cell area | < 10% | 1.82% (2,855 cells) | same | same | same | own check |
-| ECO cells touched, base cells changed | <= 4%; 0 | | | 9 spares (0.01%); 0 added, removed, resized or moved; 26 nets rerouted, all of them changed nets (1.4: 121) | same GDS | own check, sign-off `frozen` |
-| ECO masks, wires outside the change | fewest | | | M2 to M4 and V1 to V3 (6; 1.4: 12); 0 nets (1.4: 95); 86.1 um of new wire, 13.7 um longest, 0 router markers | same GDS | `make eco_layers`, `make eco_wires`, sign-off `frozen` layers |
-| DRC, LVS, router markers | clean | 0 in the sign-off's 80 windows, the 316 others by our own run on the same GDS in 1.4 ([drc-coverage-1.4](runs/drc-coverage-1.4.rst)), pass, 0 | same | 0 in the sign-off's 80 windows, the 316 others by our own run ([drc-coverage-1.5](runs/drc-coverage-1.5.rst)), pass, 0 | same | whole die: `tool:` row |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7% lines, 98.4% branches; 28 of 30, 19 of 20 | same | same | same | |
-| equivalence | proved | sign-off `equiv` and `rtl` pass with the spares; own proofs of the placed netlist pass | same | same | same | |
+| power, workload | goal <= 90 mW at both grades | 77.2 mW (0.14 mW in spares) | 82.5 mW | 77.2 mW | 82.5 mW | TT |
+| power, idle after reset | figure | 34.2 mW | 34.8 mW | | | TT |
+| outline | die <= 38,900 um2 | 38,899 um2; 50.8% after the scan swap, 54.1% final without spares, 54.5% with | same | same | same | |
+| spare cells | 1.5% of cell area, 20 um reach | 114 clusters, 1,368 cells with ties, 1.34%; 20.1 um largest, one cell over (listed miss) | same | 7 connected | same GDS | own check |
+| SLVT share of cells | <= 35% | 9.7% | same | same | same | own check |
+| hold buffers, share of cell area | < 10% | 1.65% (2,604 cells) | same | same | same | own check |
+| ECO cells touched, base cells changed | <= 4%; 0 | | | 7 spares; 0 added, removed, resized or moved | same GDS | own check, sign-off `frozen` |
+| ECO masks, wires outside the change | fewest | | | M2 to M4 and V1 to V3 (6); 0 nets outside the change; 0 router markers, 0 wiring faults | same GDS | `make eco_layers`, `make eco_wires`, sign-off `frozen` layers |
+| DRC, LVS, router markers | clean | 0 in the sign-off's 80 windows, the 316 others by our own run ([drc-coverage-1.6](runs/drc-coverage-1.6.rst)), pass, 0 | same | 0 in the sign-off's 80 windows, the 316 others by our own run, pass, 0 | same | whole die: `tool:` row |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7% lines, 98.4% branches; 27 of 30, 19 of 20 | same | same | same | |
+| equivalence | proved | sign-off `equiv` and `rtl` pass with the spares (684 compare points on random cycles); own proofs of the placed netlist pass | same | same | same | |
 
 ### Closed
 
-- The ECO revision in the fewest masks: M2 to M4 and V1 to V3 (`make
-  eco_layers`, on the merged layers; M1 stays because every changed
-  `VIA12` pad lies inside a cell pin). The nine connections keep the 1.4
-  repair: 8 `BUFx4f` spares take the loads of nets over 88 ps and one
-  `BUFx2` pads a scan link, with 86.1 um of new wire in all, 13.7 um at
-  most, 0 router markers and 0 wiring faults.
-- Every net outside the change keeps its wires (`make eco_wires`, with a
-  failing case for a moved clock wire and one for a moved M5 wire of a
-  changed net), and a routed DEF with a via missing fails the router's
-  checks (`make eco_wiring_case`).
-- The `tdoa` rows of `runs/signoff.csv` are now those of a whole recording
-  run on the release base.
+- An occasion closed by a new tag meets the latency bound at both lane
+  counts and grades (8,231 and 15,398 cycles at most in `make
+  tag_close_runs`; 13,323 and 27,657 on `4db6646`).
+- Every TRP tied to the reference through valid pairs is solved, whatever
+  the numbering (solver chain bench and model tests; valid 0x06 for 0x0e on
+  `4db6646`). The locked cases' packets are unchanged.
+- `in_ready` meets its port budget at 1,228.8 MHz with +5.6 ps through one
+  cell (1.5: +6.2 ps through two).
+- The documents state the solver's precision as measured, the largest
+  latency over all runs, and the rules for one lane, the steady-state
+  interval, a disabled TRP past 256 beats, a packet started just after a
+  core reset and the refusal of a beat that closes nothing.
 
 ### Open
 
-- 23 nets of the ECO revision stay between 88.0 and 91.5 ps, over the
-  stage's own 88 ps target and under the 110 ps limit, as in 1.4. Each is a
-  weak driver on a short net, where a spare would lengthen the driver's
-  wire. They are listed with the distance to the nearest free spare in
-  `build/eco/short_of_margin.tsv`.
-- The new routes take the clock rule's double spacing from every wire,
-  since held clock wires lose their rule in the scratch session; this cost
-  19 um of wire against routes at the default spacing.
-- Two connections that need the same kept segment stop the step (HW-11),
-  and a kept wire with no M2 to M4 segment of about 320 nm cannot take a
-  connection; neither arose.
-- Worse than 1.3 within the limits, as in 1.4: the worst path between
-  registers at 1,228.8 MHz +22.3 ps (1.3: +56.3 ps), hold at FF +10.6 ps on
-  the base (1.3: +12.4 ps), hold buffers 1.82% (1.3: 1.44%).
-- 15 cells lie more than 20 um from one spare of their nearest cluster.
+- The solver's difference from a floating-point least-squares fit reaches
+  140/64 of a sample on chains of weight-1 pairs and 640.2/64 in a search
+  over weight-15 groups behind such a chain. The cause is the specified
+  integer arithmetic (4096 per unit weight); a larger scale brought one
+  such case to 17/64 but was not made.
+- The pivot test can no longer fail for a TRP tied to the reference, so a
+  change to its bound is an equivalent mutant.
+- The ECO revision leaves seven nets of 89.8 to 98.3 ps that the held-wire
+  step cannot change on this base (a cut under an M5 stub, markers between
+  held wires at four spares, a splice fault); they stay under the 110 ps
+  limit, and the revision's hold is +1.9 ps with 10 ps.
+- One cell lies 20.1 um from a complete spare cluster (`make spare_report`
+  fails on it, a listed miss); 27 cells lie more than 20 um from one spare
+  of their cluster.
+- A source that waits for `in_ready` before it raises `in_valid` gets one
+  occasion every 11,830 cycles; the interface forbids it, and no bench
+  source does it (AP-1).
+- Sign-off mutants 19 (a bit that is always 0), 23 (caught by the ingress
+  bench since `f9c582f`) and 27 (caught by the scheduler bench) survive the
+  locked bench, as does 101 (proved by induction). The rtl check leaves 684
+  compare points to random runs (1.5: 231).
+- Worse than 1.5 within the limits: setup between registers at 1,228.8 MHz
+  +13.9 ps (1.5: +22.3 ps), hold on the ECO revision +1.9 ps (1.5: +6.2 ps).
 - DRC on the whole die and the clock transition at the macro pins stay
-  `tool:` rows in `signoff/pending`, with our own runs standing in. Both
-  were tried again in signoff-8: the drc check again drew 80 of the 396
-  windows, and the clocks check again read the register clock pins only.
-- Mutant 26 survives as a listed miss; the rtl check leaves 231 compare
-  points to random runs. Antennas are not judged for this kit. Macro timing
-  views are typical only, and the block has not been timed inside a top.
+  `tool:` rows in `signoff/pending`, with our own runs standing in. Antennas
+  are not judged for this kit. Macro timing views are typical only, and the
+  block has not been timed inside a top.
+
+## Release 1.5
+
+Release 1.5 (commit `cca5735`, tag `1.5`, RTL of `4db6646`, base layout of
+1.4) remade the ECO revision in 6 masks (M2 to M4, V1 to V3; 12 in 1.4) with
+a held-wire routing step that keeps every wire outside the change. Its
+figures are in [release-1.5](runs/release-1.5.rst) and
+[eco-held-1](runs/eco-held-1.rst): setup +96.6 and +6.2 ps, hold +10.6 ps
+(+6.2 ps on the ECO revision with 10 ps), 76.74 and 82.01 mW. To rebuild
+it, check out `cca5735` (tag `1.5`) in a fresh clone and run `make signoff
+SIGNOFF_FLAGS=--release` and `make handoff` there.
 
 ## Release 1.4
 
@@ -205,10 +226,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, the six unit benches, the delay-way
+It runs the reference model's tests, the seven unit benches, the delay-way
 proof without its delay of 64 with its failing cases and the mutants of the
 ways, the sign-off command's function checks (lock, design, testbench, coverage, mutants), the
 top-level bench at 0.8138 ns with the re-solve case (`make latency_runs`),
+the tag-close bench at both lane counts and grades (`make tag_close_runs`),
 the layout flow through global placement with its checks, the project's own
 checks and their bad inputs, the equivalence proofs of the synthesized and
 placed netlists against the RTL, and the early sign-off runs of all four
