@@ -48,9 +48,10 @@ the flow of commit `182b7b6` builds (the base is the same from `690f0e1`
 on): all four levels SIGNOFF PASS with `--record`
 ([signoff-9](runs/signoff-9.rst)). `make handoff` on that run ended with
 MODEL COMPARE PASS on both revisions. The release bars (`--release`) were
-not run on 1.6 from a clean clone, as they were for 1.5. CI (`.ci/run`)
-ran on a fresh clone of `d755cea`, the last commit that changes a built
-file (see below). To rebuild release 1.6, check out the commit tagged `1.6`
+not run on 1.6 from a clean clone, as they were for 1.5. CI (`.ci/run`, empty HOME)
+passed 27 of 27 steps in 1,059 s on a fresh clone of `d755cea`, the last
+commit that changes a built file; the later ones change documents and
+run records only. To rebuild release 1.6, check out the commit tagged `1.6`
 in a fresh clone and run `make signoff SIGNOFF_FLAGS=--release` and `make
 handoff` there.
 
