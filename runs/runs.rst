@@ -593,3 +593,13 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the sign-off's windows
      - 12,688 (and 170 of spares)
+   * - ``drc-left-1.6`` own DRC of the 316 windows that the sign-off's
+       draws leave on each 1.6 GDS (`drc-coverage-1.6 <drc-coverage-1.6.rst>`_)
+     - ``690f0e1`` (base), ``182b7b6`` (ECO)
+     - PASS on both, 0 violations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in the 316 windows of each
+     - 12,688

@@ -76,7 +76,7 @@ handoff` there.
 | hold buffers, share of cell area | < 10% | 1.65% (2,604 cells) | same | same | same | own check |
 | ECO cells touched, base cells changed | <= 4%; 0 | | | 7 spares; 0 added, removed, resized or moved | same GDS | own check, sign-off `frozen` |
 | ECO masks, wires outside the change | fewest | | | M2 to M4 and V1 to V3 (6); 0 nets outside the change; 0 router markers, 0 wiring faults | same GDS | `make eco_layers`, `make eco_wires`, sign-off `frozen` layers |
-| DRC, LVS, router markers | clean | 0 in the sign-off's 80 windows, the 316 others by our own run ([drc-coverage-1.6](runs/drc-coverage-1.6.rst)), pass, 0 | same | 0 in the sign-off's 80 windows, the 316 others by our own run, pass, 0 | same | whole die: `tool:` row |
+| DRC, LVS, router markers | clean | 0 in the sign-off's 80 windows, the 316 others by our own run ([drc-coverage-1.6](runs/drc-coverage-1.6.rst)), pass, 0 | same | 0 in the sign-off's 80 windows, the 316 others by our own run ([drc-coverage-1.6](runs/drc-coverage-1.6.rst)), pass, 0 | same | whole die: `tool:` row |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7% lines, 98.4% branches; 27 of 30, 19 of 20 | same | same | same | |
 | equivalence | proved | sign-off `equiv` and `rtl` pass with the spares (684 compare points on random cycles); own proofs of the placed netlist pass | same | same | same | |
 
