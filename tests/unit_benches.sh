@@ -62,10 +62,12 @@ run_bench solver tdoa_solver_tb \
     "+vectors=tests/cases/solver_vectors.hex"
 
 # SOLVER ON CHAINS
-# Every TRP tied to the reference is valid, with delays checked against the least-squares values.
+# Every TRP tied to the reference is valid. Delays of pairs that can all be met are held to 4/64 of
+# a sample of the exact fit, others to GENERAL_TOLERANCE of a floating-point least-squares fit.
+python3 tests/solver_chain_vectors.py "$out/solver_chain_vectors.txt" > /dev/null
 run_bench solver_chain tdoa_solver_chain_tb \
     "rtl/tdoa_pkg.sv rtl/tdoa_solver_multiplier.sv rtl/tdoa_solver_divider.sv rtl/tdoa_solver_engine.sv rtl/tdoa_solver.sv rtl/tdoa_sram_64x28.sv sim/models/fakeram7_64x28.sv tb/unit/tdoa_solver_chain_tb.sv" \
-    ""
+    "+vectors=$out/solver_chain_vectors.txt"
 
 # RESULT FIFO
 run_bench result_fifo tdoa_result_fifo_tb \
