@@ -284,10 +284,15 @@ def pack_pair_word(detected, delay, quality):
 
 
 # SOLVER ARITHMETIC
-SOLVER_SCALE = 4096
-PIVOT_MIN = 512
-RECIPROCAL_BITS = 36
-FACTOR_BITS = 16
+SOLVER_SCALE = 65536
+PIVOT_MIN = 8192
+VECTOR_FRACTION_BITS = 4
+RECIPROCAL_BITS = 42
+FACTOR_BITS = 20
+
+
+def _round_shift(value, bits):
+    return (value + (1 << (bits - 1))) >> bits
 
 
 def _reach(reference, present, pairs):
@@ -314,10 +319,10 @@ def _solve_once(reference, present, pairs):
         weight = max(1, quality >> 4)
         if a != reference:
             matrix[row[a]][row[a]] += SOLVER_SCALE * weight
-            vector[row[a]] += weight * delay
+            vector[row[a]] += weight * delay << VECTOR_FRACTION_BITS
         if b != reference:
             matrix[row[b]][row[b]] += SOLVER_SCALE * weight
-            vector[row[b]] -= weight * delay
+            vector[row[b]] -= weight * delay << VECTOR_FRACTION_BITS
         if a != reference and b != reference:
             matrix[row[a]][row[b]] -= SOLVER_SCALE * weight
             matrix[row[b]][row[a]] -= SOLVER_SCALE * weight
@@ -336,18 +341,18 @@ def _solve_once(reference, present, pairs):
         pivot_ok[k] = True
         reciprocal[k] = (1 << RECIPROCAL_BITS) // pivot
         for i in range(k + 1, size):
-            factor = (matrix[i][k] * reciprocal[k]) >> (RECIPROCAL_BITS - FACTOR_BITS)
+            factor = _round_shift(matrix[i][k] * reciprocal[k], RECIPROCAL_BITS - FACTOR_BITS)
             for j in range(k + 1, size):
-                matrix[i][j] -= (factor * matrix[k][j]) >> FACTOR_BITS
-            vector[i] -= (factor * vector[k]) >> FACTOR_BITS
+                matrix[i][j] -= _round_shift(factor * matrix[k][j], FACTOR_BITS)
+            vector[i] -= _round_shift(factor * vector[k], FACTOR_BITS)
 
     # back substitution
     solution = [0] * size
     for k in reversed(range(size)):
-        accumulator = SOLVER_SCALE * vector[k]
+        accumulator = SOLVER_SCALE * vector[k] >> VECTOR_FRACTION_BITS
         for j in range(k + 1, size):
             accumulator -= matrix[k][j] * solution[j]
-        solution[k] = saturate((accumulator * reciprocal[k]) >> RECIPROCAL_BITS, 16)
+        solution[k] = saturate(_round_shift(accumulator * reciprocal[k], RECIPROCAL_BITS), 16)
 
     delays = [0] * TRPS
     valid = 0

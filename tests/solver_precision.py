@@ -82,6 +82,47 @@ def random_pairs(rng, quality_max):
     return pairs
 
 
+# Noise-free inputs can be met exactly, so the fit meets every pair.
+def exact_pairs(rng, quality_max):
+    truth = [rng.randint(-DELAY_RANGE // 2, DELAY_RANGE // 2) for _ in range(model.TRPS)]
+    return [(a, b, truth[a] - truth[b], rng.randint(0, quality_max)) for a, b in model.PAIRS if rng.random() < 0.8]
+
+
+# WINDOW AWAY FROM ZERO
+# Every pair delay lies in one 64-sample window whose start is anywhere in the lag range. Inputs
+# whose fit leaves the 16-bit range are left out, since the solver saturates them.
+def window_inputs(rng, count):
+    skipped = 0
+    made = 0
+    while made < count:
+        start = rng.randint(-256 * 64, 192 * 64)
+        pairs = [(a, b, rng.randint(start, start + DELAY_RANGE - 1), rng.randint(0, rng.choice((31, 255))))
+                 for a, b in model.PAIRS if rng.random() < 0.5]
+        reference = rng.randrange(model.TRPS)
+        if any(abs(value) > 32000 for value in fit(reference, pairs).values()):
+            skipped += 1
+            continue
+        made += 1
+        yield reference, pairs
+
+
+# Two groups of TRPs, with only the pairs between them valid, give noise-free pair delays in one
+# window away from zero.
+def far_exact_inputs(rng, count):
+    for _ in range(count):
+        trps = list(range(model.TRPS))
+        rng.shuffle(trps)
+        split = rng.randint(1, model.TRPS - 1)
+        offset = rng.randint(-250 * 64, 250 * 64)
+        truth = {trp: rng.randint(0, 2048) + (offset if index < split else 0) for index, trp in enumerate(trps)}
+        pairs = []
+        for a, b in model.PAIRS:
+            if (truth[a] > offset // 2) != (truth[b] > offset // 2) and rng.random() < 0.8:
+                pairs.append((a, b, truth[a] - truth[b], rng.randint(0, rng.choice((31, 255)))))
+        if pairs:
+            yield rng.randrange(model.TRPS), pairs
+
+
 # Every hop takes the largest delay, with a random sign, since the difference grows with the delays.
 def chain_inputs(rng):
     for order in itertools.permutations(range(model.TRPS)):
@@ -169,7 +210,13 @@ def main():
     for quality_max in (255, 31):
         inputs = ((rng.randrange(model.TRPS), random_pairs(rng, quality_max)) for _ in range(options.count))
         figures.append(measure(f'random, qualities 0 to {quality_max}', inputs))
+    for quality_max in (255, 31):
+        inputs = ((rng.randrange(model.TRPS), exact_pairs(rng, quality_max)) for _ in range(options.count))
+        figures.append(measure(f'noise-free, qualities 0 to {quality_max}', inputs))
     figures.append(measure('chains of weight-1 pairs, every numbering and reference', chain_inputs(rng)))
+    figures.append(measure('window away from zero, random pairs', window_inputs(rng, options.count)))
+    figures.append(measure('window away from zero, noise-free pairs between two groups',
+                           far_exact_inputs(rng, options.count)))
     figures.append(measure(f'search from heavy pairs behind a chain, {options.restarts} starts of '
                            f'{options.steps} steps', search_inputs(rng, options.restarts, options.steps),
                            share=False))
