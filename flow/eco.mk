@@ -18,12 +18,12 @@ ECO_SLEW_MARGIN ?= 20
 ECO_EDIT_LIMIT ?= 2
 ECO_SPARE_REACH ?= 20
 
-# Nets that the held-wire step cannot change on this base. The branch of _042635_ to its load climbs
-# to M5, and the cut at the load would leave a VIA45 hanging above M4 (135.852, 24.972). The links
-# of _042450_, _057429_, net17635 and net20589 left 17 router markers at the pins of their spares
-# between held wires (run eco-held-2). Each is under the 110 ps limit (89.8 to 97.0 ps), so the edit
-# stage leaves them and lists them among the nets short of the target.
-ECO_KEEP_NETS ?= _042635_ _042450_ _057429_ net17635 net20589 _057692_ _042583_
+# Nets that the held-wire step cannot change on this base, which the edit stage leaves and lists
+# among the nets short of the target. Cuts at the loads of net102, net11325 and net11332 (SRAM data
+# inputs of bank 5, hold) would leave a VIA45 hanging above M4. The links of net11328 and _022684_
+# left router markers between held wires at the pins of their spares. A BUFx4f on net10567 read
+# 110.7 ps at its loads after the held-wire route, against the 110 ps limit (run eco-held-3).
+ECO_KEEP_NETS ?= net102 net11325 net11332 net11328 _022684_ net10567
 
 export ECO ECO_SDC ECO_BASE_DB ECO_PARASITICS ECO_RESULT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_EDIT_LIMIT ECO_SPARE_REACH \
     ECO_KEEP_NETS
@@ -103,9 +103,10 @@ eco_wires: $(ECO)/wire_compare.rpt
 
 # The comparison must fail on a revision in which one wire of a net outside the change has moved (an
 # M3 segment of a clock net, by one track), and on one in which a changed net's wire above M4 has
-# moved (an M5 segment that a spare's output net keeps from the net it took over).
+# moved (an M5 segment that a spare's output net keeps from the net it took over). Net names change
+# with every layout, so the M5 case takes the first spare output of the change with such a segment.
 ECO_WIRES_CASE_NET ?= clknet_leaf_75_core_clk
-ECO_WIRES_CASE_HIGH_NET ?= spare_37_bufx4_0_y
+ECO_M5_SEGMENT = ^\s+(\+ ROUTED|NEW) M5 \( -?[0-9]+ -?[0-9]+ \) \( \* -?[0-9]+ \)
 eco_wires_case: $(ECO)/final.def
 	@mkdir -p $(ECO)/case
 	python3 tests/cases/spares/move_one_wire.py $< $(ECO)/case/moved.def --net $(ECO_WIRES_CASE_NET)
@@ -113,19 +114,20 @@ eco_wires_case: $(ECO)/final.def
 	    --report $(ECO)/case/wire_compare.rpt > /dev/null
 	grep -E "^FAIL: 1 differences outside the changed nets" $(ECO)/case/wire_compare.rpt
 	grep -E "^  net $(ECO_WIRES_CASE_NET) \(clock\): wiring differs, 1 elements gone, 1 new, on M3$$" $(ECO)/case/wire_compare.rpt
-	python3 tests/cases/spares/move_one_wire.py $< $(ECO)/case/moved_m5.def --net $(ECO_WIRES_CASE_HIGH_NET) --layer M5 --step 48
+	net=$${ECO_WIRES_CASE_HIGH_NET:-$$(python3 tests/cases/spares/pick_net.py $< $(ECO)/touched_nets.txt --line '$(ECO_M5_SEGMENT)')} && \
+	    python3 tests/cases/spares/move_one_wire.py $< $(ECO)/case/moved_m5.def --net $$net --layer M5 --step 48
 	! python3 scripts/eco_wire_compare.py $(ECO_BASE_DEF) $(ECO)/case/moved_m5.def $(ECO)/touched_nets.txt \
 	    --report $(ECO)/case/wire_compare_m5.rpt > /dev/null
 	grep -E "^  changed nets: routing on M5 differs \(1 elements gone, 1 new\), outside M1,V1,M2,V2,M3,V3,M4$$" \
 	    $(ECO)/case/wire_compare_m5.rpt
 
 # The router's own checks must fail on a revision in which one via of a spare's new connection is
-# missing.
-ECO_WIRING_CASE_NET ?= spare_14_bufx4_0_y
+# missing. The net is the first spare output of the change with a VIA34.
 .PHONY: eco_wiring_case
 eco_wiring_case: $(ECO)/final.def
 	@mkdir -p $(ECO)/case
-	python3 tests/cases/spares/drop_one_via.py $< $(ECO)/case/open.def --net $(ECO_WIRING_CASE_NET)
+	net=$${ECO_WIRING_CASE_NET:-$$(python3 tests/cases/spares/pick_net.py $< $(ECO)/touched_nets.txt --line '^\s+NEW M[0-9]+ \( -?[0-9]+ -?[0-9]+ \) VIA34$$')} && \
+	    python3 tests/cases/spares/drop_one_via.py $< $(ECO)/case/open.def --net $$net
 	! NUM_CORES=$(ECO_ROUTE_CORES) CHECK_DEF=$(ECO)/case/open.def CHECK_REPORT=$(ECO)/case/open_drc.rpt \
 	    $(PNR_TOOL) -no_init -no_splash -threads $(ECO_ROUTE_CORES) -exit -log $(ECO)/case/open.log flow/eco_check_wiring.tcl \
 	    > /dev/null 2>&1

@@ -124,6 +124,10 @@ foreach {pin slack} [hold_ends $::env(ECO_HOLD_MARGIN)] {
         lappend unserved [list hold $pin $slack "port" ""]
         continue
     }
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $::env(ECO_KEEP_NETS)} {
+        lappend unserved [list hold $pin $slack "wire that the held-wire step cannot cut" ""]
+        continue
+    }
     set setup [load_setup $iterm]
     # A crowded endpoint takes a BUFx4f once the BUFx2 spares in reach are used.
     lassign [nearest_spare bufx2 [pin_center $iterm]] spare distance
