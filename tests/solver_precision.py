@@ -139,16 +139,26 @@ def chain_inputs(rng):
 # Groups of heavy pairs behind a chain of weight-1 pairs give the largest differences. A hill
 # climb from such inputs changes up to three pairs a step and keeps every change that does not
 # lower the difference.
-def heavy_behind_chain(rng):
+# With a window start, every delay lies in that 64-sample window instead, and inputs whose fit
+# leaves the 16-bit range count as no difference.
+def search_delay(rng, start):
+    if start is None:
+        return rng.choice((-DELAY_RANGE, DELAY_RANGE, rng.randint(-DELAY_RANGE, DELAY_RANGE)))
+    return rng.randint(start, start + DELAY_RANGE - 1)
+
+
+def heavy_behind_chain(rng, start):
     order = list(range(model.TRPS))
     rng.shuffle(order)
     hops = rng.randint(2, 6)
     pairs = {}
     for a, b in zip(order[:hops], order[1:hops + 1]):
-        pairs[min(a, b), max(a, b)] = (rng.choice((-DELAY_RANGE, DELAY_RANGE)), rng.randint(0, 31))
+        delay = rng.choice((-DELAY_RANGE, DELAY_RANGE)) if start is None else search_delay(rng, start)
+        pairs[min(a, b), max(a, b)] = (delay, rng.randint(0, 31))
     for a, b in itertools.combinations(order[hops:], 2):
         if rng.random() < 0.9:
-            pairs[min(a, b), max(a, b)] = (rng.choice((-DELAY_RANGE, DELAY_RANGE)), 255)
+            delay = rng.choice((-DELAY_RANGE, DELAY_RANGE)) if start is None else search_delay(rng, start)
+            pairs[min(a, b), max(a, b)] = (delay, 255)
     return order[0], pairs
 
 
@@ -156,10 +166,17 @@ def as_list(pairs):
     return [(a, b, delay, quality) for (a, b), (delay, quality) in sorted(pairs.items())]
 
 
-def search_inputs(rng, restarts, steps):
+def search_error(reference, pairs, start):
+    if start is not None and any(abs(value) > 32000 for value in fit(reference, pairs).values()):
+        return -1.0
+    return difference(reference, pairs)[0]
+
+
+def search_inputs(rng, restarts, steps, far=False):
     for _ in range(restarts):
-        reference, pairs = heavy_behind_chain(rng)
-        error = difference(reference, as_list(pairs))[0]
+        start = rng.randint(-256 * 64, 192 * 64) if far else None
+        reference, pairs = heavy_behind_chain(rng, start)
+        error = search_error(reference, as_list(pairs), start)
         for _ in range(steps):
             trial = dict(pairs)
             for _ in range(rng.randint(1, 3)):
@@ -167,12 +184,12 @@ def search_inputs(rng, restarts, steps):
                 if pair in trial and rng.random() < 0.2:
                     del trial[pair]
                 else:
-                    delay = rng.choice((-DELAY_RANGE, DELAY_RANGE, rng.randint(-DELAY_RANGE, DELAY_RANGE)))
-                    trial[pair] = (delay, rng.choice((0, 31, 255, rng.randint(0, 255))))
-            trial_error = difference(reference, as_list(trial))[0]
+                    trial[pair] = (search_delay(rng, start), rng.choice((0, 31, 255, rng.randint(0, 255))))
+            trial_error = search_error(reference, as_list(trial), start)
             if trial_error >= error:
                 pairs, error = trial, trial_error
-        yield reference, as_list(pairs)
+        if error >= 0:
+            yield reference, as_list(pairs)
 
 
 def measure(name, inputs, share=True):
@@ -220,6 +237,8 @@ def main():
     figures.append(measure(f'search from heavy pairs behind a chain, {options.restarts} starts of '
                            f'{options.steps} steps', search_inputs(rng, options.restarts, options.steps),
                            share=False))
+    figures.append(measure(f'search in a window away from zero, {options.restarts} starts of {options.steps} steps',
+                           search_inputs(rng, options.restarts, options.steps, far=True), share=False))
 
     failed = False
     if any(invalid for _, invalid in figures):

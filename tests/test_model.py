@@ -324,8 +324,9 @@ def test_solver_matches_weighted_least_squares():
             assert abs(beat['delay'] - expected[beat['trp']]) <= 8
 
 
-# Bound of the block specification (Solver, Solve) on the difference from a floating-point fit, in 1/64 sample
-FIT_TOLERANCE = 641
+# Chains and trees can be met exactly, so the fit meets every pair, and the block specification (Solver,
+# Solve) holds the solver to 4/64 of a sample of it there.
+FIT_TOLERANCE = 4
 
 
 def check_against_fit(ref_trp, present, words, members):
