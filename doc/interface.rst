@@ -132,8 +132,8 @@ Input stream
 
 A beat is taken when ``in_valid`` and ``in_ready`` are high at a rising
 edge of ``core_clk``. ``in_valid`` and the beat must stay until taken, and
-``in_valid`` must not wait for ``in_ready``, which can rise only for a
-beat already offered (*Flow control*).
+``in_valid`` must not wait for ``in_ready``, which can stay low until a
+beat is offered (*Flow control*).
 
 Data beat (``in_cfg`` = 0)
 --------------------------

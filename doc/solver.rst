@@ -25,9 +25,9 @@ Structure
      - Reach, normal equations pass, operation sequencer, matrix and vector
        registers, residual pass, results
    * - ``tdoa_solver_multiplier``
-     - Signed 29 x 20 multiplier with an addend, three register stages
+     - Signed 31 x 24 multiplier with an addend, three register stages
    * - ``tdoa_solver_divider``
-     - Reciprocal ``floor(2^36 / P)``, one quotient bit per cycle
+     - Reciprocal ``floor(2^42 / P)``, one quotient bit per cycle
 
 Each lane result is taken into a register for its lane in the cycle it is
 valid and written into its slot's store in the next cycle. When both lanes
@@ -78,9 +78,9 @@ residual pass drops a pair.
 #. Normal equations. For each of the seven rows the seven pairs of the
    row's TRP are read from the store in partner order (49 reads, one per
    cycle). Each read gives one off-diagonal entry, and the row's diagonal,
-   vector entry and quality sum are written when the row ends. Every entry
-   of the matrix is written, so nothing is carried over from the previous
-   solve.
+   vector entry (its sum shifted left by four) and quality sum are written
+   when the row ends. Every entry of the matrix is written, so nothing is
+   carried over from the previous solve.
 #. Elimination and back substitution. A sequencer issues one operation per
    cycle into the multiplier pipeline (table below). An operation waits
    while a source it reads is still being written by one in flight, which a
@@ -90,44 +90,56 @@ residual pass drops a pair.
 
 .. list-table:: Operations
    :header-rows: 1
-   :widths: 22 38 40
+   :widths: 22 40 38
 
    * - Operation
-     - Product
+     - Product and addend
      - Result (written at stage 3)
    * - factor
-     - ``r_k * A[i][k]``
-     - ``l_i = product >> 20``
+     - ``r_k * A[i][k] + 2^21``
+     - ``l_i = product >> 22``
    * - update
-     - ``l_i * A[k][j]``
-     - ``A[i][j] - (product >> 16)``
+     - ``l_i * A[k][j] + 2^19``
+     - ``A[i][j] - (product >> 20)``
    * - vector
-     - ``B[k] * l_i``
-     - ``B[i] - (product >> 16)``
+     - ``B[k] * l_i + 2^19``
+     - ``B[i] - (product >> 20)``
    * - load
      - none
      - ``acc = 4096 B[k]``
    * - product
      - ``t_j * A[k][j]``
      - ``acc - product``
-   * - solve, two passes
-     - ``r_k`` times the low 19 and the high 16 bits of the clamped ``acc``
-     - ``t_k``, saturated
+   * - solve, low pass
+     - ``r_k`` times the low 23 bits of the clamped ``acc``, ``+ 2^41``
+     - addend of the high pass
+   * - solve, high pass
+     - ``r_k`` times the high 16 bits of the clamped ``acc``, plus the low
+       product ``>> 23``
+     - ``t_k = product >> 19``, saturated
 
 Elimination step ``k`` issues the factors of rows ``k+1`` to 6, then each of
 those rows' updates and its vector operation. The update of ``A[k+1][k+1]``
 is issued first in its row, and the divider starts on it as soon as it is
 written, so the division overlaps the rest of the step. A
-failed pivot (``P < 512``) gives ``r_k = 0`` from the divider at once and
+failed pivot (``P < 8192``) gives ``r_k = 0`` from the divider at once and
 its step issues nothing, but no TRP can fail (Widths). Back substitution
 runs from row 6 to row 0: load, the products with ``j`` from 6 down to
 ``k+1``, and the two solve passes.
 
-The high solve pass is issued two cycles after the low one. The low product
-is then in the multiplier's output register when the high pass is in the
-second stage, and it enters there as the addend, shifted right by 19. The
-pipeline's product is then ``r_k * acc`` shifted right by 19, and a further
-shift by 17 gives the specification's shift by 36.
+The addend rounds every shift. It joins the carry-save rows in the
+multiplier's second stage, so rounding costs no adder of its own. The high
+solve pass is issued two cycles after the low one. The low product is then
+in the multiplier's output register when the high pass is in the second
+stage, and it enters there as the addend, shifted right by 23. The
+pipeline's product is then ``(r_k * acc + 2^41) >> 23``, and a further
+shift by 19 gives the specification's shift by 42.
+
+The multiplier uses radix-4 Booth digits of ``y``, twelve rows in all. In
+the first stage each half of six rows is reduced to carry-save form, and
+the sign constant, which also carries the rows' negation bits, is
+registered with them as a fifth row. The second stage merges the five rows
+and the addend, and the third adds the carry-save pair.
 
 Schedule
 ========
@@ -150,32 +162,32 @@ which the FIFO takes the eighth beat, with ``fifo_write_ready`` held high.
      - 4
    * - normal equations (49 reads, five-stage pass)
      - 54
-   * - elimination (steps 0 to 5: 49, 36, 31, 33, 35, 37, plus one cycle)
-     - 222
-   * - back substitution (35 waiting for ``r_6``, 12 per row, drain)
-     - 115
+   * - elimination (steps 0 to 5: 49, 36, 33, 35, 37, 39, plus one cycle)
+     - 230
+   * - back substitution (37 waiting for ``r_6``, 12 per row, drain)
+     - 117
    * - residuals (28 reads)
      - 32
    * - second solve (reach to back substitution)
-     - 395
+     - 405
    * - packet, eight beats
      - 8
    * - total (limit 900)
-     - 835
+     - 855
 
 Steps 0 and 1 are bound by the multiplier, which issues one operation per
 cycle (48 and 35 operations). From step 2 on, the chain from a factor to
 the next pivot's update and through the divider (five cycles, five cycles
-and 30 cycles) is longer than the step's work, so each step starts by
+and 32 cycles) is longer than the step's work, so each step starts by
 waiting for its reciprocal. The division of ``r_2`` starts during step 1,
-so step 2 waits only five cycles for it. Back substitution is bound by the
+so step 2 waits only seven cycles for it. Back substitution is bound by the
 chain from one row's solution through the next row's last product to its
 solve, 12 cycles a row.
 
-The divider takes 28 cycles for an accepted pivot, 15 more than the radix-4
+The divider takes 30 cycles for an accepted pivot, 17 more than the radix-4
 form of release 1.1, which gave 705 cycles (steps 2 to 5: 26, 18, 20, 22,
-and 20 cycles waiting for ``r_6``). Each solve gains 65 cycles, not the
-75 of five full waits, because step 1 hides ten cycles of the division of
+and 20 cycles waiting for ``r_6``). Each solve gains 75 cycles, not the
+85 of five full waits, because step 1 hides ten cycles of the division of
 ``r_2``.
 
 Short solve
@@ -193,18 +205,18 @@ is the same bit for bit.
   start already clears for TRPs that are not present.
 * It applies to the second solve too, when the drops leave the reference
   without a valid pair.
-* The unit testbench measures at most 14 cycles for it, where the full
-  solve takes 437 to 440 (all seven pivots 4096 and accepted).
+* The unit testbench measures at most 14 cycles for it, where a full
+  solve without a re-solve takes 449 to 451.
 
 The one-beat occasion of a double close has no present TRP. When the
 occasion closed with it re-solves, its latency in the top-level bench falls
-from 9,063 to 8,640 cycles at 0.9042 ns, and from 9,065 to 8,644 at
+from 9,093 to 8,660 cycles at 0.9042 ns, and from 9,095 to 8,664 at
 0.8138 ns.
 
 Widths
 ======
 
-The matrix scale of 4096 per unit weight fixes the ranges. We use the
+The matrix scale of 65,536 per unit weight fixes the ranges. We use the
 following widths and bounds. Assertions in the engine check every write
 against them in simulation.
 
@@ -216,37 +228,39 @@ against them in simulation.
      - Width
      - Bound
    * - ``A[i][j]``
-     - 20, signed
-     - The diagonal starts at most at 7 x 15 x 4096 = 430,080. The matrix
-       is a weighted Laplacian with the reference grounded, so it is
-       diagonally dominant with non-positive off-diagonal entries, and
-       elimination keeps it so. Every entry stays within the largest
+     - 24, signed
+     - The diagonal starts at most at 7 x 15 x 65,536 = 6,881,280 < 2^23.
+       The matrix is a weighted Laplacian with the reference grounded, so
+       it is diagonally dominant with non-positive off-diagonal entries,
+       and elimination keeps it so. Every entry stays within the largest
        diagonal, plus a few units of rounding per step.
    * - ``r_k``
-     - 28, unsigned
-     - ``512 <= P < 2^19`` gives ``2^17 <= r_k <= 2^27``.
+     - 30, unsigned
+     - ``8192 <= P <= 6,881,280`` gives ``2^19 < r_k <= 2^29``.
    * - ``l_i``
-     - 18, signed
-     - Column dominance gives ``|A[i][k]| <= P``, so ``|l_i| <= 2^16``
-       plus rounding (65,895 seen at most).
+     - 22, signed
+     - Column dominance gives ``|A[i][k]| <= P``, so ``|l_i| <= 2^20``
+       plus rounding (1,048,819 seen at most).
    * - ``B[i]``
-     - 26, signed
-     - Each entry starts within 7 x 15 x 32,768 = 3,440,640. With
-       ``sum |l_i| <= 2^16`` the sum of ``|B[i]|`` over the remaining rows
-       does not grow, and it starts below 49 x 491,520 < 2^25.
+     - 30, signed
+     - Each entry starts within 16 x 7 x 15 x 32,768 = 55,050,240 < 2^26,
+       the 23-bit normal sum shifted by four. With ``sum |l_i| <= 2^20``
+       the sum of ``|B[i]|`` over the remaining rows does not grow, and it
+       starts below 16 x 49 x 491,520 < 2^29.
    * - ``acc``
-     - 40, signed
-     - ``|4096 B[k]| < 2^37`` and each of at most six products
-       ``|A[k][j] t_j| < 2^34``.
+     - 44, signed
+     - ``|4096 B[k]| < 2^41`` and each of at most six products
+       ``|A[k][j] t_j| < 2^38``.
    * - clamped ``acc``
-     - 35, signed
-     - Any ``|acc| >= 2^34`` saturates ``t_k`` for every accepted pivot,
-       because ``r_k >= 2^17``, so the clamp does not change the result.
+     - 39, signed
+     - Any ``|acc| >= 2^38`` saturates ``t_k`` for every accepted pivot,
+       because ``r_k > 2^19``, so the clamp does not change the result.
    * - products
-     - 47, signed
-     - The largest is the low solve pass, ``r_k`` times 19 bits, below
-       ``2^46``. The high pass gives at most ``2^42``, and
-       ``r_k * A[i][k]`` is about ``2^36`` because ``|A[i][k]| <= P``.
+     - 55, signed
+     - The largest is the low solve pass, ``r_k`` times 23 bits plus
+       ``2^41``, below ``2^53``. The vector operation gives below ``2^50``,
+       the high pass at most about ``2^44``, and ``r_k * A[i][k]`` is about
+       ``2^42`` because ``|A[i][k]| <= P``.
    * - normal-equation sums
      - 7, 23 and 11
      - Weight sum up to 105, ``sum w d`` up to 3,440,640 in magnitude,
@@ -256,41 +270,69 @@ against them in simulation.
      - ``|d - (t_a - t_b)| <= 32,768 + 65,535``.
 
 The reciprocal is exact. The restoring division starts from the remainder
-``2^36 >> 28 = 256``, which is below every accepted pivot, and 28 radix-2
-steps give the 28 quotient bits. Each step has one 20-bit subtraction of
-the pivot and a 2:1 select of the remainder, and the remainder stays below
-the pivot, so 19 bits hold it.
+``2^42 >> 30 = 4096``, which is below every accepted pivot, and 30 radix-2
+steps give the 30 quotient bits. Each step subtracts the 23-bit pivot from
+the 24-bit shifted remainder and selects the new remainder 2:1. The
+remainder stays below the pivot, so 23 bits hold it.
 
 Pivot bound
 -----------
 
 The matrix is the Laplacian of the valid pairs, each pair a conductance of
-``4096 w``, with the reference grounded. The exact pivot of row ``k`` is the
-diagonal of its Schur complement, which is the conductance from TRP ``k``
-to the reference when the TRPs of the later rows are grounded too.
+``65536 w``, with the reference grounded. The exact pivot of row ``k`` is
+the diagonal of its Schur complement, which is the conductance from TRP
+``k`` to the reference when the TRPs of the later rows are grounded too.
 Grounding more TRPs never lowers a conductance (Rayleigh monotonicity), so
 the pivot of a TRP of ``R`` is at least that TRP's own conductance to the
 reference. Removing pairs never raises it either, and a single path of at
 most seven pairs of weight 1 or more in series gives at least
-4096/7 = 585.1. A TRP outside ``R`` has ``A[i][i] = 4096`` and no
-other entry in its row or column, so its pivot is 4096.
+65536/7 = 9,362.3. A TRP outside ``R`` has ``A[i][i] = 65536`` and no
+other entry in its row or column, so its pivot is 65536.
 
-The truncations move a pivot away from its exact value:
+The rounding moves a pivot away from its exact value:
 
-* the floors of the updates only raise a diagonal entry;
-* the floor of ``l`` lowers each later diagonal entry by less than
-  ``|A[k][i]| / 2^16`` per step, below 7 units, and errors already in the
-  row add to this.
+* each rounded update moves an entry by up to half a unit, either way;
+* ``r_k`` is a floor, so ``|l|`` comes out up to two units of ``2^-20``
+  small, which leaves each later diagonal entry high by up to
+  ``2 |A[k][i]| / 2^20``, below 14 units per step;
+* the rounding of ``l`` moves each later diagonal entry by less than
+  ``|A[k][i]| / 2^21``, below 4 units per step, either way.
 
-We measured the pivots with the reference model on 561,280 solves: chains of
-weight-1 pairs in every numbering and with every reference, random inputs
-with 80% or fewer of the pairs valid, and groups of weight-15 pairs behind
-a chain of weight-1 pairs. The smallest pivot of a TRP of ``R`` was 586,
-and no computed pivot lay more than 32 units below its exact value. A
-search for the largest deficit found 44 units.
+Errors already in the row add to this. We measured the pivots of the
+reference model's arithmetic against exact pivots, computed in rational
+arithmetic from the same starting matrix. The random inputs have 80% of the
+pairs valid or a share drawn from 10% to 80%, with qualities 0 to 255 or 0
+to 31.
 
-We therefore accept ``P >= 512``. This leaves 73 units below 585.1, and
-``2^36 / 512 = 2^27`` keeps ``r_k`` within 28 bits. No TRP can fail its
+.. list-table:: Computed pivots against exact pivots, in units of ``A``
+   :header-rows: 1
+   :widths: 40 14 16 15 15
+
+   * - Inputs
+     - Solves
+     - Smallest pivot of a TRP of ``R``
+     - Largest shortfall
+     - Largest excess
+   * - chains of weight-1 pairs, every numbering and reference
+     - 161,280
+     - 9,362
+     - 2.0
+     - 0.7
+   * - random
+     - 100,000
+     - 10,922
+     - 19.0
+     - 14.2
+   * - groups of weight-15 pairs behind a chain of weight-1 pairs
+     - 20,000
+     - 10,802
+     - 15.1
+     - 25.2
+
+No pivot failed, and a second run with other random inputs gave a largest
+shortfall of 18.3. We therefore accept ``P >= 8192``, one eighth of a unit
+weight. This leaves 1,170 units below 65536/7, and
+``2^42 / 8192 = 2^29`` keeps ``r_k`` within 30 bits. No TRP can fail its
 pivot then, and the test remains as a guard for the widths.
 
 Verification
@@ -302,7 +344,7 @@ packet bit for bit with ``model/tdoa_model.py``. The cases come from
 ``tests/solver_vectors.py`` into ``tests/cases/solver_vectors.hex``: the
 named cases (consistent, noisy, one outlier, the reference cut off, an
 island of two TRPs, 0, 1 and 2 present TRPs, a chain of weight-1 pairs
-whose last pivot is 4096/7, extreme delays and weights, a drop that cuts a
+whose last pivot is 65536/7, extreme delays and weights, a drop that cuts a
 TRP off) and 200 random ones, 100 of them with a re-solve. The bench runs them three times:
 
 * spaced, with the FIFO always ready, measuring the schedule above and
@@ -317,12 +359,14 @@ TRP off) and 200 random ones, 100 of them with a re-solve. The bench runs them t
 It also checks ``slot_release`` against the accepted beats, that
 ``clock_enable`` is high with every result, and that no control output is
 unknown after reset. The bench passes in Verilator and in the four-state
-simulator, and on a further 1,012 random cases in Verilator.
+simulator, and in Verilator on five further sets of 1,012 cases whose
+random ones come from seeds 2 to 6.
 
 Synthesis of the solver alone at the slow corner, with the flow's
-libraries and register rules and 25 ps of setup uncertainty, gives 13,162
-cells, 2,931 of them registers, and meets the 904 ps clock by the layout
+libraries and register rules and 25 ps of setup uncertainty, gives 14,673
+cells, 3,344 of them registers, and meets the 904 ps clock by the layout
 estimate. It also meets 804 ps, so the paths have about 100 ps in hand.
-The matrix alone is 980 registers, and the registers with their write
-selects and read multiplexers make up most of the area. The multiplier is
-about 2,000 cells.
+At 804 ps the latest path runs from the divider's pivot select into its
+remainder. The matrix alone is 1,176 registers, and the registers with
+their write selects and read multiplexers make up most of the area. The
+multiplier is about 2,300 cells, 440 of them registers.

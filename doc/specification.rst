@@ -410,51 +410,111 @@ with none), the solver runs, for the pair ``p = (a, b)`` with delay
    times: every valid pair with a TRP in ``R`` adds both its TRPs to ``R``.
 2. Normal equations over the seven non-reference TRPs (index ``i'`` is
    ``i`` below the reference and ``i - 1`` above it), for every valid pair
-   with both TRPs in ``R``: ``A[a][a] += 4096 w``, ``B[a] += w d`` when
-   ``a`` is not the reference, ``A[b][b] += 4096 w``, ``B[b] -= w d`` when
-   ``b`` is not, and ``A[a][b] -= 4096 w``, ``A[b][a] -= 4096 w`` when
-   neither is. A TRP outside ``R`` gets ``A[i][i] = 4096`` and ``B[i] = 0``.
-3. Elimination, ``k`` = 0 to 6: ``P = A[k][k]``. If ``P < 512`` the
+   with both TRPs in ``R``: ``A[a][a] += 65536 w``, ``B[a] += 16 w d`` when
+   ``a`` is not the reference, ``A[b][b] += 65536 w``, ``B[b] -= 16 w d``
+   when ``b`` is not, and ``A[a][b] -= 65536 w``, ``A[b][a] -= 65536 w``
+   when neither is. A TRP outside ``R`` gets ``A[i][i] = 65536`` and
+   ``B[i] = 0``.
+3. Elimination, ``k`` = 0 to 6: ``P = A[k][k]``. If ``P < 8192`` the
    pivot fails, the TRP is invalid and ``r_k = 0``, ``l = 0`` for this
-   column. Otherwise ``r_k = floor(2^36 / P)`` and for every ``i > k``:
-   ``l = (A[i][k] * r_k) >> 20``, ``A[i][j] -= (l * A[k][j]) >> 16`` for
-   ``j > k``, ``B[i] -= (l * B[k]) >> 16``.
+   column. Otherwise ``r_k = floor(2^42 / P)`` and for every ``i > k``:
+   ``l = (A[i][k] * r_k + 2^21) >> 22``,
+   ``A[i][j] -= (l * A[k][j] + 2^19) >> 20`` for ``j > k``,
+   ``B[i] -= (l * B[k] + 2^19) >> 20``.
 4. Back substitution, ``k`` = 6 down to 0:
    ``acc = 4096 B[k] - sum over j > k of A[k][j] t_j``,
-   ``t_k = (acc * r_k) >> 36``, saturated to 16 bits.
+   ``t_k = (acc * r_k + 2^41) >> 42``, saturated to 16 bits.
 
 5. A TRP is valid when it is in ``R``, present, not the reference, and its
    pivot did not fail; an invalid TRP reports delay 0 and quality 0.
+
+Every ``>>`` is an arithmetic shift, so with half its step added it rounds
+to the nearest integer, and a half rounds up. ``B`` holds four fractional
+bits, so ``4096 B`` in step 4 is ``B`` on the matrix scale of 65,536.
 
 When no valid pair has the reference, ``R`` holds at most the reference,
 and step 5 makes every TRP invalid whatever steps 2 to 4 give. The solver
 then skips steps 2 to 4 and the closure residuals, which can drop no pair,
 and writes the packet at once. This holds for the re-solve as well.
 
-Every TRP of ``R`` has an exact pivot of at least 4096/7, the conductance
-of seven weight-1 pairs in series. The rounding was never seen to move a
-pivot by as much as the 73 units down to 512, so no TRP of ``R`` fails.
-The solution is not exact. Each ``(l * A[k][j]) >> 16``
-loses up to one unit of ``A``, which is a relative error of up to ``1/P``
-in the delays solved through that pivot, and ``B`` has no fractional bits,
-so each ``(l * B[k]) >> 16`` loses up to one unit as well. The difference
-from a floating-point weighted least-squares fit of the same valid pairs
-and weights therefore grows as pivots fall, for TRPs tied to the reference
-only through long chains of low-weight pairs, and with the size of the
-delays. For pair delays of up to 64 samples either way, we measured:
+Every TRP of ``R`` has an exact pivot of at least 65536/7 = 9,362.3, the
+conductance of seven weight-1 pairs in series (solver notes, *Pivot
+bound*). We measured the pivots of these steps against exact pivots on
+281,280 solves: chains of weight-1 pairs in every numbering and with every
+reference, 100,000 random inputs and 20,000 groups of weight-15 pairs
+behind a chain of weight-1 pairs. The smallest pivot of a TRP of ``R`` was
+9,362, and no pivot lay more than 19 units below its exact value. The
+bound of 8,192 leaves 1,170 units, so no TRP of ``R`` fails.
 
-* 10.7/64 of a sample with 80% of the pairs valid and qualities 0 to 255,
-  and 30.2/64 with qualities 0 to 31;
-* 140/64 on chains of seven weight-1 pairs, in every numbering and with
-  every reference;
-* 640.2/64 in a search that starts from groups of weight-15 pairs behind a
-  chain of weight-1 pairs.
+The delays differ from a floating-point weighted least-squares fit of the
+same valid pairs and weights by rounding alone. Each rounded update is off
+by up to half a unit of ``A`` or ``B``, and the error it leaves in a delay
+grows with the delays solved before it and as its pivot falls. The error is
+therefore largest for TRPs tied to the reference only through long chains
+of weight-1 pairs behind groups of heavy pairs, and for large delays.
+Where the valid pairs can all be met, as with noise-free delays and with
+chains and trees, the delays come within 3/64 of a sample of the fit.
+``tests/solver_precision.py`` measured the following, with seeds 1 and 2,
+in 1/64 of a sample. The random inputs have 80% of the pairs valid, TRP
+delays within 32 samples either way and pair noise within one sample. The
+chains have pair delays of 64 samples either way. The inputs in a window
+away from zero have half of the pairs valid, each delay in one 64-sample
+window that starts anywhere from -256 to +192 samples, and the noise-free
+ones there join two groups of TRPs offset by up to 250 samples. No TRP of
+``R`` was reported invalid.
 
-The solver is held to 641/64 of a sample. The matrix scale of 4096 per
-unit weight, the 16 fractional bits of ``l``, the 36-bit reciprocal and
-the pivot bound of 512 set the widths: ``A`` within 20 bits, ``r_k``
-within 28 bits unsigned, ``l`` within 18 bits, ``B`` within 26 bits and
-``acc`` within 40 bits.
+.. list-table:: Largest difference from the floating-point fit
+   :header-rows: 1
+   :widths: 58 18 12 12
+
+   * - Inputs
+     - Solves per seed
+     - Seed 1
+     - Seed 2
+   * - chains of weight-1 pairs, every numbering and reference
+     - 161,280
+     - 3.00
+     - 3.00
+   * - noise-free random, qualities 0 to 255
+     - 50,000
+     - 0.00
+     - 0.00
+   * - noise-free random, qualities 0 to 31
+     - 50,000
+     - 0.00
+     - 1.00
+   * - window away from zero, noise-free pairs between two groups
+     - 46,809 and 46,803
+     - 3.00
+     - 2.00
+   * - random, qualities 0 to 255
+     - 50,000
+     - 1.38
+     - 1.51
+   * - random, qualities 0 to 31
+     - 50,000
+     - 1.37
+     - 1.52
+   * - window away from zero, random pairs
+     - 50,000
+     - 4.10
+     - 3.75
+   * - search from heavy pairs behind a chain, 100 starts of 2,000 steps
+     - 100
+     - 12.05
+     - 14.91
+   * - the same search in a window away from zero
+     - 100
+     - 18.61
+     - 18.16
+
+The solver is held to 24/64 of a sample for every input whose fit does not
+saturate. The search is a hill climb and proves no worst case, so the bound
+adds about a quarter to the largest figure found, 18.61/64. The matrix scale of 65,536 per unit weight, the four
+fractional bits of ``B``, the 20 fractional bits of ``l``, the 42-bit
+reciprocal and the pivot bound of 8,192 set the widths: ``A`` within 24
+bits, ``r_k`` within 30 bits unsigned, ``l`` within 22 bits, ``B`` within
+30 bits and ``acc`` within 44 bits.
 
 Closure residuals and re-solve
 ------------------------------
@@ -607,10 +667,10 @@ in the RTL:
   both sums are registered, and a third stage selects. The stream address
   is delayed with the sample. Synthesized alone, the path went from -17.0
   to +42.8 ps. The lane's results come one cycle later.
-* Divider (``tdoa_solver_divider``). The reciprocal ``floor(2^36 / P)`` is
-  formed one quotient bit per cycle instead of two, which removes the
-  three-way compare of radix 4. The divider now takes 28 steps, and the
-  longest solver schedule is 835 cycles (solver notes, *Schedule*).
+* Divider (``tdoa_solver_divider``). The reciprocal is formed one
+  quotient bit per cycle instead of two, which removes the three-way
+  compare of radix 4. Its steps and the longest solver schedule are given
+  in the solver notes (*Schedule*).
 * Short solve (``tdoa_solver_engine``). When no valid pair has the
   reference, R holds at most the reference, and step 5 of *Solve* makes
   every other TRP invalid with delay 0 and quality 0 whatever the equations
@@ -675,17 +735,17 @@ and the hold buffers at global routing from 3,955 to 2,277.
 Latency at both grades
 ----------------------
 
-The magnitude stage adds one cycle to each lane, and the divider 28
+The magnitude stage adds one cycle to each lane, and the divider 30
 cycles to each division. The largest latency over all the project's runs
-is 8,644 cycles, from the double close whose first occasion re-solves
+is 8,664 cycles, from the double close whose first occasion re-solves
 (``double_close_resolve``) at 0.8138 ns in ``make latency_runs``. The same
-case gives 8,640 cycles at 0.9042 ns. Over the locked bench's runs the
-largest is 8,249 cycles at 0.8138 ns and 8,245 at 0.9042 ns (run
-``double_close``), and the tag-close runs give at most 8,231 with two lanes
-and 15,398 with one lane against 17,000. Without the short solve the
-re-solve case gave 9,063 and 9,065 cycles, because the one-beat occasion's
-packet then waits for a full solve of its own behind the re-solve of the
-first.
+case gives 8,660 cycles at 0.9042 ns. Over the locked bench's runs the
+largest is 8,259 cycles at 0.8138 ns and 8,255 at 0.9042 ns (run
+``double_close``), and the tag-close runs give at most 8,240 with two lanes
+and 15,408 with one lane against 17,000. Without the short solve the
+re-solve case misses the bound (``make latency_runs_case``), because the
+one-beat occasion's packet then waits for a full solve of its own behind
+the re-solve of the first.
 
 Power at the faster grade
 -------------------------

@@ -315,8 +315,8 @@ builds the same bench in Verilator and runs every run of ``design.json`` at
 0.8138 ns, and the double close whose first occasion re-solves at both
 periods. The locked bench reads its double-close case from
 ``tests/cases/double_close``, so that run gets a folder of its own in which
-that name points to ``double_close_resolve``. On the RTL with the checked
-admission and the pivot bound of 512, all runs pass:
+that name points to ``double_close_resolve``. On the RTL of ``8b41668``
+(the rounded solver arithmetic), all runs pass:
 
 .. list-table::
    :header-rows: 1
@@ -325,17 +325,17 @@ admission and the pivot bound of 512, all runs pass:
      - 0.9042 ns
      - 0.8138 ns
    * - ``workload``
-     - ``occasion_cycles`` 7,169, ``latency_cycles`` 8,229
-     - 7,169 and 8,230
+     - ``occasion_cycles`` 7,169, ``latency_cycles`` 8,238
+     - 7,169 and 8,240
    * - ``nominal_rate``
-     - ``latency_cycles`` 8,211
-     - 8,214
+     - ``latency_cycles`` 8,221
+     - 8,223
    * - ``double_close``
-     - ``latency_cycles`` 8,245
-     - 8,249
+     - ``latency_cycles`` 8,255
+     - 8,259
    * - ``double_close_resolve``
-     - 8,640 (9,063 without the short solve)
-     - 8,644 (9,065)
+     - 8,660 (9,093 without the short solve)
+     - 8,664 (9,095)
    * - other nine runs
      - pass
      - pass
@@ -366,7 +366,7 @@ packet and 0 on the others, and the latency from the closing beat taken to
 Verilator for each lane count and runs it at 0.9042 and 0.8138 ns with six
 offsets, 0, 500, 1,500, 3,000, 4,500 and 6,000 cycles with two lanes and
 twice those with one. CI runs it on every landing. All 24 runs pass on the
-RTL of ``4cf941a``:
+RTL of ``8b41668``:
 
 .. list-table::
    :header-rows: 1
@@ -376,12 +376,12 @@ RTL of ``4cf941a``:
      - 0.8138 ns
      - Bound
    * - 2
-     - 8,227 to 8,229
-     - 8,229 to 8,231
+     - 8,238
+     - 8,239 to 8,240
      - 9,000
    * - 1
-     - 15,394 to 15,395
-     - 15,396 to 15,398
+     - 15,405
+     - 15,406 to 15,408
      - 17,000
 
 Each figure is the range, over the six offsets, of the largest latency of
@@ -421,8 +421,8 @@ runs it; CI runs them on every landing.
        stalls and restarts
    * - ``tdoa_solver_chain_tb``
      - 1
-     - valid TRPs and delays of seven chains against their least-squares
-       delays
+     - valid TRPs and delays of 36 inputs against exact and floating-point
+       least-squares fits
    * - ``tdoa_result_fifo_tb``
      - 2
      - packet order, loss counts and each reset alone in every beat position
@@ -616,17 +616,24 @@ Solver on chains
 ----------------
 
 ``tdoa_solver_chain_tb`` drives the solver alone with the pair results of
-one lane. In each case only the neighbours along a chain of TRPs are
-detected, so the weighted least-squares delays are exact (``t_i - t_ref``).
-It checks that every TRP of the chain but the reference is valid, that no
-pair is dropped and that every delay is within 641/64 of a sample of its
-least-squares value, the bound of *Balclutha-TDOA block specification*
-(Solver, Solve). The seven cases are chains of four and eight TRPs with the
-reference at either end, the eight-chain numbered in reverse with the
-reference at either end, and an eight-chain with uneven delays and
-qualities 5 to 255. All pass. The largest difference is 2/64 of a sample on
-the weight-1 chains and 7/64 on the uneven chain (TRP 7 at 1,006 against
-999).
+one lane. Its cases come from ``tests/solver_chain_vectors.py`` (fixed
+seed): the seven chains of four and eight TRPs it started with, a
+noise-free input in which TRP 6 is tied to the reference by one pair, the
+inputs of a window at 315 samples in which TRPs 1 and 2 are tied by single
+links, chains of eight TRPs with hops of 20 to 28 and of 64 samples in
+random numberings and references, noise-free geometries with 20 to 27
+pairs and qualities 0 to 255, and chains and two groups whose delays all
+lie about 300 samples from zero. Where the valid pairs can all be met, the
+fit is exact (the sum of the pair delays on the path to the reference) and
+every delay must be within 4/64 of a sample of it. The other TRPs are held
+to the specification's bound of 24/64 of a floating-point fit. The bench
+also checks the valid TRPs and that no pair is dropped.
+
+All 36 cases pass on the RTL of ``8b41668``, the largest difference 2/64.
+On the RTL of ``4cf941a`` 16 cases fail, among them TRP 6 of the single
+tie at -2,869 against -2,936 and TRP 2 of the far window at -12,343 against
+-12,608. Raising one expected value by 5 makes the bench fail on the
+repaired RTL.
 
 Solver precision
 ================
@@ -634,8 +641,8 @@ Solver precision
 Three tests in ``tests/test_model.py`` compare the model's solver with a
 floating-point weighted least-squares fit (NumPy) of the same pairs and
 weights. They check that exactly the TRPs tied to the reference are valid,
-that no pair is dropped, and that every delay is within 641/64 of a sample
-of the fit:
+that no pair is dropped, and that every delay is within 4/64 of a sample
+of the fit, which meets every pair of these inputs:
 
 * the four-chain of the unit bench, with each of the eight references;
 * chains of 2 to 8 TRPs in 674 numberings (the identity, its reverse and
@@ -644,21 +651,29 @@ of the fit:
 * 300 random trees of 2 to 8 TRPs, with each of the eight references.
 
 CI runs them with the other model tests (``make model_tests``). All 53 model
-tests pass (3 s).
+tests pass (3 s). With the model of release 1.6 the chain and tree tests
+fail.
 
 ``tests/solver_precision.py`` measures the largest difference between the
 model's delays and the same fit, over the final valid pairs of each solve.
-It is run by hand. With its default arguments (seed 1, 50,000 random solves
-per quality range, 100 search starts of 2,000 steps) it printed, in 116 s::
+It is run by hand and exits 1 above ``--bound``. With its default
+arguments (seed 1, 50,000 random solves per set, 100 search starts of
+2,000 steps) it printed::
 
-    random, qualities 0 to 255: largest difference 10.74/64 sample, 0.01% of 50000 solves above 5/64, 0 TRPs of R invalid
-    random, qualities 0 to 31: largest difference 30.15/64 sample, 9.17% of 50000 solves above 5/64, 0 TRPs of R invalid
-    chains of weight-1 pairs, every numbering and reference: largest difference 140.00/64 sample, 41.88% of 161280 solves above 5/64, 0 TRPs of R invalid
-    search from heavy pairs behind a chain, 100 starts of 2000 steps: largest difference 640.20/64 sample, 0 TRPs of R invalid
+    random, qualities 0 to 255: largest difference 1.38/64 sample, 0.00% of 50000 solves above 5/64, 0 TRPs of R invalid
+    random, qualities 0 to 31: largest difference 1.37/64 sample, 0.00% of 50000 solves above 5/64, 0 TRPs of R invalid
+    noise-free, qualities 0 to 255: largest difference 0.00/64 sample, 0.00% of 50000 solves above 5/64, 0 TRPs of R invalid
+    noise-free, qualities 0 to 31: largest difference 0.00/64 sample, 0.00% of 50000 solves above 5/64, 0 TRPs of R invalid
+    chains of weight-1 pairs, every numbering and reference: largest difference 3.00/64 sample, 0.00% of 161280 solves above 5/64, 0 TRPs of R invalid
+    window away from zero, random pairs: largest difference 4.10/64 sample, 0.00% of 50000 solves above 5/64, 0 TRPs of R invalid
+    window away from zero, noise-free pairs between two groups: largest difference 3.00/64 sample, 0.00% of 46809 solves above 5/64, 0 TRPs of R invalid
+    search from heavy pairs behind a chain, 100 starts of 2000 steps: largest difference 12.05/64 sample, 0 TRPs of R invalid
+    search in a window away from zero, 100 starts of 2000 steps: largest difference 18.61/64 sample, 0 TRPs of R invalid
 
-The largest difference found, 640.2/64 of a sample, lies 0.8/64 under the
-bound. Without ``--bound`` the script checks only that no TRP tied to the
-reference is reported invalid.
+Seed 2 gives the figures of the specification's table (*Solver*, *Solve*),
+at most 18.16/64. The bound of 24/64 rests on these searches, which are
+hill climbs and prove no worst case. Without ``--bound`` the script checks
+only that no TRP tied to the reference is reported invalid.
 
 Equivalence
 ===========
