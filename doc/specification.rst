@@ -90,6 +90,14 @@ TRP tied to the reference.
        the head no longer waits for ``close_allowed``. ``in_ready`` is one
        ``OA21`` from ``in_cfg`` (``tdoa_ingress``, ``tdoa_ready_gate``,
        ``tdoa_occasion_tracker``)
+   * - ``8b41668``
+     - Pairs that can all be met came out up to 140/64 of a sample from the
+       fit on chains of weight-1 pairs, and a TRP tied by one pair 265/64
+       from it in a window at 315 samples
+     - Matrix scale 65,536 per unit weight, four fractional bits on ``B``,
+       30-bit reciprocal, rounding at every shift, 31 x 24 multiplier
+       (``tdoa_solver_engine``, ``tdoa_solver_divider``,
+       ``tdoa_solver_multiplier``)
 
 Units
 =====
