@@ -31,6 +31,22 @@ latency_runs_case:
 tag_close_runs:
 	tests/tag_close_runs.sh build/tag_close
 
+# MUTANT 1 OF THE SIGN-OFF RUN
+# One carry bit of the multiplier's second stage inverted moves every product by 32, which the
+# locked bench does not see, because the solver's shifts of 19 bits and more round it away in
+# nearly every case. The multiplier bench compares each product exactly and must fail on it.
+MUTANT_MULTIPLIER_DIR = build/mutant_multiplier
+.PHONY: mutant_multiplier_case
+mutant_multiplier_case:
+	tests/mutants/apply.sh tests/mutants/01_multiplier_carry_bit.patch $(MUTANT_MULTIPLIER_DIR)/copy
+	verilator --binary --timing --timescale 1ns/1ps --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module tdoa_solver_multiplier_tb -Mdir $(MUTANT_MULTIPLIER_DIR)/obj -o bench \
+	    $(MUTANT_MULTIPLIER_DIR)/copy/rtl/tdoa_solver_multiplier.sv tb/unit/tdoa_solver_multiplier_tb.sv \
+	    > $(MUTANT_MULTIPLIER_DIR)/build.log 2>&1
+	! $(MUTANT_MULTIPLIER_DIR)/obj/bench > $(MUTANT_MULTIPLIER_DIR)/run.log 2>&1 || \
+	    ! grep -q "^PASS" $(MUTANT_MULTIPLIER_DIR)/run.log
+	grep -E "^FAIL tdoa_solver_multiplier_tb: [0-9]+ of [0-9]+ products wrong" $(MUTANT_MULTIPLIER_DIR)/run.log
+
 # SEQUENTIAL PROOF OF MUTANT 101
 # The equivalence checker ended undecided on the solver engine's mutant, so both copies are proved
 # equal by induction in the open tools. The same proof must fail on a case that changes the pass.
@@ -41,7 +57,7 @@ mutant_induction:
 	tests/mutants/prove_engine.sh case_engine_slot5 tests/mutants/case_engine_slot5.patch fail $(MUTANT_INDUCTION_DIR)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model_tests unit_tests delay_ways_proof_short delay_ways_proof_case delay_ways_recovery_case delay_ways_mutants function latency_runs latency_runs_case tag_close_runs place check_floorplan check_floorplan_case check_targets check_targets_case check_targets_util_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early early_eco early_fast early_fast_eco drc_draw_map_case
+CI_STEPS = model_tests unit_tests mutant_multiplier_case delay_ways_proof_short delay_ways_proof_case delay_ways_recovery_case delay_ways_mutants function latency_runs latency_runs_case tag_close_runs place check_floorplan check_floorplan_case check_targets check_targets_case check_targets_util_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early early_eco early_fast early_fast_eco drc_draw_map_case
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 

@@ -61,6 +61,11 @@ run_bench solver tdoa_solver_tb \
     "rtl/tdoa_pkg.sv rtl/tdoa_solver_multiplier.sv rtl/tdoa_solver_divider.sv rtl/tdoa_solver_engine.sv rtl/tdoa_solver.sv rtl/tdoa_sram_64x28.sv sim/models/fakeram7_64x28.sv tb/unit/tdoa_solver_tb.sv" \
     "+vectors=tests/cases/solver_vectors.hex"
 
+# SOLVER MULTIPLIER
+run_bench solver_multiplier tdoa_solver_multiplier_tb \
+    "rtl/tdoa_solver_multiplier.sv tb/unit/tdoa_solver_multiplier_tb.sv" \
+    ""
+
 # SOLVER ON CHAINS
 # Every TRP tied to the reference is valid. Delays of pairs that can all be met are held to 4/64 of
 # a sample of the exact fit, others to GENERAL_TOLERANCE of a floating-point least-squares fit.
