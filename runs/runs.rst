@@ -603,3 +603,36 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the 316 windows of each
      - 12,688
+   * - ``layout-1.7`` the base from the RTL of the rounded solver, synthesis
+       to GDS with the scripts of 1.6, and the sign-off's slack, clocks and
+       electrical checks of both grades on it
+     - ``8b41668``
+     - GDS; slack, clocks and electrical pass at both grades
+     - +95.9 at 0.9042 ns, +5.5 (flow +5.35)
+     - 0
+     - +9.2 (flow +10.96)
+     - 0
+     - 0
+     - 13,030 (and 179 of spares)
+   * - ``eco-held-3`` the ECO revision on the 1.7 base, trials A to F
+       (`eco-held-3 <eco-held-3.rst>`_)
+     - ``c2817c1`` (trial F)
+     - ECO GDS; trial F: 6 spares, 0 router markers, 0 wiring faults
+     - +5.47 (ECO stage, sign-off extraction)
+     - 0
+     - +4.25 (10 ps, ECO stage)
+     - 0
+     - 0 (scratch session and final DEF)
+     - 13,030
+   * - ``signoff-10`` release 1.7: one ``make signoff`` with --record in a
+       fresh clone, base and ECO rebuilt (`signoff-10 <signoff-10.rst>`_)
+     - ``3da9f69``
+     - four levels SIGNOFF PASS with --record (``tdoa`` and ``tdoa_fast`` 28
+       passed, ``tdoa_eco`` and ``tdoa_fast_eco`` 29 each), every own check
+       passed
+     - +95.9 at 0.9042 ns, +5.5
+     - 0
+     - +9.2 (base), +4.3 (ECO, 10 ps)
+     - 0
+     - 0 in the sign-off's windows
+     - 13,030 (and 179 of spares)
