@@ -12,8 +12,8 @@ Revisions
 
 The block comes in two revisions of one design, with the same RTL, ports,
 outline, pins, macros, clock tree and scan chains, and each revision in two
-speed grades on one GDS. These notes describe release 1.5. What changed
-from releases 1.4, 1.3, 1.2, 1.1 and 1.0 is listed at the end.
+speed grades on one GDS. These notes describe release 1.7. What changed
+from releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 is listed at the end.
 
 .. list-table::
    :header-rows: 1
@@ -22,13 +22,14 @@ from releases 1.4, 1.3, 1.2, 1.1 and 1.0 is listed at the end.
      - Layout
      - Limits
    * - ``tdoa`` (base)
-     - the 1.4 base layout with its spare cells, unchanged in 1.5, signed
-       off as ``tdoa`` (1,105.92 MHz) and ``tdoa_fast`` (1,228.8 MHz) in
-       signoff-7 and again in signoff-8
+     - the 1.7 base layout, built from the 1.7 RTL with its spare cells and
+       signed off as ``tdoa`` (1,105.92 MHz) and ``tdoa_fast`` (1,228.8 MHz)
+       in signoff-10
+     - hold uncertainty 5 ps, data transition 150 ps
    * - ``tdoa_eco`` (ECO)
-     - the base after the hold and transition ECO, made on M1 to M4 and V1
-       to V3 only, signed off as ``tdoa_eco`` and ``tdoa_fast_eco`` in
-       signoff-8
+     - the 1.7 base after the hold and transition ECO, made in metal and
+       via layers only and signed off as ``tdoa_eco`` and ``tdoa_fast_eco``
+       in signoff-10
      - hold uncertainty 10 ps, data transition 110 ps
 
 Take ``tdoa_eco``. It is the default revision, because it meets the
@@ -44,21 +45,20 @@ footprint.
      - ``tdoa_eco``
    * - cells touched
      - none, the frozen start
-     - 9 spare cells connected (8 ``BUFx4f``, 1 ``BUFx2``); no cell added,
-       removed, moved or resized
+     - 6 spare cells connected (4 ``BUFx4f``, 2 ``BUFx2``), no cell added, removed, moved or resized
    * - masks
      - all
-     - M2 to M4 and V1 to V3 differ from the base (6 masks); every other
-       layer, base layers and M1 included, is the same
+     - M2 to M4 and V1 to V3 differ from the base (6 masks),
+       and every other layer, base layers and M1 included, is the same
    * - hold at FF, worst
-     - +10.6 ps with 5 ps uncertainty
-     - +6.2 ps with 10 ps uncertainty
+     - +9.2 ps with 5 ps uncertainty
+     - +4.3 ps with 10 ps uncertainty
    * - data transition at SS, worst
-     - 97.2 ps
-     - 91.5 ps
+     - 94.1 ps
+     - 94.1 ps
    * - setup at SS, worst
-     - +96.6 ps at 1,105.92 MHz, +6.2 ps at 1,228.8 MHz
-     - the same
+     - +95.9 ps at 1,105.92 MHz, +5.5 ps at 1,228.8 MHz
+     - +95.9 ps at 1,105.92 MHz, +5.5 ps at 1,228.8 MHz
    * - ports, pins, outline, clock tree, scan chains, power grid
      - as built
      - unchanged
@@ -135,19 +135,19 @@ propagated clocks, so they read without the sign-off helper.
      - TT
      - FF
    * - ``core_clk``
-     - 288.4 ps
-     - 225.3 ps
-     - 192.1 ps
+     - 277.8 ps
+     - 215.3 ps
+     - 182.3 ps
    * - ``l2_clk``
-     - 152.2 ps
-     - 119.0 ps
-     - 101.9 ps
+     - 161.6 ps
+     - 127.2 ps
+     - 109.3 ps
 
 The ECO adds no clock cells, so both revisions have these arrivals, and
-both grades share them, because they are one layout (signoff-7, and
-signoff-8 for the ECO revision of 1.5). Each
+both grades share them, because they are one layout (signoff-10). Each
 hand-off folder has the functional SDC of each grade: ``REV_func.sdc`` at
-1,105.92 MHz and ``REV_func_fast.sdc`` at 1,228.8 MHz. The netlist and the SPEF use the same net names.
+1,105.92 MHz and ``REV_func_fast.sdc`` at 1,228.8 MHz. The netlist and the
+SPEF use the same net names.
 The SPEF files are copies of the sign-off's extraction, so ``make handoff``
 stops when the sign-off of the revision has not run on this layout.
 
@@ -173,14 +173,14 @@ at the block's registers. The ``in_cfg`` to ``in_ready`` path is
 combinational inside the block and uses the rest of the ``core_clk``
 period, 159 ps at 1,105.92 MHz and 69 ps at 1,228.8 MHz after the 25 ps
 uncertainty, so the driving register and the receiving register must meet
-those budgets exactly. Inside the block it passes one cell between the port
-buffers. ``in_last`` and ``in_occ`` do not reach ``in_ready``: without a
-close token the block examines a data beat one cycle after it is first
-offered. This relies on the source holding the beat until it is taken and
-not waiting for ``in_ready`` before it raises ``in_valid``. While a close
-would wait, the input takes one beat every two cycles. Every port expects a ``BUFx4_ASAP7_75t_R``
-driver and a 4 fF load. The scan ports have a fifth of the 10 ns shift
-period on each side.
+those budgets exactly. Inside the block it passes one cell between the
+port buffers. ``in_last`` and ``in_occ`` do not reach ``in_ready``,
+because without a close token a data beat is examined in the first cycle
+it is offered and taken in the next. This relies on the source holding the
+beat until it is taken and not waiting for ``in_ready`` before it raises
+``in_valid``. While a close would wait, the input takes one beat every two
+cycles. Every port expects a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
+The scan ports have a fifth of the 10 ns shift period on each side.
 
 .. list-table:: Worst port-budget slack (setup at SS, hold at FF)
    :header-rows: 1
@@ -191,26 +191,37 @@ period on each side.
      - ``tdoa_eco``
      - ``tdoa_fast_eco``
    * - ``in_*``
-     - +96.6 ps / +20.0 ps
-     - +6.2 ps / +20.0 ps
-     - +96.6 ps / +15.0 ps
-     - +6.2 ps / +15.0 ps
+     - +95.9 ps / +24.8 ps
+     - +5.5 ps / +24.8 ps
+     - +95.9 ps / +19.8 ps
+     - +5.5 ps / +19.8 ps
    * - ``res_*``
-     - +369.3 ps / +28.6 ps
-     - +369.3 ps / +28.6 ps
-     - +369.3 ps / +23.6 ps
-     - +369.3 ps / +23.6 ps
+     - +370.4 ps / +34.4 ps
+     - +370.4 ps / +34.4 ps
+     - +370.4 ps / +29.4 ps
+     - +370.4 ps / +29.4 ps
 
 The tightest ``in_*`` setup is ``in_cfg`` to ``in_ready``, through the
 block. Hold of the ECO revision is with its 10 ps of uncertainty.
 
 Hold inside the block was timed with the SDC's driving cell on the clock
 ports. A top that drives ``core_clk`` or ``l2_clk`` with another slew
-changes the delays of the block's tree. The ECO revision keeps +6.2 ps at
-FF beyond its 10 ps of uncertainty, because hold inside a block has read 4
-to 6 ps worse in flat timing at a top than alone. We have not timed the
-block inside a top. Time it flat at the top at FF (``REV.v`` with ``REV_ff.spef``) rather
-than by its timing model alone.
+changes the delays of the block's tree. The ECO revision keeps
++4.3 ps of hold at FF beyond its 10 ps of uncertainty, and the base
++9.2 ps beyond its 5 ps. Hold inside a block has read 4 to 6 ps
+worse in flat timing at a top than in the block alone, so a margin under
+6 ps may not survive at the top. The top can then have hold to repair at
+the block's inputs and outputs, or on paths near them. We have not timed
+the block inside a top.
+
+* Time the block flat at the top at FF (``REV.v`` with ``REV_ff.spef``)
+  rather than by its timing model alone, and with the top's own clock
+  drivers.
+* Repair a hold failure on a path through the block's pins on the top's
+  side, with delay before the input pin or after the output pin.
+* A failure between the block's own registers cannot be repaired at the
+  top. It needs a change of the block in metal, made on its spares (*Spare
+  cells*).
 
 Scan
 ====
@@ -226,27 +237,27 @@ reset-synchronizer flops are not on a chain.
 Spare cells
 ===========
 
-The base holds 126 clusters of spare cells for changes after its masks are
-made. Each cluster has a ``BUFx2``, two ``BUFx4f``, an ``INVx2``, an
-``INVx4``, a ``NAND2x1``, a ``NOR2x1``, an ``AO22x1``, an ``OA22x2``, an
-``XOR2x1`` and an ``SDFHx1``, all RVT, with every input on the cluster's
-``TIELOx1`` and every output open. The spare flop is clocked from the clock
-root (``core_clk``, or ``l2_clk`` near the result FIFO) and balanced by the
-tree, and it is on no scan chain.
+The base holds 120 clusters of spare cells for changes after its
+masks are made. Each cluster has a ``BUFx2``, two ``BUFx4f``, an
+``INVx2``, an ``INVx4``, a ``NAND2x1``, a ``NOR2x1``, an ``AO22x1``, an
+``OA22x2``, an ``XOR2x1`` and an ``SDFHx1``, all RVT, with every input on
+the cluster's ``TIELOx1`` and every output open. The spare flop is clocked
+from the clock root (``core_clk``, or ``l2_clk`` near the result FIFO) and
+balanced by the tree, and it is on no scan chain.
 
 .. figure:: images/tdoa_spares.png
 
-   Spare clusters (red) on the routed base of release 1.4, over the
+   Spare clusters (red) on the routed base of release 1.7, over the
    standard cells (grey) and the macros (dark). Made by ``make
    spare_picture``.
 
-Every standard cell lies within 19.3 um (Manhattan) of a cluster's place.
-The clusters in the pin channels between the banks are spread along the
-channel. A change in metal finds the spares by name, ``spare_<cluster>_
-<type>_<k>``, and a free spare by its inputs on the net
-``spare_<cluster>_low``. After the 1.5 ECO, 1,377 spares are free. A spare
-flop that a change uses is not scanned until the change also stitches it
-into a chain.
+Every standard cell lies within 19.8 um (Manhattan) of a complete
+cluster's place, against a goal of 20 um. The clusters in the pin channels
+between the banks are spread along the channel. A change in metal finds
+the spares by name, ``spare_<cluster>_<type>_<k>``, and a free spare by
+its inputs on the net ``spare_<cluster>_low``. After the 1.7 ECO,
+1,314 spares are free. A spare flop that a change uses is not
+scanned until the change also stitches it into a chain.
 
 A later change in metal, a logic fix on the spares included, is made in
 the project's three ECO stages. An edit script connects the spares in the
@@ -258,11 +269,11 @@ routes only the new connections, on M2 to M4 and with the clock rule's
 spacing. A comparison with the base, net by net, fails on any other wire
 that moved. Such a change costs the masks of M2 to M4 and V1 to V3 (6
 masks) as long as every new connection reaches a kept wire or its pins
-within M2 to M4, which held for the nine connections of 1.5 (at most 13.7
-um of new wire each). M1 stays as it is while each new or removed
-``VIA12`` pad lies inside its cell's pin, as all of them do here. A
-connection that can only be made higher, such as one across the die, adds
-the masks of its layers and the vias below them.
+within M2 to M4, which held for the 6 spares connected in 1.7 (at
+most 26.5 um of new wire a route). M1 stays as it is while each new
+or removed ``VIA12`` pad lies inside its cell's pin, as all of them do
+here. A connection that can only be made higher, such as one across the
+die, adds the masks of its layers and the vias below them.
 
 Power
 =====
@@ -276,60 +287,112 @@ taken as ideal at the M8 pins, both revisions give:
 .. list-table::
    :header-rows: 1
 
-   * - Figure (TT)
-     - 1.5 and 1.4, 1,105.92 MHz
-     - 1.5 and 1.4, 1,228.8 MHz
-     - 1.3, 1,105.92 MHz
-     - 1.3, 1,228.8 MHz
-     - 1.2, 1,105.92 MHz
-     - 1.2, 1,228.8 MHz
-     - Release 1.1
-     - Release 1.0
-   * - power, ``workload`` run
-     - 76.7 mW
-     - 82.0 mW
-     - 76.6 mW
-     - 81.8 mW
-     - 85.3 mW
-     - 91.5 mW
-     - 83.5 mW
-     - 139.0 mW
-   * - power, idle after reset
+   * - Release, ``core_clk``
+     - Power, ``workload`` run
+     - Power, idle after reset
+     - Static drop, workload, worst rail
+   * - 1.7, 1,105.92 MHz
+     - 77.4 mW
      - 34.3 mW
+     - 1.01%
+   * - 1.7, 1,228.8 MHz
+     - 82.7 mW
      - 34.9 mW
+     - 1.08%
+   * - 1.6, 1,105.92 MHz
+     - 77.2 mW
+     - 34.2 mW
+     - 1.01%
+   * - 1.6, 1,228.8 MHz
+     - 82.5 mW
+     - 34.8 mW
+     - 1.08%
+   * - 1.5 and 1.4, 1,105.92 MHz
+     - 76.7 mW
+     - 34.3 mW
+     - 1.01%
+   * - 1.5 and 1.4, 1,228.8 MHz
+     - 82.0 mW
+     - 34.9 mW
+     - 1.08%
+   * - 1.3, 1,105.92 MHz
+     - 76.6 mW
      - 34.0 mW
+     - 1.01%
+   * - 1.3, 1,228.8 MHz
+     - 81.8 mW
      - 34.5 mW
+     - 1.08%
+   * - 1.2, 1,105.92 MHz
+     - 85.3 mW
      - 34.0 mW
+     - 0.98% / 1.01%
+   * - 1.2, 1,228.8 MHz
+     - 91.5 mW
      - 34.6 mW
-     - 34.0 mW
-     - 81.6 mW
-   * - static drop, workload, worst rail
-     - 1.01%
-     - 1.08%
-     - 1.01%
-     - 1.08%
-     - 0.98% / 1.01%
      - 1.05% / 1.08%
+   * - 1.1, 1,105.92 MHz
+     - 83.5 mW
+     - 34.0 mW
      - 0.98% / 1.01%
+   * - 1.0, 1,105.92 MHz
+     - 139.0 mW
+     - 81.6 mW
      - 1.58% / 1.63%
 
-The workload figures are the sign-off's (signoff-8 for 1.5, whose base is
-that of 1.4 and whose ECO revision gives the same figures, signoff-7 for
-1.4, signoff-6 for 1.3, signoff-5 for
-1.2, signoff-4, signoff-eco-2 and signoff-3 before). Both revisions of a
-release give the same figures to 0.02 mW. The goal of 90 mW applies to
-both grades, since the binned part has one power envelope. The idle figure comes from ``make idle_power``: the final
-netlist runs 2,000 ``core_clk`` cycles after a 32-cycle reset with both
-clocks at their functional frequencies, no traffic, ``res_ready`` high and
-``scan_en`` low, and the activity is priced with the same Liberty views,
-macro figures and TT parasitics as the sign-off's power check (sign-off run
-``base11c`` for 1.1, ``base3`` for 1.0, ``tdoa`` of signoff-5 for 1.2 and
-of signoff-6 for 1.3 and of signoff-7 for 1.4, at both periods). The spare
-cells take 0.17 mW of the 1.4 figures, their flops' clock pins. 26.2 mW of each figure are the
+The workload figures are the sign-off's (signoff-10 for 1.7, signoff-9 for
+1.6, signoff-8 for 1.5, whose base is that of 1.4 and whose ECO revision
+gives the same figures, signoff-7 for 1.4, signoff-6 for 1.3, signoff-5
+for 1.2, signoff-4, signoff-eco-2 and signoff-3 before). Both revisions of
+a release give the same figures to 0.02 mW. The goal of 90 mW applies to
+both grades, since the binned part has one power envelope. The idle figure
+comes from ``make idle_power``: the final netlist runs 2,000 ``core_clk``
+cycles after a 32-cycle reset with both clocks at their functional
+frequencies, no traffic, ``res_ready`` high and ``scan_en`` low, and the
+activity is priced with the same Liberty views, macro figures and TT
+parasitics as the sign-off's power check (sign-off run ``tdoa`` of
+signoff-10 for 1.7, of signoff-9 for 1.6, of signoff-7 for 1.5 and 1.4, of
+signoff-6 for 1.3 and of signoff-5 for 1.2, at both periods, ``base11c``
+for 1.1 and ``base3`` for 1.0). The spare cells take 0.16 mW of the
+1.7 figures, their flops' clock pins. 26.2 mW of each figure are the
 specification's fixed per-macro figures, which the macros' views do not
 scale with activity. All are estimates, because the macros' power comes
 from their typical views. The SoC grid adds its own drop on top, so its
 budget must leave room for the block's.
+
+Changes from release 1.6
+========================
+
+* The solver's arithmetic is wider and rounds. The matrix is scaled by
+  65,536 per unit weight (1.6: 4,096), and pivots of 8,192 and more are
+  accepted, one eighth of a unit weight as before. The right-hand side
+  carries 4 fractional bits (1.6: none), the elimination factors 20
+  fractional bits (1.6: 16), and each reciprocal is ``floor(2^42 / P)``
+  within 30 bits (1.6: ``2^36``, 28 bits). Every shifted product is
+  rounded to the nearest step (half a step up) instead of truncated.
+* Where the pair delays are consistent, so that the fit can meet every pair
+  exactly, the solved delays lie within 3/64 of a sample of the exact
+  solution in our measurements. The bounds that the solver is held to are
+  given in the specification's *Solve*.
+* The delays of many occasions differ from 1.6's by a few 1/64 of a
+  sample. The closure residuals follow the delays, so a pair whose residual
+  lies that close to ``OUTLIER_THRESHOLD`` can be dropped where 1.6 kept it,
+  or kept where 1.6 dropped it.
+* The ports and the packet format are those of 1.6. A division takes 30
+  cycles (1.6: 28), the longest solve 855 cycles (1.6: 835), and the
+  largest latency over all the project's runs is 8,664 cycles (1.6: 8,644),
+  against 9,000.
+* The interface now states that ``in_ready`` can stay low until a beat is
+  offered (*Input stream*). While a close is allowed and the skid buffer
+  has room, it is high before any beat is offered. Its behaviour is that
+  of 1.6.
+* The layout is new from synthesis to GDS, and the ECO revision connects
+  6 spares on it. Pins, outline, macro places and the power grid come
+  from the scripts of 1.6. Setup at SS is +95.9 ps at 1,105.92 MHz and
+  +5.5 ps at 1,228.8 MHz (1.6: +96.0 and +5.6 ps). Hold at FF is +9.2 ps
+  on the base and +4.3 ps with 10 ps on the ECO revision (1.6: +10.4 and
+  +1.9 ps). Workload power at TT is 77.4 mW and 82.7 mW (1.6: 77.2 and
+  82.5 mW).
 
 Changes from release 1.5
 ========================

@@ -25,12 +25,13 @@ The RTL is frozen at commit ``f480913``. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 outline is fixed from the area of this RTL after the scan swap. The RTL of
 release 1.1 is frozen at ``4498717``, that of release 1.2 at
-``b6dd1f2``, that of releases 1.3 to 1.5 at ``4db6646`` and that of
-release 1.6 at ``4cf941a``, the last change below. Every change of 1.2
-serves the faster grade of *Speed grades*, every change of 1.3 the power
-of that grade (*Delay lines of FFT stages 3 to 5*), and the changes of 1.6
-the latency of an occasion closed by a new tag and the solution of every
-TRP tied to the reference.
+``b6dd1f2``, that of releases 1.3 to 1.5 at ``4db6646``, that of release
+1.6 at ``4cf941a`` and that of release 1.7 at ``8b41668``, the last change
+below. Every change of 1.2 serves the faster grade of *Speed grades*, every
+change of 1.3 the power of that grade (*Delay lines of FFT stages 3 to 5*),
+the changes of 1.6 the latency of an occasion closed by a new tag and the
+solution of every TRP tied to the reference, and the change of 1.7 the
+precision of the solve.
 
 .. list-table:: Changes after freeze
    :header-rows: 1
@@ -879,7 +880,10 @@ RTL, mapped at 0.8138 ns, fills 50.6% of the core after the scan swap, the
 port buffers and the repair at placement take it to 52.5%, and the final
 layout to 54.0% (run signoff-5). The gated delay ways of release 1.3
 take the fill after the scan swap to 50.8%, within the 51.0% allowed for
-that change, and the final layout stays at 54.0% (run signoff-6). The check of the targets judges the 50%
+that change, and the final layout stays at 54.0% (run signoff-6). The
+wider solver arithmetic of release 1.7 takes it to 51.6%, inside the
+target's 2 points, and the final layout to 55.0% without the spare cells
+(run signoff-10). The check of the targets judges the 50%
 target on the scan swap's own area report, as the outline was sized, and
 prints the placed figure beside it. The 16 banks lie in the south band in
 eight pairs by TRP, the two buffers of a TRP mirrored about a shared pin
