@@ -419,6 +419,10 @@ runs it; CI runs them on every landing.
      - 1
      - 212 solver cases bit for bit, with both lanes in one cycle, FIFO
        stalls and restarts
+   * - ``tdoa_solver_multiplier_tb``
+     - 1
+     - 200,108 products of the solver's multiplier, corner and random
+       operands with the rounding addends, against ``x * y + addend``
    * - ``tdoa_solver_chain_tb``
      - 1
      - valid TRPs and delays of 36 inputs against exact and floating-point
@@ -1019,6 +1023,16 @@ engine and still proves it, and the case that changes the pass still
 fails. The short solve is exercised by the solver unit bench, which checks
 every case whose reference has no valid pair against a bound of 24
 cycles, and by ``double_close_resolve``.
+
+The sign-off draw on the RTL of release 1.7 (signoff-10) catches 26 of 30
+and 19 of 20. Besides 19, 23, 27 and 101, it holds mutant 1, which inverts
+one carry bit in the second stage of the solver's multiplier
+(``merge_level2[60]``) and so moves every product by 32. Every use of a
+product in the solver shifts it by 19 bits or more with rounding, so the
+locked bench shows no difference. ``tdoa_solver_multiplier_tb`` compares
+each product with ``x * y + addend`` exactly, and ``make
+mutant_multiplier_case`` (in CI) applies the mutant to a copy of the RTL
+and sees the bench fail on all of its 200,108 products.
 
 Survivors
 ---------

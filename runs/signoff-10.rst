@@ -97,6 +97,14 @@ A first start of the same run, in a clone outside the project's folder,
 read N/A for the lock check and passed ``tdoa``; it was stopped then and
 started again here, so that the lock is compared.
 
+``make handoff`` in the same clone afterwards wrote both revisions' views
+and ended with MODEL COMPARE PASS: 1,860 compared arcs a revision, the
+largest difference between model and flat timing 0.5 ps. The own DRC run
+of the windows that the sign-off leaves is in drc-coverage-1.7. Idle power
+at TT is 34.32 mW at 1,105.92 MHz and 34.87 mW at 1,228.8 MHz (``make
+idle_power idle_power_fast`` on this run), and the macro clock pins lie
+-10.0 to +12.6 ps from the register mean at SS (``make
+macro_clock_report``).
+
 Not run in this record: the release bars (``--release``), which cannot be
-combined with ``--record``. The hand-off views and the own DRC run of the
-windows that the sign-off leaves were made afterwards in the same clone.
+combined with ``--record``.
