@@ -636,3 +636,13 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the sign-off's windows
      - 13,030 (and 179 of spares)
+   * - ``drc-left-1.7`` own DRC of the 316 windows that the sign-off's
+       draws leave on each 1.7 GDS (`drc-coverage-1.7 <drc-coverage-1.7.rst>`_)
+     - ``3da9f69`` (both revisions)
+     - PASS on both, 0 violations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in the 316 windows of each
+     - 13,030

@@ -7,123 +7,123 @@ phase-synchronized TRPs (512 bins each), correlates the 28 TRP pairs through a
 first-path peak and fits the pair delays to seven arrival differences against a
 reference TRP by weighted least squares. It is one flat ASAP7 block in two
 speed grades on one layout, `core_clk` at 1,105.92 MHz or 1,228.8 MHz, with a
-600 MHz result port, 22 SRAM macros and 64,018 cells after synthesis (79,633
-placed with the clock tree, repair buffers and taps, and 1,368 spare and tie
+600 MHz result port, 22 SRAM macros and 65,369 cells after synthesis (81,249
+placed with the clock tree, repair buffers and taps, and 1,440 spare and tie
 cells beside them).
 
-![Routed base layout of release 1.6: 432.6 x 89.9 um, banks along the south edge, lanes and solver in the north band, clock nets drawn (make final_picture on the base of signoff-9, reduced to 1,400 pixels)](doc/images/tdoa_layout.png)
+![Routed base layout of release 1.7: 432.6 x 89.9 um, banks along the south edge, lanes and solver in the north band, clock nets drawn (make final_picture on the base of signoff-10, reduced to 1,400 pixels)](doc/images/tdoa_layout.png)
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 repairs two faults of the RTL of 1.3 to 1.5 (`4db6646`) and
-lays the block out again:
+Release 1.7 repairs the solver's arithmetic and lays the block out again:
 
-- An occasion closed by the first beat of a new tag while the lanes ran
-  the previous one was closed only at the end of that one, 13,323 cycles
-  from the beat to its last result beat (27,657 with one lane). Now,
-  without the close token, every data beat is examined in the first cycle
-  it is offered and taken in the next if it closes nothing, so a new-tag
-  beat waits at the port like an `in_last` beat. `in_ready` depends on
-  `in_cfg` alone through one cell, because a tag compare, and even
-  `in_last`, did not fit the 68.8 ps from pin to pin at 1,228.8 MHz
-  ([port-gate-1](runs/port-gate-1.rst)). The input takes one beat every two
-  cycles while a close would wait, which still loads an occasion in 4,096
-  of its 7,168 cycles ([interface](doc/interface.rst), *Flow control*).
-- The solver failed a pivot below 2048, which the last TRP of a chain of
-  weight-1 pairs has (4096/7 for seven hops), so chains lost solvable TRPs
-  and the others came out wrong yet valid. Pivots of 512 and more are now
-  accepted, with a 28-bit reciprocal
-  ([specification](doc/specification.rst), *Solve*).
-- Both have tests that fail on `4db6646`: `make tag_close_runs` (both lane
-  counts, both grades), a solver chain bench and model tests. The
-  specification now states the precision that the solver meets (10.7/64 of
-  a sample on random inputs, up to 640.2/64 found by a search), and the
-  interface states five rules that it left open.
-- The base is a new layout from RTL to GDS, and the ECO revision connects 7
-  spares on it ([eco-held-2](runs/eco-held-2.rst)). The reworked gate was
-  reviewed afresh (AP-1 to AP-5 in the [design review](doc/design_review.rst)).
+- The solve truncated at every step, with the matrix at 4,096 per unit
+  weight and the right-hand side without fractional bits, so pairs that
+  can all be met came out up to 140/64 of a sample from the fit on chains
+  of weight-1 pairs, and a TRP tied by one pair 265/64 from it in a window
+  at 315 samples. The matrix now holds 65,536 per unit weight, the
+  right-hand side four fractional bits, the reciprocal 30 bits, and every
+  shift rounds ([specification](doc/specification.rst), *Solve*;
+  [solver-arith-1](runs/solver-arith-1.rst)). Such inputs now come within
+  3/64 of the fit, and every other input within 18.61/64 in our searches,
+  against a stated bound of 24/64. The longest solve takes 855 cycles
+  (835 before), and the largest latency is 8,664 cycles.
+- The solver chain bench (36 inputs, exact fits at 4/64) fails 16 cases on
+  `4cf941a` and passes on `8b41668`; the model's chain and tree tests now
+  allow 4/64 and fail on the model of 1.6. Eleven locked cases got expected
+  packets renewed from the repaired model over their locked beats (93
+  result beats, each delay by at most 2/64).
+- The base is a new layout from RTL to GDS with the scripts of 1.6, and
+  the ECO revision connects 6 spares on it
+  ([eco-held-3](runs/eco-held-3.rst)). Its keep list names six nets of the
+  new base, and the ECO's check cases now pick their nets from the change.
+- The integration notes describe 1.7, and the interface states that
+  `in_ready` can stay low until a beat is offered.
 
-The figures below are from the recording run signoff-9 on the layouts that
-the flow of commit `182b7b6` builds (the base is the same from `690f0e1`
-on): all four levels SIGNOFF PASS with `--record`
-([signoff-9](runs/signoff-9.rst)). `make handoff` on that run ended with
-MODEL COMPARE PASS on both revisions. The release bars (`--release`) were
-not run on 1.6 from a clean clone, as they were for 1.5. CI (`.ci/run`, empty HOME)
-passed 27 of 27 steps in 1,059 s on a fresh clone of `d755cea`, the last
-commit that changes a built file; the later ones change documents and
-run records only. To rebuild release 1.6, check out the commit tagged `1.6`
-in a fresh clone and run `make signoff SIGNOFF_FLAGS=--release` and `make
-handoff` there.
+The figures below are from signoff-10 ([record](runs/signoff-10.rst)): one
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `3da9f69`, which
+rebuilt both revisions from the committed files and ended with SIGNOFF PASS
+at all four levels and every own check passed (exit 0). `make handoff` in
+the same clone ended with MODEL COMPARE PASS on both revisions. The
+commits after `3da9f69` change documents, run records, tests and
+`signoff/pending` only. CI (`.ci/run`, empty HOME) passed 27 of 27 steps in
+1,414 s on a fresh clone of `3da9f69`, and 28 of 28 (with the multiplier
+bench and its mutant case) in 1,282 s on a fresh clone of `aad959a`. The
+release bars (`--release`) cannot be combined with `--record`, so they
+need a second whole run, which is not recorded at this commit. To rebuild
+release 1.7, check out the commit tagged `1.7` in a fresh clone and run
+`make signoff SIGNOFF_FLAGS=--release` and `make handoff` there.
 
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
 |---|---|---|---|---|---|---|
 | occasion interval, sustained input | <= 7,500 cycles | 7,169 | 7,169 | 7,169 | 7,169 | `workload` run |
-| latency, closing beat to last result beat | <= 9,000 cycles | 8,644 largest over all runs (`double_close_resolve` at 0.8138 ns, `make latency_runs`); 8,245 in the sign-off's runs | 8,644 | same | same | bench runs |
-| latency with one lane | 17,000 cycles | 15,398 largest (`make tag_close_runs`) | | | | bench runs |
-| `core_clk` setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +96.0 ps (`in_cfg` to `in_ready`) | +5.6 ps (`in_cfg` to `in_ready`), +13.9 ps between registers | +96.0 ps | +5.6 ps | func, SS |
-| hold, `core_clk` registers | slack >= 0 | +10.4 ps (5 ps uncertainty) | +10.4 ps | +1.9 ps (10 ps) | +1.9 ps (10 ps) | func and shift, FF |
-| data transition | <= 150 ps / <= 110 ps | 98.4 ps | 98.4 ps | 98.4 ps | 98.4 ps | func, SS |
-| clock transition | <= 60 ps | 33.6 ps at the registers; 48.4 ps at every clock pin at SS (own check) | same | same | same | TT; SS |
-| clock insertion `core_clk` / `l2_clk` | figure | 283.3 / 171.9 ps | same | same | same | SS |
-| clock skew, port-register skew | figure; 5% or 30 ps | 21.9 ps, 9.8 ps | same | same | same | worst corner |
-| macro clock pins against the register mean | figure | -9.4 to +14.3 ps (`make macro_clock_report`) | same | same | same | SS |
+| latency, closing beat to last result beat | <= 9,000 cycles | 8,664 largest over all runs (`double_close_resolve` at 0.8138 ns, `make latency_runs`); 8,255 in the sign-off's runs | 8,664 | same | same | bench runs |
+| latency with one lane | 17,000 cycles | 15,408 largest (`make tag_close_runs`) | | | | bench runs |
+| solver against a floating-point fit | 4/64 where pairs can all be met, 24/64 otherwise | 3/64 and 18.61/64 largest found (`tests/solver_precision.py`, seeds 1 and 2) | same | same | same | model, bit-exact with the RTL |
+| `core_clk` setup, 5% OCV, 25 ps uncertainty | slack >= 0 | +95.9 ps (`in_cfg` to `in_ready`) | +5.5 ps (`in_cfg` to `in_ready`), +18.9 ps between registers | +95.9 ps | +5.5 ps | func, SS |
+| hold, `core_clk` registers | slack >= 0 | +9.2 ps (5 ps uncertainty) | +9.2 ps | +4.3 ps (10 ps) | +4.3 ps (10 ps) | func and shift, FF |
+| data transition | <= 150 ps / <= 110 ps | 94.1 ps | 94.1 ps | 94.1 ps | 94.1 ps | func, SS |
+| clock transition | <= 60 ps | 32.5 ps at the registers; 47.8 ps at every clock pin at SS (own check) | same | same | same | TT; SS |
+| clock insertion `core_clk` / `l2_clk` | figure | 277.8 / 161.6 ps | same | same | same | SS |
+| clock skew, port-register skew | figure; 5% or 30 ps | 23.1 ps, 9.6 ps | same | same | same | worst corner |
+| macro clock pins against the register mean | figure | -10.0 to +12.6 ps (`make macro_clock_report`) | same | same | same | SS |
 | static IR drop | <= 2% | 1.01% | 1.08% | 1.01% | 1.08% | workload, TT |
-| power, workload | goal <= 90 mW at both grades | 77.2 mW (0.14 mW in spares) | 82.5 mW | 77.2 mW | 82.5 mW | TT |
-| power, idle after reset | figure | 34.2 mW | 34.8 mW | | | TT |
-| outline | die <= 38,900 um2 | 38,899 um2; 50.8% after the scan swap, 54.1% final without spares, 54.5% with | same | same | same | |
-| spare cells | 1.5% of cell area, 20 um reach | 114 clusters, 1,368 cells with ties, 1.34%; 20.1 um largest, one cell over (listed miss) | same | 7 connected | same GDS | own check |
+| power, workload | goal <= 90 mW at both grades | 77.4 mW (0.14 mW in spares at SS) | 82.7 mW | 77.4 mW | 82.7 mW | TT |
+| power, idle after reset | figure | 34.3 mW | 34.9 mW | | | TT |
+| outline | die <= 38,900 um2 | 38,899 um2; 51.6% after the scan swap, 55.0% final without spares, 55.5% with | same | same | same | |
+| spare cells | 1.5% of cell area, 20 um reach | 120 clusters, 1,440 cells with ties, 1.37%; 19.8 um largest | same | 6 connected | same GDS | own check |
 | SLVT share of cells | <= 35% | 9.7% | same | same | same | own check |
-| hold buffers, share of cell area | < 10% | 1.65% (2,604 cells) | same | same | same | own check |
-| ECO cells touched, base cells changed | <= 4%; 0 | | | 7 spares; 0 added, removed, resized or moved | same GDS | own check, sign-off `frozen` |
+| hold buffers, share of cell area | < 10% | 1.45% (2,308 cells) | same | same | same | own check |
+| ECO cells touched, base cells changed | <= 4%; 0 | | | 6 spares; 0 added, removed, resized or moved | same GDS | own check, sign-off `frozen` |
 | ECO masks, wires outside the change | fewest | | | M2 to M4 and V1 to V3 (6); 0 nets outside the change; 0 router markers, 0 wiring faults | same GDS | `make eco_layers`, `make eco_wires`, sign-off `frozen` layers |
-| DRC, LVS, router markers | clean | 0 in the sign-off's 80 windows, the 316 others by our own run ([drc-coverage-1.6](runs/drc-coverage-1.6.rst)), pass, 0 | same | 0 in the sign-off's 80 windows, the 316 others by our own run ([drc-coverage-1.6](runs/drc-coverage-1.6.rst)), pass, 0 | same | whole die: `tool:` row |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7% lines, 98.4% branches; 27 of 30, 19 of 20 | same | same | same | |
-| equivalence | proved | sign-off `equiv` and `rtl` pass with the spares (684 compare points on random cycles); own proofs of the placed netlist pass | same | same | same | |
+| DRC, LVS, router markers | clean | 0 in the sign-off's 80 windows, the 316 others by our own run ([drc-coverage-1.7](runs/drc-coverage-1.7.rst)), pass, 0 | same | 0 in the sign-off's 80 windows, the 316 others by our own run ([drc-coverage-1.7](runs/drc-coverage-1.7.rst)), pass, 0 | same | whole die: `tool:` row |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.7% lines, 98.4% branches; 26 of 30, 19 of 20 | same | same | same | |
+| equivalence | proved | sign-off `equiv` and `rtl` pass with the spares (223 registers' next states on random cycles); own proofs of the placed netlist pass | same | same | same | |
 
 ### Closed
 
-- An occasion closed by a new tag meets the latency bound at both lane
-  counts and grades (8,231 and 15,398 cycles at most in `make
-  tag_close_runs`; 13,323 and 27,657 on `4db6646`).
-- Every TRP tied to the reference through valid pairs is solved, whatever
-  the numbering (solver chain bench and model tests; valid 0x06 for 0x0e on
-  `4db6646`). The locked cases' packets are unchanged.
-- `in_ready` meets its port budget at 1,228.8 MHz with +5.6 ps through one
-  cell (1.5: +6.2 ps through two).
-- The documents state the solver's precision as measured, the largest
-  latency over all runs, and the rules for one lane, the steady-state
-  interval, a disabled TRP past 256 beats, a packet started just after a
-  core reset and the refusal of a beat that closes nothing.
+- Pairs that can all be met are solved within 3/64 of a sample of the fit
+  in every numbering, with every reference and in a window away from zero
+  (140/64 and 265/64 before), and the stated bound holds for the rest in
+  our searches.
+- One `make signoff` from a clean checkout rebuilds both revisions, the
+  ECO included, and passes at every level with every own check.
+- The spare reach is met on the new base (19.8 um against 20 um).
+- The integration notes describe the delivered release.
 
 ### Open
 
-- The solver's difference from a floating-point least-squares fit reaches
-  140/64 of a sample on chains of weight-1 pairs and 640.2/64 in a search
-  over weight-15 groups behind such a chain. The cause is the specified
-  integer arithmetic (4096 per unit weight); a larger scale brought one
-  such case to 17/64 but was not made.
-- The pivot test can no longer fail for a TRP tied to the reference, so a
-  change to its bound is an equivalent mutant.
-- The ECO revision leaves seven nets of 89.8 to 98.3 ps that the held-wire
-  step cannot change on this base (a cut under an M5 stub, markers between
-  held wires at four spares, a splice fault); they stay under the 110 ps
-  limit, and the revision's hold is +1.9 ps with 10 ps.
-- One cell lies 20.1 um from a complete spare cluster (`make spare_report`
-  fails on it, a listed miss); 27 cells lie more than 20 um from one spare
-  of their cluster.
+- The bound of 24/64 for inputs that cannot all be met rests on hill-climb
+  searches (18.61/64 found), not on a proof.
+- The ECO revision keeps +4.3 ps of hold beyond its 10 ps, under the 6 ps
+  margin that flat timing at a top has eaten in other blocks, because the
+  held-wire step cannot cut three SRAM data nets of bank 5 at their loads;
+  six nets stay unedited (eco-held-3).
+- The sign-off's mutant 1 (a carry bit of the solver multiplier) survives
+  the locked bench and is caught only by the multiplier bench; 19, 23, 27
+  and 101 stay as in 1.6.
+- The pivot test cannot fail for a TRP tied to the reference (an
+  equivalent mutant of its bound).
 - A source that waits for `in_ready` before it raises `in_valid` gets one
-  occasion every 11,830 cycles; the interface forbids it, and no bench
-  source does it (AP-1).
-- Sign-off mutants 19 (a bit that is always 0), 23 (caught by the ingress
-  bench since `f9c582f`) and 27 (caught by the scheduler bench) survive the
-  locked bench, as does 101 (proved by induction). The rtl check leaves 684
-  compare points to random runs (1.5: 231).
-- Worse than 1.5 within the limits: setup between registers at 1,228.8 MHz
-  +13.9 ps (1.5: +22.3 ps), hold on the ECO revision +1.9 ps (1.5: +6.2 ps).
+  occasion every 11,830 cycles; the interface forbids it (AP-1).
 - DRC on the whole die and the clock transition at the macro pins stay
   `tool:` rows in `signoff/pending`, with our own runs standing in. Antennas
   are not judged for this kit. Macro timing views are typical only, and the
   block has not been timed inside a top.
+
+## Release 1.6
+
+Release 1.6 (tag `1.6` on `a06ffa7`, RTL of `4cf941a`, base layout from
+the flow of `690f0e1`, ECO revision of `182b7b6`) repaired the tag-close
+latency and the solver's pivot bound and laid the block out again. Its
+figures are in [signoff-9](runs/signoff-9.rst), [eco-held-2](runs/eco-held-2.rst)
+and [drc-coverage-1.6](runs/drc-coverage-1.6.rst): setup +96.0 and +5.6 ps,
+hold +10.4 ps (+1.9 ps on the ECO revision with 10 ps), 77.17 and 82.49 mW.
+Its ECO revision leaves seven nets of that layout by name (`ECO_KEEP_NETS`
+in `flow/eco.mk` at `182b7b6`), which the 1.7 layout no longer has. To
+rebuild it, check out `a06ffa7` (tag `1.6`) in a fresh clone and run `make
+signoff SIGNOFF_FLAGS=--release` and `make handoff` there; the recording
+run of 1.6 was made by hand in steps, not by one such run.
 
 ## Release 1.5
 
@@ -227,7 +227,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, the seven unit benches, the delay-way
+It runs the reference model's tests, the eight unit benches and the multiplier mutant that the
+locked bench misses, the delay-way
 proof without its delay of 64 with its failing cases and the mutants of the
 ways, the sign-off command's function checks (lock, design, testbench, coverage, mutants), the
 top-level bench at 0.8138 ns with the re-solve case (`make latency_runs`),
