@@ -646,3 +646,14 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the 316 windows of each
      - 13,030
+   * - ``release-1.7`` the release bars of 1.7 from a fresh clone
+       (`release-1.7 <release-1.7.rst>`_)
+     - ``cec17cb``
+     - four levels SIGNOFF PASS with --release (29, 29, 30 and 30 passed),
+       every own check passed, the same routed DEF files as signoff-10
+     - +95.9 at 0.9042 ns, +5.5
+     - 0
+     - +9.2 (base), +4.3 (ECO, 10 ps)
+     - 0
+     - 0 in the sign-off's windows
+     - 13,030 (and 179 of spares)

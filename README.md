@@ -48,11 +48,14 @@ the same clone ended with MODEL COMPARE PASS on both revisions. The
 commits after `3da9f69` change documents, run records, tests and
 `signoff/pending` only. CI (`.ci/run`, empty HOME) passed 27 of 27 steps in
 1,414 s on a fresh clone of `3da9f69`, and 28 of 28 (with the multiplier
-bench and its mutant case) in 1,282 s on a fresh clone of `aad959a`. The
-release bars (`--release`) cannot be combined with `--record`, so they
-need a second whole run, which is not recorded at this commit. To rebuild
-release 1.7, check out the commit tagged `1.7` in a fresh clone and run
-`make signoff SIGNOFF_FLAGS=--release` and `make handoff` there.
+bench and its mutant case) in 1,282 s on a fresh clone of `aad959a`. A
+second whole run with the release bars, `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of `cec17cb`, rebuilt the same
+routed layouts and gave SIGNOFF PASS at all four levels, with every
+recorded figure met and every own check passed
+([release-1.7](runs/release-1.7.rst)). To rebuild release 1.7, check out
+the commit tagged `1.7` in a fresh clone and run `make signoff
+SIGNOFF_FLAGS=--release` and `make handoff` there.
 
 | Target (specification) | Limit | `tdoa` 1,105.92 MHz | `tdoa_fast` 1,228.8 MHz | `tdoa_eco` | `tdoa_fast_eco` | Mode, corner |
 |---|---|---|---|---|---|---|
