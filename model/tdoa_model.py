@@ -284,11 +284,11 @@ def pack_pair_word(detected, delay, quality):
 
 
 # SOLVER ARITHMETIC
-SOLVER_SCALE = 65536
-PIVOT_MIN = 8192
+SOLVER_SCALE = 1 << 18
+PIVOT_MIN = 1 << 15
 VECTOR_FRACTION_BITS = 4
-RECIPROCAL_BITS = 42
-FACTOR_BITS = 20
+RECIPROCAL_BITS = 48
+FACTOR_BITS = 24
 
 
 def _round_shift(value, bits):

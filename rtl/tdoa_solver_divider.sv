@@ -1,32 +1,32 @@
-// Pivot reciprocal floor(2^42 / P), one quotient bit per cycle.
+// Pivot reciprocal floor(2^48 / P), one quotient bit per cycle.
 module tdoa_solver_divider (
   input  logic               clk,
   input  logic               rst,
   input  logic               start,
-  input  logic signed [23:0] pivot,
+  input  logic signed [25:0] pivot,
   output logic               busy,
   output logic               done,
-  output logic [29:0]        reciprocal
+  output logic [33:0]        reciprocal
 );
 
-  logic [22:0] divisor;
-  logic [22:0] remainder;
-  logic [4:0]  count;
+  logic [24:0] divisor;
+  logic [24:0] remainder;
+  logic [5:0]  count;
 
   // RADIX-2 STEP
-  logic [23:0] shifted;
-  logic [24:0] difference;
+  logic [25:0] shifted;
+  logic [26:0] difference;
   logic        quotient_bit;
-  logic [22:0] next_remainder;
+  logic [24:0] next_remainder;
 
   assign shifted = {remainder, 1'b0};
   assign difference = {1'b0, shifted} - {2'b00, divisor};
-  assign quotient_bit = !difference[24];
-  assign next_remainder = quotient_bit ? difference[22:0] : shifted[22:0];
+  assign quotient_bit = !difference[26];
+  assign next_remainder = quotient_bit ? difference[24:0] : shifted[24:0];
 
   // SEQUENCE
-  // The remainder starts at 2^42 >> 30 = 4096, below every accepted pivot, so
-  // 30 steps over the zero bits below give all 30 quotient bits.
+  // The remainder starts at 2^48 >> 34 = 16,384, below every accepted pivot,
+  // so 34 steps over the zero bits below give all 34 quotient bits.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
@@ -35,15 +35,15 @@ module tdoa_solver_divider (
     end else begin
       done <= 1'b0;
       if (start) begin
-        if (pivot < 24'sd8192) begin
+        if (pivot < 26'sd32768) begin
           done <= 1'b1;
         end else begin
           busy <= 1'b1;
-          count <= 5'd30;
+          count <= 6'd34;
         end
       end else if (busy) begin
-        count <= count - 5'd1;
-        if (count == 5'd1) begin
+        count <= count - 6'd1;
+        if (count == 6'd1) begin
           busy <= 1'b0;
           done <= 1'b1;
         end
@@ -51,15 +51,15 @@ module tdoa_solver_divider (
     end
   end
 
-  // An accepted pivot is below 2^23, so its low 23 bits are the divisor.
+  // An accepted pivot is below 2^25, so its low 25 bits are the divisor.
   always_ff @(posedge clk) begin
     if (start) begin
-      divisor <= pivot[22:0];
-      remainder <= 23'd4096;
+      divisor <= pivot[24:0];
+      remainder <= 25'd16384;
       reciprocal <= '0;
     end else if (busy) begin
       remainder <= next_remainder;
-      reciprocal <= {reciprocal[28:0], quotient_bit};
+      reciprocal <= {reciprocal[32:0], quotient_bit};
     end
   end
 

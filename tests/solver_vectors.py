@@ -74,7 +74,7 @@ def named_cases(rng):
     delays = random_delays(rng, 1)
     cases.append((descriptor(8, 1, 0x82), consistent_words(rng, 0x82, delays)))
 
-    # chain of weight-1 pairs, so the last pivot is the smallest a TRP of R can have (65536/7)
+    # chain of weight-1 pairs, so the last pivot is the smallest a TRP of R can have (a seventh of a unit weight)
     delays = random_delays(rng, 0)
     words = consistent_words(rng, 0xFF, delays, quality=(0, 15))
     for index, (a, b) in enumerate(model.PAIRS):
