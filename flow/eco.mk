@@ -19,11 +19,10 @@ ECO_EDIT_LIMIT ?= 2
 ECO_SPARE_REACH ?= 20
 
 # Nets that the held-wire step cannot change on this base, which the edit stage leaves and lists
-# among the nets short of the target. Cuts at the loads of net102, net11325 and net11332 (SRAM data
-# inputs of bank 5, hold) would leave a VIA45 hanging above M4. The links of net11328 and _022684_
-# left router markers between held wires at the pins of their spares. A BUFx4f on net10567 read
-# 110.7 ps at its loads after the held-wire route, against the 110 ps limit (run eco-held-3).
-ECO_KEEP_NETS ?= net102 net11325 net11332 net11328 _022684_ net10567
+# among the nets short of the target. A hold edit at the scan input of net24854 needs that net's
+# old wire kept by the net itself, which the step does not do, and the link of the transition edit
+# on net21667 left router markers against a neighbour on M2 (run eco-held-4).
+ECO_KEEP_NETS ?= net24854 net21667
 
 export ECO ECO_SDC ECO_BASE_DB ECO_PARASITICS ECO_RESULT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_EDIT_LIMIT ECO_SPARE_REACH \
     ECO_KEEP_NETS
