@@ -284,11 +284,11 @@ def pack_pair_word(detected, delay, quality):
 
 
 # SOLVER ARITHMETIC
-SOLVER_SCALE = 1 << 18
-PIVOT_MIN = 1 << 15
+SOLVER_SCALE = 1 << 20
+PIVOT_MIN = 1 << 17
 VECTOR_FRACTION_BITS = 4
-RECIPROCAL_BITS = 48
-FACTOR_BITS = 24
+RECIPROCAL_BITS = 50
+FACTOR_BITS = 26
 
 
 def _round_shift(value, bits):

@@ -80,15 +80,15 @@ module tdoa_solver_engine
   end
 
   // STORAGE
-  logic signed [25:0] matrix [7][7];
+  logic signed [27:0] matrix [7][7];
   logic signed [29:0] vector [7];
-  logic signed [25:0] factor [7];
+  logic signed [27:0] factor [7];
   logic [33:0]        reciprocal [7];
   logic [6:0]         reciprocal_valid;
   logic [6:0]         pivot_ok;
   logic signed [15:0] solution [7];
   logic [7:0]         quality [7];
-  logic signed [45:0] accumulator;
+  logic signed [47:0] accumulator;
   logic [27:0]        pair_ok;
   logic [7:0]         reach;
 
@@ -566,10 +566,10 @@ module tdoa_solver_engine
   end
 
   // OPERAND READ
-  logic signed [25:0] column_read [7];
-  logic signed [25:0] target_read;
-  logic signed [25:0] operand_read;
-  logic signed [40:0] accumulator_clamped;
+  logic signed [27:0] column_read [7];
+  logic signed [27:0] target_read;
+  logic signed [27:0] operand_read;
+  logic signed [42:0] accumulator_clamped;
 
   // During the factors of step k the column index holds k.
   always_comb begin
@@ -581,21 +581,21 @@ module tdoa_solver_engine
   assign target_read = column_read[op_row];
   assign operand_read = column_read[op_step];
 
-  // A sum of 2^40 or more saturates the solution for every accepted pivot
-  // (reciprocal at least 2^23), so the product needs only 41 bits of it.
+  // A sum of 2^42 or more saturates the solution for every accepted pivot
+  // (reciprocal at least 2^23), so the product needs only 43 bits of it.
   always_comb begin
-    if (accumulator > 46'sh0ff_ffff_ffff) begin
-      accumulator_clamped = 41'sh0ff_ffff_ffff;
-    end else if (accumulator < -46'sh100_0000_0000) begin
-      accumulator_clamped = -41'sh100_0000_0000;
+    if (accumulator > 48'sh3ff_ffff_ffff) begin
+      accumulator_clamped = 43'sh3ff_ffff_ffff;
+    end else if (accumulator < -48'sh400_0000_0000) begin
+      accumulator_clamped = -43'sh400_0000_0000;
     end else begin
-      accumulator_clamped = 41'(accumulator);
+      accumulator_clamped = 43'(accumulator);
     end
   end
 
   // ISSUE
   logic signed [34:0] operand_x;
-  logic signed [25:0] operand_y;
+  logic signed [27:0] operand_y;
   logic signed [29:0] issue_target;
   logic [2:0]         issue_kind;
   logic [2:0]         issue_row;
@@ -642,12 +642,12 @@ module tdoa_solver_engine
       end
       OP_SOLVE_LOW: begin
         operand_x = signed'({1'b0, reciprocal[op_step]});
-        operand_y = signed'({1'b0, accumulator_clamped[24:0]});
+        operand_y = signed'({1'b0, accumulator_clamped[26:0]});
         issue_row = op_step;
       end
       OP_SOLVE_HIGH: begin
         operand_x = signed'({1'b0, reciprocal[op_step]});
-        operand_y = 26'(signed'(accumulator_clamped[40:25]));
+        operand_y = 28'(signed'(accumulator_clamped[42:27]));
         issue_kind = DEST_SOLUTION;
         issue_row = op_step;
       end
@@ -662,15 +662,15 @@ module tdoa_solver_engine
   // Stages 0 to 2 multiply and stage 3 subtracts, accumulates or saturates
   // and writes. Every shifted product is rounded by the half step that its
   // addend brings. The high half of the solution product is issued two
-  // cycles after the low half, so that the low product, shifted by 25, is
+  // cycles after the low half, so that the low product, shifted by 27, is
   // added in the multiplier's second stage. The final shift by 23 then gives
-  // the product shifted by 48, and the low half's addend of 2^47 rounds it.
+  // the product shifted by 50, and the low half's addend of 2^49 rounds it.
   logic [3:0][3:0]    stage_op;
   logic signed [29:0] stage_target [4];
   logic signed [34:0] multiply_x;
-  logic signed [25:0] multiply_y;
-  logic signed [60:0] multiply_addend;
-  logic signed [60:0] product;
+  logic signed [27:0] multiply_y;
+  logic signed [62:0] multiply_addend;
+  logic signed [62:0] product;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -695,10 +695,11 @@ module tdoa_solver_engine
 
   always_comb begin
     case (stage_op[1])
-      4'(OP_FACTOR), 4'(OP_UPDATE), 4'(OP_VECTOR): multiply_addend = 61'sd1 <<< 23;
-      4'(OP_SOLVE_LOW): multiply_addend = 61'sd1 <<< 47;
-      4'(OP_SOLVE_HIGH): multiply_addend = product >>> 25;
-      default: multiply_addend = 61'sd0;
+      4'(OP_FACTOR): multiply_addend = 63'sd1 <<< 23;
+      4'(OP_UPDATE), 4'(OP_VECTOR): multiply_addend = 63'sd1 <<< 25;
+      4'(OP_SOLVE_LOW): multiply_addend = 63'sd1 <<< 49;
+      4'(OP_SOLVE_HIGH): multiply_addend = product >>> 27;
+      default: multiply_addend = 63'sd0;
     endcase
   end
 
@@ -725,9 +726,9 @@ module tdoa_solver_engine
   assign write_target = stage_target[3];
 
   always_comb begin
-    if (signed'(product[60:23]) > 38'sd32767) begin
+    if (signed'(product[62:23]) > 40'sd32767) begin
       solution_next = 16'sd32767;
-    end else if (signed'(product[60:23]) < -38'sd32768) begin
+    end else if (signed'(product[62:23]) < -40'sd32768) begin
       solution_next = -16'sd32768;
     end else begin
       solution_next = product[38:23];
@@ -738,13 +739,13 @@ module tdoa_solver_engine
     if (write_valid) begin
       case (write_op)
         4'(OP_FACTOR): begin
-          factor[write_row] <= product[49:24];
+          factor[write_row] <= product[51:24];
         end
         4'(OP_LOAD): begin
-          accumulator <= 46'(write_target) <<< 14;
+          accumulator <= 48'(write_target) <<< 16;
         end
         4'(OP_PRODUCT): begin
-          accumulator <= accumulator - 46'(product);
+          accumulator <= accumulator - 48'(product);
         end
         4'(OP_SOLVE_HIGH): begin
           solution[write_row] <= solution_next;
@@ -759,20 +760,20 @@ module tdoa_solver_engine
   logic               matrix_write;
   logic [2:0]         matrix_write_row;
   logic [2:0]         matrix_write_column;
-  logic signed [25:0] matrix_write_data;
+  logic signed [27:0] matrix_write_data;
 
   always_comb begin
     matrix_write = 1'b0;
     matrix_write_row = term_row;
     matrix_write_column = term_column;
-    matrix_write_data = -signed'({4'd0, term_weight, 18'd0});
+    matrix_write_data = -signed'({4'd0, term_weight, 20'd0});
     if (phase == NORMAL) begin
       matrix_write = term_valid && !term_reference;
     end else if (write_valid && write_op == 4'(OP_UPDATE)) begin
       matrix_write = 1'b1;
       matrix_write_row = write_row;
       matrix_write_column = write_column;
-      matrix_write_data = write_target[25:0] - product[49:24];
+      matrix_write_data = write_target[27:0] - product[53:26];
     end
   end
 
@@ -781,10 +782,10 @@ module tdoa_solver_engine
       matrix[matrix_write_row][matrix_write_column] <= matrix_write_data;
     end
     if (write_valid && write_op == 4'(OP_VECTOR)) begin
-      vector[write_row] <= write_target - product[53:24];
+      vector[write_row] <= write_target - product[55:26];
     end
     if (phase == NORMAL && term_valid && term_last) begin
-      matrix[term_row][term_row] <= term_reached ? signed'({1'b0, weight_next, 18'd0}) : 26'sd262144;
+      matrix[term_row][term_row] <= term_reached ? signed'({1'b0, weight_next, 20'd0}) : 28'sd1048576;
       vector[term_row] <= 30'(delay_next) <<< 4;
       quality[term_row] <= (quality_next > 11'd255) ? 8'd255 : quality_next[7:0];
     end
@@ -998,30 +999,30 @@ module tdoa_solver_engine
 
   // The widths rest on bounds that rounding could in principle exceed, so
   // every write is checked against its register in simulation.
-  logic signed [62:0] wide_factor;
-  logic signed [62:0] wide_matrix;
-  logic signed [62:0] wide_vector;
-  logic signed [62:0] wide_accumulator;
+  logic signed [64:0] wide_factor;
+  logic signed [64:0] wide_matrix;
+  logic signed [64:0] wide_vector;
+  logic signed [64:0] wide_accumulator;
 
-  assign wide_factor = 63'(product) >>> 24;
-  assign wide_matrix = 63'(signed'(write_target[25:0])) - (63'(product) >>> 24);
-  assign wide_vector = 63'(write_target) - (63'(product) >>> 24);
-  assign wide_accumulator = 63'(accumulator) - 63'(product);
+  assign wide_factor = 65'(product) >>> 24;
+  assign wide_matrix = 65'(signed'(write_target[27:0])) - (65'(product) >>> 26);
+  assign wide_vector = 65'(write_target) - (65'(product) >>> 26);
+  assign wide_accumulator = 65'(accumulator) - 65'(product);
 
   a_solution_halves : assert property (@(posedge clk) disable iff (rst || !checks_on)
     op_issue && op == OP_SOLVE_HIGH |-> stage_valid[1] && stage_op[1] == 4'(OP_SOLVE_LOW));
 
   a_factor_width : assert property (@(posedge clk) disable iff (rst || !checks_on)
-    write_valid && write_op == 4'(OP_FACTOR) |-> wide_factor == 63'(signed'(product[49:24])));
+    write_valid && write_op == 4'(OP_FACTOR) |-> wide_factor == 65'(signed'(product[51:24])));
 
   a_matrix_width : assert property (@(posedge clk) disable iff (rst || !checks_on)
-    write_valid && write_op == 4'(OP_UPDATE) |-> wide_matrix == 63'(signed'(wide_matrix[25:0])));
+    write_valid && write_op == 4'(OP_UPDATE) |-> wide_matrix == 65'(signed'(wide_matrix[27:0])));
 
   a_vector_width : assert property (@(posedge clk) disable iff (rst || !checks_on)
-    write_valid && write_op == 4'(OP_VECTOR) |-> wide_vector == 63'(signed'(wide_vector[29:0])));
+    write_valid && write_op == 4'(OP_VECTOR) |-> wide_vector == 65'(signed'(wide_vector[29:0])));
 
   a_accumulator_width : assert property (@(posedge clk) disable iff (rst || !checks_on)
-    write_valid && write_op == 4'(OP_PRODUCT) |-> wide_accumulator == 63'(signed'(wide_accumulator[45:0])));
+    write_valid && write_op == 4'(OP_PRODUCT) |-> wide_accumulator == 65'(signed'(wide_accumulator[47:0])));
 
   // RESULTS
   assign trp_valid = valid_now;

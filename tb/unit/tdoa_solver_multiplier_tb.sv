@@ -7,9 +7,9 @@ module tdoa_solver_multiplier_tb;
 
   logic               clk = 1'b0;
   logic signed [34:0] x = '0;
-  logic signed [25:0] y = '0;
-  logic signed [60:0] addend = '0;
-  logic signed [60:0] product;
+  logic signed [27:0] y = '0;
+  logic signed [62:0] addend = '0;
+  logic signed [62:0] product;
 
   always #0.5 clk = !clk;
 
@@ -24,17 +24,17 @@ module tdoa_solver_multiplier_tb;
   // EXPECTED PRODUCTS
   // x and y enter with one edge, the addend with the next, and the product
   // stands after the third.
-  logic signed [60:0] expected [$];
-  logic signed [60:0] pending_product;
-  logic signed [60:0] pending_addend;
+  logic signed [62:0] expected [$];
+  logic signed [62:0] pending_product;
+  logic signed [62:0] pending_addend;
   int checked = 0;
   int errors = 0;
 
-  task automatic apply(logic signed [34:0] next_x, logic signed [25:0] next_y, logic signed [60:0] next_addend);
+  task automatic apply(logic signed [34:0] next_x, logic signed [27:0] next_y, logic signed [62:0] next_addend);
     @(negedge clk);
     x = next_x;
     y = next_y;
-    pending_product = 61'(next_x) * 61'(next_y);
+    pending_product = 63'(next_x) * 63'(next_y);
     pending_addend = next_addend;
     @(negedge clk);
     addend = pending_addend;
@@ -54,27 +54,27 @@ module tdoa_solver_multiplier_tb;
 
   // CASES
   logic signed [34:0] corner_x [6] = '{35'sd0, 35'sd1, -35'sd1, 35'sh3_ffff_ffff, -35'sh4_0000_0000, 35'sh2_aaaa_aaaa};
-  logic signed [25:0] corner_y [6] = '{26'sd0, 26'sd1, -26'sd1, 26'sh1ff_ffff, -26'sh200_0000, 26'sh155_5555};
+  logic signed [27:0] corner_y [6] = '{28'sd0, 28'sd1, -28'sd1, 28'sh7ff_ffff, -28'sh800_0000, 28'sh555_5555};
 
   initial begin
     foreach (corner_x[i]) begin
       foreach (corner_y[j]) begin
-        apply(corner_x[i], corner_y[j], 61'sd0);
-        apply(corner_x[i], corner_y[j], 61'sd1 <<< 47);
-        apply(corner_x[i], corner_y[j], -61'sd1);
+        apply(corner_x[i], corner_y[j], 63'sd0);
+        apply(corner_x[i], corner_y[j], 63'sd1 <<< 49);
+        apply(corner_x[i], corner_y[j], -63'sd1);
       end
     end
     for (int number = 0; number < RANDOM_PRODUCTS; number++) begin
-      logic signed [60:0] random_addend;
-      random_addend = 61'(signed'({$urandom(), $urandom()}));
+      logic signed [62:0] random_addend;
+      random_addend = 63'(signed'({$urandom(), $urandom()}));
       case (number % 4)
-        0: random_addend = 61'sd0;
-        1: random_addend = (61'sd1 <<< 23) <<< (24 * ($urandom() % 2));
-        2: random_addend = random_addend >>> 25;
+        0: random_addend = 63'sd0;
+        1: random_addend = 63'sd1 <<< (23 + 2 * ($urandom() % 2) + 24 * ($urandom() % 2));
+        2: random_addend = random_addend >>> 27;
         default: begin
         end
       endcase
-      apply(35'(signed'({$urandom(), $urandom()})), 26'($urandom()), random_addend);
+      apply(35'(signed'({$urandom(), $urandom()})), 28'($urandom()), random_addend);
     end
     if (errors == 0) begin
       $display("PASS tdoa_solver_multiplier_tb: %0d products", checked);
