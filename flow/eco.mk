@@ -19,10 +19,10 @@ ECO_EDIT_LIMIT ?= 2
 ECO_SPARE_REACH ?= 20
 
 # Nets that the held-wire step cannot change on this base, which the edit stage leaves and lists
-# among the nets short of the target. A hold edit at the scan input of net24854 needs that net's
-# old wire kept by the net itself, which the step does not do, and the link of the transition edit
-# on net21667 left router markers against a neighbour on M2 (run eco-held-4).
-ECO_KEEP_NETS ?= net24854 net21667
+# among the nets short of the target. Cuts at the loads of _048609_ (transition) and net12198 (the
+# data input wd_in[11] of an SRAM of bank 1, hold) would leave a VIA45 hanging above M4, and the link
+# of the BUFx4f on _045875_ left four router markers (run eco-held-4).
+ECO_KEEP_NETS ?= _048609_ net12198 _045875_
 
 export ECO ECO_SDC ECO_BASE_DB ECO_PARASITICS ECO_RESULT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_EDIT_LIMIT ECO_SPARE_REACH \
     ECO_KEEP_NETS

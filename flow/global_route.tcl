@@ -23,8 +23,8 @@ repair_timing -setup -setup_margin 5
 
 # The ECO revision is timed with 10 ps of hold uncertainty, 5 ps more than the base, keeps 6 ps beyond
 # it for a top, and can mend hold only where a spare is in reach and the held-wire step can cut the
-# net. The SRAM data inputs lost about 10 ps between this repair and sign-off, so the repair aims at
-# 24 ps over the base's 5 ps here: at 12 ps the ECO revision started 0.4 ps short of its 10 ps.
+# net. The SRAM data inputs lose about 10 ps between this repair and sign-off, so the repair aims at
+# 24 ps over the base's 5 ps (run eco-held-4).
 repair_timing -hold -hold_margin 24
 
 # Setup repair on the global routes enlarges the inverters behind full-adder outputs, which have no
