@@ -181,6 +181,53 @@ def build():
         reference, times, pairs = far_pairs(generator, bipartite=True)
         lines += case_lines(f'far_groups_{number}', reference, pairs, times)
 
+    # WEAK TIES BEHIND HEAVY PAIRS
+    # Delays of hundreds of samples, and TRPs tied to the reference through weight-1 pairs. Release
+    # 1.7 put these 5/64 to 24/64 of a sample from the fit.
+    weak_tree = [(0, 1, 12944, 106), (0, 2, 13304, 65), (0, 5, 12342, 70), (0, 6, 12658, 77),
+                 (0, 7, 14710, 64), (3, 4, 14802, 19), (4, 6, 15859, 26)]
+    lines += case_lines('weak_tree_far', 3, weak_tree,
+                        times=[-18003, -30947, -31307, 0, -14802, -30345, -30661, -32713])
+
+    weak_loop = [(0, 1, 8403, 19), (1, 2, 8615, 27), (2, 3, 8708, 245), (2, 4, 7005, 247),
+                 (2, 6, 7475, 244), (2, 7, 7877, 246), (3, 5, 6622, 184), (4, 5, 8325, 239)]
+    lines += case_lines('weak_chain_heavy_loop', 0, weak_loop,
+                        times=[0, -8403, -17018, -25726, -24023, -32348, -24493, -24895])
+
+    weak_bridge = [(0, 1, -829, 209), (0, 2, 2901, 16), (0, 3, -681, 222), (0, 4, 47, 210),
+                   (0, 5, -168, 221), (0, 6, -503, 221), (1, 6, 326, 195), (2, 7, 3038, 8),
+                   (3, 4, 728, 230), (3, 5, 513, 155), (3, 6, 178, 207), (4, 5, -215, 156),
+                   (4, 6, -550, 68)]
+    lines += case_lines('weak_bridge_heavy_loops', 7, weak_bridge,
+                        times=[5939, 6768, 3038, 6620, 5892, 6107, 6442, 0])
+
+    weak_reference = [(0, 2, 2165, 0), (0, 3, 31, 72), (0, 5, -721, 11), (1, 4, 2878, 31),
+                      (2, 6, 2954, 218), (2, 7, 2202, 53), (4, 5, 2422, 17)]
+    lines += case_lines('weak_reference_tree', 1, weak_reference,
+                        times=[-6021, 0, -8186, -6052, -2878, -5300, -11140, -10388])
+
+    # TRPs 6 and 3 hang on bridges, so their fits are the path sums
+    weak_general = [(0, 1, 11274, 244), (0, 2, 9387, 241), (0, 3, 8310, 217), (0, 4, 9104, 172),
+                    (0, 5, 8946, 220), (1, 2, 8389, 37), (1, 3, 10289, 233), (1, 4, 8172, 250),
+                    (1, 5, 10939, 195), (2, 3, 9555, 203), (2, 4, 11302, 196), (2, 5, 10510, 230),
+                    (3, 5, 9677, 137), (3, 6, 9923, 11), (4, 5, 9519, 241), (6, 7, 11136, 12)]
+    lines += case_lines('weak_bridges_general', 7, weak_general, tied=(3, 6))
+
+    # TREES WITH FITS NEAR THE 16-BIT LIMIT
+    # Found by the search of solver_precision.py against the matrix scale of 2^18. Every pair of a tree
+    # is a bridge, so every fit is a path sum.
+    found_tree_8 = [(0, 1, 13531, 6), (1, 4, 12864, 1), (2, 3, 11831, 160), (2, 4, 9529, 4), (2, 5, 12233, 20),
+                    (2, 6, 12483, 8), (2, 7, 13075, 25)]
+    lines += case_lines('found_tree_8', 0, found_tree_8, tied=range(TRPS))
+
+    found_tree_7 = [(0, 1, -14294, 230), (0, 4, -12896, 21), (0, 5, -14861, 21), (0, 6, -15173, 8),
+                    (0, 7, -15220, 5), (2, 3, -16180, 3), (3, 4, -14246, 19)]
+    lines += case_lines('found_tree_7', 2, found_tree_7, tied=range(TRPS))
+
+    found_tree_6 = [(0, 1, -14743, 7), (1, 5, -14549, 24), (2, 3, -13336, 21), (2, 4, -14219, 53), (2, 5, -10888, 23),
+                    (2, 6, -14353, 10), (2, 7, -11308, 22)]
+    lines += case_lines('found_tree_6', 0, found_tree_6, tied=range(TRPS))
+
     return lines
 
 

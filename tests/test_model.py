@@ -321,12 +321,14 @@ def test_solver_matches_weighted_least_squares():
         assert [beat['trp'] for beat in fields['trps']] == [trp for trp in range(8) if trp != ref_trp]
         for beat in fields['trps']:
             assert beat['valid']
-            assert abs(beat['delay'] - expected[beat['trp']]) <= 8
+            assert abs(beat['delay'] - expected[beat['trp']]) <= GENERAL_TOLERANCE
 
 
 # Chains and trees can be met exactly, so the fit meets every pair, and the block specification (Solver,
-# Solve) holds the solver to 4/64 of a sample of it there.
+# Solve) holds the solver to 4/64 of a sample of it there. Elsewhere it holds the solver to
+# GENERAL_TOLERANCE of a floating-point fit.
 FIT_TOLERANCE = 4
+GENERAL_TOLERANCE = 4
 
 
 def check_against_fit(ref_trp, present, words, members):
@@ -402,6 +404,79 @@ def test_solver_tree_every_numbering():
             words[tm.pair_index(a, b)] = (True, times[a] - times[b], rng.randint(0, 255))
         for ref_trp in range(8):
             check_against_fit(ref_trp, 0xFF, words, members)
+
+
+# Weight-1 pairs between the reference and heavy pairs, with delays of hundreds of samples. The pairs
+# of each input can all be met, and the fits are typed in. Release 1.7 put these 5/64 to 19/64 of a
+# sample from the fit.
+WEAK_TIES = [
+    (3, [(0, 1, 12944, 106), (0, 2, 13304, 65), (0, 5, 12342, 70), (0, 6, 12658, 77), (0, 7, 14710, 64),
+         (3, 4, 14802, 19), (4, 6, 15859, 26)],
+     [-18003, -30947, -31307, 0, -14802, -30345, -30661, -32713]),
+    (0, [(0, 1, 8403, 19), (1, 2, 8615, 27), (2, 3, 8708, 245), (2, 4, 7005, 247), (2, 6, 7475, 244),
+         (2, 7, 7877, 246), (3, 5, 6622, 184), (4, 5, 8325, 239)],
+     [0, -8403, -17018, -25726, -24023, -32348, -24493, -24895]),
+    (7, [(0, 1, -829, 209), (0, 2, 2901, 16), (0, 3, -681, 222), (0, 4, 47, 210), (0, 5, -168, 221),
+         (0, 6, -503, 221), (1, 6, 326, 195), (2, 7, 3038, 8), (3, 4, 728, 230), (3, 5, 513, 155),
+         (3, 6, 178, 207), (4, 5, -215, 156), (4, 6, -550, 68)],
+     [5939, 6768, 3038, 6620, 5892, 6107, 6442, 0]),
+    (1, [(0, 2, 2165, 0), (0, 3, 31, 72), (0, 5, -721, 11), (1, 4, 2878, 31), (2, 6, 2954, 218),
+         (2, 7, 2202, 53), (4, 5, 2422, 17)],
+     [-6021, 0, -8186, -6052, -2878, -5300, -11140, -10388]),
+]
+
+
+def pair_words(pairs):
+    return {tm.pair_index(a, b): (True, delay, quality) for a, b, delay, quality in pairs}
+
+
+@pytest.mark.parametrize('ref_trp, pairs, fit', WEAK_TIES)
+def test_solver_weak_ties_met_exactly(ref_trp, pairs, fit):
+    words = pair_words(pairs)
+    solution = numpy_solution(ref_trp, words)
+    assert all(abs(solution[trp] - fit[trp]) < 1e-6 for trp in solution)
+    check_against_fit(ref_trp, 0xFF, words, range(8))
+
+
+# Trees whose fits come near the 16-bit limit. The matrix scale of 2^18 put these 6/64 to 8/64 of a sample
+# from the fit.
+NEAR_LIMIT_TREES = [
+    (0, [(0, 1, 13531, 6), (1, 4, 12864, 1), (2, 3, 11831, 160), (2, 4, 9529, 4), (2, 5, 12233, 20),
+         (2, 6, 12483, 8), (2, 7, 13075, 25)],
+     [0, -13531, -16866, -28697, -26395, -29099, -29349, -29941]),
+    (2, [(0, 1, -14294, 230), (0, 4, -12896, 21), (0, 5, -14861, 21), (0, 6, -15173, 8), (0, 7, -15220, 5),
+         (2, 3, -16180, 3), (3, 4, -14246, 19)],
+     [17530, 31824, 0, 16180, 30426, 32391, 32703, 32750]),
+    (0, [(0, 1, -14743, 7), (1, 5, -14549, 24), (2, 3, -13336, 21), (2, 4, -14219, 53), (2, 5, -10888, 23),
+         (2, 6, -14353, 10), (2, 7, -11308, 22)],
+     [0, 14743, 18404, 31740, 32623, 29292, 32757, 29712]),
+]
+
+
+@pytest.mark.parametrize('ref_trp, pairs, fit', NEAR_LIMIT_TREES)
+def test_solver_trees_near_limit(ref_trp, pairs, fit):
+    test_solver_weak_ties_met_exactly(ref_trp, pairs, fit)
+
+
+# Not every pair can be met here. TRPs 6 and 3 hang on the bridges (6, 7) and (3, 6), so every fit
+# meets those two pairs and their fits are exact. Release 1.7 was 24/64 from both fits.
+def test_solver_weak_bridges_behind_heavy_pairs():
+    pairs = [(0, 1, 11274, 244), (0, 2, 9387, 241), (0, 3, 8310, 217), (0, 4, 9104, 172), (0, 5, 8946, 220),
+             (1, 2, 8389, 37), (1, 3, 10289, 233), (1, 4, 8172, 250), (1, 5, 10939, 195), (2, 3, 9555, 203),
+             (2, 4, 11302, 196), (2, 5, 10510, 230), (3, 5, 9677, 137), (3, 6, 9923, 11), (4, 5, 9519, 241),
+             (6, 7, 11136, 12)]
+    words = pair_words(pairs)
+    detail = tm.solve_detail(descriptor(ref_trp=7, outlier_threshold=0xFFFF),
+                             {index: (detected, delay & 0xFFFF, quality)
+                              for index, (detected, delay, quality) in words.items()})
+    assert detail['valid'] == 0x7F
+    assert detail['dropped'] == 0
+    fit = numpy_solution(7, words)
+    assert abs(fit[6] - 11136) < 1e-6 and abs(fit[3] - 21059) < 1e-6
+    for trp in range(7):
+        tolerance = FIT_TOLERANCE if trp in (3, 6) else GENERAL_TOLERANCE
+        error = abs(detail['delays'][trp] - fit[trp])
+        assert error <= tolerance, f'TRP {trp} at {detail["delays"][trp]}, fit {fit[trp]:.2f}'
 
 
 def test_reach_reference_cut_off():

@@ -31,9 +31,19 @@ latency_runs_case:
 tag_close_runs:
 	tests/tag_close_runs.sh build/tag_close
 
+# SOLVER PRECISION AND PIVOTS
+# Measurements behind the bounds in the specification's Solve, too long for CI: about 17 minutes on
+# three workers for the precision and 5 minutes for the pivots.
+.PHONY: solver_precision solver_pivots
+solver_precision:
+	python3 tests/solver_precision.py --seed 1 --workers 3 --exact-bound 4 --general-bound 4
+
+solver_pivots:
+	python3 tests/solver_pivots.py --seed 1
+
 # MUTANT 1 OF THE SIGN-OFF RUN
 # One carry bit of the multiplier's second stage inverted moves every product by 32, which the
-# locked bench does not see, because the solver's shifts of 19 bits and more round it away in
+# locked bench does not see, because the solver's shifts of 23 bits and more round it away in
 # nearly every case. The multiplier bench compares each product exactly and must fail on it.
 MUTANT_MULTIPLIER_DIR = build/mutant_multiplier
 .PHONY: mutant_multiplier_case

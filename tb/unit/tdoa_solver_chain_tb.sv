@@ -1,7 +1,7 @@
 // Directed testbench of the solver on chains of TRPs against their least-squares delays.
 module tdoa_solver_chain_tb #(
   parameter int EXACT_TOLERANCE = 4,      // fit that meets every pair, 1/64 sample
-  parameter int GENERAL_TOLERANCE = 24    // floating-point least-squares fit, 1/64 sample
+  parameter int GENERAL_TOLERANCE = 4     // floating-point least-squares fit, 1/64 sample
 );
   timeunit 1ns;
   timeprecision 1ps;

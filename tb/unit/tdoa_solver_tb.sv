@@ -103,7 +103,7 @@ module tdoa_solver_tb;
   // When no valid pair has the reference, R holds at most the reference and
   // the packet is fixed: no TRP valid, nothing dropped, delay and quality 0.
   // The solver then skips the equations, so such a case has to finish within
-  // SHORT_LIMIT cycles of its last result, against about 430 for a full solve.
+  // SHORT_LIMIT cycles of its last result, against about 470 for a full solve.
   function automatic bit pair_has(input int pair, input logic [2:0] trp);
     int index;
     index = 0;
