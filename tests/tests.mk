@@ -41,14 +41,14 @@ solver_precision:
 solver_pivots:
 	python3 tests/solver_pivots.py --seed 1
 
-# MUTANT 1 OF THE SIGN-OFF RUN
+# MUTANT 5 OF THE SIGN-OFF RUN
 # One carry bit of the multiplier's second stage inverted moves every product by 32, which the
 # locked bench does not see, because the solver's shifts of 23 bits and more round it away in
 # nearly every case. The multiplier bench compares each product exactly and must fail on it.
 MUTANT_MULTIPLIER_DIR = build/mutant_multiplier
 .PHONY: mutant_multiplier_case
 mutant_multiplier_case:
-	tests/mutants/apply.sh tests/mutants/01_multiplier_carry_bit.patch $(MUTANT_MULTIPLIER_DIR)/copy
+	tests/mutants/apply.sh tests/mutants/05_multiplier_carry_bit.patch $(MUTANT_MULTIPLIER_DIR)/copy
 	verilator --binary --timing --timescale 1ns/1ps --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module tdoa_solver_multiplier_tb -Mdir $(MUTANT_MULTIPLIER_DIR)/obj -o bench \
 	    $(MUTANT_MULTIPLIER_DIR)/copy/rtl/tdoa_solver_multiplier.sv tb/unit/tdoa_solver_multiplier_tb.sv \
