@@ -484,8 +484,7 @@ Changes from release 1.1
 * The flow control at the ports is unchanged. ``in_ready`` is now built
   from a two-cell port gate, and the locked testbench passes unchanged.
 * The lanes' results come one cycle later, and a full solve takes longer
-  (1.1: 8,537 cycles of latency at most; the present figure is under
-  *Changes from release 1.5*).
+  (1.1: 8,537 cycles of latency at most).
 * The clock tree is rebuilt. The gated macros are tapped where their clock
   comes nearest the registers (-2.1 to +39.0 ps at SS, against about
   +30 ps in 1.1), and the ``core_clk`` arrival is 280.3 ps at SS.

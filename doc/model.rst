@@ -25,13 +25,15 @@ From the repository root, the model turns a beats file into a packets file:
 Python code imports it either as a package module (``import
 model.tdoa_model``, from the repository root) or after putting ``model/`` on
 ``sys.path`` (``import tdoa_model``). The tests are run with
-``python3 -m pytest tests/test_model.py`` and take about a second.
-``tests/solver_precision.py --bound N`` measures the largest difference
-between the model's solver delays and a floating-point weighted
-least-squares fit of the same pairs (random inputs, weight-1 chains in
-every numbering and with every reference, and a search for the worst
-input) and fails when a difference exceeds N/64 of a sample. It takes
-about two minutes.
+``python3 -m pytest tests/test_model.py`` and take about four seconds.
+``tests/solver_precision.py`` measures the largest difference between the
+model's solver delays and a floating-point weighted least-squares fit of
+the same pairs, apart for inputs whose fit meets every pair and for the
+others (random inputs, weight-1 chains in every numbering and with every
+reference, and hill-climb searches for the worst input). It fails when a
+difference exceeds ``--exact-bound N`` or ``--general-bound N``, in 1/64
+of a sample. With its defaults it takes about 17 minutes on three workers.
+*Verification*, section *Solver precision*, gives its figures.
 
 API
 ===

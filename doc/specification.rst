@@ -419,60 +419,66 @@ with none), the solver runs, for the pair ``p = (a, b)`` with delay
    times: every valid pair with a TRP in ``R`` adds both its TRPs to ``R``.
 2. Normal equations over the seven non-reference TRPs (index ``i'`` is
    ``i`` below the reference and ``i - 1`` above it), for every valid pair
-   with both TRPs in ``R``: ``A[a][a] += 65536 w``, ``B[a] += 16 w d`` when
-   ``a`` is not the reference, ``A[b][b] += 65536 w``, ``B[b] -= 16 w d``
-   when ``b`` is not, and ``A[a][b] -= 65536 w``, ``A[b][a] -= 65536 w``
-   when neither is. A TRP outside ``R`` gets ``A[i][i] = 65536`` and
+   with both TRPs in ``R``: ``A[a][a] += 1048576 w``, ``B[a] += 16 w d`` when
+   ``a`` is not the reference, ``A[b][b] += 1048576 w``, ``B[b] -= 16 w d``
+   when ``b`` is not, and ``A[a][b] -= 1048576 w``, ``A[b][a] -= 1048576 w``
+   when neither is. A TRP outside ``R`` gets ``A[i][i] = 1048576`` and
    ``B[i] = 0``.
-3. Elimination, ``k`` = 0 to 6: ``P = A[k][k]``. If ``P < 8192`` the
+3. Elimination, ``k`` = 0 to 6: ``P = A[k][k]``. If ``P < 131072`` the
    pivot fails, the TRP is invalid and ``r_k = 0``, ``l = 0`` for this
-   column. Otherwise ``r_k = floor(2^42 / P)`` and for every ``i > k``:
-   ``l = (A[i][k] * r_k + 2^21) >> 22``,
-   ``A[i][j] -= (l * A[k][j] + 2^19) >> 20`` for ``j > k``,
-   ``B[i] -= (l * B[k] + 2^19) >> 20``.
+   column. Otherwise ``r_k = floor(2^50 / P)`` and for every ``i > k``:
+   ``l = (A[i][k] * r_k + 2^23) >> 24``,
+   ``A[i][j] -= (l * A[k][j] + 2^25) >> 26`` for ``j > k``,
+   ``B[i] -= (l * B[k] + 2^25) >> 26``.
 4. Back substitution, ``k`` = 6 down to 0:
-   ``acc = 4096 B[k] - sum over j > k of A[k][j] t_j``,
-   ``t_k = (acc * r_k + 2^41) >> 42``, saturated to 16 bits.
+   ``acc = 65536 B[k] - sum over j > k of A[k][j] t_j``,
+   ``t_k = (acc * r_k + 2^49) >> 50``, saturated to 16 bits.
 
 5. A TRP is valid when it is in ``R``, present, not the reference, and its
    pivot did not fail; an invalid TRP reports delay 0 and quality 0.
 
 Every ``>>`` is an arithmetic shift, so with half its step added it rounds
 to the nearest integer, and a half rounds up. ``B`` holds four fractional
-bits, so ``4096 B`` in step 4 is ``B`` on the matrix scale of 65,536.
+bits, so ``65536 B`` in step 4 is ``B`` on the matrix scale of 1,048,576.
 
 When no valid pair has the reference, ``R`` holds at most the reference,
 and step 5 makes every TRP invalid whatever steps 2 to 4 give. The solver
 then skips steps 2 to 4 and the closure residuals, which can drop no pair,
 and writes the packet at once. This holds for the re-solve as well.
 
-Every TRP of ``R`` has an exact pivot of at least 65536/7 = 9,362.3, the
-conductance of seven weight-1 pairs in series (solver notes, *Pivot
-bound*). We measured the pivots of these steps against exact pivots on
-281,280 solves: chains of weight-1 pairs in every numbering and with every
-reference, 100,000 random inputs and 20,000 groups of weight-15 pairs
-behind a chain of weight-1 pairs. The smallest pivot of a TRP of ``R`` was
-9,362, and no pivot lay more than 19 units below its exact value. The
-bound of 8,192 leaves 1,170 units, so no TRP of ``R`` fails.
+Every TRP of ``R`` has an exact pivot of at least 1048576/7 = 149,796.6,
+the conductance of seven weight-1 pairs in series (solver notes, *Pivot
+bound*). ``tests/solver_pivots.py`` measured the pivots of these steps
+against exact pivots, with seeds 1 and 2, on chains of weight-1 pairs in
+every numbering and with every reference, 100,000 random inputs, 20,000
+groups of weight-15 pairs behind a chain of weight-1 pairs and two
+hill-climb searches of 450,150 solves each. The smallest pivot of a TRP of
+``R`` was 149,796, and no pivot lay more than 31.0 units below its exact
+value. The bound of 131,072 leaves 18,724 units, so no TRP of ``R`` fails.
 
 The delays differ from a floating-point weighted least-squares fit of the
 same valid pairs and weights by rounding alone. Each rounded update is off
-by up to half a unit of ``A`` or ``B``, and the error it leaves in a delay
-grows with the delays solved before it and as its pivot falls. The error is
-therefore largest for TRPs tied to the reference only through long chains
-of weight-1 pairs behind groups of heavy pairs, and for large delays.
-Where the valid pairs can all be met, as with noise-free delays and with
-chains and trees, the delays come within 3/64 of a sample of the fit.
-``tests/solver_precision.py`` measured the following, with seeds 1 and 2,
-in 1/64 of a sample. The random inputs have 80% of the pairs valid, TRP
-delays within 32 samples either way and pair noise within one sample. The
-chains have pair delays of 64 samples either way. The inputs in a window
-away from zero have half of the pairs valid, each delay in one 64-sample
-window that starts anywhere from -256 to +192 samples, and the noise-free
-ones there join two groups of TRPs offset by up to 250 samples. No TRP of
-``R`` was reported invalid.
+by up to half a unit of ``A`` or ``B``. The error it leaves in a delay grows
+with the delays solved before it and as its pivot falls, so it is largest
+for TRPs tied to the reference through weight-1 pairs behind heavy pairs,
+with delays near the ends of the 16-bit range.
 
-.. list-table:: Largest difference from the floating-point fit
+The solver is held to 4/64 of a sample of the fit for every input whose fit
+does not saturate, whether or not the valid pairs can all be met. Where
+they can (noise-free delays, chains, trees and loops that agree), the fit
+meets every pair, so each delay is within 4/64 of the path sums to the
+reference. The bound rests on the measurements below and is no proof. It
+adds about a quarter to the largest difference found, 3/64.
+
+``tests/solver_precision.py`` measured the following, with seeds 1 and 2,
+in 1/64 of a sample. Random inputs have 80% of the pairs valid, TRP delays
+within 32 samples either way and pair noise within one sample. Inputs in a
+window have every delay in one 64-sample window that starts anywhere from
+-256 to +192 samples. The searches are hill climbs of 150 starts of 10,000
+steps each, and keep only inputs whose fits stay within the 16-bit range.
+No TRP of ``R`` was reported invalid.
+
+.. list-table:: Largest difference from the fit
    :header-rows: 1
    :widths: 58 18 12 12
 
@@ -480,50 +486,75 @@ ones there join two groups of TRPs offset by up to 250 samples. No TRP of
      - Solves per seed
      - Seed 1
      - Seed 2
+   * - noise-free random, qualities 0 to 255 and 0 to 31
+     - 100,000
+     - 0.00
+     - 0.00
    * - chains of weight-1 pairs, every numbering and reference
      - 161,280
-     - 3.00
-     - 3.00
-   * - noise-free random, qualities 0 to 255
-     - 50,000
-     - 0.00
-     - 0.00
-   * - noise-free random, qualities 0 to 31
-     - 50,000
-     - 0.00
      - 1.00
-   * - window away from zero, noise-free pairs between two groups
-     - 46,809 and 46,803
-     - 3.00
+     - 1.00
+   * - noise-free pairs between two groups in a window
+     - 46,811 and 46,739
+     - 1.00
+     - 1.00
+   * - weight-1 chain ahead of heavy pairs in a window, noise-free
+     - 50,000
+     - 1.00
+     - 1.00
+   * - search on inputs that can be met, reset window
+     - 150
      - 2.00
+     - 2.00
+   * - the same, window anywhere, fits within 256 samples
+     - 150
+     - 2.00
+     - 2.00
+   * - the same, fits anywhere in the 16-bit range
+     - 150
+     - 3.00
+     - 3.00
    * - random, qualities 0 to 255
      - 50,000
-     - 1.38
-     - 1.51
+     - 1.35
+     - 1.31
    * - random, qualities 0 to 31
      - 50,000
-     - 1.37
-     - 1.52
-   * - window away from zero, random pairs
+     - 1.32
+     - 1.33
+   * - random pairs in a window away from zero
      - 50,000
-     - 4.10
-     - 3.75
-   * - search from heavy pairs behind a chain, 100 starts of 2,000 steps
-     - 100
-     - 12.05
-     - 14.91
-   * - the same search in a window away from zero
-     - 100
-     - 18.61
-     - 18.16
+     - 1.53
+     - 1.61
+   * - weight-1 chain ahead of heavy pairs in a window, noisy
+     - 50,000
+     - 1.77
+     - 1.60
+   * - search from heavy pairs behind a chain
+     - 150
+     - 2.28
+     - 2.00
+   * - the same, window away from zero
+     - 150
+     - 2.41
+     - 2.15
+   * - search in a window anywhere, fits anywhere in the 16-bit range
+     - 150
+     - 2.22
+     - 2.52
+   * - the same, starting from inputs that can be met
+     - 150
+     - 2.21
+     - 2.30
 
-The solver is held to 24/64 of a sample for every input whose fit does not
-saturate. The search is a hill climb and proves no worst case, so the bound
-adds about a quarter to the largest figure found, 18.61/64. The matrix scale of 65,536 per unit weight, the four
-fractional bits of ``B``, the 20 fractional bits of ``l``, the 42-bit
-reciprocal and the pivot bound of 8,192 set the widths: ``A`` within 24
-bits, ``r_k`` within 30 bits unsigned, ``l`` within 22 bits, ``B`` within
-30 bits and ``acc`` within 44 bits.
+Deeper searches with seed 3 (150 starts of 20,000 steps, fits anywhere in
+the 16-bit range) found 3.00 on inputs that can be met and 2.84 on the
+others. The matrix
+scale of 1,048,576 per unit weight, the four fractional bits of ``B``, the
+26 fractional bits of ``l``, the 50-bit reciprocal and the pivot bound of
+131,072 set the widths: ``A`` within 28 bits, ``r_k`` within 34 bits
+unsigned, ``l`` within 28 bits, ``B`` within 30 bits and ``acc`` within 48
+bits.
 
 Closure residuals and re-solve
 ------------------------------

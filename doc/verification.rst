@@ -425,7 +425,7 @@ runs it; CI runs them on every landing.
        operands with the rounding addends, against ``x * y + addend``
    * - ``tdoa_solver_chain_tb``
      - 1
-     - valid TRPs and delays of 36 inputs against exact and floating-point
+     - valid TRPs and delays of 44 inputs against exact and floating-point
        least-squares fits
    * - ``tdoa_result_fifo_tb``
      - 2
@@ -627,57 +627,224 @@ inputs of a window at 315 samples in which TRPs 1 and 2 are tied by single
 links, chains of eight TRPs with hops of 20 to 28 and of 64 samples in
 random numberings and references, noise-free geometries with 20 to 27
 pairs and qualities 0 to 255, and chains and two groups whose delays all
-lie about 300 samples from zero. Where the valid pairs can all be met, the
-fit is exact (the sum of the pair delays on the path to the reference) and
-every delay must be within 4/64 of a sample of it. The other TRPs are held
-to the specification's bound of 24/64 of a floating-point fit. The bench
+lie about 300 samples from zero. Eight more inputs tie TRPs to the
+reference through weight-1 pairs next to heavy pairs:
+
+* four whose pairs can all be met, with pair delays of up to 250 samples
+  (``weak_tree_far``, ``weak_chain_heavy_loop``,
+  ``weak_bridge_heavy_loops``, ``weak_reference_tree``);
+* one whose pairs cannot all be met, in which TRPs 3 and 6 hang on bridges
+  and so have exact fits (``weak_bridges_general``);
+* three trees with fits near the 16-bit limit, found by the precision
+  search against the matrix scale of 2^18 (``found_tree_8``,
+  ``found_tree_7``, ``found_tree_6``).
+
+Where the valid pairs can all be met, the fit is exact (the sum of the pair
+delays on the path to the reference) and every delay must be within
+``EXACT_TOLERANCE`` of it. The other TRPs are held to ``GENERAL_TOLERANCE``
+of a floating-point fit. Both parameters are 4/64 of a sample. The bench
 also checks the valid TRPs and that no pair is dropped.
 
-All 36 cases pass on the RTL of ``8b41668``, the largest difference 2/64.
-On the RTL of ``4cf941a`` 16 cases fail, among them TRP 6 of the single
-tie at -2,869 against -2,936 and TRP 2 of the far window at -12,343 against
--12,608. Raising one expected value by 5 makes the bench fail on the
-repaired RTL.
+All 44 cases pass on the RTL of ``217a7b8``. The table gives the largest
+difference of each of the eight inputs above on that RTL and with the three
+solver files of two earlier commits, in 1/64 of a sample. The bench was
+built as ``tests/unit_benches.sh`` builds it, with one build job (about
+40 s each).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Case
+     - ``8b41668`` (release 1.7)
+     - ``41c64ea``
+     - ``217a7b8``
+   * - ``weak_tree_far``
+     - 19, fails
+     - 1
+     - 0
+   * - ``weak_chain_heavy_loop``
+     - 18, fails
+     - 1
+     - 0
+   * - ``weak_bridge_heavy_loops``
+     - 8, fails
+     - 1
+     - 0
+   * - ``weak_reference_tree``
+     - 5, fails
+     - 1
+     - 0
+   * - ``weak_bridges_general``
+     - 24, fails
+     - 1
+     - 1
+   * - ``found_tree_8``
+     - 0
+     - 8, fails
+     - 1
+   * - ``found_tree_7``
+     - 1
+     - 7, fails
+     - 0
+   * - ``found_tree_6``
+     - 7, fails
+     - 6, fails
+     - 0
+
+For ``weak_bridges_general`` the figure is the same against the exact fits
+of TRPs 3 and 6 and against the floating-point fit of the others. The
+other 36 cases pass on all three, within 1/64 on ``217a7b8`` and 2/64 on
+``8b41668``. Raising the expected delay of TRP 3 of ``found_tree_8`` by 5
+makes the bench fail on ``217a7b8`` (off by 6).
 
 Solver precision
 ================
 
-Three tests in ``tests/test_model.py`` compare the model's solver with a
+The tests of the solver in ``tests/test_model.py`` compare the model with a
 floating-point weighted least-squares fit (NumPy) of the same pairs and
 weights. They check that exactly the TRPs tied to the reference are valid,
-that no pair is dropped, and that every delay is within 4/64 of a sample
-of the fit, which meets every pair of these inputs:
+that no pair is dropped, and that every delay is within ``FIT_TOLERANCE``
+of the fit where it meets every pair:
 
 * the four-chain of the unit bench, with each of the eight references;
 * chains of 2 to 8 TRPs in 674 numberings (the identity, its reverse and
   random samples of each length), with pair delays of up to 64 samples,
   qualities 0 to 31 or 0 to 255 and each of the eight references;
-* 300 random trees of 2 to 8 TRPs, with each of the eight references.
+* 300 random trees of 2 to 8 TRPs, with each of the eight references;
+* the four weak-tie inputs and the three trees of the chain bench, with
+  their fits typed in.
 
-CI runs them with the other model tests (``make model_tests``). All 53 model
-tests pass (3 s). With the model of release 1.6 the chain and tree tests
-fail.
+Two more tests hold delays to ``GENERAL_TOLERANCE`` of the fit:
+``weak_bridges_general`` (TRPs 3 and 6 to ``FIT_TOLERANCE``) and three
+random inputs of 28 noisy pairs. Both tolerances are 4/64 of a sample.
+CI runs them with the other model tests (``make model_tests``). All 61
+model tests pass on the model of ``217a7b8`` (3 s). With the arithmetic of
+release 1.7 set on the model, the four weak ties, ``found_tree_6`` and the
+bridges fail. With that of ``41c64ea``, the three trees fail.
 
 ``tests/solver_precision.py`` measures the largest difference between the
-model's delays and the same fit, over the final valid pairs of each solve.
-It is run by hand and exits 1 above ``--bound``. With its default
-arguments (seed 1, 50,000 random solves per set, 100 search starts of
-2,000 steps) it printed::
+model's delays and the fit, apart for inputs whose fit meets every pair
+and for the others. It is run by hand. Its sets are:
 
-    random, qualities 0 to 255: largest difference 1.38/64 sample, 0.00% of 50000 solves above 5/64, 0 TRPs of R invalid
-    random, qualities 0 to 31: largest difference 1.37/64 sample, 0.00% of 50000 solves above 5/64, 0 TRPs of R invalid
-    noise-free, qualities 0 to 255: largest difference 0.00/64 sample, 0.00% of 50000 solves above 5/64, 0 TRPs of R invalid
-    noise-free, qualities 0 to 31: largest difference 0.00/64 sample, 0.00% of 50000 solves above 5/64, 0 TRPs of R invalid
-    chains of weight-1 pairs, every numbering and reference: largest difference 3.00/64 sample, 0.00% of 161280 solves above 5/64, 0 TRPs of R invalid
-    window away from zero, random pairs: largest difference 4.10/64 sample, 0.00% of 50000 solves above 5/64, 0 TRPs of R invalid
-    window away from zero, noise-free pairs between two groups: largest difference 3.00/64 sample, 0.00% of 46809 solves above 5/64, 0 TRPs of R invalid
-    search from heavy pairs behind a chain, 100 starts of 2000 steps: largest difference 12.05/64 sample, 0 TRPs of R invalid
-    search in a window away from zero, 100 starts of 2000 steps: largest difference 18.61/64 sample, 0 TRPs of R invalid
+* random and noise-free inputs, 50,000 solves each by default;
+* chains of weight-1 pairs in every numbering and with every reference;
+* inputs in one 64-sample window away from zero, and a weight-1 chain ahead
+  of heavy pairs, met exactly and with noise;
+* hill climbs, 150 starts of 10,000 steps by default. Those on exact fits
+  move TRP times and keep every pair met. Those on the other inputs move
+  pair delays within one window and keep every fit within the 16-bit
+  range, from heavy pairs behind a chain or from an exact fit of a weight-1
+  chain ahead of heavy pairs.
 
-Seed 2 gives the figures of the specification's table (*Solver*, *Solve*),
-at most 18.16/64. The bound of 24/64 rests on these searches, which are
-hill climbs and prove no worst case. Without ``--bound`` the script checks
-only that no TRP tied to the reference is reported invalid.
+It exits 1 when a difference exceeds ``--exact-bound`` or
+``--general-bound``, when a TRP tied to the reference is reported invalid,
+or when a pair that the fit meets is dropped. ``--only TEXT`` runs the
+figures whose name contains ``TEXT``, and a bound fails when no figure of
+its kind was run. We ran it on the model of ``217a7b8``:
+
+.. code-block:: sh
+
+   python3 tests/solver_precision.py --seed 1 --workers 3 --worst
+   python3 tests/solver_precision.py --seed 2 --workers 3 --worst --exact-bound 4 --general-bound 4
+   python3 tests/solver_precision.py --seed 3 --workers 1 --restarts 150 --steps 20000 --worst \
+       --only "search on exact fits in a window anywhere, fits in the 16-bit range"
+   python3 tests/solver_precision.py --seed 3 --workers 1 --restarts 150 --steps 20000 --worst \
+       --only "search in a window anywhere"
+
+The figures are the largest differences in 1/64 of a sample. No TRP of
+``R`` was reported invalid and no pair that the fit meets was dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Inputs
+     - Seed 1
+     - Seed 2
+     - Seed 3, 20,000 steps
+   * - noise-free, qualities 0 to 255
+     - 0.00
+     - 0.00
+     -
+   * - noise-free, qualities 0 to 31
+     - 0.00
+     - 0.00
+     -
+   * - chains of weight-1 pairs, every numbering and reference
+     - 1.00
+     - 1.00
+     -
+   * - window away from zero, noise-free pairs between two groups
+     - 1.00
+     - 1.00
+     -
+   * - weight-1 chain ahead of heavy pairs, met exactly
+     - 1.00
+     - 1.00
+     -
+   * - search on exact fits, reset window
+     - 2.00
+     - 2.00
+     -
+   * - search on exact fits, fits within 256 samples
+     - 2.00
+     - 2.00
+     -
+   * - search on exact fits, fits in the 16-bit range
+     - 3.00
+     - 3.00
+     - 3.00
+   * - random, qualities 0 to 255
+     - 1.35
+     - 1.31
+     -
+   * - random, qualities 0 to 31
+     - 1.32
+     - 1.33
+     -
+   * - window away from zero, random pairs
+     - 1.53
+     - 1.61
+     -
+   * - weight-1 chain ahead of heavy pairs, noisy
+     - 1.77
+     - 1.60
+     -
+   * - search from heavy pairs behind a chain
+     - 2.28
+     - 2.00
+     -
+   * - search in a window away from zero
+     - 2.41
+     - 2.15
+     -
+   * - search in a window anywhere, fits in the 16-bit range
+     - 2.22
+     - 2.52
+     - 2.79
+   * - the same search from exact fits
+     - 2.21
+     - 2.30
+     - 2.84
+
+Seeds 1 and 2 took 16 min 37 s and 17 min 3 s with three workers, and the two
+deep searches 7 min 41 s and 36 min 25 s with one.
+
+The largest figures are 3.00/64 where the fit meets every pair and 2.84/64
+on the other inputs, where the longer climbs found more than either seed.
+The searches are hill climbs and prove no worst case, so the bounds add
+about a quarter to these figures (3.75 and 3.55) and round up, to 4/64 for
+both. The run of seed 2 above passes at these bounds. The exact-fit search of seed 1
+alone fails at a lower bound, as it must:
+
+.. code-block:: sh
+
+   python3 tests/solver_precision.py --seed 1 --workers 1 --exact-bound 2.5 \
+       --only "search on exact fits in a window anywhere, fits in the 16-bit range"
+
+It printed ``FAIL: 3.00/64 on fits that meet every pair exceeds the bound
+of 2.5/64`` and exited 1 after 3 min 15 s.
 
 Equivalence
 ===========
@@ -1024,15 +1191,17 @@ fails. The short solve is exercised by the solver unit bench, which checks
 every case whose reference has no valid pair against a bound of 24
 cycles, and by ``double_close_resolve``.
 
-The sign-off draw on the RTL of release 1.7 (signoff-10) catches 26 of 30
-and 19 of 20. Besides 19, 23, 27 and 101, it holds mutant 1, which inverts
+The sign-off draw on the RTL of release 1.8 (signoff-11) catches 26 of 30
+and 19 of 20. Besides 19, 23, 27 and 101, it holds mutant 5, which inverts
 one carry bit in the second stage of the solver's multiplier
-(``merge_level2[60]``) and so moves every product by 32. Every use of a
-product in the solver shifts it by 19 bits or more with rounding, so the
-locked bench shows no difference. ``tdoa_solver_multiplier_tb`` compares
-each product with ``x * y + addend`` exactly, and ``make
-mutant_multiplier_case`` (in CI) applies the mutant to a copy of the RTL
-and sees the bench fail on all of its 200,108 products.
+(``merge_level2[68]``, bit 5 of the second row) and so moves every product
+by 32. Every use of a product in the solver shifts it by 23 bits or more
+with rounding, so the locked bench shows no difference.
+``tdoa_solver_multiplier_tb`` compares each product with ``x * y + addend``
+exactly, and ``make mutant_multiplier_case`` (in CI) applies the same
+inversion to a copy of the RTL (``tests/mutants/05_multiplier_carry_bit.patch``)
+and sees the bench fail. The draw on release 1.7 held the same inversion as
+its mutant 1.
 
 Survivors
 ---------
