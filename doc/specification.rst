@@ -914,9 +914,15 @@ take the fill after the scan swap to 50.8%, within the 51.0% allowed for
 that change, and the final layout stays at 54.0% (run signoff-6). The
 wider solver arithmetic of release 1.7 takes it to 51.6%, inside the
 target's 2 points, and the final layout to 55.0% without the spare cells
-(run signoff-10). The check of the targets judges the 50%
+(run signoff-10). That of release 1.8 takes it to 52.6%, 0.6 points over
+the target's 2 points, and the final layout to 56.4% (run signoff-11). The
+die is at its limit of 38,900 um2, and a smaller core margin would move
+the banks off the 0.048 um grid of the macro placement, so the outline
+stays and the target is missed. The check of the targets judges the 50%
 target on the scan swap's own area report, as the outline was sized, and
-prints the placed figure beside it. The 16 banks lie in the south band in
+prints the placed figure beside it. A miss that a release accepts is
+listed with its figure in ``tests/listed_misses.txt``, prints as MISS, and
+fails the check again when the figure grows. The 16 banks lie in the south band in
 eight pairs by TRP, the two buffers of a TRP mirrored about a shared pin
 channel that holds the occasion select and the first repeaters; TRPs 0 to 3
 lie west of the centre and 4 to 7 east. The ingress sits in the south

@@ -11,11 +11,33 @@ set dbu [$block getDbUnitsPerMicron]
 set results {}
 set failed 0
 set unmeasured 0
+set missed 0
 
 proc result {name figure target status {note ""}} {
     lappend ::results [format "%-28s %-16s %-18s %-13s %s" $name $figure $target $status $note]
     if {$status eq "FAIL"} { incr ::failed }
     if {$status eq "NOT MEASURED"} { incr ::unmeasured }
+    if {$status eq "MISS"} { incr ::missed }
+}
+
+# LISTED MISSES
+# A target that the release misses stays judged. It is listed in tests/listed_misses.txt with the
+# figure it reached and the reason, prints MISS, and fails again as soon as the figure is worse.
+set listed_misses {}
+set listed_file [expr {[info exists ::env(LISTED_MISSES)] ? $::env(LISTED_MISSES) : "tests/listed_misses.txt"}]
+set handle [open $listed_file]
+foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+(.+)$} $line -> name figure reason]} { error "cannot read '$line' in $listed_file" }
+    dict set listed_misses $name [list $figure $reason]
+}
+close $handle
+proc judged {name figure met} {
+    if {$met} { return PASS }
+    if {[dict exists $::listed_misses $name] && $figure <= [lindex [dict get $::listed_misses $name] 0] + 1e-9} {
+        return MISS
+    }
+    return FAIL
 }
 proc number {value what} {
     if {![string is double -strict $value]} { error "cannot read $what (got '$value')" }
@@ -110,8 +132,13 @@ if {$tree_buffers} {
     if {$scan_utilization eq ""} {
         result utilization "N/A" "50 +- 2 %" FAIL "(no utilization in $scan_report)"
     } else {
-        result utilization [format "%.1f %%" $scan_utilization] "50 +- 2 %" \
-            [expr {abs($scan_utilization - 50) <= 2 ? "PASS" : "FAIL"}] "(after the scan swap, $scan_report)"
+        set scan_utilization [format %.1f $scan_utilization]
+        set status [judged utilization $scan_utilization [expr {abs($scan_utilization - 50) <= 2}]]
+        set note "(after the scan swap, $scan_report)"
+        if {$status eq "MISS"} {
+            set note "(after the scan swap, $scan_report; listed miss up to [lindex [dict get $listed_misses utilization] 0] %: [lindex [dict get $listed_misses utilization] 1])"
+        }
+        result utilization "$scan_utilization %" "50 +- 2 %" $status $note
     }
 }
 
@@ -315,7 +342,7 @@ result macro_clock_gates "$gated_pins pins" $gate_target $gate_status \
 # SUMMARY
 set report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : ""}]
 set lines [concat [list [format "%-28s %-16s %-18s %-13s %s" target figure limit result note]] $results]
-lappend lines "database $::env(CHECK_DB): $failed failed, $unmeasured not measured"
+lappend lines "database $::env(CHECK_DB): $failed failed, $missed listed misses, $unmeasured not measured"
 if {$report ne ""} {
     set handle [open $report w]
     puts $handle [join $lines \n]

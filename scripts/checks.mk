@@ -9,7 +9,7 @@ ECO_DB ?= build/eco/$(DESIGN_NAME)_eco.odb
 ECO_BASE_DB ?= $(BUILD)/8_final.odb
 ECO_CHECKS = build/checks_eco
 
-.PHONY: check_targets check_targets_case check_targets_util_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case xprop_sim_netlist checks_cases
+.PHONY: check_targets check_targets_case check_targets_util_case check_targets_miss_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case xprop_sim_netlist checks_cases
 .PHONY: eco_touched eco_touched_case eco_targets eco_scan_sim eco_xprop_sim eco_checks
 
 # TARGETS
@@ -50,6 +50,16 @@ check_targets_util_case: $(BUILD)/4_place.odb
 	! CHECK_DB=$(CHECKS)/util_case/4_place.odb CHECK_REPORT=$(CHECKS)/util_case/targets.rpt \
 	    $(PNR_RUN) -log $(CHECKS)/util_case/check_targets.log scripts/check_targets.tcl > /dev/null 2>&1
 	grep -E "^utilization +N/A .* FAIL .*no utilization in" $(CHECKS)/util_case/targets.rpt
+
+# A fill after the scan swap above the listed miss's figure must fail.
+check_targets_miss_case: $(BUILD)/4_place.odb
+	@rm -rf $(CHECKS)/miss_case
+	@mkdir -p $(CHECKS)/miss_case/reports
+	ln -s $(abspath $(BUILD)/4_place.odb) $(CHECKS)/miss_case/4_place.odb
+	echo "utilization 52.7%" > $(CHECKS)/miss_case/reports/scan_area.rpt
+	! CHECK_DB=$(CHECKS)/miss_case/4_place.odb CHECK_REPORT=$(CHECKS)/miss_case/targets.rpt \
+	    $(PNR_RUN) -log $(CHECKS)/miss_case/check_targets.log scripts/check_targets.tcl > /dev/null 2>&1
+	grep -E "^utilization +52.7 % .* FAIL " $(CHECKS)/miss_case/targets.rpt
 
 # A bank macro clocked ahead of its gate must fail.
 check_targets_gate_case: $(BUILD)/4_place.odb

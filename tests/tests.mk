@@ -67,7 +67,7 @@ mutant_induction:
 	tests/mutants/prove_engine.sh case_engine_slot5 tests/mutants/case_engine_slot5.patch fail $(MUTANT_INDUCTION_DIR)
 
 # CONTINUOUS INTEGRATION
-CI_STEPS = model_tests unit_tests mutant_multiplier_case delay_ways_proof_short delay_ways_proof_case delay_ways_recovery_case delay_ways_mutants function latency_runs latency_runs_case tag_close_runs place check_floorplan check_floorplan_case check_targets check_targets_case check_targets_util_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early early_eco early_fast early_fast_eco drc_draw_map_case
+CI_STEPS = model_tests unit_tests mutant_multiplier_case delay_ways_proof_short delay_ways_proof_case delay_ways_recovery_case delay_ways_mutants function latency_runs latency_runs_case tag_close_runs place check_floorplan check_floorplan_case check_targets check_targets_case check_targets_util_case check_targets_miss_case check_targets_gate_case scan_sim scan_sim_case xprop_sim xprop_sim_case equivalence early early_eco early_fast early_fast_eco drc_draw_map_case
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
