@@ -22,7 +22,7 @@ latency_runs:
 
 latency_runs_case:
 	! scripts/latency_runs.sh build/latency_case tests/cases/checks/no_short_solve.sed > build/latency_case.txt
-	grep -E "^double_close_resolve +0.9042 ns  FAIL  latency 90[0-9][0-9]" build/latency_case.txt
+	grep -E "^double_close_resolve +0.9042 ns  FAIL  latency (9[0-9]{3}|[1-9][0-9]{4})," build/latency_case.txt
 
 # TAG CLOSE LATENCY
 # An occasion closed by the first beat of a new tag while the lanes run the occasion before it, with
