@@ -220,8 +220,9 @@ is the same bit for bit.
 
 The one-beat occasion of a double close has no present TRP. When the
 occasion closed with it re-solves, its latency in the top-level bench falls
-from 9,093 to 8,660 cycles at 0.9042 ns, and from 9,095 to 8,664 at
-0.8138 ns.
+from 9,152 to 8,700 cycles at 0.9042 ns, and from 9,155 to 8,704 at
+0.8138 ns (``make latency_runs`` and ``make latency_runs_case`` on the RTL
+of ``217a7b8``).
 
 Widths
 ======

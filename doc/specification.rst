@@ -775,14 +775,15 @@ and the hold buffers at global routing from 3,955 to 2,277.
 Latency at both grades
 ----------------------
 
-The magnitude stage adds one cycle to each lane, and the divider 30
+The magnitude stage adds one cycle to each lane, and the divider 34
 cycles to each division. The largest latency over all the project's runs
-is 8,664 cycles, from the double close whose first occasion re-solves
+is 8,704 cycles, from the double close whose first occasion re-solves
 (``double_close_resolve``) at 0.8138 ns in ``make latency_runs``. The same
-case gives 8,660 cycles at 0.9042 ns. Over the locked bench's runs the
-largest is 8,259 cycles at 0.8138 ns and 8,255 at 0.9042 ns (run
-``double_close``), and the tag-close runs give at most 8,240 with two lanes
-and 15,408 with one lane against 17,000. Without the short solve the
+case gives 8,700 cycles at 0.9042 ns. Over the locked bench's runs the
+largest is 8,279 cycles at 0.8138 ns (run ``double_close``) and 8,275 at
+0.9042 ns (the sign-off's bench check, signoff-11), and the tag-close runs
+give at most 8,261 with two lanes and 15,427 with one lane against
+17,000. Without the short solve the
 re-solve case misses the bound (``make latency_runs_case``), because the
 one-beat occasion's packet then waits for a full solve of its own behind
 the re-solve of the first.

@@ -315,8 +315,8 @@ builds the same bench in Verilator and runs every run of ``design.json`` at
 0.8138 ns, and the double close whose first occasion re-solves at both
 periods. The locked bench reads its double-close case from
 ``tests/cases/double_close``, so that run gets a folder of its own in which
-that name points to ``double_close_resolve``. On the RTL of ``8b41668``
-(the rounded solver arithmetic), all runs pass:
+that name points to ``double_close_resolve``. On the RTL of ``217a7b8``
+all runs pass:
 
 .. list-table::
    :header-rows: 1
@@ -325,17 +325,20 @@ that name points to ``double_close_resolve``. On the RTL of ``8b41668``
      - 0.9042 ns
      - 0.8138 ns
    * - ``workload``
-     - ``occasion_cycles`` 7,169, ``latency_cycles`` 8,238
-     - 7,169 and 8,240
+     - ``occasion_cycles`` 7,169
+     - ``latency_cycles`` 8,260
    * - ``nominal_rate``
-     - ``latency_cycles`` 8,221
-     - 8,223
+     - pass
+     - 8,243
    * - ``double_close``
-     - ``latency_cycles`` 8,255
-     - 8,259
+     - pass
+     - 8,279
    * - ``double_close_resolve``
-     - 8,660 (9,093 without the short solve)
-     - 8,664 (9,095)
+     - 8,700 (9,152 without the short solve)
+     - 8,704 (9,155)
+   * - the runs of ``design.json``
+     - 8,242 to 8,275 (the sign-off's bench check, signoff-11)
+     - 8,279 at most
    * - other nine runs
      - pass
      - pass
@@ -366,7 +369,7 @@ packet and 0 on the others, and the latency from the closing beat taken to
 Verilator for each lane count and runs it at 0.9042 and 0.8138 ns with six
 offsets, 0, 500, 1,500, 3,000, 4,500 and 6,000 cycles with two lanes and
 twice those with one. CI runs it on every landing. All 24 runs pass on the
-RTL of ``8b41668``:
+RTL of ``217a7b8``:
 
 .. list-table::
    :header-rows: 1
@@ -376,12 +379,12 @@ RTL of ``8b41668``:
      - 0.8138 ns
      - Bound
    * - 2
-     - 8,238
-     - 8,239 to 8,240
+     - 8,258 to 8,259
+     - 8,260 to 8,261
      - 9,000
    * - 1
-     - 15,405
-     - 15,406 to 15,408
+     - 15,425 to 15,426
+     - 15,426 to 15,427
      - 17,000
 
 Each figure is the range, over the six offsets, of the largest latency of
