@@ -12,8 +12,8 @@ Revisions
 
 The block comes in two revisions of one design, with the same RTL, ports,
 outline, pins, macros, clock tree and scan chains, and each revision in two
-speed grades on one GDS. These notes describe release 1.7. What changed
-from releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 is listed at the end.
+speed grades on one GDS. These notes describe release 1.8. What changed
+from releases 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 is listed at the end.
 
 .. list-table::
    :header-rows: 1
@@ -22,14 +22,14 @@ from releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 is listed at the end.
      - Layout
      - Limits
    * - ``tdoa`` (base)
-     - the 1.7 base layout, built from the 1.7 RTL with its spare cells and
+     - the 1.8 base layout, built from the 1.8 RTL with its spare cells and
        signed off as ``tdoa`` (1,105.92 MHz) and ``tdoa_fast`` (1,228.8 MHz)
-       in signoff-10
+       in signoff-11
      - hold uncertainty 5 ps, data transition 150 ps
    * - ``tdoa_eco`` (ECO)
-     - the 1.7 base after the hold and transition ECO, made in metal and
+     - the 1.8 base after the hold and transition ECO, made in metal and
        via layers only and signed off as ``tdoa_eco`` and ``tdoa_fast_eco``
-       in signoff-10
+       in signoff-11
      - hold uncertainty 10 ps, data transition 110 ps
 
 Take ``tdoa_eco``. It is the default revision, because it meets the
@@ -45,20 +45,20 @@ footprint.
      - ``tdoa_eco``
    * - cells touched
      - none, the frozen start
-     - 6 spare cells connected (4 ``BUFx4f``, 2 ``BUFx2``), no cell added, removed, moved or resized
+     - 4 spare cells connected (4 ``BUFx4f``), no cell added, removed, moved or resized
    * - masks
      - all
      - M2 to M4 and V1 to V3 differ from the base (6 masks),
        and every other layer, base layers and M1 included, is the same
    * - hold at FF, worst
-     - +9.2 ps with 5 ps uncertainty
-     - +4.3 ps with 10 ps uncertainty
+     - +10.9 ps with 5 ps uncertainty
+     - +5.9 ps with 10 ps uncertainty
    * - data transition at SS, worst
-     - 94.1 ps
-     - 94.1 ps
+     - 95.9 ps
+     - 95.9 ps
    * - setup at SS, worst
-     - +95.9 ps at 1,105.92 MHz, +5.5 ps at 1,228.8 MHz
-     - +95.9 ps at 1,105.92 MHz, +5.5 ps at 1,228.8 MHz
+     - +96.1 ps at 1,105.92 MHz, +5.7 ps at 1,228.8 MHz
+     - +96.1 ps at 1,105.92 MHz, +5.7 ps at 1,228.8 MHz
    * - ports, pins, outline, clock tree, scan chains, power grid
      - as built
      - unchanged
@@ -135,16 +135,16 @@ propagated clocks, so they read without the sign-off helper.
      - TT
      - FF
    * - ``core_clk``
-     - 277.8 ps
-     - 215.3 ps
-     - 182.3 ps
+     - 284.5 ps
+     - 222.5 ps
+     - 189.9 ps
    * - ``l2_clk``
-     - 161.6 ps
-     - 127.2 ps
-     - 109.3 ps
+     - 157.8 ps
+     - 124.2 ps
+     - 107.0 ps
 
 The ECO adds no clock cells, so both revisions have these arrivals, and
-both grades share them, because they are one layout (signoff-10). Each
+both grades share them, because they are one layout (signoff-11). Each
 hand-off folder has the functional SDC of each grade: ``REV_func.sdc`` at
 1,105.92 MHz and ``REV_func_fast.sdc`` at 1,228.8 MHz. The netlist and the
 SPEF use the same net names.
@@ -191,15 +191,15 @@ The scan ports have a fifth of the 10 ns shift period on each side.
      - ``tdoa_eco``
      - ``tdoa_fast_eco``
    * - ``in_*``
-     - +95.9 ps / +24.8 ps
-     - +5.5 ps / +24.8 ps
-     - +95.9 ps / +19.8 ps
-     - +5.5 ps / +19.8 ps
+     - +96.1 ps / +20.6 ps
+     - +5.7 ps / +20.6 ps
+     - +96.1 ps / +15.6 ps
+     - +5.7 ps / +15.6 ps
    * - ``res_*``
-     - +370.4 ps / +34.4 ps
-     - +370.4 ps / +34.4 ps
-     - +370.4 ps / +29.4 ps
-     - +370.4 ps / +29.4 ps
+     - +400.9 ps / +34.6 ps
+     - +400.9 ps / +34.6 ps
+     - +400.9 ps / +29.6 ps
+     - +400.9 ps / +29.6 ps
 
 The tightest ``in_*`` setup is ``in_cfg`` to ``in_ready``, through the
 block. Hold of the ECO revision is with its 10 ps of uncertainty.
@@ -207,8 +207,8 @@ block. Hold of the ECO revision is with its 10 ps of uncertainty.
 Hold inside the block was timed with the SDC's driving cell on the clock
 ports. A top that drives ``core_clk`` or ``l2_clk`` with another slew
 changes the delays of the block's tree. The ECO revision keeps
-+4.3 ps of hold at FF beyond its 10 ps of uncertainty, and the base
-+9.2 ps beyond its 5 ps. Hold inside a block has read 4 to 6 ps
++5.9 ps of hold at FF beyond its 10 ps of uncertainty, and the base
++10.9 ps beyond its 5 ps. Hold inside a block has read 4 to 6 ps
 worse in flat timing at a top than in the block alone, so a margin under
 6 ps may not survive at the top. The top can then have hold to repair at
 the block's inputs and outputs, or on paths near them. We have not timed
@@ -237,7 +237,7 @@ reset-synchronizer flops are not on a chain.
 Spare cells
 ===========
 
-The base holds 120 clusters of spare cells for changes after its
+The base holds 123 clusters of spare cells for changes after its
 masks are made. Each cluster has a ``BUFx2``, two ``BUFx4f``, an
 ``INVx2``, an ``INVx4``, a ``NAND2x1``, a ``NOR2x1``, an ``AO22x1``, an
 ``OA22x2``, an ``XOR2x1`` and an ``SDFHx1``, all RVT, with every input on
@@ -247,16 +247,16 @@ balanced by the tree, and it is on no scan chain.
 
 .. figure:: images/tdoa_spares.png
 
-   Spare clusters (red) on the routed base of release 1.7, over the
+   Spare clusters (red) on the routed base of release 1.8, over the
    standard cells (grey) and the macros (dark). Made by ``make
    spare_picture``.
 
-Every standard cell lies within 19.8 um (Manhattan) of a complete
+Every standard cell lies within 19.7 um (Manhattan) of a complete
 cluster's place, against a goal of 20 um. The clusters in the pin channels
 between the banks are spread along the channel. A change in metal finds
 the spares by name, ``spare_<cluster>_<type>_<k>``, and a free spare by
-its inputs on the net ``spare_<cluster>_low``. After the 1.7 ECO,
-1,314 spares are free. A spare flop that a change uses is not
+its inputs on the net ``spare_<cluster>_low``. After the 1.8 ECO,
+1,349 spares are free. A spare flop that a change uses is not
 scanned until the change also stitches it into a chain.
 
 A later change in metal, a logic fix on the spares included, is made in
@@ -269,8 +269,8 @@ routes only the new connections, on M2 to M4 and with the clock rule's
 spacing. A comparison with the base, net by net, fails on any other wire
 that moved. Such a change costs the masks of M2 to M4 and V1 to V3 (6
 masks) as long as every new connection reaches a kept wire or its pins
-within M2 to M4, which held for the 6 spares connected in 1.7 (at
-most 26.5 um of new wire a route). M1 stays as it is while each new
+within M2 to M4, which held for the 4 spares connected in 1.8 (at
+most 6.3 um of new wire a route). M1 stays as it is while each new
 or removed ``VIA12`` pad lies inside its cell's pin, as all of them do
 here. A connection that can only be made higher, such as one across the
 die, adds the masks of its layers and the vias below them.
@@ -291,6 +291,14 @@ taken as ideal at the M8 pins, both revisions give:
      - Power, ``workload`` run
      - Power, idle after reset
      - Static drop, workload, worst rail
+   * - 1.8, 1,105.92 MHz
+     - 77.8 mW
+     - 34.3 mW
+     - 1.01%
+   * - 1.8, 1,228.8 MHz
+     - 83.1 mW
+     - 34.8 mW
+     - 1.08%
    * - 1.7, 1,105.92 MHz
      - 77.4 mW
      - 34.3 mW
@@ -340,7 +348,7 @@ taken as ideal at the M8 pins, both revisions give:
      - 81.6 mW
      - 1.58% / 1.63%
 
-The workload figures are the sign-off's (signoff-10 for 1.7, signoff-9 for
+The workload figures are the sign-off's (signoff-11 for 1.8, signoff-10 for 1.7, signoff-9 for
 1.6, signoff-8 for 1.5, whose base is that of 1.4 and whose ECO revision
 gives the same figures, signoff-7 for 1.4, signoff-6 for 1.3, signoff-5
 for 1.2, signoff-4, signoff-eco-2 and signoff-3 before). Both revisions of
@@ -351,14 +359,50 @@ cycles after a 32-cycle reset with both clocks at their functional
 frequencies, no traffic, ``res_ready`` high and ``scan_en`` low, and the
 activity is priced with the same Liberty views, macro figures and TT
 parasitics as the sign-off's power check (sign-off run ``tdoa`` of
-signoff-10 for 1.7, of signoff-9 for 1.6, of signoff-7 for 1.5 and 1.4, of
+signoff-11 for 1.8, of signoff-10 for 1.7, of signoff-9 for 1.6, of signoff-7 for 1.5 and 1.4, of
 signoff-6 for 1.3 and of signoff-5 for 1.2, at both periods, ``base11c``
-for 1.1 and ``base3`` for 1.0). The spare cells take 0.16 mW of the
-1.7 figures, their flops' clock pins. 26.2 mW of each figure are the
+for 1.1 and ``base3`` for 1.0). The spare cells take 0.15 mW of the
+1.8 figures at SS, their flops' clock pins. 26.2 mW of each figure are the
 specification's fixed per-macro figures, which the macros' views do not
 scale with activity. All are estimates, because the macros' power comes
 from their typical views. The SoC grid adds its own drop on top, so its
 budget must leave room for the block's.
+
+Changes from release 1.7
+========================
+
+* The solver's arithmetic is wider again. The matrix is scaled by
+  1,048,576 per unit weight (1.7: 65,536), and pivots of 131,072 and more
+  are accepted, one eighth of a unit weight as before. The elimination
+  factors carry 26 fractional bits (1.7: 20), and each reciprocal is
+  ``floor(2^50 / P)``, still within 34 bits (1.7: ``2^42``, 30 bits). The
+  right-hand side keeps 4 fractional bits.
+* The solver is held to 4/64 of a sample of a floating-point
+  least-squares fit for every input whose fit does not saturate (1.7: 4/64
+  where the pairs can all be met and 24/64 otherwise). Our searches found
+  3/64 where the fit meets every pair and 2.84/64 elsewhere
+  (specification, *Solve*). Release 1.7 was up to 19/64 from the fit of
+  pairs that can all be met when heavy pairs lie ahead of a weakly tied
+  TRP at delays of hundreds of samples, and 24.44/64 on another input.
+* The delays of such occasions differ from 1.7's, and the closure
+  residuals follow them, so a pair near ``OUTLIER_THRESHOLD`` can be
+  dropped where 1.7 kept it, or kept where 1.7 dropped it. The packets of
+  the project's locked cases are those of 1.7.
+* The ports and the packet format are those of 1.7. A division takes 34
+  cycles (1.7: 30), the longest solve 895 cycles (1.7: 855), and the
+  largest latency over all the project's runs is 8,704 cycles (1.7: 8,664),
+  against 9,000. With one lane it is 15,427 (1.7: 15,408), against 17,000.
+* The fill of the outline after the scan swap is 52.6% (1.7: 51.6%), over
+  the target of 50% by more than its 2 points, and 56.4% in the final
+  layout without the spare cells. The outline, pins and macro places are
+  those of 1.7.
+* The layout is new from synthesis to GDS. Hold is repaired at global
+  route with 24 ps over the constraints (1.7: 12 ps), which takes the hold
+  buffers from 1.45% to 2.65% of the cell area. The ECO revision connects
+  4 spares on it. Setup at SS is +96.1 ps at 1,105.92 MHz and +5.7 ps at
+  1,228.8 MHz (1.7: +95.9 and +5.5 ps). Hold at FF is +10.9 ps on the base
+  and +5.9 ps with 10 ps on the ECO revision (1.7: +9.2 and +4.3 ps).
+  Workload power at TT is 77.8 mW and 83.1 mW (1.7: 77.4 and 82.7 mW).
 
 Changes from release 1.6
 ========================

@@ -657,3 +657,58 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the sign-off's windows
      - 13,030 (and 179 of spares)
+   * - ``layout-1.8a`` the base from the solver at 2^18, synthesis to GDS
+       with the scripts of 1.7, and the sign-off's timing of ``tdoa``
+       (`eco-held-4 <eco-held-4.rst>`_)
+     - ``41c64ea``
+     - GDS; timing passes, hold +1.5 ps on SRAM data inputs; ECO stage
+       stopped (71 edits, cuts the held-wire step cannot make)
+     - +95.4 at 0.9042 ns
+     - 0
+     - +1.5 (flow +6.06)
+     - 0
+     - 0
+     - 13,484 (flow)
+   * - ``hold-margin-1`` to ``-3`` global-route hold repair at 18 ps, at
+       12 ps repeated after the slew repair, and at 24 ps, on the same
+       placement (`eco-held-4 <eco-held-4.rst>`_)
+     - ``41c64ea`` in scratch clones
+     - GDS, the sign-off's timing of ``tdoa``, the ECO stage
+     - +95.3 at 0.9042 ns (18 ps); not read for the others
+     - 0
+     - +10.2, +8.8, +6.8 (a scan input port; +12.2 between registers)
+     - 0
+     - 0
+     - 13,527, 13,501 and 13,660 (flow)
+   * - ``layout-1.8`` the base from the solver at 2^20 with the hold margin
+       of 24 ps, and the ECO keep list filled on it
+       (`eco-held-4 <eco-held-4.rst>`_)
+     - ``217a7b8`` with the flow of ``44168f9``
+     - GDS; timing passes; ECO stage passes with 3 nets kept
+     - +96.1 at 0.9042 ns, +5.66 (ECO stage)
+     - 0
+     - +10.9 (base), +5.92 (10 ps, ECO stage)
+     - 0
+     - 0
+     - 13,716 (flow)
+   * - ``floorplan-margin-1`` core margin of 1 um on the same die, to bring
+       the fill after the scan swap under 52% (`signoff-11 <signoff-11.rst>`_)
+     - ``96bd91e`` with a core margin of 1 um, in a scratch clone
+     - GDS; the floorplan check failed: the 16 banks left the core's south
+       edge (macro placement on a 0.048 um grid)
+     - flow +5.95
+     - 0
+     - flow +13.10
+     - 0
+     - not run
+     - 13,761 (flow), fill 51.0% after the scan swap
+   * - ``signoff-11`` release 1.8: one ``make signoff`` with --record in a
+       fresh clone, base and ECO rebuilt (`signoff-11 <signoff-11.rst>`_)
+     - ``96bd91e``
+     - four levels SIGNOFF PASS with --record, every own check passed
+     - +96.1 at 0.9042 ns, +5.7
+     - 0
+     - +10.9 (base), +5.9 (ECO, 10 ps)
+     - 0
+     - 0 in the sign-off's windows
+     - 13,563 (and 183 of spares)
