@@ -79,7 +79,10 @@ and refused. The four sign-off levels had already passed on the files
 built before. In the same clone afterwards, the base's extraction files
 were touched (content unchanged), ``make eco`` rebuilt the ECO revision to
 the same final DEF (``dc6acfc7b066``), and the twelve ECO steps ran by hand
-(``scripts/run_steps.sh``) and passed:
+(``scripts/run_steps.sh``) and passed. The rebuilt ECO GDS (``0f0682143a88``)
+differs from the signed-off one (``6a769a43f980``) only in its write time:
+KLayout's layout comparison finds them identical. The hand-off folders hold
+the rebuilt one. The steps printed:
 
 .. code-block:: text
 
