@@ -712,3 +712,13 @@ period (0.8138 ns) unless a row says otherwise.
      - 0
      - 0 in the sign-off's windows
      - 13,563 (and 183 of spares)
+   * - ``drc-left-1.8`` own DRC of the 316 windows that the sign-off's
+       draws leave on each 1.8 GDS (`drc-coverage-1.8 <drc-coverage-1.8.rst>`_)
+     - ``96bd91e`` (both revisions)
+     - PASS on both, 0 violations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in the 316 windows of each
+     - 13,563
