@@ -114,8 +114,8 @@ the solver multiplier's second stage that mutant 1 of the 1.7 draw
 inverted; ``make mutant_multiplier_case`` fails the multiplier bench on it.
 The other survivors are those of 1.7: 19, 23, 27 and 101. The rtl check
 proved 18,577 of 19,277 registers' next states and left the rest to 64
-random runs of 20,000 cycles (0 differences), 700 against 223 in 1.7, most
-of them registers of the FFT twiddle units. Coverage: 98.67% of lines,
+random runs of 20,000 cycles (0 differences), 700 against 223 in 1.7; the
+first of them listed are registers of the FFT twiddle units. Coverage: 98.67% of lines,
 98.38% of branches.
 
 In the same clone afterwards, ``make idle_power idle_power_fast`` gave
